@@ -1,0 +1,203 @@
+Interface
+=========
+
+The engine has three interfaces: the correlator stream in, the peak report
+out, and an APB slave for configuration and control. The stream and the report
+are in the ``clk`` domain, and APB is in the ``pclk`` domain, asynchronous to
+``clk``. All handshakes complete at a rising edge of their clock at which both
+valid (or ``apb_penable``) and ready are high.
+
+Ports
+-----
+
+=====================  =====  =====  ============================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ============================================
+``clk``                in     1      core clock, 1.0 GHz
+``rst_n``              in     1      core reset, active low, asynchronous assert
+``cor_valid``          in     1      correlator beat valid
+``cor_ready``          out    1      engine accepts a beat
+``cor_data``           in     256    four bin slots of 64 bits
+``pk_valid``           out    1      report beat valid
+``pk_ready``           in     1      allocator accepts a report beat
+``pk_data``            out    64     report beat
+``pclk``               in     1      APB clock, 100 MHz
+``presetn``            in     1      APB reset, active low, asynchronous assert
+``apb_psel``           in     1      APB select
+``apb_penable``        in     1      APB enable (access phase)
+``apb_pwrite``         in     1      APB write
+``apb_paddr``          in     12     APB byte address
+``apb_pwdata``         in     32     APB write data
+``apb_prdata``         out    32     APB read data
+``apb_pready``         out    1      APB ready
+``apb_pslverr``        out    1      APB error
+``scan_en``            in     1      scan shift enable, 0 in functional mode
+``scan_in``            in     16     scan chain inputs
+``scan_out``           out    16     scan chain outputs
+=====================  =====  =====  ============================================
+
+``scan_en`` must be 0 in functional operation. The scan ports have no
+function in the RTL, where ``scan_out`` is driven low; the chains are stitched
+in the layout.
+
+Correlator stream
+-----------------
+
+A pass consists of ``128 * 20 * N`` beats, sent in order: beat ``j`` of block
+``b`` of interval ``i``. Slot ``s`` of a beat occupies ``cor_data[64*s+63 :
+64*s]``, and holds eight signed bytes, lowest byte first: E5a data I, E5a data
+Q, E5a pilot I, E5a pilot Q, E5b data I, E5b data Q, E5b pilot I, E5b pilot Q.
+The stream carries no framing. The engine counts beats from the first beat
+accepted after the start.
+
+``cor_ready`` is low while the engine is idle. It rises after ``CTRL.start`` is
+executed, no later than the end of the APB transfer that wrote it, and stays high
+for the whole dwell, so the correlator may send a beat in every cycle and
+there is no stall at block or interval boundaries. ``cor_valid`` may be low in
+any cycle (an input gap). ``cor_ready`` falls in the cycle after the dwell's
+last beat is accepted: it is sampled low at the edge that follows the
+acceptance of beat 127 of block 19 of interval ``N - 1``.
+
+``cor_ready`` is low during a core reset and falls asynchronously when
+``rst_n`` is asserted, so no beat is accepted at an edge at which the core is in
+reset. After a pass that ended early (abort or core reset), the correlator
+must restart at beat 0 of a block with the next pass.
+
+Peak report
+-----------
+
+At the end of a dwell the engine sends eight beats, rank 0 first. ``pk_valid``
+is first sampled high at edge ``n + 16``, where ``n`` is the edge at which the
+dwell's last beat was accepted. It then stays high until the beat of rank 7 is
+accepted, and each beat advances on a handshake. ``pk_ready`` may be low in any
+cycle and does not affect when the first beat becomes valid.
+
+=========  ======  ================================================================
+Bits       Field   Content
+=========  ======  ================================================================
+17:0       key     the bin's metric, sign-extended to 18 bits
+18         hyp     the hypothesis that gave the metric (0 or 1)
+27:19      bin     the bin index, ``LANES * beat + lane``
+30:28      rank    0 to 7
+31         last    1 for rank 7
+63:32      tag     ``TAG`` register as written before the start
+=========  ======  ================================================================
+
+Ranks follow metric descending and, among equal metrics, bin ascending. Among
+equal hypothesis metrics of one bin, hypothesis 0 is reported. ``pk_data`` is
+zero in every cycle in which ``pk_valid`` is low.
+
+``pk_valid`` falls asynchronously when ``rst_n`` is asserted. An abort or a core
+reset during the report ends it without its last beat, and the allocator must
+drop such a report.
+
+APB
+---
+
+The slave follows APB with wait states: a setup phase with ``apb_psel`` high
+and ``apb_penable`` low, then an access phase with both high that lasts until
+``apb_pready`` is high. ``apb_pready`` is high for one ``pclk`` cycle per
+transfer. ``apb_prdata`` is zero except in the cycle in which ``apb_pready``
+completes a read, and ``apb_pslverr`` is zero except in a cycle in which
+``apb_pready`` is high. At the specified clock ratio a transfer completes within
+ten ``pclk`` cycles of its setup phase. Address bits 1:0 are ignored. A
+transfer that ends with ``apb_pslverr`` high has no effect.
+
+Registers
+~~~~~~~~~
+
+==========  =============  ======  =============  ===============================================
+Address     Name           Access  Reset          Content
+==========  =============  ======  =============  ===============================================
+0x000       ``CTRL``       W       0              bit 0 ``start``, bit 1 ``abort``; reads 0
+0x004       ``STATUS``     R       0              bit 0 ``busy``, bit 1 ``accepting``, bit 2 ``reporting``
+0x008       ``CONFIG``     RW      0x0000_0200    bits 6:0 ``phase0``, 14:8 ``intervals``, 19:16 ``coh_shift``, 23:20 ``diff_shift``
+0x00C       ``TAG``        RW      0              32-bit pass tag, copied into every report beat
+0x100-10C   ``PILOT_A``    RW      0              E5a pilot code, four words
+0x110-11C   ``PILOT_B``    RW      0              E5b pilot code, four words
+0x200-23C   ``SYMBOL``     RW      0              assisted symbols, sixteen words
+==========  =============  ======  =============  ===============================================
+
+Unlisted bits read as 0 and ignore writes. Chip ``c`` of a pilot code (0 to 99)
+is bit ``c mod 32`` of word ``c / 32``, so word 3 holds chips 96 to 99 in bits
+3:0. Symbol entry ``e`` (0 to 511) is bit ``e mod 32`` of ``SYMBOL`` word
+``e / 32``: words 0 to 3 hold the E5a symbols 0 to 127, and words 4 to 15 the
+E5b symbols 0 to 383. A chip or symbol bit of 1 stands for -1.
+
+``busy`` is high from an accepted start until the report's last beat is
+accepted, an abort, or a core reset. ``accepting`` equals ``cor_ready``.
+``reporting`` is high while report beats are outstanding, from the first
+beat's valid until the last beat is accepted.
+
+Errors
+~~~~~~
+
+A transfer ends with ``apb_pslverr`` high, read data zero and no effect when:
+
+* the address is not in the table above;
+* it writes ``STATUS``;
+* it writes ``CONFIG``, ``TAG``, ``PILOT_A``, ``PILOT_B`` or ``SYMBOL`` while
+  ``busy`` is high;
+* it writes ``CONFIG`` with ``phase0`` above 99 or ``intervals`` outside 2 to 64;
+* it writes ``CTRL`` with ``start`` set and ``abort`` clear while ``busy`` is
+  high (a refused start);
+* the core is in reset when the request reaches it.
+
+Every register can be read at any time, also during a pass.
+
+Control
+~~~~~~~
+
+A write of ``CTRL`` with ``abort`` set ends a running pass or report at once
+and ignores ``start``. ``cor_ready`` and ``pk_valid`` are low from the next
+edge, every beat in the lane pipeline is dropped, and ``busy`` falls. An abort
+while idle has no effect and no error. A write of ``CTRL`` with ``start`` set
+while idle starts a pass with the current ``CONFIG``, ``TAG``, codes and
+symbols. A write of ``CTRL`` with neither bit set has no effect.
+
+Resets
+------
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+When ``rst_n`` is asserted, ``cor_ready`` and ``pk_valid`` fall at once. From
+the first ``clk`` edge in reset, the pass, the pipeline, the lane lists, the
+report, ``CONFIG``, ``TAG`` and both tables hold their reset values. The reset
+is released on the second ``clk`` edge after ``rst_n`` rises.
+
+The APB side keeps answering during a core reset. A request that reaches the
+core while it is in reset completes with ``apb_pslverr`` high and has no
+effect. Every transfer completes exactly once. A transfer whose setup phase
+starts after ``rst_n`` has risen is served normally. A transfer that completes
+while ``rst_n`` is low ends with an error. A transfer that overlaps the release
+may end either way, with the rule above. The reset clears the effect of every
+write that was served before it.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+When ``presetn`` is asserted, ``apb_pready`` falls at once and the APB side
+drops any request it holds. The core's registers, tables, a running pass and
+its report are untouched. A write that was in flight may or may not take
+effect. After ``presetn`` rises, the slave accepts a new transfer at once, and
+inserts wait states until the core has finished answering the dropped request.
+
+Requests that meet
+------------------
+
+========================================================  =========================================================
+Case                                                      Outcome
+========================================================  =========================================================
+start while ``busy``                                      refused with ``apb_pslverr``, the pass goes on
+start and abort in one write                              abort
+abort while idle                                          no effect, no error
+table or configuration write while ``busy``               refused with ``apb_pslverr``, no effect
+read of any register during a pass                        served, shows the current value
+beat accepted at the edge where the abort executes        dropped with the pipeline
+report beat taken at the edge where the abort executes    taken; ``pk_valid`` is low after that edge
+core reset during a transfer                              the transfer completes once, as in Resets
+equal metrics in one lane                                 lower bin first
+equal metrics across lanes in the merge                   lower bin first
+equal hypothesis metrics of one bin                       hypothesis 0
+========================================================  =========================================================

@@ -1,0 +1,381 @@
+E5 acquisition engine
+=====================
+
+The engine ``e5acq`` acquires the Galileo E5 full-band signal from the circular
+correlations that the upstream FFT correlator computes against the data and
+pilot primary codes of E5a and E5b. For every code-phase bin it strips the
+secondary-code and data signs, integrates 20 blocks of 1 ms coherently, combines
+consecutive 20 ms sums differentially over a dwell of up to 64 intervals, and
+reports the eight strongest bins of the dwell. One pass is one dwell for one
+satellite and one Doppler bin. Software loads the pilot secondary codes, the
+assisted data symbols and the pass configuration over APB, starts the pass, and
+the peak list leaves on its own stream a fixed number of cycles after the
+dwell's last input beat.
+
+The block is one flat level on the ASAP7 kit. Its ports, registers and reset
+behaviour are specified in the Interface document; this document specifies the
+arithmetic, the pipeline, the memories, the clocks and the floorplan.
+
+Sizing
+------
+
+``LANES`` in ``acq_pkg`` is the one sizing parameter. It is 4, which gives a
+512-bin window and 20 macros, and it is never overridden at instantiation.
+Lane ``l`` takes slot ``l`` of every input beat, so for beat ``j`` of a block
+(0 to 127) it handles bin ``LANES*j + l``. With ``LANES`` = 3 the window is 384
+bins, slot 3 is ignored and 15 macros remain. The value was chosen after the
+first synthesis as the one whose placed cell count comes nearest 50,000; the
+counts for both values are recorded in the run records.
+
+===================================  =========================
+Quantity                             Value
+===================================  =========================
+Beats per block                      128
+Blocks per interval                  20 (20 ms)
+Intervals per dwell (N)              2 to 64
+Bins per beat and lane               1
+Throughput                           ``LANES`` bins per cycle
+Beat-to-insertion depth              at most 16 cycles
+Report latency ``F``                 16 cycles
+===================================  =========================
+
+Arithmetic
+----------
+
+Signs are carried as bits: a bit of 1 multiplies by -1. All sums are two's
+complement.
+
+Input
+~~~~~
+
+Each lane slot holds eight signed bytes, lowest byte first: E5a data I and Q
+(``DaI``, ``DaQ``), E5a pilot I and Q (``PaI``, ``PaQ``), E5b data I and Q
+(``DbI``, ``DbQ``), E5b pilot I and Q (``PbI``, ``PbQ``).
+
+Sign sequence
+~~~~~~~~~~~~~
+
+Block ``k`` of a pass (``k = 20*i + b`` for interval ``i`` and block ``b``)
+uses, with the programmed code phase ``phase0`` (0 to 99):
+
+=====================  ================================================
+Sign                   Value for block ``k``
+=====================  ================================================
+pilot E5a ``pa``       ``CSa[(phase0 + k) mod 100]``
+pilot E5b ``pb``       ``CSb[(phase0 + k) mod 100]``
+E5a data, hyp. 0       ``CS20[(phase0 + k) mod 20] xor SYMA[ka]``
+E5a data, hyp. 1       inverse of hypothesis 0
+E5b data, hyp. 0       ``CS4[(phase0 + k) mod 4] xor SYMB[kb]``
+E5b data, hyp. 1       inverse of hypothesis 0
+=====================  ================================================
+
+``CSa`` and ``CSb`` are the 100-chip pilot secondary codes of the satellite,
+loaded over APB. The data channels' short secondary codes are fixed: E5a-I uses
+CS20 (``842E9`` hex) and E5b-I uses CS4 (``E`` hex), with chip 0 the leftmost
+bit of the hexadecimal string, so CS20 is
+``1000 0100 0010 1110 1001`` and CS4 is ``1110``.
+
+The symbol indices start at entry 0 for the symbol in force at the pass's first
+block and advance whenever the data code returns to chip 0:
+
+* ``ka = floor(((phase0 mod 20) + k) / 20)``, one E5a symbol per 20 ms;
+* ``kb = floor(((phase0 mod 4) + k) / 4)``, one E5b symbol per 4 ms.
+
+The 512 assisted symbols are split by symbol rate: entries 0 to 127 are
+``SYMA`` and entries 128 to 511 are ``SYMB[0..383]``. A 64-interval dwell
+needs at most 65 E5a and 321 E5b symbols, so no index wraps within a legal
+dwell.
+
+Hypothesis 0 takes the data sign as the code chip times the assisted symbol.
+Hypothesis 1 inverts every assisted symbol, which covers a data polarity
+opposite to the assistance. The pair is formed for each sideband and the
+sidebands are added per hypothesis in the peak selector.
+
+Wipe and combine
+~~~~~~~~~~~~~~~~
+
+For sideband ``x`` (a or b) and hypothesis ``h``, with ``d`` the data sign and
+``p`` the pilot sign of the block as +1 or -1, the pilot is rotated by -90
+degrees and added to the data::
+
+    C.I = d*D.I + p*P.Q
+    C.Q = d*D.Q - p*P.I
+
+Both results lie in [-256, 256] and are 10 bits wide.
+
+Coherent sum
+~~~~~~~~~~~~
+
+``S[x][h]`` is the sum of ``C`` over the 20 blocks of an interval, 16 bits for
+I and Q. Its magnitude is at most 20 x 256 = 5,120, so it never overflows.
+Block 0 of an interval writes ``C`` without reading the bank.
+
+Rounding
+~~~~~~~~
+
+The differential stage rounds each 16-bit sum to 8 bits with the programmable
+shift ``coh_shift`` (0 to 15), half up, and saturates symmetrically::
+
+    r = v                                  if coh_shift = 0
+    r = (v + 2**(coh_shift-1)) >>> coh_shift  otherwise
+    R(v) = min(127, max(-127, r))
+
+The addition is done at 17 bits, so it cannot wrap.
+
+Differential combination
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the last block of interval ``i`` (``i`` >= 1), for each of the four pairs
+(a, 0), (a, 1), (b, 0), (b, 1), with ``cur`` the interval's final sum and
+``prev`` the previous interval's final sum::
+
+    P = R(cur.I)*R(prev.I) + R(cur.Q)*R(prev.Q)     (at most 32,258 in magnitude)
+    q = P >>> diff_shift                            (arithmetic shift, 0 to 15)
+    D = q                                           in interval 1
+    D = sat16(D + q)                                in intervals 2 onwards
+
+``sat16`` clamps to [-32768, 32767]. Interval 0 only writes the previous bank.
+Interval 1 writes the differential bank without reading it, and every later
+interval reads, adds and writes. Because a dwell has at least two intervals,
+no pass reads a word that it has not written itself.
+
+Peak selection
+~~~~~~~~~~~~~~
+
+At the last block of the dwell, for every bin::
+
+    M0 = D[a][0] + D[b][0]       (17 bits)
+    M1 = D[a][1] + D[b][1]
+    metric, hyp = (M1, 1) if M1 > M0 else (M0, 0)
+
+The list key is the metric sign-extended to 18 bits. An empty entry holds
+-2**17, below every metric. Each lane keeps its eight largest bins sorted by
+key, larger first. A new bin goes behind entries of equal key, and bins of a
+lane arrive in ascending order, so among equal metrics the lower bin comes
+first. Insertion takes one cycle: eight parallel 18-bit compares, a position
+decode and a shift multiplexer. A bin whose position would be 8 is dropped.
+
+Merge and report
+~~~~~~~~~~~~~~~~
+
+After the dwell's last insertion, the merge pops the largest of the lane list
+heads in each of eight cycles, comparing the key and then the bin index, lower
+bin first. The report therefore holds the eight bins of the whole window with
+the largest metric, ordered by metric descending and bin ascending, and its
+timing does not depend on the data. Its beat format is given in
+the Interface document.
+
+Pipeline
+--------
+
+Each accepted beat travels down its lane with a tag. Every stage takes its
+clock-gate, memory and list enables from the tag at that stage and never from
+the sequencer's counters, so the last beats of a block finish their writes and
+insertions after the input has moved on.
+
+=====================  =====================================================
+Tag field              Meaning
+=====================  =====================================================
+``valid``              a beat is present at this stage
+``first_block``        block 0 of an interval (write without reading)
+``last_block``         block 19 of an interval (differential path active)
+``last_dwell``         block 19 of the dwell's last interval (insert)
+``first_interval``     interval 0 (previous bank only)
+``second_interval``    interval 1 (differential bank written without read)
+``beat``               beat index ``j``, the memory address
+``signs``              the six sign bits of the beat's block
+=====================  =====================================================
+
+The stage list below is the reference schedule. Cycle 0 is the edge at which
+the beat is accepted. The RTL may differ in the inner stages as long as the
+depth to insertion is at most 16 cycles and the report latency is exactly
+``F``.
+
+=====  ==============  ==========================================================
+Edge   Unit            Work
+=====  ==============  ==========================================================
+0      ``acq_lane``    slot and tag registered at the west edge
+1      ``acq_lane``    slot and tag registered in the lane slice
+2      ``acq_wipe``    eight 10-bit wiped values; current banks read at ``beat``
+3      ``acq_coh``     current-bank read data registered; previous banks read
+4      ``acq_coh``     eight 16-bit sums; previous-bank read data registered
+5      ``acq_diff``    current banks written; previous banks written in the last
+                       block; sums rounded to 8 bits
+6      ``acq_diff``    eight 8 x 8 products
+7      ``acq_diff``    four product sums shifted; differential bank read
+8      ``acq_diff``    differential read data registered
+9      ``acq_diff``    four saturated differential sums
+10     ``acq_peak``    differential bank written; two metrics
+11     ``acq_peak``    larger metric and hypothesis
+12     ``acq_peak``    insertion into the lane list
+=====  ==============  ==========================================================
+
+The memory macro returns read data 218 ps after ``rclk`` in its typical view,
+240 ps with the 10% derate, so every read is registered before any arithmetic.
+
+A bin's word is read and written again only one block later, 128 beats apart,
+and its write follows its read by fewer than 16 cycles, so a read and a write
+never meet on one address.
+
+The lane lists stay clocked until the merge has popped its eighth entry. The
+first report beat is sampled with ``pk_valid`` high at edge ``n + F``, where
+``n`` is the edge at which the dwell's last beat was accepted.
+
+Memories
+--------
+
+Every memory is the kit's 1R1W 128x64 register file ``fakeregfile_128x64``
+behind the wrapper ``acq_ram``, with ``wmask_in`` tied high and both clock pins
+on one clock. Only a typical timing view exists, so every timing and power
+figure that rests on it is an estimate. The project's own behavioural model
+returns unknown data for a word never written since power-up and for a read of
+the address written at the same edge.
+
+==========================  ======================  ============================================================
+Instance (per lane)         Bank                    Access
+==========================  ======================  ============================================================
+``u_cur0``, ``u_cur1``      current sums E5a, E5b   read and written every beat, written only in block 0
+``u_prev0``, ``u_prev1``    previous sums E5a, E5b  written in the last block of every interval, read from interval 1
+``u_diff``                  differential sums       written in interval 1, read and written from interval 2
+==========================  ======================  ============================================================
+
+The words of the current and previous banks hold, lowest 16 bits first,
+hypothesis 0 I and Q and hypothesis 1 I and Q of their sideband. The word of
+the differential bank holds the pairs (a, 0), (a, 1), (b, 0) and (b, 1).
+
+The previous banks keep the sums at full width, so the rounding shift can be
+applied at the next interval.
+
+Units
+-----
+
+=====================  ============================================================
+Module                 Function
+=====================  ============================================================
+``e5acq``              top level: ports, reset synchronizers, lanes, merge
+``acq_apb_if``         APB slave in the ``pclk`` domain, request handshake
+``acq_regs``           register file, pilot and symbol tables, core-side responder
+``acq_sign_seq``       pass control, beat, block and interval counters, signs, tags
+``acq_lane``           one lane: input stages, memories, wipe to peak list
+``acq_wipe``           wipe and combine
+``acq_coh``            coherent accumulation
+``acq_diff``           rounding, differential products and accumulation
+``acq_peak_lane``      metric, hypothesis choice and list of eight
+``acq_merge``          merge of the lane lists and the report stream
+``acq_ram``            memory wrapper
+``acq_icg``            clock gate wrapper (the kit's ICG cell)
+``acq_sync``           two-flop synchronizer
+``acq_rst_sync``       reset synchronizer
+=====================  ============================================================
+
+Clocks and resets
+-----------------
+
+========  ========  =========  =========================  ============
+Clock     ``func``  ``shift``  Uncertainty                Relation
+========  ========  =========  =========================  ============
+``clk``   1.0 ns    10 ns      30 ps setup, 8 ps hold     core
+``pclk``  10 ns     10 ns      300 ps setup, 8 ps hold    asynchronous
+========  ========  =========  =========================  ============
+
+Sign-off corners are the kit's SS (setup, 0.63 V, 100 C), TT and FF (hold),
+with 5% on-chip variation on cells and nets and 10% on the macro.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+two-flop reset synchronizer in their own domain. All other flops have a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The four
+synchronizer flops are the only flops outside the scan chains.
+
+The register file, the tables and all pass state are in the ``clk`` domain.
+``acq_apb_if`` holds each request (address, write data, direction) in
+registers and passes it with a four-phase request and acknowledge handshake
+through ``acq_sync``. The core answers with held read data and an error flag.
+The core side is a level responder: it serves a request when the synchronized
+request is high and its acknowledge is low, and lowers the acknowledge when the
+request is low. Its synchronizer, acknowledge, error flag and read data hold
+are outside the core reset, so the handshake keeps answering during a core
+reset. These are the only crossings, and each data path across them is bounded
+by ``set_max_delay`` of one core period. The held request is stable for at
+least two ``clk`` cycles before the synchronized request rises, and the held
+answer likewise before the synchronized acknowledge rises.
+
+Scan and clock gating
+---------------------
+
+Full scan has 16 chains. Chain 15 holds the ``pclk`` flops, chains 0 to 14 the
+``clk`` flops balanced by count, so no chain changes clock. Flops are swapped
+for scan flops after the floorplan and stitched by location after the first
+global placement. In ``shift`` mode ``scan_en`` is 1, both clocks run at
+100 MHz and both resets are held inactive.
+
+Every clock gate is an ``acq_icg`` whose test enable is ``scan_en``, and every
+gate's enable includes the synchronized reset, so that registers behind a gate
+take their synchronous reset.
+
+================================  =======================================================
+Gated group                       Enable
+================================  =======================================================
+lane input stages                 beat acceptance (and the stage's valid tag)
+previous and differential banks   the last-block tag at their stage
+differential datapath             the last-block tag at its stage
+lane lists                        the last-dwell tag at insertion, list clear, merge pops
+merge and report                  merge active or report outstanding
+tables and configuration          APB writes to them
+================================  =======================================================
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 wide to 1 high. Its core is sized for 52%
+utilization of the cells after the scan swap, the tap cells and the macros, as
+the sign-off command counts it. With about 7,500 um2 of cells and taps and
+20 x 281 um2 = 5,620 um2 of macros, the core is 13,120 / 0.52 = 25,230 um2,
+about 188 x 134 um. The floorplan script derives the size from the
+synthesized netlist, scaled for the scan swap and the taps.
+
+The die is cut into four lane slices of about 47 um from west to east, lane 0
+at the west. The current banks stand in a row along the north edge, the
+previous and differential banks in a row along the south edge, so the
+differential multipliers sit in the middle band between the two banks they
+read. Within a slice the two macros of a bank face each other across a pin
+channel of about 8 um (``u_cur0`` mirrored with its pins east, ``u_cur1``
+unmirrored with its pins west), and ``u_diff`` has a channel of its own beside
+``u_prev1``. No macro is rotated, because its pins are on M4, which runs
+horizontally.
+
+The correlator pins are spread along the west edge with the input registers at
+the edge, and each lane's 64 bits run east to its slice. The merge and the
+report registers sit at the east edge, mid-height. The APB interface, the
+register file and the sign sequencer sit at the north centre, where a gap in the
+north row lets the APB pins in. ``clk``, ``rst_n`` and the scan ports are on the
+south edge.
+
+Routing layers and power
+------------------------
+
+Signals route on M2 to M7, and M8 and M9 carry power only. The chip top takes a
+third of the block's M7 tracks for the RF sample buses and fabric that cross
+the block. The technology setup states that fraction, and the floorplan lays it
+out as evenly spaced vertical M7 blockages over the whole block, which neither
+signals nor the grid use.
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 connections only outside
+the reserved bands, and an M8 and M9 mesh, with the supply pins on M9. The
+macros' M4 supply stripes are strapped from M5. Static drop is at most 2% of
+the supply on each rail at the workload's power, with 1.5 mW added for each
+macro.
+
+Verification
+------------
+
+The bit-exact reference model is the SystemVerilog package
+``acq_model_pkg``, used by the testbench's scoreboard. The E5 pilot secondary
+codes are 100 chips of 1 ms, one per satellite and sideband. Over a full period
+their autocorrelation sidelobes are 0, +/-4 or +/-8, and over a partial period
+the sidelobes grow (up to 24 for 50 chips and 21 for 25 chips), as described in
+"Galileo E5 Signal Acquisition using Intermediate Coherent Integration Time",
+sections 2.3 and 3.3. A 20 ms interval spans a fifth of the code, so the
+acquisition depends on the partial correlation. The reference documents do not
+list the codes, so the test codes are generated by the project, and the model's
+own check requires that a pass run with a wrong code phase gives a lower peak
+than the right one.
