@@ -168,11 +168,14 @@ is released on the second ``clk`` edge after ``rst_n`` rises.
 
 The APB side keeps answering during a core reset. A request that reaches the
 core while it is in reset completes with ``apb_pslverr`` high and has no
-effect. Every transfer completes exactly once. A transfer whose setup phase
-starts after ``rst_n`` has risen is served normally. A transfer that completes
-while ``rst_n`` is low ends with an error. A transfer that overlaps the release
-may end either way, with the rule above. The reset clears the effect of every
-write that was served before it.
+effect. Every transfer completes exactly once, and one that ends with
+``apb_pslverr`` high has no effect. A transfer whose setup phase starts after
+``rst_n`` has risen is served normally. A transfer that starts and completes
+while ``rst_n`` is low ends with an error. A transfer that was served just
+before ``rst_n`` fell can complete during the reset without an error, because
+its answer was already on the way back, and the reset then clears its effect.
+A transfer that overlaps the assertion or the release may end either way, with
+these rules.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
