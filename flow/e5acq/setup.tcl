@@ -1,0 +1,37 @@
+set block(top) e5acq
+set block(macro) fakeregfile_128x64
+
+# outline
+set block(utilization) 0.52
+set block(aspect) 1.4
+set block(core_margin) 2.16
+
+# macros
+set block(pin_channel) 8.0
+set block(halo_x) [expr {$block(pin_channel) / 2.0}]
+set block(halo_y) 1.08
+set block(apb_gap) 24.0
+set block(south_rows) 4
+set block(north_banks) {u_cur0 MY u_cur1 R0}
+set block(south_banks) {u_prev0 MY u_prev1 R0 u_diff R0}
+
+# taps
+set block(tap_distance) 25
+
+# m7 reservation, in tracks
+set block(m7_period) 96
+
+# pins, by edge
+set block(pins,west) {cor_valid cor_ready cor_data*}
+set block(pins,east) {pk_valid pk_ready pk_data*}
+set block(pins,north) {pclk presetn apb_*}
+set block(pins,south) {clk rst_n scan_en scan_in* scan_out*}
+set block(pin_span,east) 40.0
+set block(pin_span,north) 20.0
+set block(pin_span,south) 40.0
+
+# scan
+set block(chains) 16
+
+# placement
+set block(place_density) 0.60

@@ -1,0 +1,25 @@
+run,lanes,stage,cells,taps,utilization_pct,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
+synth-l4-1,4,synthesis,37774,,,-82.9,,,,,10620.7,synth_lanes.rst
+synth-l3-1,3,synthesis,28898,,,,,,,,,synth_lanes.rst
+place-l4-1,4,placement,,1888,52.70,-3.7,-7.0,,0.099,,11620,place_utilization.rst
+place-l4-2,4,placement,,1894,51.93,-80.7,-361.9,,0.099,,11563,place_timing.rst
+place-l4-3,4,placement,40078,1894,51.93,59.6,0.0,,0.099,,11592,place_timing.rst
+place-l3-1,3,placement,31031,1900,,-152.9,-1525.1,,,,8891,place_timing.rst
+synth-l4-2,4,synthesis,37969,,,-54.1,,,,,10665.2,place_timing.rst
+synth-l3-2,3,synthesis,28916,,,-72.7,,,,,8106.8,place_timing.rst
+place-l3-2,3,placement,30719,1905,,-48.3,-87.6,,,,8876,place_timing.rst
+place-l4-4,4,placement,40323,1899,51.91,44.0,0.0,,0.099,,11643,synth_lanes.rst
+cts-l4-1,4,clock tree,43307,1899,,33.5,0.0,5.2,,,11996,
+synth-l4-3,4,synthesis,34588,,,-50.9,,,,,10343.0,synth_lanes.rst
+synth-l3-3,3,synthesis,26854,,,-76.8,,,,,7906.3,synth_lanes.rst
+place-l4-5,4,placement,37022,1761,51.99,73.7,0.0,,0.0995,,11328,place_timing.rst
+place-l3-3,3,placement,28685,1880,,102.3,0.0,,,,8690,synth_lanes.rst
+cts-l4-2,4,clock tree,40234,1761,,70.3,0.0,5.3,,,11635,place_timing.rst
+synth-l4-4,4,synthesis,34531,,,-33.9,,,,,10336.1,place_timing.rst
+place-l4-6,4,placement,36805,1761,51.96,59.6,0.0,,0.099,,11266,place_timing.rst
+cts-l4-3,4,clock tree,40157,1761,,41.5,0.0,5.5,,,11629,place_timing.rst
+synth-l4-5,4,synthesis,34545,,,-16.7,,,,,10344.8,synth_lanes.rst
+synth-l3-4,3,synthesis,26958,,,3.7,,,,,7910.7,synth_lanes.rst
+place-l4-7,4,placement,36816,1761,52.00,80.2,0.0,,0.0995,,11308,place_timing.rst
+place-l3-4,3,placement,28754,1880,,73.0,0.0,,,,8679,synth_lanes.rst
+cts-l4-4,4,clock tree,40594,1761,,62.6,0.0,5.3,,,11661,place_timing.rst
