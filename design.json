@@ -31,7 +31,20 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps +seed=2",
+      "+test=core_reset +seed=3 +pclk_phase=5.55",
+      "+test=apb_reset +seed=4 +pclk_phase=7.91",
+      "+test=refused +seed=5 +pclk_phase=1.29",
+      "+test=ties +seed=6",
+      "+test=saturation +seed=7",
+      "+test=limits +seed=8",
+      "+test=tail +seed=9",
+      "+test=ghost +seed=10",
+      "+test=reset_sweep +seed=11",
+      "+test=readback +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/acq_model_pkg.sv",

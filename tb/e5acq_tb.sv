@@ -1,0 +1,1453 @@
+module e5acq_tb;
+
+  import acq_pkg::*;
+  import acq_model_pkg::*;
+
+  localparam real PCLK_PERIOD = 10.0;
+  localparam int APB_WAIT_LIMIT = 10;
+  localparam int APB_HANG_LIMIT = 200;
+
+  localparam bit [11:0] ADDR_CTRL = 12'h000;
+  localparam bit [11:0] ADDR_STATUS = 12'h004;
+  localparam bit [11:0] ADDR_CONFIG = 12'h008;
+  localparam bit [11:0] ADDR_TAG = 12'h00C;
+  localparam bit [11:0] ADDR_PILOT_A = 12'h100;
+  localparam bit [11:0] ADDR_PILOT_B = 12'h110;
+  localparam bit [11:0] ADDR_SYMBOL = 12'h200;
+  localparam int REGISTER_COUNT = 28;
+  localparam int SWEEP_RESET_CYCLES = 40;
+
+  typedef enum int {IDLE, ARMED, RUN, TAIL, REPORT, ABORTING} pass_state_t;
+
+  real period_ns = 1.0;
+  real pclk_phase = 3.137;
+  string test = "workload";
+  int seed = 1;
+  bit short_run = 0;
+  int errors = 0;
+
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  logic cor_valid = 0;
+  logic cor_ready;
+  logic [255:0] cor_data = '0;
+  logic pk_valid;
+  logic pk_ready = 0;
+  logic [63:0] pk_data;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  e5acq dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cor_valid   (cor_valid),
+    .cor_ready   (cor_ready),
+    .cor_data    (cor_data),
+    .pk_valid    (pk_valid),
+    .pk_ready    (pk_ready),
+    .pk_data     (pk_data),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("pclk_phase=%f", pclk_phase));
+    #(pclk_phase);
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // bench state
+  acq_random random = new(1);
+  acq_model model = new();
+  acq_config shadow = new();
+  acq_stimulus stimulus;
+  pass_state_t state = IDLE;
+  pass_state_t aborted_state = IDLE;
+  longint edge_count = 0;
+  longint watchdog_edges = 400000;
+  longint report_edge = 0;
+  longint first_beat_edge = 0;
+  int edges_since_release = 0;
+  int rank = 0;
+  bit [63:0] expected_report[LIST_DEPTH];
+  bit [63:0] last_report[LIST_DEPTH];
+  bit core_checks = 0;
+  bit apb_checks = 0;
+  bit ready_fell = 0;
+  bit valid_fell = 0;
+  longint ready_fell_edge = 0;
+  longint request_edge = 0;
+  longint accept_edge = 0;
+  bit sweep_error = 0;
+  int passes_done = 0;
+  int beats_checked = 0;
+  int report_beats_checked = 0;
+  int transfers = 0;
+  real min_beats_per_cycle = 1.0e9;
+
+  // stream and report drivers
+  bit stream_on = 0;
+  int stream_index = 0;
+  int stream_limit = 0;
+  int stream_stop = 0;
+  int stream_cached = -1;
+  bit [255:0] stream_beat = '0;
+  int gap_percent = 0;
+  bit gap_bursts = 0;
+  bit gap_active = 0;
+  int ready_percent = 100;
+  bit hold_report = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $error("[%s] %s", test, message);
+  endfunction
+
+  function automatic bit [255:0] garbage();
+    return {random.next(), random.next(), random.next(), random.next(), random.next(), random.next(),
+            random.next(), random.next()};
+  endfunction
+
+  // core outputs in every cycle
+  function automatic void check_core_outputs();
+    if ($isunknown({cor_ready, pk_valid, pk_data})) begin
+      fail($sformatf("unknown core output: cor_ready %b pk_valid %b pk_data %h", cor_ready, pk_valid, pk_data));
+    end
+    if (!pk_valid && pk_data != '0) begin
+      fail($sformatf("pk_data %h while pk_valid is low", pk_data));
+    end
+    if (!rst_n && (cor_ready || pk_valid)) begin
+      fail($sformatf("cor_ready %b pk_valid %b at an edge with rst_n low", cor_ready, pk_valid));
+    end
+    if (rst_n && edges_since_release <= 2 && (cor_ready || pk_valid)) begin
+      fail($sformatf("cor_ready %b pk_valid %b at edge %0d after rst_n rose", cor_ready, pk_valid,
+                     edges_since_release));
+    end
+  endfunction
+
+  function automatic void track_pass();
+    bit accepted = cor_valid && cor_ready;
+    bit taken = pk_valid && pk_ready;
+
+    case (state)
+      IDLE: begin
+        if (cor_ready) begin
+          fail("cor_ready high while idle");
+        end
+        if (pk_valid) begin
+          fail($sformatf("pk_valid high with no report due (%s)", beat_text(pk_data)));
+        end
+      end
+      ARMED: begin
+        if (pk_valid) begin
+          fail("pk_valid high before the pass started");
+        end
+        if (cor_ready) begin
+          state = RUN;
+        end
+      end
+      RUN: begin
+        if (!cor_ready) begin
+          fail($sformatf("cor_ready low in the dwell after %0d of %0d beats", model.beats_taken, model.total_beats()));
+        end
+        if (pk_valid) begin
+          fail("pk_valid high during the dwell");
+        end
+      end
+      TAIL: begin
+        if (cor_ready) begin
+          fail($sformatf("cor_ready high at edge n+%0d after the dwell's last beat", edge_count - report_edge + 16));
+        end
+        if (edge_count < report_edge && pk_valid) begin
+          fail($sformatf("pk_valid high at edge n+%0d, expected first at n+16", edge_count - report_edge + 16));
+        end
+        if (edge_count == report_edge) begin
+          if (!pk_valid) begin
+            fail("pk_valid low at edge n+16");
+          end
+          state = REPORT;
+          rank = 0;
+        end
+      end
+      REPORT: begin
+        if (cor_ready) begin
+          fail("cor_ready high during the report");
+        end
+        if (!pk_valid) begin
+          fail($sformatf("pk_valid fell before rank 7 was taken (rank %0d)", rank));
+        end
+      end
+      ABORTING: begin
+        if (!cor_ready && !ready_fell) begin
+          ready_fell_edge = edge_count;
+        end
+        if (!cor_ready) begin
+          ready_fell = 1;
+        end else if (ready_fell || aborted_state != RUN) begin
+          fail("cor_ready high after it fell for the abort");
+        end
+        if (!pk_valid) begin
+          valid_fell = 1;
+        end else if (valid_fell || aborted_state != REPORT) begin
+          fail("pk_valid high after it fell for the abort");
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    if (pk_valid && (state == REPORT || (state == ABORTING && aborted_state == REPORT))) begin
+      if (pk_data != expected_report[rank]) begin
+        fail($sformatf("report beat %0d: expected %s, seen %s", rank, beat_text(expected_report[rank]),
+                       beat_text(pk_data)));
+      end
+    end
+
+    if (accepted) begin
+      accept_edge = edge_count;
+      if (state == RUN) begin
+        model.accept(cor_data);
+        beats_checked++;
+        if (model.beats_taken == 1) begin
+          first_beat_edge = edge_count;
+        end
+        if (model.done) begin
+          real ratio = real'(model.beats_taken) / real'(edge_count - first_beat_edge + 1);
+          if (ratio < min_beats_per_cycle) begin
+            min_beats_per_cycle = ratio;
+          end
+          if (model.failure != "") begin
+            fail(model.failure);
+          end
+          expected_report = model.report;
+          report_edge = edge_count + 16;
+          state = TAIL;
+        end
+      end else if (state != ABORTING) begin
+        fail("beat accepted with no dwell running");
+      end
+    end
+
+    if (taken && (state == REPORT || (state == ABORTING && aborted_state == REPORT && !valid_fell))) begin
+      report_beats_checked++;
+      rank++;
+      if (rank == LIST_DEPTH) begin
+        last_report = expected_report;
+        passes_done++;
+        if (state == REPORT) begin
+          state = IDLE;
+        end else begin
+          aborted_state = IDLE;
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    edge_count++;
+    if (core_checks) begin
+      check_core_outputs();
+      track_pass();
+    end
+    if (rst_n) begin
+      edges_since_release++;
+    end else begin
+      edges_since_release = 0;
+    end
+    if (edge_count > watchdog_edges) begin
+      fail($sformatf("watchdog: no end after %0d clk cycles", edge_count));
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+
+    // correlator stream
+    if (cor_valid && cor_ready) begin
+      stream_index++;
+    end
+    if (gap_bursts) begin
+      if (random.chance(2)) begin
+        gap_active = !gap_active;
+      end
+    end else begin
+      gap_active = random.chance(gap_percent);
+    end
+    if (stream_on && !gap_active && stream_index < stream_stop) begin
+      if (stream_index != stream_cached) begin
+        stream_beat = stream_index < stream_limit ? stimulus.beat_data(stream_index) : garbage();
+        stream_cached = stream_index;
+      end
+      cor_valid <= 1'b1;
+      cor_data <= stream_beat;
+    end else begin
+      cor_valid <= 1'b0;
+      cor_data <= garbage();
+    end
+
+    // report backpressure
+    pk_ready <= !hold_report && random.chance(ready_percent);
+  end
+
+  // apb outputs in every cycle
+  always @(posedge pclk) begin
+    if (apb_checks) begin
+      if ($isunknown({apb_pready, apb_pslverr, apb_prdata})) begin
+        fail($sformatf("unknown APB output: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata));
+      end
+      if (!presetn && apb_pready) begin
+        fail("apb_pready high with presetn low");
+      end
+      if (!apb_pready && (apb_prdata != '0 || apb_pslverr)) begin
+        fail($sformatf("apb_prdata %h apb_pslverr %b without apb_pready", apb_prdata, apb_pslverr));
+      end
+      if (apb_pready && !(apb_psel && apb_penable)) begin
+        fail("apb_pready high outside an access phase");
+      end
+      if (apb_pready && apb_pwrite && apb_prdata != '0) begin
+        fail($sformatf("apb_prdata %h on a write", apb_prdata));
+      end
+    end
+  end
+
+  // apb master
+  // inputs change 1 ns after the pclk edge, so that every simulator samples the same values
+  // one process does every transfer, because the simulator copies a task's body into each caller
+  bit request_pending = 0;
+  bit request_write = 0;
+  bit request_at_once = 0;
+  bit [11:0] request_address = '0;
+  bit [31:0] request_data = '0;
+  logic [31:0] response_data;
+  logic response_error;
+  bit response_dropped;
+  real response_time;
+  bit response_cor_ready;
+
+  initial begin
+    forever begin
+      int cycles;
+      wait (request_pending);
+      cycles = 0;
+      response_dropped = 0;
+      response_data = '0;
+      response_error = 0;
+      if (!request_at_once) begin
+        @(posedge pclk);
+        #1.0;
+      end
+      apb_psel = 1'b1;
+      request_edge = edge_count;
+      apb_penable = 1'b0;
+      apb_pwrite = request_write;
+      apb_paddr = request_address;
+      apb_pwdata = request_write ? request_data : random.next();
+      @(posedge pclk);
+      if (!presetn) begin
+        response_dropped = 1;
+      end else begin
+        #1.0;
+        apb_penable = 1'b1;
+        forever begin
+          @(posedge pclk);
+          cycles++;
+          if (!presetn) begin
+            response_dropped = 1;
+            break;
+          end
+          if (apb_pready) begin
+            break;
+          end
+          if (cycles == APB_HANG_LIMIT) begin
+            fail($sformatf("APB %s of %03h never completed", request_write ? "write" : "read", request_address));
+            break;
+          end
+        end
+      end
+      response_time = $realtime;
+      response_cor_ready = cor_ready;
+      if (!response_dropped) begin
+        transfers++;
+        response_data = apb_prdata;
+        response_error = apb_pslverr;
+        if (cycles > APB_WAIT_LIMIT) begin
+          fail($sformatf("APB %s of %03h took %0d access cycles", request_write ? "write" : "read",
+                         request_address, cycles));
+        end
+      end
+      #1.0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = random.next()[0];
+      apb_paddr = 12'(random.next());
+      apb_pwdata = random.next();
+      request_pending = 0;
+    end
+  end
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                            input bit at_once, output logic [31:0] read_data, output logic error, output bit dropped);
+    request_write = write;
+    request_address = address;
+    request_data = write_data;
+    request_at_once = at_once;
+    request_pending = 1;
+    wait (!request_pending);
+    read_data = response_data;
+    error = response_error;
+    dropped = response_dropped;
+  endtask
+
+  // register expectations
+  function automatic bit is_table(bit [11:0] word);
+    return (word >= ADDR_PILOT_A && word <= ADDR_PILOT_B + 12'hC) || (word >= ADDR_SYMBOL && word <= ADDR_SYMBOL + 12'h3C);
+  endfunction
+
+  function automatic bit [11:0] register_address(int index);
+    if (index < 4) begin
+      return 12'(4 * index);
+    end
+    if (index < 12) begin
+      return ADDR_PILOT_A + 12'(4 * (index - 4));
+    end
+    return ADDR_SYMBOL + 12'(4 * (index - 12));
+  endfunction
+
+  function automatic bit busy();
+    return state != IDLE;
+  endfunction
+
+  function automatic void predict_read(bit [11:0] address, output bit [31:0] data, output bit error, output bit known);
+    bit [11:0] word = {address[11:2], 2'b00};
+    data = '0;
+    error = 0;
+    known = 1;
+    if (word == ADDR_CTRL) begin
+      data = '0;
+    end else if (word == ADDR_STATUS) begin
+      case (state)
+        IDLE: data = 32'h0;
+        RUN: begin
+          data = 32'h3;
+          known = model.total_beats() - model.beats_taken > 300;
+        end
+        REPORT: begin
+          data = 32'h5;
+          known = hold_report;
+        end
+        default: known = 0;
+      endcase
+    end else if (word == ADDR_CONFIG) begin
+      data = shadow.config_word();
+    end else if (word == ADDR_TAG) begin
+      data = shadow.tag;
+    end else if (word >= ADDR_PILOT_A && word <= ADDR_PILOT_A + 12'hC) begin
+      data = shadow.pilot_word(0, int'(word - ADDR_PILOT_A) / 4);
+    end else if (word >= ADDR_PILOT_B && word <= ADDR_PILOT_B + 12'hC) begin
+      data = shadow.pilot_word(1, int'(word - ADDR_PILOT_B) / 4);
+    end else if (word >= ADDR_SYMBOL && word <= ADDR_SYMBOL + 12'h3C) begin
+      data = shadow.symbol_word(int'(word - ADDR_SYMBOL) / 4);
+    end else begin
+      error = 1;
+    end
+  endfunction
+
+  function automatic bit predict_write_error(bit [11:0] address, bit [31:0] data);
+    bit [11:0] word = {address[11:2], 2'b00};
+    if (word == ADDR_CTRL) begin
+      return data[0] && !data[1] && busy();
+    end
+    if (word == ADDR_CONFIG) begin
+      return busy() || data[6:0] > 99 || data[14:8] < 2 || data[14:8] > 64;
+    end
+    if (word == ADDR_TAG || is_table(word)) begin
+      return busy();
+    end
+    return 1;
+  endfunction
+
+  function automatic void apply_write(bit [11:0] address, bit [31:0] data);
+    bit [11:0] word = {address[11:2], 2'b00};
+    if (word == ADDR_CONFIG) begin
+      shadow.set_config_word(data);
+    end else if (word == ADDR_TAG) begin
+      shadow.tag = data;
+    end else if (word >= ADDR_PILOT_A && word <= ADDR_PILOT_A + 12'hC) begin
+      shadow.set_pilot_word(0, int'(word - ADDR_PILOT_A) / 4, data);
+    end else if (word >= ADDR_PILOT_B && word <= ADDR_PILOT_B + 12'hC) begin
+      shadow.set_pilot_word(1, int'(word - ADDR_PILOT_B) / 4, data);
+    end else if (word >= ADDR_SYMBOL && word <= ADDR_SYMBOL + 12'h3C) begin
+      shadow.set_symbol_word(int'(word - ADDR_SYMBOL) / 4, data);
+    end
+  endfunction
+
+  // force_error: -1 predicts the outcome, 0 or 1 states it
+  task automatic write_register(bit [11:0] address, bit [31:0] data, int force_error = -1);
+    bit [31:0] read_data;
+    bit error;
+    bit dropped;
+    bit expect_error = force_error < 0 ? predict_write_error(address, data) : force_error[0];
+    apb_access(1, address, data, 0, read_data, error, dropped);
+    if (error != expect_error) begin
+      fail($sformatf("write %03h = %08h in state %s: pslverr %b, expected %b", address, data, state.name(), error,
+                     expect_error));
+    end
+    if (!error && address[11:2] != ADDR_CTRL[11:2]) begin
+      apply_write(address, data);
+    end
+  endtask
+
+  task automatic read_register(bit [11:0] address, int force_error = -1);
+    logic [31:0] data;
+    logic error;
+    bit dropped;
+    bit [31:0] expect_data;
+    bit expect_error;
+    bit known;
+    predict_read(address, expect_data, expect_error, known);
+    if (force_error >= 0) begin
+      expect_error = force_error[0];
+    end
+    if (expect_error) begin
+      expect_data = '0;
+      known = 1;
+    end
+    apb_access(0, address, '0, 0, data, error, dropped);
+    if (error !== expect_error) begin
+      fail($sformatf("read %03h in state %s: pslverr %b, expected %b", address, state.name(), error, expect_error));
+    end else if (known && data !== expect_data) begin
+      fail($sformatf("read %03h in state %s: %08h, expected %08h", address, state.name(), data, expect_data));
+    end
+  endtask
+
+  task automatic read_all_registers();
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      read_register(register_address(index));
+    end
+  endtask
+
+  task automatic program_config(acq_config cfg);
+    write_register(ADDR_CONFIG, cfg.config_word() | (random.next() & 32'hFF00_8080));
+    write_register(ADDR_TAG, cfg.tag);
+    for (int word = 0; word < 4; word++) begin
+      bit [31:0] spare = word == 3 ? random.next() << 4 : '0;
+      write_register(ADDR_PILOT_A + 12'(4 * word), cfg.pilot_word(0, word) | spare);
+      write_register(ADDR_PILOT_B + 12'(4 * word), cfg.pilot_word(1, word) | spare);
+    end
+    for (int word = 0; word < 16; word++) begin
+      write_register(ADDR_SYMBOL + 12'(4 * word), cfg.symbol_word(word));
+    end
+  endtask
+
+  // passes
+  task automatic begin_stream(acq_stimulus source, int stop_at = -1);
+    @(negedge clk);
+    stimulus = source;
+    stream_index = 0;
+    stream_cached = -1;
+    stream_limit = BEATS_PER_INTERVAL * shadow.intervals;
+    stream_stop = stop_at < 0 ? 1 << 30 : stop_at;
+    stream_on = 1;
+  endtask
+
+  task automatic stop_stream();
+    @(negedge clk);
+    stream_on = 0;
+  endtask
+
+  task automatic start_pass(acq_stimulus source, int stop_at = -1);
+    bit [31:0] data;
+    bit error;
+    bit dropped;
+    begin_stream(source, stop_at);
+    model.start(shadow);
+    state = ARMED;
+    apb_access(1, ADDR_CTRL, 32'h1, 0, data, error, dropped);
+    if (error) begin
+      fail("start refused while idle");
+    end
+    if (!cor_ready) begin
+      fail("cor_ready low at the end of the start write");
+    end
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    int cycles = 0;
+    while (state != IDLE) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("%s did not end within %0d cycles (state %s, %0d beats, rank %0d)", what, limit, state.name(),
+                       model.beats_taken, rank));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_beats(int count);
+    int cycles = 0;
+    while (state inside {ARMED, RUN} && model.beats_taken < count && cycles < 200000) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (model.beats_taken < count) begin
+      fail($sformatf("stream stalled at %0d beats, waiting for %0d", model.beats_taken, count));
+    end
+  endtask
+
+  task automatic wait_report_rank(int taken);
+    int cycles = 0;
+    while (!(state == REPORT && rank >= taken) && cycles < 200000) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (state != REPORT) begin
+      fail($sformatf("no report in progress, waiting for rank %0d", taken));
+    end
+  endtask
+
+  task automatic run_pass(acq_config cfg, acq_stimulus source);
+    int reports = passes_done;
+    program_config(cfg);
+    start_pass(source);
+    wait_idle(BEATS_PER_INTERVAL * cfg.intervals * 20 + 2000, "pass");
+    if (passes_done != reports + 1) begin
+      fail("pass ended without its report");
+    end
+  endtask
+
+  task automatic abort_pass(bit [31:0] ctrl_value = 32'h2);
+    bit [31:0] data;
+    bit error;
+    bit dropped;
+    aborted_state = state;
+    ready_fell = 0;
+    valid_fell = 0;
+    if (state != IDLE) begin
+      state = ABORTING;
+    end
+    apb_access(1, ADDR_CTRL, ctrl_value, 0, data, error, dropped);
+    if (error) begin
+      fail($sformatf("abort %08h refused", ctrl_value));
+    end
+    if (cor_ready || pk_valid) begin
+      fail($sformatf("cor_ready %b pk_valid %b at the end of the abort write", cor_ready, pk_valid));
+    end
+    state = IDLE;
+    model.drop();
+    stream_on = 0;
+  endtask
+
+  function automatic void add_random_signals(acq_stimulus source, int count, int low, int high);
+    for (int index = 0; index < count; index++) begin
+      int bin = random.range(0, BINS - 1);
+      int amplitude = random.range(low, high);
+      int angle = random.range(0, 7);
+      int vector_i = angle < 2 ? amplitude : angle < 4 ? -amplitude : angle < 6 ? amplitude / 2 : -amplitude / 2;
+      int vector_q = angle % 2 == 0 ? amplitude / 2 : -amplitude;
+      bit flip = random.chance(30);
+      source.add_signal(bin, vector_i, vector_q, flip, flip);
+    end
+  endfunction
+
+  function automatic bit report_holds(int bin);
+    for (int index = 0; index < LIST_DEPTH; index++) begin
+      if (int'(last_report[index][27:19]) == bin) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // resets
+  task automatic assert_core_reset();
+    rst_n = 0;
+    shadow = new();
+    model.drop();
+    if (state != ARMED) begin
+      state = IDLE;
+    end
+    rank = 0;
+    #0.01;
+    if (core_checks && (cor_ready || pk_valid || pk_data != '0)) begin
+      fail($sformatf("cor_ready %b pk_valid %b pk_data %h 10 ps after rst_n fell", cor_ready, pk_valid, pk_data));
+    end
+  endtask
+
+  task automatic core_reset(real assert_phase, int cycles, real release_phase);
+    @(posedge clk);
+    #(assert_phase * period_ns);
+    assert_core_reset();
+    repeat (cycles) @(posedge clk);
+    #(release_phase * period_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic assert_apb_reset();
+    presetn = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    #0.01;
+    if (apb_checks && apb_pready) begin
+      fail("apb_pready still high 10 ps after presetn fell");
+    end
+  endtask
+
+  task automatic power_up();
+    rst_n = 0;
+    presetn = 0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    core_checks = 1;
+    repeat (2) @(posedge pclk);
+    #1.3;
+    apb_checks = 1;
+    presetn = 1;
+    #(3.4 * period_ns);
+    rst_n = 1;
+    repeat (2) @(posedge pclk);
+  endtask
+
+  // start a pass with the reset configuration in the first cycle after rst_n rises
+  task automatic restart_at_once(acq_stimulus source);
+    bit [31:0] data;
+    bit error;
+    bit dropped;
+    stimulus = source;
+    stream_index = 0;
+    stream_cached = 0;
+    stream_beat = source.beat_data(0);
+    stream_limit = BEATS_PER_INTERVAL * shadow.intervals;
+    stream_stop = 1 << 30;
+    stream_on = 1;
+    cor_valid = 1'b1;
+    cor_data = stream_beat;
+    model.start(shadow);
+    state = ARMED;
+    apb_access(1, ADDR_CTRL, 32'h1, 1, data, error, dropped);
+    if (error) begin
+      fail("start in the first cycle after the core reset ended with pslverr");
+    end
+    if (!cor_ready) begin
+      fail("cor_ready low at the end of a start written in the first cycle after the core reset");
+    end
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    int intervals[4] = '{3, 2, 4, 3};
+    watchdog_edges = 60000;
+    for (int pass = 0; pass < 4; pass++) begin
+      acq_config cfg = satellite_config(5 + 9 * pass, random.range(0, 99), intervals[pass], random.range(3, 6),
+                                        random.range(1, 4), seed * 10 + pass);
+      acq_stimulus source = new(cfg, seed * 100 + pass, 20);
+      add_random_signals(source, 5, 15, 45);
+      program_config(cfg);
+      start_pass(source);
+      if (pass == 1) begin
+        read_register(ADDR_STATUS);
+        read_register(ADDR_CONFIG);
+        read_register(ADDR_SYMBOL + 12'h24);
+      end
+      wait_idle(BEATS_PER_INTERVAL * cfg.intervals + 1000, "workload pass");
+    end
+    $display("FIGURE beats_per_cycle %0.4f", min_beats_per_cycle);
+  endtask
+
+  // input gaps and report backpressure
+  task automatic test_gaps();
+    watchdog_edges = 60000;
+    for (int pass = 0; pass < 3; pass++) begin
+      acq_config cfg = satellite_config(40 + pass, random.range(0, 99), 2, random.range(3, 5), random.range(0, 3),
+                                        seed * 10 + pass);
+      acq_stimulus source = new(cfg, seed * 100 + pass, 30);
+      add_random_signals(source, 4, 20, 40);
+      gap_percent = pass == 0 ? 30 : 65;
+      gap_bursts = pass == 2;
+      ready_percent = pass == 0 ? 40 : 10;
+      program_config(cfg);
+      start_pass(source);
+      repeat (1000) @(negedge clk);
+      read_register(ADDR_STATUS);
+      wait_idle(40000, "pass with gaps");
+    end
+  endtask
+
+  // core reset alone
+  task automatic test_core_reset();
+    real phases[6] = '{0.05, 0.3, 0.5, 0.7, 0.95, 0.5};
+    bit [31:0] tags[3] = '{32'hFFFF_FFFF, 32'h0000_4000, 32'h0};
+    acq_config cfg;
+    acq_stimulus source;
+    bit [31:0] data;
+    bit error;
+    bit dropped;
+    watchdog_edges = 60000;
+    for (int step = 0; step < 6; step++) begin
+      acq_config reset_config = new();
+      acq_stimulus after = new(reset_config, seed + step, 20);
+      after.add_signal(8 * step + 3, 30, -20);
+      if (step % 2 == 0) begin
+        cfg = satellite_config(21 + step, 13 * step, 2, 4, 2, seed + step);
+        cfg.tag = step == 4 ? random.next() | 32'h0000_4000 : tags[step / 2];
+        source = new(cfg, seed + step, 20);
+        add_random_signals(source, 4, 20, 40);
+        program_config(cfg);
+        start_pass(source);
+        ready_percent = 50;
+        wait_report_rank(step / 2 + 1);
+      end else begin
+        wait_beats(step == 1 ? 900 : step == 3 ? 2600 : 4700);
+      end
+      core_reset(phases[step], 3 + step, phases[(step + 3) % 6]);
+      ready_percent = 100;
+      if (step % 2 == 0 || step == 5) begin
+        restart_at_once(after);
+      end else begin
+        stimulus = after;
+        stream_index = 0;
+        stream_cached = 0;
+        stream_beat = after.beat_data(0);
+        stream_limit = BEATS_PER_INTERVAL * shadow.intervals;
+        stream_stop = 1 << 30;
+        stream_on = 1;
+        cor_valid = 1'b1;
+        cor_data = stream_beat;
+        apb_access(0, ADDR_CONFIG, '0, 1, data, error, dropped);
+        if (error || data != CONFIG_RESET) begin
+          fail($sformatf("read in the first cycle after the core reset: %08h pslverr %b", data, error));
+        end
+      end
+    end
+    wait_idle(6000, "pass after a core reset");
+
+    // apb answers during a long core reset
+    @(negedge clk);
+    assert_core_reset();
+    stream_on = 0;
+    repeat (2) @(posedge pclk);
+    write_register(ADDR_CONFIG, 32'h0000_0305, 1);
+    read_register(ADDR_TAG, 1);
+    write_register(ADDR_CTRL, 32'h1, 1);
+    repeat (3) @(posedge pclk);
+    rst_n = 1;
+    repeat (3) @(posedge pclk);
+    read_register(ADDR_CONFIG);
+    read_register(ADDR_STATUS);
+
+    cfg = satellite_config(22, 77, 2, 5, 1, seed + 9);
+    source = new(cfg, seed + 9, 25);
+    add_random_signals(source, 3, 20, 40);
+    run_pass(cfg, source);
+  endtask
+
+  // apb reset alone
+  task automatic test_apb_reset();
+    real offsets[7] = '{2.0, 9.0, 14.0, 21.0, 28.0, 36.0, 44.0};
+    acq_config cfg = satellite_config(30, 42, 3, 4, 2, seed);
+    acq_stimulus source = new(cfg, seed, 20);
+    bit [31:0] data;
+    bit error;
+    bit dropped;
+    watchdog_edges = 40000;
+    add_random_signals(source, 4, 20, 40);
+    program_config(cfg);
+    start_pass(source);
+    for (int step = 0; step < 7; step++) begin
+      repeat (400) @(negedge clk);
+      @(posedge pclk);
+      fork
+        begin
+          case (step % 3)
+            0: apb_access(0, ADDR_STATUS, '0, 0, data, error, dropped);
+            1: apb_access(1, ADDR_TAG, random.next(), 0, data, error, dropped);
+            default: apb_access(1, ADDR_CTRL, 32'h0, 0, data, error, dropped);
+          endcase
+        end
+        begin
+          #(PCLK_PERIOD + offsets[step]);
+          assert_apb_reset();
+          repeat (2 + step % 2) @(posedge pclk);
+          #(1.0 + 0.7 * step);
+          presetn = 1;
+        end
+      join
+      // the slave must take a transfer in the first cycle after presetn rises
+      apb_access(0, ADDR_CONFIG, '0, 1, data, error, dropped);
+      if (error || data != shadow.config_word()) begin
+        fail($sformatf("first read after APB reset %0d: %08h pslverr %b, expected %08h", step, data, error,
+                       shadow.config_word()));
+      end
+      read_register(ADDR_TAG);
+    end
+    read_register(ADDR_STATUS);
+    wait_idle(10000, "pass across APB resets");
+
+    // a configuration write cut by the APB reset may land or not
+    for (int step = 0; step < 3; step++) begin
+      bit [31:0] old_value = shadow.config_word();
+      bit [31:0] after_write = 32'h0034_0A00 | 32'(step * 7);
+      @(posedge pclk);
+      fork
+        apb_access(1, ADDR_CONFIG, after_write, 0, data, error, dropped);
+        begin
+          #(PCLK_PERIOD + 12.0 + 9.0 * step);
+          assert_apb_reset();
+          repeat (2) @(posedge pclk);
+          #2.2;
+          presetn = 1;
+        end
+      join
+      apb_access(0, ADDR_CONFIG, '0, 1, data, error, dropped);
+      if (error || (data != old_value && data != after_write)) begin
+        fail($sformatf("CONFIG after a cut write: %08h pslverr %b, expected %08h or %08h", data, error, old_value,
+                       after_write));
+      end
+      shadow.set_config_word(data);
+    end
+    read_all_registers();
+
+    cfg = satellite_config(31, 5, 2, 4, 2, seed + 1);
+    source = new(cfg, seed + 1, 20);
+    add_random_signals(source, 3, 20, 40);
+    run_pass(cfg, source);
+  endtask
+
+  // refused requests and aborts
+  task automatic test_refused();
+    int abort_latency;
+    acq_config cfg;
+    acq_stimulus source;
+    watchdog_edges = 60000;
+
+    // idle controls
+    write_register(ADDR_CTRL, 32'h0);
+    write_register(ADDR_CTRL, 32'h2);
+    write_register(ADDR_CTRL, 32'h3);
+    write_register(ADDR_CTRL, 32'hFFFF_FFFE);
+    repeat (30) @(negedge clk);
+    write_register(ADDR_STATUS, 32'h1);
+    read_register(ADDR_STATUS);
+    read_register(ADDR_CTRL);
+
+    // every unmapped word below 0x400, and each register with a high address bit set
+    for (int word = 0; word < 256; word++) begin
+      bit [11:0] address = 12'(4 * word);
+      bit [31:0] unused_data;
+      bit unmapped;
+      bit known;
+      predict_read(address, unused_data, unmapped, known);
+      if (unmapped && word % 2 == 0) begin
+        read_register(address | 12'(word % 4));
+      end else if (unmapped) begin
+        write_register(address, random.next());
+      end
+    end
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      write_register(register_address(index) | 12'h400, random.next());
+      read_register(register_address(index) | 12'h800);
+    end
+    read_all_registers();
+
+    // bad configurations
+    write_register(ADDR_CONFIG, 32'h0000_0564);
+    write_register(ADDR_CONFIG, 32'h0000_057F);
+    write_register(ADDR_CONFIG, 32'h0000_0005);
+    write_register(ADDR_CONFIG, 32'h0000_0105);
+    write_register(ADDR_CONFIG, 32'h0000_4105);
+    write_register(ADDR_CONFIG, 32'h0000_7F05);
+    read_register(ADDR_CONFIG);
+    write_register(ADDR_CONFIG | 12'h3, 32'hFFF5_C063);
+    read_register(ADDR_CONFIG);
+    write_register(ADDR_CONFIG, 32'h0000_4063);
+    write_register(ADDR_CONFIG, 32'h0000_0263);
+    read_register(ADDR_CONFIG | 12'h1);
+
+    // refused while busy and while the report is pending
+    cfg = satellite_config(3, 66, 2, 4, 2, seed);
+    source = new(cfg, seed, 20);
+    add_random_signals(source, 4, 20, 40);
+    program_config(cfg);
+    start_pass(source);
+    write_register(ADDR_CONFIG, 32'h0000_0301);
+    write_register(ADDR_TAG, 32'h1234_5678);
+    write_register(ADDR_PILOT_A + 12'h4, 32'hFFFF_FFFF);
+    write_register(ADDR_PILOT_B + 12'hC, 32'h0000_000F);
+    write_register(ADDR_SYMBOL + 12'h38, 32'hA5A5_A5A5);
+    write_register(ADDR_CTRL, 32'h1);
+    write_register(ADDR_CTRL, 32'h0);
+    write_register(ADDR_STATUS, 32'h0);
+    read_register(ADDR_STATUS);
+    read_register(ADDR_CONFIG);
+    hold_report = 1;
+    wait_report_rank(0);
+    repeat (5) @(negedge clk);
+    read_register(ADDR_STATUS);
+    write_register(ADDR_CTRL, 32'h1);
+    write_register(ADDR_SYMBOL, 32'h1);
+    write_register(ADDR_CONFIG, 32'h0000_0302);
+    read_register(ADDR_STATUS);
+    hold_report = 0;
+    wait_idle(2000, "held report");
+    read_all_registers();
+
+    // abort with the stream paused at beat 57 of block 7 of interval 1
+    cfg = satellite_config(4, 19, 3, 4, 2, seed + 1);
+    source = new(cfg, seed + 1, 20);
+    add_random_signals(source, 4, 20, 40);
+    program_config(cfg);
+    start_pass(source, BEATS_PER_INTERVAL + 7 * BEATS + 57);
+    wait_beats(BEATS_PER_INTERVAL + 7 * BEATS + 57);
+    repeat (20) @(negedge clk);
+    abort_pass();
+    abort_latency = int'(ready_fell_edge - request_edge);
+    read_register(ADDR_STATUS);
+    repeat (30) @(negedge clk);
+
+    cfg = satellite_config(4, 19, 2, 4, 2, seed + 2);
+    source = new(cfg, seed + 2, 20);
+    add_random_signals(source, 4, 20, 40);
+    run_pass(cfg, source);
+
+    // abort and start in one write with the stream running
+    source = new(cfg, seed + 3, 20);
+    add_random_signals(source, 2, 20, 40);
+    start_pass(source);
+    wait_beats(BEATS + 20);
+    abort_pass(32'h3);
+    read_register(ADDR_STATUS);
+    repeat (30) @(negedge clk);
+
+    // abort after the dwell's last beat and before the report, with the last block still in the pipeline
+    source = new(cfg, seed + 6, 20);
+    add_random_signals(source, 4, 20, 40);
+    start_pass(source);
+    do begin
+      @(posedge pclk);
+    end while (model.total_beats() - model.beats_taken > abort_latency + 9);
+    abort_pass();
+    if (stream_index == BEATS_PER_INTERVAL * cfg.intervals) begin
+      $display("abort took effect about %0d cycles after the dwell's last beat",
+               request_edge + abort_latency - accept_edge - 1);
+    end else begin
+      $display("abort took effect %0d beats before the end of the dwell",
+               BEATS_PER_INTERVAL * cfg.intervals - stream_index);
+    end
+    read_register(ADDR_STATUS);
+    repeat (30) @(negedge clk);
+
+    // abort in mid-report
+    source = new(cfg, seed + 4, 20);
+    add_random_signals(source, 4, 20, 40);
+    start_pass(source);
+    ready_percent = 100;
+    wait_report_rank(3);
+    hold_report = 1;
+    repeat (3) @(negedge clk);
+    abort_pass();
+    hold_report = 0;
+    read_register(ADDR_STATUS);
+    write_register(ADDR_CTRL, 32'h2);
+    repeat (40) @(negedge clk);
+
+    cfg = satellite_config(9, 0, 2, 5, 1, seed + 5);
+    source = new(cfg, seed + 5, 20);
+    add_random_signals(source, 4, 20, 40);
+    run_pass(cfg, source);
+  endtask
+
+  // ties
+  task automatic test_ties();
+    int lane_one[9] = '{5, 9, 13, 17, 21, 25, 29, 33, 37};
+    acq_config cfg = satellite_config(12, 50, 2, 3, 1, seed);
+    acq_stimulus source = new(cfg, seed, 0);
+    watchdog_edges = 90000;
+
+    // all bins zero, so every metric ties at 0
+    run_pass(cfg, source);
+    for (int index = 0; index < LIST_DEPTH; index++) begin
+      if (last_report[index][27:0] != 28'(index << 19)) begin
+        fail($sformatf("zero input: %s, expected bin %0d key 0 hyp 0", beat_text(last_report[index]), index));
+      end
+    end
+
+    // equal pilot-only bins within lane 1 and across lanes
+    source = new(cfg, seed, 0);
+    foreach (lane_one[index]) begin
+      source.add_signal(lane_one[index], 25, 10, 0, 0, 0, 1);
+    end
+    source.add_signal(4, 25, 10, 0, 0, 0, 1);
+    source.add_signal(6, 25, 10, 0, 0, 0, 1);
+    source.add_signal(7, 25, 10, 0, 0, 0, 1);
+    source.add_signal(101, 25, 10, 0, 0, 0, 1);
+    start_pass(source);
+    wait_idle(6000, "pilot ties");
+
+    // equal metrics from either hypothesis
+    source = new(cfg, seed + 1, 0);
+    source.add_signal(3, 30, -12, 1, 1);
+    source.add_signal(10, 30, -12);
+    source.add_signal(11, 30, -12, 1, 1);
+    source.add_signal(12, -12, -30);
+    source.add_signal(400, 30, -12, 1, 1);
+    source.add_signal(402, 30, -12, 1, 0);
+    start_pass(source);
+    wait_idle(6000, "hypothesis ties");
+
+    // negative metrics under a few positive ones
+    source = new(cfg, seed + 2, 0);
+    for (int bin = 0; bin < BINS; bin++) begin
+      source.add_signal(bin, 4 + bin % 5, 3 + bin % 3, bin % 7 == 0, bin % 7 == 0, 1);
+    end
+    source.add_signal(100, 6, 2);
+    source.add_signal(262, 5, 5, 1, 1);
+    source.add_signal(403, 7, 1);
+    start_pass(source);
+    wait_idle(6000, "negative metrics");
+
+    // one lane at a time, so that all eight entries of its list reach the report
+    for (int pass = 0; pass < 2 * LANES; pass++) begin
+      int lane = pass % LANES;
+      source = new(cfg, seed + 10 + pass, 0);
+      for (int index = 0; index < 12; index++) begin
+        source.add_signal(LANES * random.range(0, BEATS - 1) + lane, random.range(6, 40), random.range(-30, 30),
+                          random.chance(30), random.chance(30));
+      end
+      start_pass(source);
+      wait_idle(6000, "single-lane pass");
+      for (int index = 0; index < LIST_DEPTH; index++) begin
+        if (last_report[index][27:19] % LANES != lane) begin
+          fail($sformatf("signal only in lane %0d, yet %s", lane, beat_text(last_report[index])));
+        end
+      end
+    end
+  endtask
+
+  // full scale and saturation
+  task automatic test_saturation();
+    acq_config cfg = satellite_config(17, 88, 3, 0, 0, seed);
+    acq_stimulus source = new(cfg, seed, 40);
+    watchdog_edges = 40000;
+    source.fill(0, -128);
+    source.fill(77, -128);
+    source.fill(511, -128);
+    source.fill(200, 127);
+    source.add_signal(50, 127, 127);
+    source.add_signal(51, -128, -128, 1, 1);
+    source.add_signal(60, 127, -127, 0, 0, 1);
+    source.add_signal(61, 100, 0);
+    run_pass(cfg, source);
+    if (last_report[0][17:0] != 18'd65534) begin
+      fail($sformatf("saturated bin: %s, expected key 65534", beat_text(last_report[0])));
+    end
+
+    // a shift of 15 rounds every sum to 0
+    cfg = satellite_config(18, 3, 2, 15, 15, seed + 1);
+    source = new(cfg, seed + 1, 127);
+    source.add_signal(50, 127, 127);
+    run_pass(cfg, source);
+
+    // shift 15 on the products keeps only their sign
+    cfg = satellite_config(19, 98, 2, 1, 15, seed + 2);
+    source = new(cfg, seed + 2, 100);
+    source.add_signal(33, 127, -127, 0, 0, 1);
+    run_pass(cfg, source);
+
+    // rounding at shift 13 and accumulation at diff shift 0
+    cfg = satellite_config(20, 45, 2, 13, 0, seed + 3);
+    source = new(cfg, seed + 3, 90);
+    source.add_signal(70, 127, 60);
+    source.add_signal(71, -127, 30, 0, 0, 1);
+    run_pass(cfg, source);
+  endtask
+
+  // longest dwells and code phase wrap
+  task automatic test_limits();
+    int intervals[3] = '{64, 52, 2};
+    int phases[3] = '{1, 1, 99};
+    watchdog_edges = 330000;
+    for (int pass = 0; pass < 3; pass++) begin
+      acq_config cfg = satellite_config(25 + pass, phases[pass], intervals[pass], 5, 6, seed * 10 + pass);
+      acq_stimulus source = new(cfg, seed * 100 + pass, 20);
+      add_random_signals(source, 4, 20, 35);
+      source.add_signal(299, 60, 30);
+      run_pass(cfg, source);
+      if (int'(last_report[0][27:19]) != 299 && pass < 2) begin
+        fail($sformatf("%0d-interval pass: rank 0 is %s, expected the strong bin 299", intervals[pass],
+                       beat_text(last_report[0])));
+      end
+    end
+  endtask
+
+  // pipeline tail
+  task automatic test_tail();
+    acq_config cfg = satellite_config(33, 7, 3, 4, 2, seed);
+    acq_stimulus source = new(cfg, seed, 15);
+    watchdog_edges = 30000;
+    source.add_signal(500, 50, 20);
+    source.add_signal(511, -45, 25, 1, 1);
+    run_pass(cfg, source);
+    if (!report_holds(500) || !report_holds(511)) begin
+      fail("bins 500 and 511 missing from the report");
+    end
+
+    cfg = satellite_config(34, 93, 3, 4, 2, seed + 1);
+    source = new(cfg, seed + 1, 20);
+    source.noise_first_beat = 120;
+    for (int bin = 480; bin < 512; bin += 3) begin
+      source.add_signal(bin, 20 + bin % 17, 10, bin % 2 == 1, bin % 2 == 1);
+    end
+    program_config(cfg);
+    start_pass(source);
+    wait_idle(9000, "tail pass");
+    for (int index = 0; index < LIST_DEPTH; index++) begin
+      if (last_report[index][27:19] < 480) begin
+        fail($sformatf("signal only in beats 120 to 127, yet %s", beat_text(last_report[index])));
+      end
+    end
+  endtask
+
+  // back-to-back passes
+  task automatic test_ghost();
+    int signal_bins[4] = '{300, 301, 77, 511};
+    acq_config cfg = satellite_config(36, 61, 2, 4, 1, seed);
+    acq_stimulus source = new(cfg, seed, 10);
+    watchdog_edges = 30000;
+    foreach (signal_bins[index]) begin
+      source.add_signal(signal_bins[index], 60, 40);
+    end
+    run_pass(cfg, source);
+
+    // absent satellite right after, then noise alone
+    for (int pass = 0; pass < 2; pass++) begin
+      source = new(cfg, seed + 1 + pass, pass == 0 ? 0 : 12);
+      start_pass(source);
+      wait_idle(6000, "pass without signal");
+      foreach (signal_bins[index]) begin
+        if (pass == 0 && report_holds(signal_bins[index])) begin
+          fail($sformatf("bin %0d of the previous pass reported again", signal_bins[index]));
+        end
+      end
+    end
+  endtask
+
+  // apb transfers across a core reset
+  task automatic test_reset_sweep();
+    bit [31:0] table_value = 32'h5A3C_96E1;
+    watchdog_edges = 120000;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = -60; offset <= SWEEP_RESET_CYCLES + 5; offset++) begin
+        real setup_time;
+        real assert_time;
+        real release_time;
+        real complete_time;
+        bit [31:0] data;
+        bit error;
+        bit dropped;
+        bit effect;
+        bit ready_at_completion;
+        string where;
+
+        @(posedge pclk);
+        setup_time = $realtime + 10.0 * PCLK_PERIOD;
+        assert_time = setup_time + (offset + 0.3) * period_ns;
+        release_time = assert_time + SWEEP_RESET_CYCLES * period_ns;
+        if (kind == 0) begin
+          state = ARMED;
+        end
+        fork
+          begin
+            #(assert_time - $realtime);
+            assert_core_reset();
+            #(release_time - $realtime);
+            rst_n = 1;
+          end
+          begin
+            #(setup_time - $realtime - 1.0);
+            if (kind == 0) begin
+              apb_access(1, ADDR_CTRL, 32'h1, 0, data, error, dropped);
+            end else begin
+              apb_access(1, ADDR_PILOT_B + 12'h8, table_value, 0, data, error, dropped);
+            end
+            complete_time = response_time;
+            ready_at_completion = response_cor_ready;
+            sweep_error = error;
+          end
+        join
+        repeat (8) @(negedge clk);
+
+        if (kind == 0) begin
+          effect = cor_ready;
+        end else begin
+          apb_access(0, ADDR_PILOT_B + 12'h8, '0, 0, data, error, dropped);
+          effect = data == table_value;
+          if (!effect && data != '0) begin
+            fail($sformatf("offset %0d: PILOT_B word 2 reads %08h after the reset", offset, data));
+          end
+        end
+        where = $sformatf("offset %0d (setup %0.3f, reset %0.3f to %0.3f, end %0.3f)", offset, setup_time,
+                          assert_time, release_time, complete_time);
+        check_sweep_step(kind, where, setup_time, assert_time, release_time, complete_time, effect,
+                         ready_at_completion);
+        if (kind == 0) begin
+          if (effect) begin
+            abort_pass();
+          end else begin
+            state = IDLE;
+          end
+        end
+        shadow = new();
+        if (kind == 1 && effect) begin
+          write_register(ADDR_PILOT_B + 12'h8, 32'h0);
+        end
+      end
+    end
+  endtask
+
+  task automatic check_sweep_step(int kind, string where, real setup_time, real assert_time, real release_time,
+                                  real complete_time, bit effect, bit ready_at_completion);
+    string what = kind == 0 ? "CTRL.start" : "table write";
+    if (complete_time < assert_time) begin
+      if (sweep_error || (kind == 0 && !ready_at_completion)) begin
+        fail($sformatf("%s done before the reset at %s: pslverr %b, cor_ready %b", what, where, sweep_error,
+                       ready_at_completion));
+      end
+      if (effect) begin
+        fail($sformatf("%s served before the reset survived it at %s", what, where));
+      end
+    end else if (complete_time < release_time) begin
+      // a transfer served just before the reset may still complete without an error, its effect cleared
+      if (effect || (setup_time > assert_time && !sweep_error)) begin
+        fail($sformatf("%s completed in reset at %s: pslverr %b, effect %b", what, where, sweep_error, effect));
+      end
+    end else if (setup_time > release_time) begin
+      if (sweep_error || !effect) begin
+        fail($sformatf("%s after the reset at %s: pslverr %b, effect %b", what, where, sweep_error, effect));
+      end
+    end else if (sweep_error && effect) begin
+      fail($sformatf("%s across the release at %s took effect with pslverr", what, where));
+    end else if (!sweep_error && !effect && setup_time > assert_time) begin
+      fail($sformatf("%s across the release at %s: no pslverr and no effect", what, where));
+    end
+  endtask
+
+  // read-back and code phase
+  task automatic test_readback();
+    acq_config cfg = satellite_config(44, 29, 3, 4, 2, seed);
+    acq_config truth;
+    acq_stimulus source;
+    int right_peak;
+    int wrong_peak;
+    string result;
+    watchdog_edges = 40000;
+
+    // after power-up
+    read_all_registers();
+    read_register(ADDR_CONFIG | 12'h2);
+
+    // after a core reset in mid-pass
+    source = new(cfg, seed, 20);
+    add_random_signals(source, 3, 20, 40);
+    program_config(cfg);
+    read_all_registers();
+    start_pass(source);
+    wait_beats(short_run ? 300 : 3000);
+    core_reset(0.4, 4, 0.6);
+    repeat (4) @(posedge pclk);
+    read_all_registers();
+    if (short_run) begin
+      return;
+    end
+
+    // model's own check, then the engine at the right and a wrong code phase
+    result = code_phase_check(right_peak, wrong_peak);
+    if (result != "") begin
+      fail({"model code phase check: ", result});
+    end
+    $display("model code phase check: right phase peak %0d, wrong phase peak %0d", right_peak, wrong_peak);
+    cfg = satellite_config(11, 37, 2, 4, 2, 5);
+    source = new(cfg, 77, 24);
+    source.add_signal(301, 18, 12);
+    run_pass(cfg, source);
+    right_peak = int'($signed(last_report[0][17:0]));
+    truth = cfg.copy();
+    cfg.phase0 = 38;
+    source = new(truth, 77, 24);
+    source.add_signal(301, 18, 12);
+    run_pass(cfg, source);
+    wrong_peak = int'($signed(last_report[0][17:0]));
+    if (wrong_peak >= right_peak) begin
+      fail($sformatf("engine peaks at %0d with a wrong code phase, %0d with the right one", wrong_peak, right_peak));
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    short_run = $test$plusargs("short");
+    random = new(32'(seed));
+    power_up();
+
+    case (test)
+      "workload": test_workload();
+      "gaps": test_gaps();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "refused": test_refused();
+      "ties": test_ties();
+      "saturation": test_saturation();
+      "limits": test_limits();
+      "tail": test_tail();
+      "ghost": test_ghost();
+      "reset_sweep": test_reset_sweep();
+      "readback": test_readback();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    repeat (20) @(negedge clk);
+    if (state != IDLE) begin
+      fail($sformatf("run ended in state %s", state.name()));
+    end
+    $display("%s: %0d reports, %0d beats, %0d report beats, %0d APB transfers, %0d clk cycles", test, passes_done,
+             beats_checked, report_beats_checked, transfers, edge_count);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
