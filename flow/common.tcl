@@ -145,3 +145,89 @@ proc load_corners {name} {
     timing_setup
     layer_setup
 }
+
+# The functional SDC holds scan_en at 0, which leaves the enable's own paths
+# untimed. Repair releases it so that its hold at the SE pins is mended as the
+# shift mode needs it, and drops its setup, which the 100 MHz shift clock
+# never binds.
+proc release_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+proc hold_scan_enable {} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+proc clock_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+# clock pins of the registers and clock gates that start or end a port path
+proc port_register_pins {} {
+    set pins {port {} gate {}}
+    set paths [concat \
+        [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1 -unique_paths_to_endpoint] \
+        [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1]]
+    foreach path $paths {
+        foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+            if {[get_property $point is_port]} {
+                continue
+            }
+            set inst [get_full_name [get_cells -of_objects $point]]
+            set clock_pin [get_pins -quiet $inst/CLK]
+            if {$clock_pin ne ""} {
+                set kind [expr {[get_pins -quiet $inst/GCLK] eq "" ? "port" : "gate"}]
+                dict set pins $kind [get_full_name $clock_pin] $clock_pin
+            }
+        }
+    }
+    return [list [dict values [dict get $pins port]] [dict values [dict get $pins gate]]]
+}
+
+# arrivals against the mean of each clock, at each corner, and clock pin slew
+proc clock_report {name} {
+    global tech block
+    file mkdir $::env(PNR_DIR)/reports
+    set report [open $::env(PNR_DIR)/reports/$name.clocks.txt w]
+    lassign [port_register_pins] port_pins gate_pins
+    set macro_pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name == $block(macro)"] -filter "is_clock"]
+    set worst_macro 0.0
+    foreach clock {clk pclk} {
+        foreach corner [list $tech(corner,setup) $tech(corner,hold)] {
+            set mean [mean_clock_arrival $clock $corner]
+            foreach {kind pins} [list port $port_pins gate $gate_pins macro $macro_pins] {
+                set worst 0.0
+                set worst_pin -
+                set count 0
+                foreach pin $pins {
+                    set arrival [clock_arrival $pin $clock $corner]
+                    if {$arrival eq ""} {
+                        continue
+                    }
+                    incr count
+                    if {abs($arrival - $mean) > abs($worst)} {
+                        set worst [expr {$arrival - $mean}]
+                        set worst_pin [get_full_name $pin]
+                    }
+                }
+                if {$kind eq "macro" && abs($worst) > abs($worst_macro)} {
+                    set worst_macro $worst
+                }
+                puts $report [format "%-5s %-3s mean %6.1f  %-5s registers %5d  worst %+6.1f  %s" \
+                    $clock $corner $mean $kind $count $worst $worst_pin]
+            }
+        }
+    }
+    set slew 0.0
+    foreach pin [all_registers -clock_pins] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    puts $report [format "largest clock pin slew %.1f" $slew]
+    close $report
+    return $worst_macro
+}

@@ -23,3 +23,12 @@ synth-l3-4,3,synthesis,26958,,,3.7,,,,,7910.7,synth_lanes.rst
 place-l4-7,4,placement,36816,1761,52.00,80.2,0.0,,0.0995,,11308,place_timing.rst
 place-l3-4,3,placement,28754,1880,,73.0,0.0,,,,8679,synth_lanes.rst
 cts-l4-4,4,clock tree,40594,1761,,62.6,0.0,5.3,,,11661,place_timing.rst
+cts-l4-5,4,clock tree,,1761,54.5,89.5,0.0,10.0,,,11733,clock_tree.rst
+route-l4-1,4,detailed route,,1761,54.8,82.3,0.0,8.3,0,741,11790,route_macro_pins.rst
+cts-l4-6,4,clock tree,41536,1761,54.5,87.5,0.0,10.0,,,11738,clock_tree.rst
+route-l4-2,4,detailed route,42870,1761,54.8,92.7,0.0,7.3,0,0,11805,route_macro_pins.rst
+finish-l4-1,4,finish,42870,1761,54.8,102.7,0.0,2.2,0,0,11805,layout_signoff.rst
+cts-l4-7,4,clock tree,41684,1761,54.6,95.3,0.0,10.0,,,11749,layout_signoff.rst
+route-l4-3,4,detailed route,42934,1761,54.8,108.7,0.0,7.7,0,0,11808,layout_signoff.rst
+eco-l4-1,4,eco,43009,1761,54.9,117.9,0.0,8.3,,0,11813,layout_signoff.rst
+finish-l4-2,4,finish,43009,1761,54.9,117.9,0.0,8.3,0,0,11813,layout_signoff.rst

@@ -75,11 +75,32 @@ proc spread {count width left right} {
     return $positions
 }
 
+# A macro with its pins on the west edge is moved west, a site at a time,
+# until an M5 track runs just outside its pin column. With the track over the
+# pins, the router reached them from inside the macro and left 30 to 340
+# spacing and short markers at each such macro.
+proc pin_column_site {x} {
+    global tech block
+    set m5 [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    set first [lindex [$m5 getGridX] 0]
+    set pitch [expr {[lindex [$m5 getGridX] 1] - $first}]
+    set site [um $tech(site_width)]
+    set position [um [snap_down $x $tech(site_width)]]
+    for {set step 0} {$step < $pitch} {incr step} {
+        if {($position - $first) % $pitch == [um $block(pin_track_gap)]} {
+            return [microns $position]
+        }
+        incr position -$site
+    }
+    stop "no site puts an M5 track beside the macro pins"
+}
+
 proc place_group {lane banks x y} {
     global slot macro_width block tech
     foreach {bank orient} $banks {
         set inst $slot($lane,$bank)
-        place_macro -macro_name [$inst getName] -location [list [snap_down $x $tech(site_width)] $y] -orientation $orient -exact
+        set left [expr {$orient eq "R0" ? [pin_column_site $x] : [snap_down $x $tech(site_width)]}]
+        place_macro -macro_name [$inst getName] -location [list $left $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
         set x [expr {$x + $macro_width + $block(pin_channel)}]
     }

@@ -14,6 +14,7 @@ set block(apb_gap) 24.0
 set block(south_rows) 4
 set block(north_banks) {u_cur0 MY u_cur1 R0}
 set block(south_banks) {u_prev0 MY u_prev1 R0 u_diff R0}
+set block(pin_track_gap) 0.018
 
 # taps
 set block(tap_distance) 25
@@ -35,3 +36,22 @@ set block(chains) 16
 
 # placement
 set block(place_density) 0.60
+
+# clock tree
+set block(cts_cluster) 24
+set block(cts_max_skew) 30
+set block(cts_max_slew) 50
+set block(macro_clock_offset) 30
+set block(cts_setup_margin) 20
+set block(cts_hold_margin) 10
+
+# routing
+set block(grt_adjust,M2) 0.5
+set block(grt_adjust,upper) 0.3
+set block(route_setup_margin) 10
+set block(route_hold_margin) 5
+set block(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# eco
+set block(eco_setup_margin) 0
+set block(eco_hold_margin) 0

@@ -2,11 +2,22 @@ source $::env(FLOW_DIR)/common.tcl
 load_corners 2_place
 run_hook cts
 
-source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
+# Every port that switches gets a buffer of its own between it and the logic.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+detailed_placement
 
+source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+set macro_offset [clock_report cts_tree]
+if {abs($macro_offset) > $block(macro_clock_offset)} {
+    stop "a macro clock pin is [format %.1f $macro_offset] ps from the register mean"
+}
+
+# repair
+release_scan_enable
+repair_timing -setup -setup_margin $block(cts_setup_margin)
+repair_timing -hold -hold_margin $block(cts_hold_margin)
+hold_scan_enable
 detailed_placement
 check_placement -verbose
 global_connect
@@ -14,5 +25,8 @@ supply_check
 
 estimate_parasitics -placement
 report_stage cts
+report_worst_slack -min -digits 1 >> $::env(PNR_DIR)/reports/cts.summary.txt
+report_tns -min -digits 1 >> $::env(PNR_DIR)/reports/cts.summary.txt
+clock_report cts
 report_clock_skew > $::env(PNR_DIR)/reports/cts.skew.txt
 save_stage 3_cts

@@ -1,20 +1,29 @@
 source $::env(FLOW_DIR)/common.tcl
-load_corners 4_route
+set ::clock_tree_built 1
+load_corners 5_eco
+set_propagated_clock [all_clocks]
 run_hook finish
 
-set fillers {}
-foreach cell $tech(layout_only) {
-    if {[string match FILLER*_L $cell]} {
-        lappend fillers $cell
-    }
-}
-filler_placement $fillers
 global_connect
 supply_check
 check_placement -verbose
+detailed_route -check_only -output_drc $::env(PNR_DIR)/reports/finish.drc.rpt
+set channel [open $::env(PNR_DIR)/reports/finish.drc.rpt]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+puts "finish: $violations routing violations"
 
-extract_parasitics -ext_model_file $tech(rcx_rules)
-report_stage finish
-save_stage 5_finish
+# written before extraction, which drops the router's patches
+save_stage 6_finish
 write_def $::env(PNR_DIR)/$::env(BLOCK)_final.def
 write_verilog $::env(PNR_DIR)/$::env(BLOCK)_final.v
+
+extract_parasitics -ext_model_file $tech(rcx_rules)
+write_spef $::env(PNR_DIR)/$::env(BLOCK)_final.spef
+foreach corner [list $tech(corner,setup) $tech(corner,hold)] {
+    read_spef -corner $corner $::env(PNR_DIR)/$::env(BLOCK)_final.spef
+}
+report_stage finish
+report_worst_slack -min -digits 1 >> $::env(PNR_DIR)/reports/finish.summary.txt
+report_tns -min -digits 1 >> $::env(PNR_DIR)/reports/finish.summary.txt
+clock_report finish
