@@ -47,7 +47,7 @@ it, and its state at the commit named in the README.
      - high
      - Level responder outside the core reset that answers every request
        during the reset with PSLVERR and no effect.
-     - run ``test=apb_sweep`` (start and table write swept from 5 cycles before
+     - run ``test=reset_sweep`` (start and table write swept from 5 cycles before
        the reset to 5 after its release)
    * - DR5
      - With synchronous resets and table gates opened only by APB writes, a
@@ -63,7 +63,7 @@ it, and its state at the commit named in the README.
        domain's asynchronously asserted reset, and the correlator restarts at
        beat 0 of a block after an early end.
      - runs ``test=core_reset`` (several phases, mid-dwell and mid-report) and
-       ``test=refusals`` (abort at beat 57)
+       ``test=refused`` (abort at beat 57)
    * - DR7
      - The stock platform's don't-use list bars the scan flops and clock gates
        that the block needs.

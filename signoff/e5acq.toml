@@ -37,12 +37,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the two-flop reset synchronizers u_core_reset and u_apb_reset"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "both resets are held released by case analysis while the chains shift"
-
 # apb handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,86 @@
+CHECK_THREADS ?= 4
+CHECK_DIR := build/checks$(VARIANT)
+YOSYS ?= yosys
+
+FINAL_NETLIST := $(PNR_DIR)/$(BLOCK)_final.v
+FINAL_DEF := $(PNR_DIR)/$(BLOCK)_final.def
+FINAL_SPEF := $(PNR_DIR)/$(BLOCK)_final.spef
+SCAN_REPORT := $(PNR_DIR)/reports/scan_chains.txt
+
+include tools/scan_sim.mk
+
+.PHONY: own-checks check-scan check-vt check-clock test-check-scan test-check-vt test-check-clock
+
+# These checks judge the finished layout as it stands and never start a stage
+# of the flow, so run them after make finish.
+own-checks: check-scan check-vt check-clock
+
+# scan shift simulation
+SCAN_MODELS := $(CHECK_DIR)/scan_cells.v
+
+$(SCAN_MODELS): $(TECH) scripts/scan_models.tcl
+	@mkdir -p $(@D)
+	SCAN_MODELS=$@ $(YOSYS) -q -c scripts/scan_models.tcl > $(CHECK_DIR)/scan_cells.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_cells.log; exit 1; }
+
+# $(1) netlist, $(2) run folder. The chains are traced and simulated both,
+# and either one failing fails the check.
+SCAN_MACRO_MODELS := models/fakeregfile_128x64.sv
+
+scan_shift = rm -rf $(2) && mkdir -p $(2) && \
+    { test -s $(1) || { echo "FAIL  scan: $(1) is missing"; false; }; } && \
+    { SCAN_NETLIST=$(1) SCAN_REPORT=$(SCAN_REPORT) SCAN_PARAMETERS=$(2)/chains.svh \
+        tclsh scripts/scan_chains.tcl > $(2)/chains.log 2>&1; traced=$$?; \
+      cat $(2)/chains.log; \
+      test -s $(2)/chains.svh && \
+      printf '%s\n' $(abspath $(SCAN_MODELS) $(SCAN_MACRO_MODELS) $(1) scripts/scan_shift_tb.sv) > $(2)/files.f && \
+      cd $(2) && { timeout 600 $(scan_sim_run) > sim.log 2>&1; simulated=$$?; \
+      grep -E '^(chain|SCAN|ERROR)' sim.log || tail -20 sim.log; \
+      test $$traced -eq 0 && test $$simulated -eq 0 && grep -q '^SCAN PASS' sim.log; }; }
+
+check-scan: $(SCAN_MODELS)
+	@$(call scan_shift,$(FINAL_NETLIST),$(CHECK_DIR)/scan)
+
+# scan_in[2] and scan_in[3] exchanged at their input buffers
+test-check-scan: $(SCAN_MODELS)
+	@mkdir -p build/tests
+	sed -f tests/cases/swapped_scan_inputs.sed $(FINAL_NETLIST) > build/tests/swapped_scan_inputs.v
+	! cmp -s $(FINAL_NETLIST) build/tests/swapped_scan_inputs.v
+	! ( $(call scan_shift,$(abspath build/tests/swapped_scan_inputs.v),build/tests/scan_swapped) ) > build/tests/swapped_scan_inputs.log 2>&1
+	grep -E '^chain  [23] .*FAIL' build/tests/swapped_scan_inputs.log
+
+# SLVT share
+check_vt = tclsh scripts/check_vt.tcl
+
+check-vt:
+	VT_DEF=$(FINAL_DEF) $(check_vt)
+
+# scan flops, hold buffers and the small inverters turned into SLVT
+test-check-vt:
+	@mkdir -p build/tests
+	sed -f tests/cases/slvt_heavy.sed $(FINAL_DEF) > build/tests/slvt_heavy.def
+	! cmp -s $(FINAL_DEF) build/tests/slvt_heavy.def
+	! VT_DEF=$(abspath build/tests/slvt_heavy.def) $(check_vt) > build/tests/slvt_heavy.log 2>&1
+	grep '^FAIL  slvt_share' build/tests/slvt_heavy.log
+
+# clock skew and insertion delay at the setup and hold corners
+CLOCK_REPORT := $(CHECK_DIR)/clock_tree.txt
+check_clock = tclsh scripts/check_clock.tcl
+
+$(CLOCK_REPORT): $(FINAL_DEF) $(FINAL_SPEF) scripts/clock_tree_report.tcl $(SDC)
+	@mkdir -p $(@D)
+	rm -f $@
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CLOCK_REPORT=$(abspath $@) THREADS=$(CHECK_THREADS) \
+	    timeout 1200 $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_tree_report.tcl \
+	    > $(CHECK_DIR)/clock_tree.log 2>&1 || { tail -20 $(CHECK_DIR)/clock_tree.log; rm -f $@; exit 1; }
+
+check-clock: $(CLOCK_REPORT)
+	cat $(CLOCK_REPORT)
+	CLOCK_REPORT=$(CLOCK_REPORT) $(check_clock)
+
+# the same report with the latest clk sink at SS moved to 262 ps
+test-check-clock: $(CLOCK_REPORT)
+	@mkdir -p build/tests
+	sed -f tests/cases/late_clock_sink.sed $(CLOCK_REPORT) > build/tests/late_clock_sink.txt
+	! cmp -s $(CLOCK_REPORT) build/tests/late_clock_sink.txt
+	! CLOCK_REPORT=build/tests/late_clock_sink.txt $(check_clock) > build/tests/late_clock_sink.log 2>&1
+	grep -E '^FAIL  (insertion|skew) +clk SS' build/tests/late_clock_sink.log
