@@ -6,6 +6,8 @@ SDC ?= constraints/$(BLOCK)_func.sdc
 PYTHON ?= python3
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+KLAYOUT ?= klayout
+LAYOUT_CHECKS ?= slack,electrical,clocks
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_FILES := flow/common.tcl $(wildcard flow/$(BLOCK)/*.tcl)
@@ -33,7 +35,7 @@ export SDC := $(abspath $(SDC))
 export NETLIST := $(abspath $(NETLIST))
 export PNR_DIR := $(abspath $(PNR_DIR))
 
-.PHONY: all tech synth counts floorplan place cts route finish ci-flow ci-early check-floorplan test-check-floorplan picture early clean FORCE
+.PHONY: all tech synth counts floorplan place cts route global-route eco finish gds views handoff layout-signoff ci-front ci-flow ci-early check-floorplan check-docs test-check-floorplan test-flow-checks picture early clean FORCE
 all: place check-floorplan picture
 
 # A stamp holds the hash of its inputs and is rewritten only when that
@@ -100,6 +102,7 @@ $(STAMPS)/cts.sha: $(PNR_DIR)/2_place.odb FORCE
 
 $(PNR_DIR)/3_cts.odb: $(STAMPS)/cts.sha $(PNR_DIR)/2_place.odb
 	$(pnr_run) flow/stages/cts.tcl > $(PNR_DIR)/logs/3_cts.log 2>&1 || { tail -30 $(PNR_DIR)/logs/3_cts.log; exit 1; }
+	cat $(PNR_DIR)/reports/cts.summary.txt $(PNR_DIR)/reports/cts.clocks.txt
 
 cts: $(PNR_DIR)/3_cts.odb
 
@@ -108,16 +111,81 @@ $(STAMPS)/route.sha: $(PNR_DIR)/3_cts.odb FORCE
 
 $(PNR_DIR)/4_route.odb: $(STAMPS)/route.sha $(PNR_DIR)/3_cts.odb
 	$(pnr_run) flow/stages/route.tcl > $(PNR_DIR)/logs/4_route.log 2>&1 || { tail -30 $(PNR_DIR)/logs/4_route.log; exit 1; }
+	cat $(PNR_DIR)/reports/global.summary.txt
+	grep -c '^violation type' $(PNR_DIR)/reports/route.drc.rpt || true
 
 route: $(PNR_DIR)/4_route.odb
 
-$(STAMPS)/finish.sha: $(PNR_DIR)/4_route.odb FORCE
-	$(call stamp,$(PNR_DIR)/4_route.odb $(FLOW_FILES) flow/stages/finish.tcl $(wildcard tools/hooks/finish.tcl),$(THREADS))
+# global route alone, to judge congestion and timing before the detailed route
+global-route: $(PNR_DIR)/3_cts.odb
+	STOP_AFTER=global $(pnr_run) flow/stages/route.tcl > $(PNR_DIR)/logs/4_1_global.log 2>&1 || { tail -30 $(PNR_DIR)/logs/4_1_global.log; exit 1; }
+	grep GRT-9010 $(PNR_DIR)/logs/4_1_global.log || true
+	cat $(PNR_DIR)/reports/global.summary.txt
 
-$(PNR_DIR)/5_finish.odb: $(STAMPS)/finish.sha $(PNR_DIR)/4_route.odb
-	$(pnr_run) flow/stages/finish.tcl > $(PNR_DIR)/logs/5_finish.log 2>&1 || { tail -30 $(PNR_DIR)/logs/5_finish.log; exit 1; }
+$(STAMPS)/eco.sha: $(PNR_DIR)/4_route.odb FORCE
+	$(call stamp,$(PNR_DIR)/4_route.odb $(FLOW_FILES) flow/stages/eco.tcl $(wildcard tools/hooks/eco.tcl),$(THREADS))
 
-finish: $(PNR_DIR)/5_finish.odb
+$(PNR_DIR)/5_eco.odb: $(STAMPS)/eco.sha $(PNR_DIR)/4_route.odb
+	$(pnr_run) flow/stages/eco.tcl > $(PNR_DIR)/logs/5_eco.log 2>&1 || { tail -30 $(PNR_DIR)/logs/5_eco.log; exit 1; }
+	grep '^eco:' $(PNR_DIR)/logs/5_eco.log
+
+eco: $(PNR_DIR)/5_eco.odb
+
+$(STAMPS)/finish.sha: $(PNR_DIR)/5_eco.odb FORCE
+	$(call stamp,$(PNR_DIR)/5_eco.odb $(FLOW_FILES) flow/stages/finish.tcl $(wildcard tools/hooks/finish.tcl),$(THREADS))
+
+$(PNR_DIR)/6_finish.odb: $(STAMPS)/finish.sha $(PNR_DIR)/5_eco.odb
+	$(pnr_run) flow/stages/finish.tcl > $(PNR_DIR)/logs/6_finish.log 2>&1 || { tail -30 $(PNR_DIR)/logs/6_finish.log; exit 1; }
+	grep '^finish:' $(PNR_DIR)/logs/6_finish.log
+	cat $(PNR_DIR)/reports/finish.summary.txt $(PNR_DIR)/reports/finish.clocks.txt
+
+finish: $(PNR_DIR)/6_finish.odb
+
+# gds, merged with the kit's cell layouts
+GDS := $(PNR_DIR)/$(BLOCK).gds
+view_lefs = $$(echo 'source $(TECH); puts [concat $$tech(tech_lef) $$tech(cell_lefs) $$tech(macro_lefs)]' | tclsh)
+
+$(GDS): $(PNR_DIR)/6_finish.odb flow/stages/gds.py
+	GDS_DEF=$(PNR_DIR)/$(BLOCK)_final.def GDS_OUT=$@ GDS_LEFS="$(view_lefs)" \
+	    $(KLAYOUT) -zz -r flow/stages/gds.py > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
+	grep '^gds:' $(PNR_DIR)/logs/gds.log
+
+gds: $(GDS)
+
+# hand-off views; each corner's Liberty and SPEF come from a session of their own
+HANDOFF := build/handoff$(VARIANT)
+VIEW_CORNERS := SS TT FF
+VIEW_SDC := $(HANDOFF)/$(BLOCK)_views.sdc
+
+# the driving cell is left out, because the model would count it into every arc
+$(VIEW_SDC): $(SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(BLOCK).lef: $(PNR_DIR)/6_finish.odb $(FLOW_FILES) flow/stages/abstract.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DIR=$(abspath $(HANDOFF)) $(pnr_run) flow/stages/abstract.tcl > $(PNR_DIR)/logs/abstract.log 2>&1 || { tail -20 $(PNR_DIR)/logs/abstract.log; exit 1; }
+
+$(HANDOFF)/$(BLOCK)_%.lib: $(PNR_DIR)/6_finish.odb $(VIEW_SDC) $(FLOW_FILES) flow/stages/timing_view.tcl
+	SDC=$(abspath $(VIEW_SDC)) VIEW_CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	    $(pnr_run) flow/stages/timing_view.tcl > $(PNR_DIR)/logs/view_$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/view_$*.log; exit 1; }
+
+$(HANDOFF)/$(BLOCK).gds: $(GDS)
+	cp $< $@
+
+$(HANDOFF)/$(BLOCK)_%.sdc: constraints/$(BLOCK)_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(HANDOFF)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(BLOCK)_$(corner).lib) \
+    $(HANDOFF)/$(BLOCK)_func.sdc $(HANDOFF)/$(BLOCK)_shift.sdc
+
+handoff: views $(HANDOFF)/$(BLOCK).gds
+	ls -l $(HANDOFF)
+
+# layout checks of the sign-off command
+layout-signoff: $(GDS)
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only $(LAYOUT_CHECKS) -j $(THREADS) --out build/signoff_layout
 
 # checks
 check_floorplan = $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
@@ -134,15 +202,48 @@ test-check-floorplan: $(PNR_DIR)/2_place.odb
 	! CHECK_DEF=$(abspath build/tests/rotated_macro.def) CHECK_STAGE=place $(check_floorplan) > build/tests/rotated_macro.log 2>&1
 	grep '^FAIL  orientation' build/tests/rotated_macro.log
 
+# each fault planted in the global placement must fail the check with its own line
+LAYOUT_FAULTS := macro_overlap macro_off_grid macro_outside_core open_supply
+
+test-flow-checks: $(LAYOUT_FAULTS:%=build/tests/%.log)
+
+$(LAYOUT_FAULTS:%=build/tests/%.log): build/tests/%.log: FORCE
+	@mkdir -p build/tests
+	FAULT=$* FAULT_DEF=$(PNR_DIR)/2_1_global.def FAULT_OUT=build/tests/$*.def \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 1 tests/cases/layout_faults.tcl > build/tests/$*.setup.log 2>&1
+	! CHECK_DEF=$(abspath build/tests/$*.def) CHECK_STAGE=global $(check_floorplan) > $@ 2>&1
+	grep -E -f build/tests/$*.expect $@
+
+# global placement, its checks and its netlist for the equivalence check
 ci-flow: $(PNR_DIR)/1_floorplan.odb
 	STOP_AFTER=global $(pnr_run) flow/stages/place.tcl > $(PNR_DIR)/logs/2_1_global.log 2>&1 || { tail -30 $(PNR_DIR)/logs/2_1_global.log; exit 1; }
+	NETLIST_STAGE=2_1_global $(pnr_run) flow/netlist.tcl > $(PNR_DIR)/logs/2_1_netlist.log 2>&1 || { tail -30 $(PNR_DIR)/logs/2_1_netlist.log; exit 1; }
 	CHECK_DEF=$(PNR_DIR)/2_1_global.def CHECK_STAGE=global $(check_floorplan)
 
 early: $(PNR_DIR)/2_place.odb
 	$(SIGNOFF) run signoff/$(BLOCK).toml --early $(PNR_DIR)/2_place.def
 
+SIGNOFF_JOBS := 4
+
 ci-early:
-	$(SIGNOFF) run signoff/$(BLOCK).toml --early $(PNR_DIR)/2_1_global.def
+	$(SIGNOFF) run signoff/$(BLOCK).toml --early $(PNR_DIR)/2_1_global.def -j $(SIGNOFF_JOBS)
+
+# front end, with mutants from the first landing whose testbench passes
+ci-front:
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_front
+
+include tools/equiv.mk
+
+# documents, with the first Python that has docutils
+DOC_FILES ?= $(wildcard README.rst doc/*.rst tools/README.rst)
+DOCS_PYTHON := $(firstword $(foreach python,$(PYTHON) /usr/bin/python3,$(if $(shell $(python) -c 'import docutils' 2>/dev/null && echo found),$(python))) $(PYTHON))
+
+check-docs:
+	@failed=0; \
+	for file in $(DOC_FILES); do \
+	    $(DOCS_PYTHON) -m docutils --halt=warning --report=warning $$file /dev/null || failed=1; \
+	done; \
+	test $$failed -eq 0 && echo "$(words $(DOC_FILES)) documents parse without warnings"
 
 picture: $(PNR_DIR)/$(BLOCK).png
 
@@ -151,3 +252,4 @@ $(PNR_DIR)/$(BLOCK).png: $(PNR_DIR)/2_place.odb flow/picture.tcl
 
 clean:
 	rm -rf build/tech build/syn* build/pnr* build/stamps*
+include checks.mk

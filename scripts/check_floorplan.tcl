@@ -98,17 +98,22 @@ check aspect {
     result aspect [expr {abs($value - $target_aspect) <= $aspect_tolerance}] [format "die %.3f wide to 1" $value]
 }
 
+# macros on the floorplan's grid, the site width across and the M4 pitch up
 check macros {
     set faults {}
+    set x_step [expr {round($tech(site_width) * $dbu)}]
+    set y_step [expr {round($tech(layer,M4,pitch) * $dbu)}]
+    if {[llength $macros] == 0} {
+        lappend faults "no macro in the layout"
+    }
     foreach inst $macros {
         set box [$inst getBBox]
         set name [$inst getName]
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
             lappend faults "$name outside the core rows"
         }
-        set grid [expr {round($tech(grid) * $dbu)}]
-        if {[$box xMin] % $grid || [$box yMin] % $grid} {
-            lappend faults "$name off the manufacturing grid"
+        if {[$box xMin] % $x_step || [$box yMin] % $y_step} {
+            lappend faults "$name off the placement grid"
         }
         if {[lsearch {FIRM FIXED LOCKED COVER} [$inst getPlacementStatus]] < 0} {
             lappend faults "$name is not fixed"
@@ -120,6 +125,34 @@ check macros {
         }
     }
     result macros [expr {[llength $faults] == 0}] "[llength $macros] macros [join [lrange $faults 0 4] {; }]"
+}
+
+check supplies {
+    set faults {}
+    foreach port {VDD VSS} {
+        if {[$db_block findBTerm $port] eq "NULL"} {
+            lappend faults "no $port port"
+        }
+    }
+    set pins 0
+    foreach inst [$db_block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} {
+                continue
+            }
+            incr pins
+            set net [$iterm getNet]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {$net eq "NULL"} {
+                lappend faults "$pin is unconnected"
+            } elseif {[$net getSigType] ne $type} {
+                lappend faults "$pin is on [$net getName]"
+            }
+        }
+    }
+    result supplies [expr {[llength $faults] == 0}] \
+        "$pins supply pins, [llength $faults] wrong [join [lrange $faults 0 4] {; }]"
 }
 
 check orientation {

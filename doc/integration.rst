@@ -1,0 +1,67 @@
+Integration notes
+=================
+
+``e5acq`` is delivered as a hard block with its own supply pins, and the chip
+top connects it by abutment of its port budgets, not by flat timing. This
+document collects what the top and the software must do. Ports, registers and
+reset behaviour are specified in the Interface document.
+
+Placement at the top
+--------------------
+
+The block is a rectangle 1.4 wide to 1 high, with the correlator stream on the
+west edge, the peak report on the east edge, APB on the north edge, and
+``clk``, ``rst_n`` and the scan ports on the south edge. Signals use M2 to M7.
+The block keeps every third M7 track free in evenly spaced vertical bands over
+its whole area, so that the top can route its RF sample buses and fabric
+across it. M8 and M9 carry the block's supply mesh, and ``VDD`` and ``VSS`` pins
+are on M9. The top must not route signals over the block on M8 or M9.
+
+Clocks and resets
+-----------------
+
+``clk`` is 1.0 GHz and ``pclk`` 100 MHz, asynchronous to each other. The block
+has its own clock trees, and its port budgets count from the mean clock arrival
+at its registers, so the top balances its clock to the block's clock pins like
+any register. ``rst_n`` and ``presetn`` may be asserted asynchronously and
+released in any relation to their clock, because each passes a two-flop reset
+synchronizer inside the block.
+
+Port budgets
+------------
+
+The block leaves the following share of each cycle to the top. The adjacent
+correlator block and the allocator must meet them.
+
+=====================  ===========  ============  ============================
+Interface              Input delay  Output delay  Load
+=====================  ===========  ============  ============================
+Correlator stream      400 ps       400 ps        2 fF
+Peak report            550 ps       550 ps        5 fF
+APB (on ``pclk``)      4.5 ns       4.5 ns        5 fF
+Other ports            400 ps       400 ps        2 fF
+Shift mode, all ports  4 ns         4 ns          as above
+=====================  ===========  ============  ============================
+
+Every input is characterized with a ``BUFx4_ASAP7_75t_L`` driver.
+
+Software
+--------
+
+A pass is set up while ``STATUS.busy`` is low: write ``CONFIG``, ``TAG``, both
+pilot codes and the symbols, then write ``CTRL.start``. The correlator then
+streams ``128 * 20 * N`` beats, starting at beat 0 of the block whose code
+phase is ``phase0``. The report arrives 16 cycles after the last beat, and
+``busy`` falls when its last beat is taken. A start is refused while ``busy``
+is high. After an abort or a core reset, the correlator restarts at beat 0 of a
+block with the next pass, and the allocator drops a report that ended without
+its last beat.
+
+Test
+----
+
+In shift mode ``scan_en`` is high, both clocks run at 100 MHz and both resets
+are held high. Chains 0 to 14 are on ``clk`` and chain 15 on ``pclk``. The
+four reset synchronizer flops are not on a chain. The ASAP7 scan flop has only
+an inverted output, so the data on a chain is inverted at every scan flop, and
+the pattern generator must account for it.
