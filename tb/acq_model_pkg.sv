@@ -394,6 +394,9 @@ package acq_model_pkg;
     bit pilot_only[BINS];
     bit fixed[BINS];
     int fixed_value[BINS];
+    bit exact[BINS];
+    int exact_i[BINS];
+    int exact_q[BINS];
     int noise_first_beat;
     int noise_last_beat;
 
@@ -412,6 +415,9 @@ package acq_model_pkg;
         pilot_only[bin] = 0;
         fixed[bin] = 0;
         fixed_value[bin] = 0;
+        exact[bin] = 0;
+        exact_i[bin] = 0;
+        exact_q[bin] = 0;
       end
     endfunction
 
@@ -428,6 +434,23 @@ package acq_model_pkg;
     function void fill(int bin, int value);
       fixed[bin] = 1;
       fixed_value[bin] = value;
+    endfunction
+
+    // every interval's hypothesis 0 sums of both sidebands come to exactly sum_i and sum_q
+    function void set_sums(int bin, int sum_i, int sum_q);
+      exact[bin] = 1;
+      exact_i[bin] = sum_i;
+      exact_q[bin] = sum_q;
+    endfunction
+
+    // share of a sum carried by one block, so that 20 blocks add up to it exactly
+    function int block_share(int sum, int block);
+      int base = sum / BLOCKS;
+      int rest = sum - BLOCKS * base;
+      if (block < (rest < 0 ? -rest : rest)) begin
+        return base + (rest < 0 ? -1 : 1);
+      end
+      return base;
     endfunction
 
     function bit [255:0] beat_data(int index);
@@ -449,6 +472,9 @@ package acq_model_pkg;
           for (int lane_byte = 0; lane_byte < 8; lane_byte++) begin
             data[64*slot + 8*lane_byte +: 8] = 8'(fixed_value[bin]);
           end
+        end else if (exact[bin]) begin
+          add_exact(data, slot, signs, block_share(exact_i[bin], block_index % BLOCKS),
+                    block_share(exact_q[bin], block_index % BLOCKS));
         end else if (signal_i[bin] != 0 || signal_q[bin] != 0) begin
           int polarity = alternate[bin] && interval % 2 == 1 ? -1 : 1;
           int vector_i = polarity * signal_i[bin];
@@ -467,6 +493,24 @@ package acq_model_pkg;
         end
       end
       return data;
+    endfunction
+
+    // up to 127 a block is carried by the pilot alone, so both hypotheses see it; a larger
+    // share is split with the data channel, and hypothesis 1 then sees only the difference
+    function void add_exact(ref bit [255:0] data, input int slot, input bit [5:0] signs, input int share_i,
+                            input int share_q);
+      bit wide = share_i > 127 || share_i < -127 || share_q > 127 || share_q < -127;
+      int data_i = wide ? share_i / 2 : 0;
+      int data_q = wide ? share_q / 2 : 0;
+      for (int side = 0; side < 2; side++) begin
+        int data_sign = signs[SIGN_DATA_A_H0 + 2 * side] ? -1 : 1;
+        int pilot_sign = signs[SIGN_PILOT_A + side] ? -1 : 1;
+        data[64*slot + 32*side +: 32] = '0;
+        add_byte(data, slot, 4 * side, data_sign * data_i);
+        add_byte(data, slot, 4 * side + 1, data_sign * data_q);
+        add_byte(data, slot, 4 * side + 2, -pilot_sign * (share_q - data_q));
+        add_byte(data, slot, 4 * side + 3, pilot_sign * (share_i - data_i));
+      end
     endfunction
 
     function void add_byte(ref bit [255:0] data, input int slot, input int index, input int value);

@@ -670,6 +670,13 @@ module e5acq_tb;
     stream_on = 0;
   endtask
 
+  task automatic release_last_beat(longint accept_at);
+    while (edge_count < accept_at - 2) begin
+      @(negedge clk);
+    end
+    stream_stop++;
+  endtask
+
   function automatic void add_random_signals(acq_stimulus source, int count, int low, int high);
     for (int index = 0; index < count; index++) begin
       int bin = random.range(0, BINS - 1);
@@ -950,7 +957,7 @@ module e5acq_tb;
     int abort_latency;
     acq_config cfg;
     acq_stimulus source;
-    watchdog_edges = 60000;
+    watchdog_edges = 110000;
 
     // idle controls
     write_register(ADDR_CTRL, 32'h0);
@@ -1068,6 +1075,35 @@ module e5acq_tb;
     read_register(ADDR_STATUS);
     repeat (30) @(negedge clk);
 
+    // abort swept across the insertion of the dwell's last beat
+    // the abort is written two pclk cycles ahead, because the held last beat must be let go before the
+    // setup phase to be accepted 11 or more edges ahead of the flush
+    for (int offset = 8; offset <= 14; offset++) begin
+      longint request_at;
+      longint accept_at;
+      source = new(cfg, seed + 20 + offset, 20);
+      add_random_signals(source, 2, 20, 40);
+      start_pass(source, BEATS_PER_INTERVAL * cfg.intervals - 1);
+      wait_beats(BEATS_PER_INTERVAL * cfg.intervals - 1);
+      @(posedge pclk);
+      #1.0;
+      request_at = edge_count + longint'(2.0 * PCLK_PERIOD / period_ns);
+      accept_at = request_at + abort_latency - 1 - offset;
+      fork
+        begin
+          @(posedge pclk);
+          #1.0;
+          abort_pass();
+        end
+        release_last_beat(accept_at);
+      join
+      if (request_edge != request_at || accept_edge != accept_at) begin
+        fail($sformatf("abort sweep %0d: setup at edge %0d and last beat at %0d, planned %0d and %0d", offset,
+                       request_edge, accept_edge, request_at, accept_at));
+      end
+      repeat (30) @(negedge clk);
+    end
+
     // abort in mid-report
     source = new(cfg, seed + 4, 20);
     add_random_signals(source, 4, 20, 40);
@@ -1159,7 +1195,7 @@ module e5acq_tb;
   task automatic test_saturation();
     acq_config cfg = satellite_config(17, 88, 3, 0, 0, seed);
     acq_stimulus source = new(cfg, seed, 40);
-    watchdog_edges = 40000;
+    watchdog_edges = 120000;
     source.fill(0, -128);
     source.fill(77, -128);
     source.fill(511, -128);
@@ -1191,7 +1227,44 @@ module e5acq_tb;
     source.add_signal(70, 127, 60);
     source.add_signal(71, -127, 30, 0, 0, 1);
     run_pass(cfg, source);
+
+    // sums on and just below a rounding or saturation boundary, for every shift that one can reach
+    cfg = satellite_config(21, 12, 2, 0, 0, seed + 4);
+    program_config(cfg);
+    for (int shift = 0; shift <= 13; shift++) begin
+      cfg.coh_shift = shift;
+      write_register(ADDR_CONFIG, cfg.config_word());
+      source = new(cfg, seed + 4, 0);
+      for (int point = 0; point < LIST_DEPTH; point++) begin
+        int lane = (point + shift) % LANES;
+        int sum = boundary_sum(shift, point);
+        source.set_sums(LANES * (9 + 13 * point) + lane, sum, sum - 1);
+      end
+      start_pass(source);
+      wait_idle(8000, "rounding pass");
+    end
   endtask
+
+  // sums of (2 m + 1) 2**(shift - 1), which round half up, with m cut back until the sum and the one
+  // below it fit the 5,080 that 20 blocks of 254 can carry
+  function automatic int boundary_sum(int shift, int point);
+    int points[LIST_DEPTH] = '{127, 126, -128, -129, -65, -97, 0, -1};
+    int half = shift == 0 ? 1 : 1 << (shift - 1);
+    int odd = shift == 0 ? points[point] + 1 : 2 * points[point] + 1;
+    int limit = 5079 / half;
+    if (limit == 0) begin
+      return odd > 0 ? 5079 : -5079;
+    end
+    if (limit % 2 == 0 && shift != 0) begin
+      limit--;
+    end
+    if (odd > limit) begin
+      odd = limit;
+    end else if (odd < -limit) begin
+      odd = -limit;
+    end
+    return odd * half;
+  endfunction
 
   // longest dwells and code phase wrap
   task automatic test_limits();
