@@ -35,7 +35,7 @@ export SDC := $(abspath $(SDC))
 export NETLIST := $(abspath $(NETLIST))
 export PNR_DIR := $(abspath $(PNR_DIR))
 
-.PHONY: all tech synth counts floorplan place cts route global-route eco finish gds views handoff layout-signoff ci-front ci-flow ci-early check-floorplan check-docs test-check-floorplan test-flow-checks picture early clean FORCE
+.PHONY: signoff layout-picture all tech synth counts floorplan place cts route global-route eco finish gds views handoff layout-signoff ci-front ci-flow ci-early check-floorplan check-docs test-check-floorplan test-flow-checks picture early clean FORCE
 all: place check-floorplan picture
 
 # A stamp holds the hash of its inputs and is rewritten only when that
@@ -233,6 +233,7 @@ ci-front:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_front
 
 include tools/equiv.mk
+include tools/sim.mk
 
 # documents, with the first Python that has docutils
 DOC_FILES ?= $(wildcard README.rst doc/*.rst tools/README.rst)
@@ -250,6 +251,28 @@ picture: $(PNR_DIR)/$(BLOCK).png
 $(PNR_DIR)/$(BLOCK).png: $(PNR_DIR)/2_place.odb flow/picture.tcl
 	PICTURE_DEF=$(PNR_DIR)/2_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 
+# the README's picture of the finished layout, reduced to a small palette
+LAYOUT_PICTURE := runs/$(BLOCK)_layout.png
+CONVERT ?= /usr/bin/convert
+
+$(LAYOUT_PICTURE): $(PNR_DIR)/6_finish.odb flow/picture.tcl
+	PICTURE_DEF=$(PNR_DIR)/$(BLOCK)_final.def PICTURE=$(PNR_DIR)/$(BLOCK)_final.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1
+	$(CONVERT) $(PNR_DIR)/$(BLOCK)_final.png -resize 560x -colors 48 $@
+
+layout-picture: $(LAYOUT_PICTURE)
+
+# sign-off: the flow to GDS and the views, the sign-off command, then the
+# project's own checks, which run even when the command fails
+sign_off_checks := check-floorplan own-checks check-rc check-margins xcheck
+
+signoff: handoff $(LAYOUT_PICTURE)
+	status=0; \
+	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory $(sign_off_checks) || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/tech build/syn* build/pnr* build/stamps*
 include checks.mk
+include corr.mk

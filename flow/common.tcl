@@ -46,7 +46,7 @@ proc timing_setup {} {
     if {$unmatched ne ""} {
         stop "constraints that match nothing:\n[join $unmatched \n]"
     }
-    source $tech(rc)
+    source $::env(FLOW_DIR)/asap7_rc.tcl
 
     # the kit gives M8 and M9 no resistance, which stops the grid analysis
     set_layer_rc -layer M8 -resistance $tech(rc,M8)

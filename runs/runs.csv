@@ -32,3 +32,8 @@ cts-l4-7,4,clock tree,41684,1761,54.6,95.3,0.0,10.0,,,11749,layout_signoff.rst
 route-l4-3,4,detailed route,42934,1761,54.8,108.7,0.0,7.7,0,0,11808,layout_signoff.rst
 eco-l4-1,4,eco,43009,1761,54.9,117.9,0.0,8.3,,0,11813,layout_signoff.rst
 finish-l4-2,4,finish,43009,1761,54.9,117.9,0.0,8.3,0,0,11813,layout_signoff.rst
+corr-l4-1,4,finish,,1761,55.0,103.2,0.0,6.5,0,0,11803,stage_margins.rst
+corr-l4-2,4,finish,,1761,55.0,97.8,0.0,3.2,0,0,11777,stage_margins.rst
+corr-l4-3,4,finish,,1761,55.0,102.5,0.0,5.2,0,0,11788,stage_margins.rst
+corr-l4-4,4,finish,,1761,55.0,105.4,0.0,4.7,0,0,11787,stage_margins.rst
+corr-l4-5,4,finish,,1761,55.0,95.7,0.0,5.9,0,0,11812,rc_correlation.rst

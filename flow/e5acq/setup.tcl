@@ -42,16 +42,15 @@ set block(cts_cluster) 24
 set block(cts_max_skew) 30
 set block(cts_max_slew) 50
 set block(macro_clock_offset) 30
-set block(cts_setup_margin) 20
 set block(cts_hold_margin) 10
 
 # routing
 set block(grt_adjust,M2) 0.5
 set block(grt_adjust,upper) 0.3
-set block(route_setup_margin) 10
 set block(route_hold_margin) 5
 set block(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # eco
 set block(eco_setup_margin) 0
 set block(eco_hold_margin) 0
+source $::env(FLOW_DIR)/$::env(BLOCK)/margins.tcl

@@ -12,6 +12,7 @@ set macro_offset [clock_report cts_tree]
 if {abs($macro_offset) > $block(macro_clock_offset)} {
     stop "a macro clock pin is [format %.1f $macro_offset] ps from the register mean"
 }
+save_stage 3_1_tree
 
 # repair
 release_scan_enable
