@@ -228,9 +228,10 @@ SIGNOFF_JOBS := 4
 ci-early:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --early $(PNR_DIR)/2_1_global.def -j $(SIGNOFF_JOBS)
 
-# front end, with mutants from the first landing whose testbench passes
+# front end, with mutants from the first landing whose testbench passes and
+# coverage from the RTL freeze on
 ci-front:
-	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_front
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff_front
 
 include tools/equiv.mk
 include tools/sim.mk

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and who worked concrete cases through it. Each finding below was fixed in
 the plan. The last column names the testbench run or flow check that covers
-it, and its state at the commit named in the README.
+it. Every one of these runs and checks passed in the sign-off run
+``signoff-2`` (see the README).
 
 .. list-table::
    :header-rows: 1

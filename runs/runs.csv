@@ -37,3 +37,10 @@ corr-l4-2,4,finish,,1761,55.0,97.8,0.0,3.2,0,0,11777,stage_margins.rst
 corr-l4-3,4,finish,,1761,55.0,102.5,0.0,5.2,0,0,11788,stage_margins.rst
 corr-l4-4,4,finish,,1761,55.0,105.4,0.0,4.7,0,0,11787,stage_margins.rst
 corr-l4-5,4,finish,,1761,55.0,95.7,0.0,5.9,0,0,11812,rc_correlation.rst
+signoff-1,4,sign-off,43009,1761,54.87,122.8,0.0,7.6,0,0,11813,signoff.rst
+clean-1-synth,4,synthesis,34545,,,-16.7,,,,,10344.8,signoff.rst
+clean-1-place,4,placement,,1761,52.51,129.9,0.0,,,,11304,signoff.rst
+clean-1-cts,4,clock tree,,1761,54.5,81.0,0.0,9.9,,,11738,signoff.rst
+clean-1-route,4,detailed route,,1761,54.9,92.9,0.0,8.2,0,0,11812,signoff.rst
+clean-1-finish,4,finish,42826,1761,54.86,95.7,0.0,5.9,0,0,11812,signoff.rst
+signoff-2,4,sign-off,42826,1761,54.86,95.8,0.0,7.1,0,0,11812,signoff.rst

@@ -1,0 +1,87 @@
+Whole sign-off runs
+===================
+
+signoff-1
+---------
+
+The first complete run of the sign-off command judged the layout of
+``finish-l4-2`` (flow at commit ``48c7638``, RTL at ``08f7f6d``) in both modes
+at SS, TT and FF. It took 22 minutes at ``-j 8``. Of its checks, 27 passed,
+five had nothing to judge, and two failed::
+
+    FAIL  crossings    7 of 8 items passed, 286 s
+            fail other/rst_n: rst_n, presetn: matches no crossing that an earlier entry has not taken
+            note: mode shift only shifts scan chains, and was not searched
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for e5acq: run once with --record, and commit it
+    SIGNOFF FAIL e5acq (not signed off): 27 passed; failed: crossings, record
+
+The configuration listed the resets a second time, for the shift mode, as a
+crossing of scheme ``other``. The command does not search crossings in a mode
+that only shifts the chains, so that entry matched nothing. It was removed,
+and ``--only crossings`` then passed 7 of 7 items. The record check needs a run
+with ``--record``, which ``signoff-2`` made.
+
+Every other check passed, among them equivalence, the RTL check, gate-level
+simulation of all twelve runs on both netlists, coverage of every line and
+branch, the mutation bars (28 of 30 and 15 of 20), DRC and LVS as far as the
+kit's decks reach, static IR drop and power. The survivors of the mutation
+check are answered in ``runs/mutants.rst``.
+
+=============================  ============
+Figure (``signoff-1``)         Value
+=============================  ============
+Setup slack, SS                +122.8 ps
+Hold slack, FF                 +7.6 ps
+Clock skew                     26.7 ps
+Port register skew             15.3 ps
+Clock pin slew, TT             23.7 ps
+Utilization                    54.87%
+Placed cells                   43,009
+Power at the workload, TT      90.9 mW
+Static IR drop                 1.46%
+DRC markers judged             0
+Router markers                 0
+=============================  ============
+
+The DRC deck ran on 47 of the die's 234 windows, and 49,673 markers in 16 rules
+that stock blocks break too were not judged. The kit has no LVS deck, so LVS
+traced the metal and vias of the GDS to the cells' pins and extracted no
+device, and the macros are black boxes there. Power and IR drop rest on the
+macro's typical view and are estimates.
+
+signoff-2
+---------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran on a clean checkout of
+commit ``5ee9cb1``, which adds the calibrated RC table and the stage margins
+to the flow of ``signoff-1``. It rebuilt the technology setup, synthesis, every
+stage of the layout, the GDS and the views in 8 minutes, then ran the sign-off
+command (21 minutes) and the project's own checks (6 minutes). The command
+ended ``SIGNOFF PASS`` with 28 checks passed and none failed, and every own
+check passed. Its lines and those of the own checks are kept in
+``runs/signoff_2_excerpt.txt``, and its figures in ``runs/signoff.csv``.
+
+The layout stages came out exactly as in the trial run ``corr-l4-5``, which
+used the same flow, so the records of the RC table and the stage margins hold
+for this run too.
+
+=============================  ============  ============
+Figure                         signoff-1     signoff-2
+=============================  ============  ============
+Setup slack, SS                +122.8 ps     +95.8 ps
+Hold slack, FF                 +7.6 ps       +7.1 ps
+Clock skew (sign-off)          26.7 ps       26.2 ps
+Port register skew             15.3 ps       8.1 ps
+Placed cells                   43,009        42,826
+Utilization                    54.87%        54.86%
+Static IR drop                 1.46%         1.46%
+Mutants caught, all / control  28/30, 15/20  29/30, 15/20
+=============================  ============  ============
+
+Setup slack fell by 27 ps against ``signoff-1``. The repairs now work to the
+written stage margins, and the trial runs of ``runs/stage_margins.rst`` show
+the final slack moving by several picoseconds with those margins alone. The
+share of the table change was not separated from that of the margins. The clock skew of the project's own check, taken over every register and
+macro clock pin, is 28.5 ps at SS against its limit of 30 ps, which is the
+figure with the least room.
