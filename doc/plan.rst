@@ -186,29 +186,40 @@ Tag field              Meaning
 ``signs``              the six sign bits of the beat's block
 =====================  =====================================================
 
-The stage list below is the reference schedule. Cycle 0 is the edge at which
-the beat is accepted. The RTL may differ in the inner stages as long as the
-depth to insertion is at most 16 cycles and the report latency is exactly
-``F``.
+The stages below are those of the RTL. Edge 0 is the edge at which the beat is
+accepted. The depth to insertion is 12 edges, within the limit of 16.
 
-=====  ==============  ==========================================================
-Edge   Unit            Work
-=====  ==============  ==========================================================
-0      ``acq_lane``    slot and tag registered at the west edge
-1      ``acq_lane``    slot and tag registered in the lane slice
-2      ``acq_wipe``    eight 10-bit wiped values; current banks read at ``beat``
-3      ``acq_coh``     current-bank read data registered; previous banks read
-4      ``acq_coh``     eight 16-bit sums; previous-bank read data registered
-5      ``acq_diff``    current banks written; previous banks written in the last
-                       block; sums rounded to 8 bits
-6      ``acq_diff``    eight 8 x 8 products
-7      ``acq_diff``    four product sums shifted; differential bank read
-8      ``acq_diff``    differential read data registered
-9      ``acq_diff``    four saturated differential sums
-10     ``acq_peak``    differential bank written; two metrics
-11     ``acq_peak``    larger metric and hypothesis
-12     ``acq_peak``    insertion into the lane list
-=====  ==============  ==========================================================
+=====  ===================  ==========================================================
+Edge   Unit                 Work
+=====  ===================  ==========================================================
+0      ``acq_lane``         slot and tag registered at the west edge, gated by the
+                            acceptance
+1      ``acq_lane``         slot and tag registered in the lane slice
+2      ``acq_wipe``         eight 10-bit wiped values; current banks read at
+                            ``beat``, except in block 0
+3      ``acq_coh``          current-bank words registered; previous banks read in
+                            the last block from interval 1 on
+4      ``acq_coh``          eight 16-bit sums; previous-bank words registered
+5      ``acq_diff``         current banks written; previous banks written in the last
+                            block; sums rounded to 8 bits
+6      ``acq_diff``         eight 8 x 8 products
+7      ``acq_diff``         four product sums; differential bank read from interval 2
+8      ``acq_diff``         product sums shifted by ``diff_shift``; differential
+                            word registered
+9      ``acq_diff``         four saturated differential sums
+10     ``acq_peak_lane``    differential bank written; two 17-bit metrics
+11     ``acq_peak_lane``    larger metric and hypothesis
+12     ``acq_peak_lane``    insertion into the lane list
+13     ``acq_peak_lane``    list copied into the lane's report list; merge started
+14-21  ``acq_merge``        eight pops, one per edge, into the rank buffer
+15     ``acq_merge``        first report beat registered, sampled at edge 16
+=====  ===================  ==========================================================
+
+Each lane copies its finished list into a second list of eight, the report
+list, which drives the heads and shifts on each pop. A pop only opens the
+report list's clock gate, so the pop loop (four heads, the comparison, the
+winner, the gate enable) holds no data multiplexer, and the copy is a transfer
+from register to register.
 
 The memory macro returns read data 218 ps after ``rclk`` in its typical view,
 240 ps with the 10% derate, so every read is registered before any arithmetic.
