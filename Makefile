@@ -237,7 +237,7 @@ include tools/equiv.mk
 include tools/sim.mk
 
 # documents, with the first Python that has docutils
-DOC_FILES ?= $(wildcard README.rst doc/*.rst tools/README.rst)
+DOC_FILES ?= $(wildcard README.rst doc/*.rst runs/*.rst tools/README.rst)
 DOCS_PYTHON := $(firstword $(foreach python,$(PYTHON) /usr/bin/python3,$(if $(shell $(python) -c 'import docutils' 2>/dev/null && echo found),$(python))) $(PYTHON))
 
 check-docs:
