@@ -44,3 +44,4 @@ clean-1-cts,4,clock tree,,1761,54.5,81.0,0.0,9.9,,,11738,signoff.rst
 clean-1-route,4,detailed route,,1761,54.9,92.9,0.0,8.2,0,0,11812,signoff.rst
 clean-1-finish,4,finish,42826,1761,54.86,95.7,0.0,5.9,0,0,11812,signoff.rst
 signoff-2,4,sign-off,42826,1761,54.86,95.8,0.0,7.1,0,0,11812,signoff.rst
+signoff-3,4,sign-off,42826,1761,54.86,95.8,0.0,7.1,0,0,11812,signoff.rst

@@ -85,3 +85,14 @@ the final slack moving by several picoseconds with those margins alone. The
 share of the table change was not separated from that of the margins. The clock skew of the project's own check, taken over every register and
 macro clock pin, is 28.5 ps at SS against its limit of 30 ps, which is the
 figure with the least room.
+
+signoff-3
+---------
+
+The sign-off command ran once more, without ``--record``, on the build of
+``signoff-2`` with the committed ``runs/signoff.csv`` (checkout of commit
+``8618930``, whose changes after ``5ee9cb1`` touch documents and CI only). It
+ended ``SIGNOFF PASS`` with 29 checks passed, the record check among them::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS e5acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
