@@ -9,11 +9,11 @@ SCAN_REPORT := $(PNR_DIR)/reports/scan_chains.txt
 
 include tools/scan_sim.mk
 
-.PHONY: own-checks check-scan check-vt check-clock test-check-scan test-check-vt test-check-clock
+.PHONY: own-checks check-scan check-vt check-clock check-resets test-check-scan test-check-vt test-check-clock test-check-resets
 
 # These checks judge the finished layout as it stands and never start a stage
 # of the flow, so run them after make finish.
-own-checks: check-scan check-vt check-clock
+own-checks: check-scan check-vt check-clock check-resets
 
 # scan shift simulation
 SCAN_MODELS := $(CHECK_DIR)/scan_cells.v
@@ -84,3 +84,25 @@ test-check-clock: $(CLOCK_REPORT)
 	! cmp -s $(CLOCK_REPORT) build/tests/late_clock_sink.txt
 	! CLOCK_REPORT=build/tests/late_clock_sink.txt $(check_clock) > build/tests/late_clock_sink.log 2>&1
 	grep -E '^FAIL  (insertion|skew) +clk SS' build/tests/late_clock_sink.log
+
+# asynchronously asserted resets reach only clear pins and the first retiming flops
+RESET_DEF ?= $(FINAL_DEF)
+check_resets = $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_resets.tcl
+
+check-resets:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DEF=$(RESET_DEF) $(check_resets) > $(CHECK_DIR)/resets.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|resets|Error)' $(CHECK_DIR)/resets.log; \
+	    test $$status -eq 0 && grep -q '^resets: 0 failed' $(CHECK_DIR)/resets.log
+
+# a clock gate's enable on the synchronizer's output, then on the first retiming flop
+RESET_FAULTS := gate_enable metastable_stage
+
+test-check-resets: $(RESET_FAULTS:%=build/tests/reset_%.log)
+
+$(RESET_FAULTS:%=build/tests/reset_%.log): build/tests/reset_%.log: FORCE
+	@mkdir -p build/tests
+	FAULT=$* FAULT_DEF=$(RESET_DEF) FAULT_OUT=build/tests/reset_$*.def \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 1 tests/cases/reset_faults.tcl > build/tests/reset_$*.setup.log 2>&1
+	! CHECK_DEF=$(abspath build/tests/reset_$*.def) $(check_resets) > $@ 2>&1
+	grep -E -f build/tests/reset_$*.expect $@
