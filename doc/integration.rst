@@ -36,7 +36,13 @@ has its own clock trees, and its port budgets count from the mean clock arrival
 at its registers, so the top balances its clock to the block's clock pins like
 any register. ``rst_n`` and ``presetn`` may be asserted asynchronously and
 released in any relation to their clock, because each passes a two-flop reset
-synchronizer inside the block.
+synchronizer inside the block. The synchronizer is followed by two retiming
+flops, so the block's outputs change on clock edges only. The block enters
+reset at the second edge of its clock after the reset input falls and leaves
+it at the fourth edge after the rise, so the clock must run for a reset to take
+effect. A short reset pulse still holds the block in reset for two cycles or
+more. At power-up ``presetn`` must be low for four ``pclk`` edges before
+``rst_n`` rises (Interface, "Power-up").
 
 Port budgets
 ------------

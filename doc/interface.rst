@@ -58,9 +58,9 @@ any cycle (an input gap). ``cor_ready`` falls in the cycle after the dwell's
 last beat is accepted: it is sampled low at the edge that follows the
 acceptance of beat 127 of block 19 of interval ``N - 1``.
 
-``cor_ready`` is low during a core reset and falls asynchronously when
-``rst_n`` is asserted, so no beat is accepted at an edge at which the core is in
-reset. After a pass that ended early (abort or core reset), the correlator
+``cor_ready`` is low while the core is in reset: it falls at the edge at which
+the core enters reset (see Resets), so no beat is accepted at an edge at which
+the core is in reset. After a pass that ended early (abort or core reset), the correlator
 must restart at beat 0 of a block with the next pass.
 
 Peak report
@@ -87,7 +87,7 @@ Ranks follow metric descending and, among equal metrics, bin ascending. Among
 equal hypothesis metrics of one bin, hypothesis 0 is reported. ``pk_data`` is
 zero in every cycle in which ``pk_valid`` is low.
 
-``pk_valid`` falls asynchronously when ``rst_n`` is asserted. An abort or a core
+``pk_valid`` falls at the edge at which the core enters reset. An abort or a core
 reset during the report ends it without its last beat, and the allocator must
 drop such a report.
 
@@ -153,25 +153,48 @@ and ignores ``start``. ``cor_ready`` and ``pk_valid`` are low from the next
 edge, every beat in the lane pipeline is dropped, and ``busy`` falls. An abort
 while idle has no effect and no error. A write of ``CTRL`` with ``start`` set
 while idle starts a pass with the current ``CONFIG``, ``TAG``, codes and
-symbols. A write of ``CTRL`` with neither bit set has no effect.
+symbols, and empties every lane list, so a report holds bins of its own pass
+only, also when the pass before it was aborted in its last block or before its
+report. A write of ``CTRL`` with neither bit set has no effect.
 
 Resets
 ------
 
+Power-up
+~~~~~~~~
+
+The registers hold unknown values until their domain's reset has taken
+effect, which needs the domain's clock. At power-up both resets must be
+asserted with both clocks running, ``presetn`` for at least four ``pclk`` edges
+and ``rst_n`` for at least four ``clk`` edges. ``rst_n`` must also stay low
+until ``presetn`` has been low for four ``pclk`` edges, so that no request left
+over from the APB side's power-up state reaches a core that is already out of
+reset. The two resets may then be released in either order.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-When ``rst_n`` is asserted, ``cor_ready`` and ``pk_valid`` fall at once. From
-the first ``clk`` edge in reset, the pass, the pipeline, the lane lists, the
-report, ``CONFIG``, ``TAG`` and both tables hold their reset values. The reset
-is released on the second ``clk`` edge after ``rst_n`` rises.
+The core enters reset at the second ``clk`` edge after ``rst_n`` falls. From
+that edge ``cor_ready`` and ``pk_valid`` are low and ``pk_data`` is
+zero, and from the next edge the pass, the pipeline, the lane lists, the
+report, ``CONFIG``, ``TAG`` and both tables hold their reset values. Beats
+accepted and report beats taken before the core enters reset count as usual,
+and the reset then clears their effect. The reset is released at the fourth
+``clk`` edge after ``rst_n`` rises, and the core works normally from the edge
+after that. Every output and every register therefore changes on a ``clk``
+edge only, also when ``rst_n`` changes between edges. When ``rst_n`` changes
+within 50 ps of a ``clk`` edge, that edge may or may not count as the first.
+These counts hold at the synchronizer, which the constraints let the reset
+reach up to one ``clk`` period after the port, so in the layout either count
+can be one edge longer.
 
 The APB side keeps answering during a core reset. A request that reaches the
 core while it is in reset completes with ``apb_pslverr`` high and has no
 effect. Every transfer completes exactly once, and one that ends with
-``apb_pslverr`` high has no effect. A transfer whose setup phase starts after
-``rst_n`` has risen is served normally. A transfer that starts and completes
-while ``rst_n`` is low ends with an error. A transfer that was served just
+``apb_pslverr`` high has no effect. A transfer whose setup phase starts at a
+``pclk`` edge after ``rst_n`` has risen is served normally, because its
+request reaches the core at least one ``pclk`` cycle after the rise. A
+transfer that starts and completes while ``rst_n`` is low ends with an error. A transfer that was served just
 before ``rst_n`` fell can complete during the reset without an error, because
 its answer was already on the way back, and the reset then clears its effect.
 A transfer that overlaps the assertion or the release may end either way, with
@@ -180,11 +203,16 @@ these rules.
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-When ``presetn`` is asserted, ``apb_pready`` falls at once and the APB side
-drops any request it holds. The core's registers, tables, a running pass and
-its report are untouched. A write that was in flight may or may not take
-effect. After ``presetn`` rises, the slave accepts a new transfer at once, and
-inserts wait states until the core has finished answering the dropped request.
+The APB side enters reset at the second ``pclk`` edge after ``presetn``
+falls, with the same tolerance as the core. From that edge ``apb_pready`` is
+low and the APB side drops any request it holds. A transfer that completes before that edge completes
+normally. The core's registers, tables, a running pass and its report are
+untouched. A write that was in flight may or may not take effect, and if it
+does, it writes the data to the address of its own transfer. The APB side's
+reset is released at the fourth ``pclk`` edge after ``presetn`` rises. After
+``presetn`` rises, the slave accepts a new transfer at once, and inserts wait
+states until its reset is released and the core has finished answering the
+dropped request.
 
 Requests that meet
 ------------------
@@ -199,6 +227,7 @@ table or configuration write while ``busy``               refused with ``apb_psl
 read of any register during a pass                        served, shows the current value
 beat accepted at the edge where the abort executes        dropped with the pipeline
 report beat taken at the edge where the abort executes    taken; ``pk_valid`` is low after that edge
+abort in the dwell's last block or before the report      no report; the next pass reports its own bins only
 core reset during a transfer                              the transfer completes once, as in Resets
 equal metrics in one lane                                 lower bin first
 equal metrics across lanes in the merge                   lower bin first

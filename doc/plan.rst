@@ -64,9 +64,9 @@ Sign                   Value for block ``k``
 pilot E5a ``pa``       ``CSa[(phase0 + k) mod 100]``
 pilot E5b ``pb``       ``CSb[(phase0 + k) mod 100]``
 E5a data, hyp. 0       ``CS20[(phase0 + k) mod 20] xor SYMA[ka]``
-E5a data, hyp. 1       inverse of hypothesis 0
+E5a data, hyp. 1       ``CS20[(phase0 + k) mod 20] xor SYMA[ka] xor (ka mod 2)``
 E5b data, hyp. 0       ``CS4[(phase0 + k) mod 4] xor SYMB[kb]``
-E5b data, hyp. 1       inverse of hypothesis 0
+E5b data, hyp. 1       ``CS4[(phase0 + k) mod 4] xor SYMB[kb] xor (kb mod 2)``
 =====================  ================================================
 
 ``CSa`` and ``CSb`` are the 100-chip pilot secondary codes of the satellite,
@@ -87,9 +87,23 @@ needs at most 65 E5a and 321 E5b symbols, so no index wraps within a legal
 dwell.
 
 Hypothesis 0 takes the data sign as the code chip times the assisted symbol.
-Hypothesis 1 inverts every assisted symbol, which covers a data polarity
-opposite to the assistance. The pair is formed for each sideband and the
-sidebands are added per hypothesis in the peak selector.
+Hypothesis 1 assumes a data transition against the assistance at every symbol
+boundary: it multiplies the assisted symbol by a sign that is +1 for the pass's
+first symbol (entry 0) and changes at each symbol boundary of its sideband. The
+two sidebands count their own boundaries. Where the assistance is right,
+hypothesis 0 keeps every symbol; where each symbol boundary inside an interval
+carries a transition that the assistance lacks, hypothesis 1 keeps them. The
+pair is formed for each sideband and the sidebands are added per hypothesis in
+the peak selector.
+
+Inverting every assisted symbol would not serve as the second hypothesis: it
+leaves each transition where the assistance put it and only changes the data's
+polarity against the pilot. For example, with ``phase0`` = 10, E5a symbols 0
+and 1 assisted as +1 and +1 but sent as +1 and -1, and data and pilot of unit
+amplitude, interval 0 holds ten blocks of each symbol. The data part of the
+interval's sum is 10 - 10 = 0 under hypothesis 0 and also under an inverted
+copy, while hypothesis 1 as defined here gives 10 + 10 = 20, so its sum with
+the pilot's 20 is 40 against 20.
 
 Wipe and combine
 ~~~~~~~~~~~~~~~~
@@ -296,6 +310,23 @@ with 5% on-chip variation on cells and nets and 10% on the macro.
 two-flop reset synchronizer in their own domain. All other flops have a
 synchronous reset, because no ASAP7 scan flop has an asynchronous one. The four
 synchronizer flops are the only flops outside the scan chains.
+
+The synchronizer's output falls at once when its reset is asserted, so it may
+change at any moment of the clock cycle. It therefore drives nothing but the
+first of two further flops of the same domain, without reset, whose output is
+the domain's reset: it asserts and releases only on clock edges. That reset
+alone drives the synchronous resets, the clock gates' enables and the gating of
+``cor_ready``, ``pk_valid``, ``pk_data`` and ``apb_pready``. Fed from the
+synchronizer's output directly, a synchronous reset would reach some flops
+before a clock edge and others after it, a clock gate's enable could change
+inside its latch's window and cut a clock pulse short, and a port could fall
+inside a neighbour's setup window. The first of the two flops may go
+metastable when the reset asserts close to an edge, and the second gives it a
+cycle to settle. A domain is therefore in reset from the second or third edge
+after its reset input falls until the fourth edge after it rises (see the
+Interface document). The check ``make check-resets`` traces the layout's
+netlist from every asynchronously asserted net and fails on any load but a
+synchronizer flop's clear pin or the first retiming flop.
 
 The register file, the tables and all pass state are in the ``clk`` domain.
 ``acq_apb_if`` holds each request (address, write data, direction) in
