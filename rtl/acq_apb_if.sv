@@ -63,7 +63,7 @@ module acq_apb_if (
     end
   end
 
-  // outputs fall at once when the reset asserts
+  // outputs fall at the edge at which the reset asserts
   assign apb_pready = ready & reset_n;
   assign apb_prdata = read_hold & {32{apb_pready}};
   assign apb_pslverr = error_hold & apb_pready;

@@ -8,6 +8,7 @@ module acq_merge (
   output logic [acq_pkg::LANES-1:0]           pop,
   input  logic                                start,
   input  logic                                flush,
+  input  logic                                stop,
   input  logic [31:0]                         tag,
   output logic                                report_valid,
   output logic [63:0]                         report_data,
@@ -73,8 +74,10 @@ module acq_merge (
   assign pop = popping ? winner : '0;
 
   // eight pops, one per cycle
+  // An abort closes the report at the edge at which it executes. The flush, one edge
+  // later, keeps a merge that the last insertion starts from opening.
   always_ff @(posedge gated_clk) begin
-    if (rst || flush) begin
+    if (rst || flush || stop) begin
       popping <= 1'b0;
       pop_count <= '0;
     end else if (start) begin
@@ -96,7 +99,7 @@ module acq_merge (
   assign accepted = report_valid & report_ready;
   assign next_rank = rank + 3'd1;
   assign opening = popping && pop_count == 3'd1;
-  assign closing = rst || flush || rank == 3'd7;
+  assign closing = rst || flush || stop || rank == 3'd7;
 
   always_comb begin
     if (closing) begin
@@ -104,7 +107,7 @@ module acq_merge (
     end else begin
       advanced = {tag, next_rank == 3'd7, next_rank, ranked[next_rank]};
     end
-    if (rst || flush) begin
+    if (rst || flush || stop) begin
       held = '0;
     end else if (opening) begin
       held = {tag, 1'b0, 3'd0, ranked[0]};
@@ -120,8 +123,8 @@ module acq_merge (
       rank <= closing ? 3'd0 : next_rank;
     end else begin
       report_data <= held;
-      report_valid <= !(rst || flush) && (opening || report_valid);
-      rank <= (rst || flush || opening) ? 3'd0 : rank;
+      report_valid <= !(rst || flush || stop) && (opening || report_valid);
+      rank <= (rst || flush || stop || opening) ? 3'd0 : rank;
     end
   end
 

@@ -5,16 +5,25 @@ module acq_rst_sync (
 );
 
   logic meta;
+  logic released;
+  logic retimed;
 
   // asserted asynchronously, released on the second edge
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       meta <= 1'b0;
-      rst_out_n <= 1'b0;
+      released <= 1'b0;
     end else begin
       meta <= 1'b1;
-      rst_out_n <= meta;
+      released <= meta;
     end
+  end
+
+  // released falls between edges, so it passes two plain flops before any logic sees it.
+  // The first of them may go metastable.
+  always_ff @(posedge clk) begin
+    retimed <= released;
+    rst_out_n <= retimed;
   end
 
 endmodule

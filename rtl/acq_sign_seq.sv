@@ -14,6 +14,7 @@ module acq_sign_seq (
   output acq_pkg::beat_tag_t tag,
   output logic               list_clear,
   output logic               flush,
+  output logic               stop,
   input  logic               report_done,
   output logic               busy
 );
@@ -75,6 +76,7 @@ module acq_sign_seq (
   assign beat_accept = cor_valid & cor_ready & ~rst;
   assign block_end = beat_accept & (beat == 7'(BEATS - 1));
   assign busy = (state != STATE_IDLE);
+  assign stop = abort & busy;
 
   // pass control
   always_ff @(posedge clk) begin
@@ -118,7 +120,7 @@ module acq_sign_seq (
         end
       endcase
 
-      if (abort && busy) begin
+      if (stop) begin
         state <= STATE_IDLE;
         cor_ready <= 1'b0;
         flush <= 1'b1;
@@ -223,6 +225,7 @@ module acq_sign_seq (
   end
 
   // sign selection, second stage
+  // hypothesis 1 adds a transition against the assistance at every symbol boundary
   assign data_sign_a = data_chip_a_sign ^ symbol_a_group[symbol_a_low];
   assign data_sign_b = data_chip_b_sign ^ symbol_b_group[symbol_b_low];
 
@@ -230,9 +233,9 @@ module acq_sign_seq (
     signs_next[SIGN_PILOT_A] <= pilot_a_group[code_chip_low];
     signs_next[SIGN_PILOT_B] <= pilot_b_group[code_chip_low];
     signs_next[SIGN_DATA_A_H0] <= data_sign_a;
-    signs_next[SIGN_DATA_A_H1] <= ~data_sign_a;
+    signs_next[SIGN_DATA_A_H1] <= data_sign_a ^ symbol_a_low[0];
     signs_next[SIGN_DATA_B_H0] <= data_sign_b;
-    signs_next[SIGN_DATA_B_H1] <= ~data_sign_b;
+    signs_next[SIGN_DATA_B_H1] <= data_sign_b ^ symbol_b_low[0];
   end
 
   // tag of the offered beat

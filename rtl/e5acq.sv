@@ -58,6 +58,7 @@ module e5acq (
   beat_tag_t tag;
   logic list_clear;
   logic flush;
+  logic stop;
   logic busy;
 
   logic [LANES-1:0][17:0] head_key;
@@ -152,6 +153,7 @@ module e5acq (
     .tag         (tag),
     .list_clear  (list_clear),
     .flush       (flush),
+    .stop        (stop),
     .report_done (report_done),
     .busy        (busy)
   );
@@ -190,6 +192,7 @@ module e5acq (
     .pop          (pop),
     .start        (insert_done[0]),
     .flush        (flush),
+    .stop         (stop),
     .tag          (pass_tag),
     .report_valid (report_valid),
     .report_data  (report_data),
@@ -199,8 +202,8 @@ module e5acq (
   );
 
   // ports
-  // ready and valid are cut by the asynchronously asserted reset, so no handshake completes
-  // at an edge where the core is already in reset
+  // ready and valid are cut by the core reset, which is high one edge before the registers
+  // behind them take it, so no handshake completes at an edge where the core is in reset
   assign cor_ready = ready & core_reset_n;
   assign pk_valid = report_valid & core_reset_n;
   assign pk_data = report_data & {64{core_reset_n}};

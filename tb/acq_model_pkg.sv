@@ -135,9 +135,9 @@ package acq_model_pkg;
     signs[SIGN_PILOT_A] = cfg.pilot_a[chip % 100];
     signs[SIGN_PILOT_B] = cfg.pilot_b[chip % 100];
     signs[SIGN_DATA_A_H0] = data_a;
-    signs[SIGN_DATA_A_H1] = !data_a;
+    signs[SIGN_DATA_A_H1] = data_a ^ symbol_a[0];
     signs[SIGN_DATA_B_H0] = data_b;
-    signs[SIGN_DATA_B_H1] = !data_b;
+    signs[SIGN_DATA_B_H1] = data_b ^ symbol_b[0];
     return signs;
   endfunction
 
@@ -230,7 +230,7 @@ package acq_model_pkg;
     endfunction
 
     function int total_beats();
-      return BEATS_PER_INTERVAL * cfg.intervals;
+      return cfg == null ? 0 : BEATS_PER_INTERVAL * cfg.intervals;
     endfunction
 
     function void accept(bit [255:0] data);
@@ -388,8 +388,10 @@ package acq_model_pkg;
     int noise;
     int signal_i[BINS];
     int signal_q[BINS];
-    bit invert_a[BINS];
-    bit invert_b[BINS];
+    bit transitions_a[BINS];
+    bit transitions_b[BINS];
+    bit silent_a[BINS];
+    bit silent_b[BINS];
     bit alternate[BINS];
     bit pilot_only[BINS];
     bit fixed[BINS];
@@ -409,8 +411,10 @@ package acq_model_pkg;
       for (int bin = 0; bin < BINS; bin++) begin
         signal_i[bin] = 0;
         signal_q[bin] = 0;
-        invert_a[bin] = 0;
-        invert_b[bin] = 0;
+        transitions_a[bin] = 0;
+        transitions_b[bin] = 0;
+        silent_a[bin] = 0;
+        silent_b[bin] = 0;
         alternate[bin] = 0;
         pilot_only[bin] = 0;
         fixed[bin] = 0;
@@ -421,14 +425,24 @@ package acq_model_pkg;
       end
     endfunction
 
-    function void add_signal(int bin, int amplitude_i, int amplitude_q, bit flip_a = 0, bit flip_b = 0,
-                             bit flip_each_interval = 0, bit no_data = 0);
+    // a sideband with transitions sends the data that hypothesis 1 assumes, a change against the
+    // assistance at each of its symbol boundaries
+    function void add_signal(int bin, int amplitude_i, int amplitude_q, bit with_transitions_a = 0,
+                             bit with_transitions_b = 0, bit flip_each_interval = 0, bit no_data = 0);
       signal_i[bin] = amplitude_i;
       signal_q[bin] = amplitude_q;
-      invert_a[bin] = flip_a;
-      invert_b[bin] = flip_b;
+      transitions_a[bin] = with_transitions_a;
+      transitions_b[bin] = with_transitions_b;
       alternate[bin] = flip_each_interval;
       pilot_only[bin] = no_data;
+    endfunction
+
+    function void silence(int bin, int side);
+      if (side == 0) begin
+        silent_a[bin] = 1;
+      end else begin
+        silent_b[bin] = 1;
+      end
     endfunction
 
     function void fill(int bin, int value);
@@ -480,9 +494,12 @@ package acq_model_pkg;
           int vector_i = polarity * signal_i[bin];
           int vector_q = polarity * signal_q[bin];
           for (int side = 0; side < 2; side++) begin
-            bit invert = side == 0 ? invert_a[bin] : invert_b[bin];
-            int data_sign = (signs[SIGN_DATA_A_H0 + 2 * side] ^ invert) ? -1 : 1;
+            int hyp = side == 0 ? transitions_a[bin] : transitions_b[bin];
+            int data_sign = signs[SIGN_DATA_A_H0 + 2 * side + hyp] ? -1 : 1;
             int pilot_sign = signs[SIGN_PILOT_A + side] ? -1 : 1;
+            if (side == 0 ? silent_a[bin] : silent_b[bin]) begin
+              continue;
+            end
             if (!pilot_only[bin]) begin
               add_byte(data, slot, 4 * side, data_sign * vector_i);
               add_byte(data, slot, 4 * side + 1, data_sign * vector_q);
@@ -495,8 +512,8 @@ package acq_model_pkg;
       return data;
     endfunction
 
-    // up to 127 a block is carried by the pilot alone, so both hypotheses see it; a larger
-    // share is split with the data channel, and hypothesis 1 then sees only the difference
+    // up to 127 a block is carried by the pilot alone, so both hypotheses see it; a larger share is
+    // split with the data channel, and hypothesis 1 sees only the difference in blocks of odd symbols
     function void add_exact(ref bit [255:0] data, input int slot, input bit [5:0] signs, input int share_i,
                             input int share_q);
       bit wide = share_i > 127 || share_i < -127 || share_q > 127 || share_q < -127;

@@ -16,8 +16,16 @@ module e5acq_tb;
   localparam bit [11:0] ADDR_SYMBOL = 12'h200;
   localparam int REGISTER_COUNT = 28;
   localparam int SWEEP_RESET_CYCLES = 40;
+  localparam int POWER_UP_EDGES = 4;
+  localparam int CORE = 0;
+  localparam int APB = 1;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
-  typedef enum int {IDLE, ARMED, RUN, TAIL, REPORT, ABORTING} pass_state_t;
+  // a reset input that changes this close to an edge may or may not be taken at that edge
+  localparam real RESET_WINDOW = 0.05;
+
+  typedef enum int {IDLE, ARMED, RUN, TAIL, REPORT} pass_state_t;
+  typedef enum int {OUT_OF_RESET, EITHER, IN_RESET} reset_phase_t;
 
   real period_ns = 1.0;
   real pclk_phase = 3.137;
@@ -96,26 +104,28 @@ module e5acq_tb;
   acq_config shadow = new();
   acq_stimulus stimulus;
   pass_state_t state = IDLE;
-  pass_state_t aborted_state = IDLE;
   longint edge_count = 0;
   longint watchdog_edges = 400000;
   longint report_edge = 0;
   longint first_beat_edge = 0;
-  int edges_since_release = 0;
   int rank = 0;
   bit [63:0] expected_report[LIST_DEPTH];
   bit [63:0] last_report[LIST_DEPTH];
+  bit [63:0] seen_report[LIST_DEPTH];
   bit core_checks = 0;
   bit apb_checks = 0;
-  bit ready_fell = 0;
-  bit valid_fell = 0;
+  bit abort_pending = 0;
+  bit abort_seen = 0;
   longint ready_fell_edge = 0;
+  longint valid_fell_edge = 0;
   longint request_edge = 0;
   longint accept_edge = 0;
   bit sweep_error = 0;
   int passes_done = 0;
   int beats_checked = 0;
   int report_beats_checked = 0;
+  int hyp_wins[2] = '{0, 0};
+  int last_beats_taken = 0;
   int transfers = 0;
   real min_beats_per_cycle = 1.0e9;
 
@@ -132,6 +142,19 @@ module e5acq_tb;
   int ready_percent = 100;
   bit hold_report = 0;
 
+  // reset inputs, with the earliest and latest edges at which each domain enters and leaves reset
+  longint fall_edge[2] = '{-1, -1};
+  longint rise_edge[2] = '{-1, -1};
+  longint entry_edge[2] = '{-1, -1};
+  longint entry_edge_late[2] = '{-1, -1};
+  longint release_edge[2] = '{NEVER, NEVER};
+  longint release_edge_late[2] = '{NEVER, NEVER};
+  real presetn_rise_time = 0.0;
+  real reset_change_time = 0.0;
+  string reset_change_text = "";
+  bit [66:0] outputs_before = '0;
+  event reset_changed;
+
   function automatic void fail(string message);
     errors++;
     $error("[%s] %s", test, message);
@@ -142,26 +165,226 @@ module e5acq_tb;
             random.next(), random.next()};
   endfunction
 
+  // reset timing
+  function automatic real clock_period(int domain);
+    return domain == CORE ? period_ns : PCLK_PERIOD;
+  endfunction
+
+  function automatic real first_edge_time(int domain);
+    return domain == CORE ? period_ns / 2.0 : pclk_phase + PCLK_PERIOD / 2.0;
+  endfunction
+
+  // index of the rising edge at time, or of the first one after it, to within 1 ps
+  function automatic longint edge_index(int domain, real time_ns);
+    return longint'($ceil((time_ns - first_edge_time(domain) - 0.001) / clock_period(domain)));
+  endfunction
+
+  function automatic real edge_time(int domain, longint index);
+    return first_edge_time(domain) + real'(index) * clock_period(domain);
+  endfunction
+
+  function automatic reset_phase_t reset_phase(int domain, longint index);
+    if (index <= entry_edge[domain]) begin
+      return OUT_OF_RESET;
+    end
+    if (index <= entry_edge_late[domain]) begin
+      return EITHER;
+    end
+    if (index <= release_edge[domain]) begin
+      return IN_RESET;
+    end
+    if (index <= release_edge_late[domain]) begin
+      return EITHER;
+    end
+    return OUT_OF_RESET;
+  endfunction
+
+  function automatic string reset_name(int domain);
+    if (domain == CORE) begin
+      return "rst_n";
+    end
+    return "presetn";
+  endfunction
+
+  function automatic string reset_text(int domain, longint index);
+    string clock = "pclk";
+    if (domain == CORE) begin
+      clock = "clk";
+    end
+    if (rise_edge[domain] > fall_edge[domain]) begin
+      return $sformatf("%s edge %0d after %s rose", clock, index - rise_edge[domain] + 1, reset_name(domain));
+    end
+    return $sformatf("%s edge %0d after %s fell", clock, index - fall_edge[domain] + 1, reset_name(domain));
+  endfunction
+
+  // half a picosecond of slack, because the difference of two $realtime values is not exact
+  function automatic bit near_edge(real distance);
+    return distance <= RESET_WINDOW + 0.0005;
+  endfunction
+
+  // every change of a reset input goes through here
+  task automatic drive_reset(int domain, bit value);
+    real now = $realtime;
+    longint first = edge_index(domain, now);
+    longint earliest = near_edge(now - edge_time(domain, first - 1)) ? first - 1 : first;
+    longint latest = near_edge(edge_time(domain, first) - now) ? first + 1 : first;
+    outputs_before = {cor_ready, pk_valid, pk_data, apb_pready};
+    reset_change_time = now;
+    reset_change_text = $sformatf("%s %s at %0.3f ns", reset_name(domain), value ? "rose" : "fell", now);
+    if (domain == CORE) begin
+      rst_n = value;
+    end else begin
+      presetn = value;
+    end
+    if (!value) begin
+      fall_edge[domain] = first;
+      entry_edge[domain] = earliest + 1;
+      entry_edge_late[domain] = latest + 1;
+      release_edge[domain] = NEVER;
+      release_edge_late[domain] = NEVER;
+    end else begin
+      rise_edge[domain] = first;
+      release_edge[domain] = earliest + 3;
+      release_edge_late[domain] = latest + 3;
+      if (domain == APB) begin
+        presetn_rise_time = now;
+      end
+    end
+    -> reset_changed;
+  endtask
+
+  // outputs just before a reset input changes and 10 ps after, where their clock has no edge in between
+  initial begin
+    forever begin
+      real changed_at;
+      string what;
+      bit [66:0] earlier;
+      bit [66:0] later;
+      @(reset_changed);
+      changed_at = reset_change_time;
+      what = reset_change_text;
+      earlier = outputs_before;
+      #0.01;
+      later = {cor_ready, pk_valid, pk_data, apb_pready};
+      if (core_checks && edge_time(CORE, edge_index(CORE, changed_at)) - changed_at > 0.011
+          && later[66:1] !== earlier[66:1]) begin
+        fail($sformatf("cor_ready %b pk_valid %b pk_data %h became %b %b %h between clk edges when %s", earlier[66],
+                       earlier[65], earlier[64:1], later[66], later[65], later[64:1], what));
+      end
+      if (apb_checks && edge_time(APB, edge_index(APB, changed_at)) - changed_at > 0.011
+          && later[0] !== earlier[0]) begin
+        fail($sformatf("apb_pready %b became %b between pclk edges when %s", earlier[0], later[0], what));
+      end
+    end
+  end
+
+  // power-up sequence
+  // edges of each clock with its reset low up to the first release, leaving out any within the reset window
+  int low_edges[2] = '{0, 0};
+  real low_since[2] = '{0.0, 0.0};
+  real last_low_edge[2] = '{-1.0, -1.0};
+  bit powered_up[2] = '{0, 0};
+  int presetn_low_edges = 0;
+
+  function automatic void count_low_edge(int domain, bit reset_low);
+    if (!powered_up[domain] && reset_low && !near_edge($realtime - low_since[domain])) begin
+      low_edges[domain]++;
+      last_low_edge[domain] = $realtime;
+    end
+  endfunction
+
+  function automatic int low_edges_now(int domain);
+    return low_edges[domain] - (near_edge($realtime - last_low_edge[domain]) ? 1 : 0);
+  endfunction
+
+  always @(posedge clk) count_low_edge(CORE, !rst_n);
+  always @(posedge pclk) count_low_edge(APB, !presetn);
+
+  always @(negedge rst_n) begin
+    if (!powered_up[CORE]) begin
+      low_since[CORE] = $realtime;
+      low_edges[CORE] = 0;
+    end
+  end
+
+  always @(negedge presetn) begin
+    if (!powered_up[APB]) begin
+      low_since[APB] = $realtime;
+      low_edges[APB] = 0;
+    end
+  end
+
+  always @(posedge presetn) begin
+    if (!powered_up[APB]) begin
+      presetn_low_edges = low_edges_now(APB);
+      powered_up[APB] = 1;
+      if (presetn_low_edges < POWER_UP_EDGES) begin
+        fail($sformatf("power-up: presetn released after %0d pclk edges, at least %0d needed", presetn_low_edges,
+                       POWER_UP_EDGES));
+      end
+    end
+  end
+
+  always @(posedge rst_n) begin
+    int clk_edges;
+    int pclk_edges;
+    if (!powered_up[CORE]) begin
+      clk_edges = low_edges_now(CORE);
+      pclk_edges = powered_up[APB] ? presetn_low_edges : low_edges_now(APB);
+      powered_up[CORE] = 1;
+      if (clk_edges < POWER_UP_EDGES) begin
+        fail($sformatf("power-up: rst_n released after %0d clk edges, at least %0d needed", clk_edges,
+                       POWER_UP_EDGES));
+      end
+      if (pclk_edges < POWER_UP_EDGES) begin
+        fail($sformatf("power-up: rst_n released after presetn had been low for %0d pclk edges, at least %0d needed",
+                       pclk_edges, POWER_UP_EDGES));
+      end
+    end
+  end
+
+  // the core drops its pass, lists and registers when it enters reset
+  function automatic void take_core_reset();
+    shadow = new();
+    rank = 0;
+    if (state != ARMED) begin
+      state = IDLE;
+      model.drop();
+    end
+  endfunction
+
   // core outputs in every cycle
-  function automatic void check_core_outputs();
+  function automatic void check_core_outputs(reset_phase_t phase, longint index);
     if ($isunknown({cor_ready, pk_valid, pk_data})) begin
       fail($sformatf("unknown core output: cor_ready %b pk_valid %b pk_data %h", cor_ready, pk_valid, pk_data));
     end
     if (!pk_valid && pk_data != '0) begin
       fail($sformatf("pk_data %h while pk_valid is low", pk_data));
     end
-    if (!rst_n && (cor_ready || pk_valid)) begin
-      fail($sformatf("cor_ready %b pk_valid %b at an edge with rst_n low", cor_ready, pk_valid));
-    end
-    if (rst_n && edges_since_release <= 2 && (cor_ready || pk_valid)) begin
-      fail($sformatf("cor_ready %b pk_valid %b at edge %0d after rst_n rose", cor_ready, pk_valid,
-                     edges_since_release));
+    if (phase == IN_RESET && (cor_ready || pk_valid)) begin
+      fail($sformatf("cor_ready %b pk_valid %b at %s, with the core in reset", cor_ready, pk_valid,
+                     reset_text(CORE, index)));
     end
   endfunction
 
   function automatic void track_pass();
     bit accepted = cor_valid && cor_ready;
     bit taken = pk_valid && pk_ready;
+
+    // an abort in flight shows where cor_ready or pk_valid is low before its time
+    if (abort_pending && !abort_seen) begin
+      bit ready_cut = state == RUN && !cor_ready;
+      bit report_cut = (state == REPORT || (state == TAIL && edge_count == report_edge)) && !pk_valid;
+      if (ready_cut || report_cut) begin
+        abort_seen = 1;
+        if (ready_cut) begin
+          ready_fell_edge = edge_count;
+        end else begin
+          valid_fell_edge = edge_count;
+        end
+        state = IDLE;
+      end
+    end
 
     case (state)
       IDLE: begin
@@ -211,30 +434,13 @@ module e5acq_tb;
           fail($sformatf("pk_valid fell before rank 7 was taken (rank %0d)", rank));
         end
       end
-      ABORTING: begin
-        if (!cor_ready && !ready_fell) begin
-          ready_fell_edge = edge_count;
-        end
-        if (!cor_ready) begin
-          ready_fell = 1;
-        end else if (ready_fell || aborted_state != RUN) begin
-          fail("cor_ready high after it fell for the abort");
-        end
-        if (!pk_valid) begin
-          valid_fell = 1;
-        end else if (valid_fell || aborted_state != REPORT) begin
-          fail("pk_valid high after it fell for the abort");
-        end
-      end
       default: begin
       end
     endcase
 
-    if (pk_valid && (state == REPORT || (state == ABORTING && aborted_state == REPORT))) begin
-      if (pk_data != expected_report[rank]) begin
-        fail($sformatf("report beat %0d: expected %s, seen %s", rank, beat_text(expected_report[rank]),
-                       beat_text(pk_data)));
-      end
+    if (pk_valid && state == REPORT && pk_data != expected_report[rank]) begin
+      fail($sformatf("report beat %0d: expected %s, seen %s", rank, beat_text(expected_report[rank]),
+                     beat_text(pk_data)));
     end
 
     if (accepted) begin
@@ -257,36 +463,41 @@ module e5acq_tb;
           report_edge = edge_count + 16;
           state = TAIL;
         end
-      end else if (state != ABORTING) begin
+      end else begin
         fail("beat accepted with no dwell running");
       end
     end
 
-    if (taken && (state == REPORT || (state == ABORTING && aborted_state == REPORT && !valid_fell))) begin
+    if (taken && state == REPORT) begin
       report_beats_checked++;
+      hyp_wins[pk_data[18]]++;
+      seen_report[rank] = pk_data;
       rank++;
       if (rank == LIST_DEPTH) begin
         last_report = expected_report;
         passes_done++;
-        if (state == REPORT) begin
-          state = IDLE;
-        end else begin
-          aborted_state = IDLE;
-        end
+        state = IDLE;
       end
     end
   endfunction
 
   always @(posedge clk) begin
+    longint index;
+    reset_phase_t phase;
+    index = edge_index(CORE, $realtime);
+    phase = reset_phase(CORE, index);
     edge_count++;
-    if (core_checks) begin
-      check_core_outputs();
-      track_pass();
+    if (phase != OUT_OF_RESET) begin
+      take_core_reset();
     end
-    if (rst_n) begin
-      edges_since_release++;
-    end else begin
-      edges_since_release = 0;
+    if (core_checks) begin
+      check_core_outputs(phase, index);
+      if (pk_valid && pk_ready && pk_data[31]) begin
+        last_beats_taken++;
+      end
+      if (phase == OUT_OF_RESET) begin
+        track_pass();
+      end
     end
     if (edge_count > watchdog_edges) begin
       fail($sformatf("watchdog: no end after %0d clk cycles", edge_count));
@@ -323,12 +534,14 @@ module e5acq_tb;
 
   // apb outputs in every cycle
   always @(posedge pclk) begin
+    longint index;
+    index = edge_index(APB, $realtime);
     if (apb_checks) begin
       if ($isunknown({apb_pready, apb_pslverr, apb_prdata})) begin
         fail($sformatf("unknown APB output: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata));
       end
-      if (!presetn && apb_pready) begin
-        fail("apb_pready high with presetn low");
+      if (reset_phase(APB, index) == IN_RESET && apb_pready) begin
+        fail($sformatf("apb_pready high at %s, with the APB side in reset", reset_text(APB, index)));
       end
       if (!apb_pready && (apb_prdata != '0 || apb_pslverr)) begin
         fail($sformatf("apb_prdata %h apb_pslverr %b without apb_pready", apb_prdata, apb_pslverr));
@@ -353,8 +566,15 @@ module e5acq_tb;
   logic [31:0] response_data;
   logic response_error;
   bit response_dropped;
+  real request_time;
   real response_time;
+  int response_cycles;
   bit response_cor_ready;
+
+  // a transfer is lost at an edge where the apb side is in reset, unless it began after presetn rose
+  function automatic bit transfer_dropped(real request_time);
+    return reset_phase(APB, edge_index(APB, $realtime)) == IN_RESET && (!presetn || request_time < presetn_rise_time);
+  endfunction
 
   initial begin
     forever begin
@@ -370,12 +590,13 @@ module e5acq_tb;
       end
       apb_psel = 1'b1;
       request_edge = edge_count;
+      request_time = $realtime;
       apb_penable = 1'b0;
       apb_pwrite = request_write;
       apb_paddr = request_address;
       apb_pwdata = request_write ? request_data : random.next();
       @(posedge pclk);
-      if (!presetn) begin
+      if (transfer_dropped(request_time)) begin
         response_dropped = 1;
       end else begin
         #1.0;
@@ -383,11 +604,11 @@ module e5acq_tb;
         forever begin
           @(posedge pclk);
           cycles++;
-          if (!presetn) begin
-            response_dropped = 1;
+          if (apb_pready) begin
             break;
           end
-          if (apb_pready) begin
+          if (transfer_dropped(request_time)) begin
+            response_dropped = 1;
             break;
           end
           if (cycles == APB_HANG_LIMIT) begin
@@ -397,6 +618,7 @@ module e5acq_tb;
         end
       end
       response_time = $realtime;
+      response_cycles = cycles;
       response_cor_ready = cor_ready;
       if (!response_dropped) begin
         transfers++;
@@ -652,12 +874,8 @@ module e5acq_tb;
     bit [31:0] data;
     bit error;
     bit dropped;
-    aborted_state = state;
-    ready_fell = 0;
-    valid_fell = 0;
-    if (state != IDLE) begin
-      state = ABORTING;
-    end
+    abort_pending = 1;
+    abort_seen = 0;
     apb_access(1, ADDR_CTRL, ctrl_value, 0, data, error, dropped);
     if (error) begin
       fail($sformatf("abort %08h refused", ctrl_value));
@@ -665,16 +883,18 @@ module e5acq_tb;
     if (cor_ready || pk_valid) begin
       fail($sformatf("cor_ready %b pk_valid %b at the end of the abort write", cor_ready, pk_valid));
     end
+    abort_pending = 0;
     state = IDLE;
     model.drop();
     stream_on = 0;
   endtask
 
-  task automatic release_last_beat(longint accept_at);
-    while (edge_count < accept_at - 2) begin
+  // the first released beat is accepted at edge first_at, the rest follow without a gap
+  task automatic release_beats(longint first_at, int count);
+    while (edge_count < first_at - 2) begin
       @(negedge clk);
     end
-    stream_stop++;
+    stream_stop += count;
   endtask
 
   function automatic void add_random_signals(acq_stimulus source, int count, int low, int high);
@@ -684,8 +904,8 @@ module e5acq_tb;
       int angle = random.range(0, 7);
       int vector_i = angle < 2 ? amplitude : angle < 4 ? -amplitude : angle < 6 ? amplitude / 2 : -amplitude / 2;
       int vector_q = angle % 2 == 0 ? amplitude / 2 : -amplitude;
-      bit flip = random.chance(30);
-      source.add_signal(bin, vector_i, vector_q, flip, flip);
+      bit transitions = random.chance(30);
+      source.add_signal(bin, vector_i, vector_q, transitions, transitions);
     end
   endfunction
 
@@ -699,59 +919,38 @@ module e5acq_tb;
   endfunction
 
   // resets
-  task automatic assert_core_reset();
-    rst_n = 0;
-    shadow = new();
-    model.drop();
-    if (state != ARMED) begin
-      state = IDLE;
-    end
-    rank = 0;
-    #0.01;
-    if (core_checks && (cor_ready || pk_valid || pk_data != '0)) begin
-      fail($sformatf("cor_ready %b pk_valid %b pk_data %h 10 ps after rst_n fell", cor_ready, pk_valid, pk_data));
-    end
-  endtask
-
   task automatic core_reset(real assert_phase, int cycles, real release_phase);
     @(posedge clk);
     #(assert_phase * period_ns);
-    assert_core_reset();
+    drive_reset(CORE, 0);
     repeat (cycles) @(posedge clk);
     #(release_phase * period_ns);
-    rst_n = 1;
-  endtask
-
-  task automatic assert_apb_reset();
-    presetn = 0;
-    apb_psel = 0;
-    apb_penable = 0;
-    #0.01;
-    if (apb_checks && apb_pready) begin
-      fail("apb_pready still high 10 ps after presetn fell");
-    end
+    drive_reset(CORE, 1);
   endtask
 
   task automatic power_up();
-    rst_n = 0;
-    presetn = 0;
     repeat (4) @(posedge clk);
     @(negedge clk);
     core_checks = 1;
-    repeat (2) @(posedge pclk);
+    // rst_n stays low past these edges too, so that no request from the APB side's unknown
+    // start state reaches a core that is already out of reset
+    repeat (POWER_UP_EDGES) @(posedge pclk);
     #1.3;
     apb_checks = 1;
-    presetn = 1;
+    drive_reset(APB, 1);
     #(3.4 * period_ns);
-    rst_n = 1;
+    drive_reset(CORE, 1);
     repeat (2) @(posedge pclk);
   endtask
 
-  // start a pass with the reset configuration in the first cycle after rst_n rises
-  task automatic restart_at_once(acq_stimulus source);
-    bit [31:0] data;
-    bit error;
-    bit dropped;
+  // the next transfer's setup phase starts at the first pclk edge after now, inputs 1 ns after it
+  task automatic wait_setup_edge();
+    real setup_edge = edge_time(APB, edge_index(APB, $realtime + 0.002));
+    #(setup_edge + 1.0 - $realtime);
+  endtask
+
+  // beat 0 is offered from the rise of rst_n on
+  function automatic void stream_from_rise(acq_stimulus source);
     stimulus = source;
     stream_index = 0;
     stream_cached = 0;
@@ -761,8 +960,17 @@ module e5acq_tb;
     stream_on = 1;
     cor_valid = 1'b1;
     cor_data = stream_beat;
+  endfunction
+
+  // start a pass with the reset configuration in the first pclk cycle after rst_n rises
+  task automatic restart_after_reset(acq_stimulus source);
+    bit [31:0] data;
+    bit error;
+    bit dropped;
+    stream_from_rise(source);
     model.start(shadow);
     state = ARMED;
+    wait_setup_edge();
     apb_access(1, ADDR_CTRL, 32'h1, 1, data, error, dropped);
     if (error) begin
       fail("start in the first cycle after the core reset ended with pslverr");
@@ -789,6 +997,10 @@ module e5acq_tb;
         read_register(ADDR_SYMBOL + 12'h24);
       end
       wait_idle(BEATS_PER_INTERVAL * cfg.intervals + 1000, "workload pass");
+    end
+    $display("report beats won by hypothesis 0: %0d, by hypothesis 1: %0d", hyp_wins[0], hyp_wins[1]);
+    if (hyp_wins[0] == 0 || hyp_wins[1] == 0) begin
+      fail("the workload must report bins of both hypotheses");
     end
     $display("FIGURE beats_per_cycle %0.4f", min_beats_per_cycle);
   endtask
@@ -841,17 +1053,10 @@ module e5acq_tb;
       core_reset(phases[step], 3 + step, phases[(step + 3) % 6]);
       ready_percent = 100;
       if (step % 2 == 0 || step == 5) begin
-        restart_at_once(after);
+        restart_after_reset(after);
       end else begin
-        stimulus = after;
-        stream_index = 0;
-        stream_cached = 0;
-        stream_beat = after.beat_data(0);
-        stream_limit = BEATS_PER_INTERVAL * shadow.intervals;
-        stream_stop = 1 << 30;
-        stream_on = 1;
-        cor_valid = 1'b1;
-        cor_data = stream_beat;
+        stream_from_rise(after);
+        wait_setup_edge();
         apb_access(0, ADDR_CONFIG, '0, 1, data, error, dropped);
         if (error || data != CONFIG_RESET) begin
           fail($sformatf("read in the first cycle after the core reset: %08h pslverr %b", data, error));
@@ -862,22 +1067,94 @@ module e5acq_tb;
 
     // apb answers during a long core reset
     @(negedge clk);
-    assert_core_reset();
+    drive_reset(CORE, 0);
     stream_on = 0;
     repeat (2) @(posedge pclk);
     write_register(ADDR_CONFIG, 32'h0000_0305, 1);
     read_register(ADDR_TAG, 1);
     write_register(ADDR_CTRL, 32'h1, 1);
     repeat (3) @(posedge pclk);
-    rst_n = 1;
+    drive_reset(CORE, 1);
     repeat (3) @(posedge pclk);
     read_register(ADDR_CONFIG);
     read_register(ADDR_STATUS);
+
+    sweep_release();
 
     cfg = satellite_config(22, 77, 2, 5, 1, seed + 9);
     source = new(cfg, seed + 9, 25);
     add_random_signals(source, 3, 20, 40);
     run_pass(cfg, source);
+  endtask
+
+  // transfers around the rise of rst_n, from 0.43 ns after a pclk edge to 0.07 ns before the next
+  task automatic sweep_release();
+    int served = 0;
+    int refused = 0;
+    for (int step = 0; step < 60; step++) begin
+      int kind = step % 3;
+      bit [31:0] data;
+      bit error;
+      bit dropped;
+      bit [31:0] tag_value = random.next() | 32'h1;
+      string where;
+
+      @(posedge pclk);
+      #0.4;
+      drive_reset(CORE, 0);
+      #(30.03 + 0.5 * (step / 3));
+      drive_reset(CORE, 1);
+      where = $sformatf("rst_n rose at %0.3f ns, %0.3f ns after a pclk edge", $realtime,
+                        $realtime - edge_time(APB, edge_index(APB, $realtime) - 1));
+
+      // psel rises with rst_n, so the setup phase began at the pclk edge before and either outcome is allowed
+      if (kind == 0) begin
+        model.start(shadow);
+        state = ARMED;
+        apb_access(1, ADDR_CTRL, 32'h1, 1, data, error, dropped);
+        if (error) begin
+          refused++;
+          if (state != ARMED || cor_ready) begin
+            fail($sformatf("start raised as rst_n rose ended with pslverr and started the pass, %s", where));
+          end
+          state = IDLE;
+          model.drop();
+        end else begin
+          served++;
+          if (!cor_ready) begin
+            fail($sformatf("start raised as rst_n rose was served but cor_ready is low at its end, %s", where));
+          end
+          abort_pass();
+        end
+        read_register(ADDR_STATUS);
+      end else if (kind == 1) begin
+        apb_access(1, ADDR_TAG, tag_value, 1, data, error, dropped);
+        if (error) begin
+          refused++;
+        end else begin
+          served++;
+          apply_write(ADDR_TAG, tag_value);
+        end
+        read_register(ADDR_TAG);
+
+      // setup phase at the first pclk edge after the rise
+      end else begin
+        model.start(shadow);
+        state = ARMED;
+        wait_setup_edge();
+        apb_access(1, ADDR_CTRL, 32'h1, 1, data, error, dropped);
+        if (error || !cor_ready) begin
+          fail($sformatf("start at the first pclk edge after the rise: pslverr %b, cor_ready %b at its end, %s", error,
+                         cor_ready, where));
+        end
+        if (!error) begin
+          abort_pass();
+        end
+        state = IDLE;
+        model.drop();
+      end
+    end
+    $display("transfers raised as rst_n rose: %0d served, %0d refused", served, refused);
   endtask
 
   // apb reset alone
@@ -888,10 +1165,13 @@ module e5acq_tb;
     bit [31:0] data;
     bit error;
     bit dropped;
+    int access_cycles;
     watchdog_edges = 40000;
     add_random_signals(source, 4, 20, 40);
     program_config(cfg);
     start_pass(source);
+    read_register(ADDR_STATUS);
+    access_cycles = response_cycles;
     for (int step = 0; step < 7; step++) begin
       repeat (400) @(negedge clk);
       @(posedge pclk);
@@ -905,13 +1185,23 @@ module e5acq_tb;
         end
         begin
           #(PCLK_PERIOD + offsets[step]);
-          assert_apb_reset();
+          drive_reset(APB, 0);
           repeat (2 + step % 2) @(posedge pclk);
           #(1.0 + 0.7 * step);
-          presetn = 1;
+          drive_reset(APB, 1);
         end
       join
-      // the slave must take a transfer in the first cycle after presetn rises
+
+      // a transfer due to end at or before the entry edge ends as usual
+      if (dropped && edge_index(APB, request_time) + access_cycles <= entry_edge[APB]) begin
+        fail($sformatf("transfer due at pclk edge %0d dropped, the APB side enters reset at edge %0d",
+                       edge_index(APB, request_time) + access_cycles, entry_edge[APB]));
+      end
+
+      // the slave must take a transfer in the first cycle after presetn rises, and one raised with presetn
+      if (step % 2 == 0) begin
+        wait_setup_edge();
+      end
       apb_access(0, ADDR_CONFIG, '0, 1, data, error, dropped);
       if (error || data != shadow.config_word()) begin
         fail($sformatf("first read after APB reset %0d: %08h pslverr %b, expected %08h", step, data, error,
@@ -931,10 +1221,10 @@ module e5acq_tb;
         apb_access(1, ADDR_CONFIG, after_write, 0, data, error, dropped);
         begin
           #(PCLK_PERIOD + 12.0 + 9.0 * step);
-          assert_apb_reset();
+          drive_reset(APB, 0);
           repeat (2) @(posedge pclk);
           #2.2;
-          presetn = 1;
+          drive_reset(APB, 1);
         end
       join
       apb_access(0, ADDR_CONFIG, '0, 1, data, error, dropped);
@@ -1095,7 +1385,7 @@ module e5acq_tb;
           #1.0;
           abort_pass();
         end
-        release_last_beat(accept_at);
+        release_beats(accept_at, 1);
       join
       if (request_edge != request_at || accept_edge != accept_at) begin
         fail($sformatf("abort sweep %0d: setup at edge %0d and last beat at %0d, planned %0d and %0d", offset,
@@ -1363,9 +1653,9 @@ module e5acq_tb;
         fork
           begin
             #(assert_time - $realtime);
-            assert_core_reset();
+            drive_reset(CORE, 0);
             #(release_time - $realtime);
-            rst_n = 1;
+            drive_reset(CORE, 1);
           end
           begin
             #(setup_time - $realtime - 1.0);
@@ -1486,6 +1776,197 @@ module e5acq_tb;
     end
   endtask
 
+  // hypothesis 1 against a count by hand, one sideband at a time
+  task automatic test_transition();
+    watchdog_edges = 40000;
+
+    // E5a at phase0 10: each interval holds ten blocks of each of two symbols, and per block the pilot
+    // adds (5, -3) and the data (5, -3) times sent/assisted, which hypothesis 0 sees as +1 -1 in
+    // interval 0 and -1 +1 in interval 1 and hypothesis 1 as +1 throughout
+    //   hyp 0: sums (100, -60), rounded at shift 1 (50, -30), 2500 + 900 = 3400, >>> 2 = 850
+    //   hyp 1: sums (200, -120), rounded (100, -60), 10000 + 3600 = 13600, >>> 2 = 3400
+    transition_pass(0, 10, 5, -3, 1, 2, 850, 3400);
+
+    // E5b at phase0 58: the 4 ms symbols change at blocks 2, 6, 10, 14 and 18 of each interval, so the
+    // data blocks of hypothesis 0 add up to 2 - 4 + 4 - 4 + 4 - 2 = 0
+    //   hyp 0: sums (120, 40), rounded (60, 20), 3600 + 400 = 4000, >>> 3 = 500
+    //   hyp 1: sums (240, 80), rounded (120, 40), 14400 + 1600 = 16000, >>> 3 = 2000
+    transition_pass(1, 58, 6, 2, 1, 3, 500, 2000);
+  endtask
+
+  // the satellite sends a change against the assistance at every symbol boundary of one sideband,
+  // and the other sideband of the bin is silent
+  task automatic transition_pass(int side, int phase0, int amplitude_i, int amplitude_q, int coh_shift,
+                                 int diff_shift, int key_hyp0, int key_hyp1);
+    string name = side == 0 ? "E5a" : "E5b";
+    int bin = side == 0 ? 137 : 310;
+    int first_symbol = side == 0 ? 0 : 128;
+    int symbol_count = side == 0 ? 128 : 384;
+    acq_config assisted = satellite_config(50 + side, phase0, 2, coh_shift, diff_shift, seed + side);
+    acq_config sent;
+    acq_stimulus source;
+    bit [63:0] expected;
+
+    for (int index = 0; index < symbol_count; index++) begin
+      assisted.symbols[first_symbol + index] = 1'b0;
+    end
+    sent = assisted.copy();
+    for (int index = 0; index < symbol_count; index++) begin
+      sent.symbols[first_symbol + index] = index % 2;
+    end
+    source = new(sent, seed + side, 0);
+    source.add_signal(bin, amplitude_i, amplitude_q);
+    source.silence(bin, 1 - side);
+    run_pass(assisted, source);
+
+    expected = report_beat(key_hyp1, 1, bin, 0, assisted.tag);
+    if (seen_report[0] != expected) begin
+      fail($sformatf("%s transition: rank 0 reported as %s, by hand %s", name, beat_text(seen_report[0]),
+                     beat_text(expected)));
+    end
+    if (model.report[0] != expected || model.diff[bin][side][0] != key_hyp0
+        || model.diff[bin][side][1] != key_hyp1) begin
+      fail($sformatf("%s transition: model gives %s and sideband sums %0d and %0d, by hand %0d and %0d", name,
+                     beat_text(model.report[0]), model.diff[bin][side][0], model.diff[bin][side][1], key_hyp0,
+                     key_hyp1));
+    end
+  endtask
+
+  // aborts late in a pass, each followed by a full pass
+  localparam int STRONG_BINS[8] = '{40, 41, 42, 43, 240, 241, 242, 243};
+
+  // pilot only and no noise, so that both hypotheses give the same metric
+  function automatic acq_stimulus abort_source(acq_config cfg, int variant, bit strong_pass);
+    acq_stimulus source = new(cfg, variant, 0);
+    if (strong_pass) begin
+      foreach (STRONG_BINS[index]) begin
+        source.add_signal(STRONG_BINS[index], 50 + 3 * index, 30 - 2 * index, 0, 0, 0, 1);
+      end
+    end else begin
+      for (int index = 0; index < 10; index++) begin
+        int bin = LANES * (70 + 5 * index + variant % 3) + (index + variant) % LANES;
+        source.add_signal(bin, 6 + index % 5, 3 - index % 4, 0, 0, 0, 1);
+      end
+    end
+    return source;
+  endfunction
+
+  task automatic weak_pass(acq_config cfg, int variant, string after);
+    bit [31:0] tag = random.next();
+    int reports = passes_done;
+    write_register(ADDR_TAG, tag);
+    start_pass(abort_source(cfg, variant, 0));
+    wait_idle(8000, {"pass after ", after});
+    if (passes_done != reports + 1) begin
+      fail($sformatf("no report from the pass after %s", after));
+    end
+    for (int index = 0; index < LIST_DEPTH; index++) begin
+      if (seen_report[index][63:32] != tag || int'(seen_report[index][27:19]) inside {STRONG_BINS}) begin
+        fail($sformatf("pass after %s reports %s, its tag is %08h", after, beat_text(seen_report[index]), tag));
+      end
+    end
+  endtask
+
+  task automatic test_abort_last();
+    int total = 2 * BEATS_PER_INTERVAL;
+    int abort_latency;
+    int last_beats;
+    int report_beats;
+    bit [63:0] strong_report[LIST_DEPTH];
+    bit [63:0] weak_report[LIST_DEPTH];
+    acq_config cfg = satellite_config(60, 23, 2, 4, 2, seed);
+    watchdog_edges = 420000;
+
+    // a pass after an abort only proves the lists empty if its bins would sit below the old ones
+    void'(run_model_pass(cfg, abort_source(cfg, 0, 1), strong_report));
+    void'(run_model_pass(cfg, abort_source(cfg, 1, 0), weak_report));
+    if ($signed(weak_report[0][17:0]) >= $signed(strong_report[LIST_DEPTH - 1][17:0])) begin
+      fail($sformatf("weak pass peaks at %0d, strong pass rank 7 at %0d", $signed(weak_report[0][17:0]),
+                     $signed(strong_report[LIST_DEPTH - 1][17:0])));
+    end
+    program_config(cfg);
+
+    // abort at beat 100 of the last block, with the stream paused there
+    last_beats = last_beats_taken;
+    report_beats = report_beats_checked;
+    write_register(ADDR_TAG, cfg.tag);
+    start_pass(abort_source(cfg, 0, 1), total - 28);
+    wait_beats(total - 28);
+    repeat (20) @(negedge clk);
+    abort_pass();
+    abort_latency = int'(ready_fell_edge - request_edge);
+    repeat (40) @(negedge clk);
+    if (last_beats_taken != last_beats || report_beats_checked != report_beats) begin
+      fail("report beats from a pass aborted at beat 100 of its last block");
+    end
+    weak_pass(cfg, 1, "an abort at beat 100 of the last block");
+
+    // abort with the report held after rank 3
+    // the write keeps the pclk phase of the abort at beat 100, so pk_valid must fall as many edges after
+    // its setup phase as cor_ready did there
+    last_beats = last_beats_taken;
+    write_register(ADDR_TAG, ~cfg.tag);
+    start_pass(abort_source(cfg, 0, 1));
+    wait_report_rank(3);
+    hold_report = 1;
+    repeat (3) @(negedge clk);
+    abort_pass();
+    hold_report = 0;
+    repeat (40) @(negedge clk);
+    if (last_beats_taken != last_beats) begin
+      fail("a report aborted after rank 3 ended with its last beat");
+    end
+    if (valid_fell_edge - request_edge != abort_latency) begin
+      fail($sformatf("pk_valid low %0d edges after the setup phase of an abort in the report, cor_ready %0d %s",
+                     valid_fell_edge - request_edge, abort_latency, "after one in the dwell"));
+    end
+    weak_pass(cfg, 2, "an abort in mid-report");
+
+    // abort at edge n + offset, n the edge at which the last beat is or would be accepted
+    // the last 16 beats are held and let go together, so that they run up to n without a gap
+    for (int offset = -6; offset <= 22; offset++) begin
+      longint request_at;
+      longint abort_at;
+      longint last_at;
+      int expected_beats = offset < 16 ? 0 : offset - 15;
+      string where = offset < 0 ? $sformatf("an abort at n%0d", offset) : $sformatf("an abort at n+%0d", offset);
+      last_beats = last_beats_taken;
+      report_beats = report_beats_checked;
+      write_register(ADDR_TAG, cfg.tag + 32'(offset));
+      start_pass(abort_source(cfg, 0, 1), total - 16);
+      wait_beats(total - 16);
+      @(posedge pclk);
+      #1.0;
+      request_at = edge_count + longint'(4.0 * PCLK_PERIOD / period_ns);
+      abort_at = request_at + abort_latency - 1;
+      last_at = abort_at - offset;
+      fork
+        begin
+          repeat (3) @(posedge pclk);
+          #1.0;
+          abort_pass();
+        end
+        release_beats(last_at - 15, 16);
+      join
+      repeat (40) @(negedge clk);
+      if (request_edge != request_at) begin
+        fail($sformatf("%s: setup at edge %0d, planned %0d", where, request_edge, request_at));
+      end
+      if (offset < 0 && (ready_fell_edge != abort_at + 1 || accept_edge != abort_at)) begin
+        fail($sformatf("%s: cor_ready low from edge %0d and last beat at %0d, expected %0d and %0d", where,
+                       ready_fell_edge, accept_edge, abort_at + 1, abort_at));
+      end
+      if (offset >= 0 && accept_edge != last_at) begin
+        fail($sformatf("%s: last beat at edge %0d, planned %0d", where, accept_edge, last_at));
+      end
+      if (last_beats_taken != last_beats || report_beats_checked - report_beats != expected_beats) begin
+        fail($sformatf("%s: %0d report beats came out, expected %0d without the last", where,
+                       report_beats_checked - report_beats, expected_beats));
+      end
+      weak_pass(cfg, offset + 10, where);
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1506,6 +1987,8 @@ module e5acq_tb;
       "ghost": test_ghost();
       "reset_sweep": test_reset_sweep();
       "readback": test_readback();
+      "transition": test_transition();
+      "abort_last": test_abort_last();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
