@@ -129,7 +129,7 @@ proc constraint_check {} {
 }
 
 # setup and hold corners in one session, from the clock tree on
-proc load_corners {name} {
+proc load_libraries {} {
     global tech
     read_views
     define_corners $tech(corner,setup) $tech(corner,hold)
@@ -141,9 +141,25 @@ proc load_corners {name} {
         }
         read_liberty -corner $corner $tech(macro_lib)
     }
+}
+
+proc load_corners {name} {
+    load_libraries
     read_db $::env(PNR_DIR)/$name.odb
     timing_setup
     layer_setup
+}
+
+# The port budgets' reference register is chosen on the clock arrivals known
+# when the constraints are read. Sign-off reads them after its parasitics, so
+# stages that time extracted wires read the constraints after this.
+proc read_extracted {spef} {
+    global tech
+    extract_parasitics -ext_model_file $tech(rcx_rules)
+    write_spef $spef
+    foreach corner [list $tech(corner,setup) $tech(corner,hold)] {
+        read_spef -corner $corner $spef
+    }
 }
 
 # The functional SDC holds scan_en at 0, which leaves the enable's own paths

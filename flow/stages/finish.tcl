@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_corners 5_eco
-set_propagated_clock [all_clocks]
+load_libraries
+read_db $::env(PNR_DIR)/5_eco.odb
+layer_setup
 run_hook finish
 
 global_connect
@@ -18,11 +19,9 @@ save_stage 6_finish
 write_def $::env(PNR_DIR)/$::env(BLOCK)_final.def
 write_verilog $::env(PNR_DIR)/$::env(BLOCK)_final.v
 
-extract_parasitics -ext_model_file $tech(rcx_rules)
-write_spef $::env(PNR_DIR)/$::env(BLOCK)_final.spef
-foreach corner [list $tech(corner,setup) $tech(corner,hold)] {
-    read_spef -corner $corner $::env(PNR_DIR)/$::env(BLOCK)_final.spef
-}
+read_extracted $::env(PNR_DIR)/$::env(BLOCK)_final.spef
+timing_setup
+set_propagated_clock [all_clocks]
 report_stage finish
 report_worst_slack -min -digits 1 >> $::env(PNR_DIR)/reports/finish.summary.txt
 report_tns -min -digits 1 >> $::env(PNR_DIR)/reports/finish.summary.txt

@@ -4,14 +4,15 @@ read_views
 read_corner $corner
 read_db $::env(PNR_DIR)/6_finish.odb
 set ::clock_tree_built 1
-timing_setup
-set_propagated_clock [all_clocks]
-run_hook timing_view
 
+# parasitics ahead of the constraints, which choose their port reference on them
 set spef $::env(HANDOFF_DIR)/$::env(BLOCK)_$corner.spef
 extract_parasitics -ext_model_file $tech(rcx_rules)
 write_spef $spef
 read_spef $spef
+timing_setup
+set_propagated_clock [all_clocks]
+run_hook timing_view
 
 write_timing_model -library_name $::env(BLOCK)_$corner $::env(HANDOFF_DIR)/$::env(BLOCK)_$corner.lib
 report_worst_slack -max -digits 1
