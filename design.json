@@ -35,8 +35,6 @@
       "+test=workload",
       "+test=gaps +seed=2",
       "+test=core_reset +seed=3 +pclk_phase=5.55",
-      "+test=core_reset +seed=15 +pclk_phase=0.3",
-      "+test=core_reset +seed=16 +pclk_phase=6.65",
       "+test=apb_reset +seed=4 +pclk_phase=7.91",
       "+test=refused +seed=5 +pclk_phase=1.29",
       "+test=ties +seed=6",
@@ -45,9 +43,7 @@
       "+test=tail +seed=9",
       "+test=ghost +seed=10",
       "+test=reset_sweep +seed=11",
-      "+test=readback +seed=12",
-      "+test=transition +seed=13",
-      "+test=abort_last +seed=14"
+      "+test=readback +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

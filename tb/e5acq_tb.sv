@@ -30,6 +30,7 @@ module e5acq_tb;
   real period_ns = 1.0;
   real pclk_phase = 3.137;
   string test = "workload";
+  string current_test = "workload";
   int seed = 1;
   bit short_run = 0;
   int errors = 0;
@@ -106,6 +107,7 @@ module e5acq_tb;
   pass_state_t state = IDLE;
   longint edge_count = 0;
   longint watchdog_edges = 400000;
+  longint watchdog_base = 0;
   longint report_edge = 0;
   longint first_beat_edge = 0;
   int rank = 0;
@@ -157,7 +159,13 @@ module e5acq_tb;
 
   function automatic void fail(string message);
     errors++;
-    $error("[%s] %s", test, message);
+    $error("[%s] %s", current_test, message);
+  endfunction
+
+  // a budget counts from power-up, so a test that follows another in the same run gets the edges used
+  // before it on top
+  function automatic void set_watchdog(longint edges);
+    watchdog_edges = watchdog_base + edges;
   endfunction
 
   function automatic bit [255:0] garbage();
@@ -983,7 +991,7 @@ module e5acq_tb;
   // sustained workload
   task automatic test_workload();
     int intervals[4] = '{3, 2, 4, 3};
-    watchdog_edges = 60000;
+    set_watchdog(60000);
     for (int pass = 0; pass < 4; pass++) begin
       acq_config cfg = satellite_config(5 + 9 * pass, random.range(0, 99), intervals[pass], random.range(3, 6),
                                         random.range(1, 4), seed * 10 + pass);
@@ -1007,7 +1015,7 @@ module e5acq_tb;
 
   // input gaps and report backpressure
   task automatic test_gaps();
-    watchdog_edges = 60000;
+    set_watchdog(60000);
     for (int pass = 0; pass < 3; pass++) begin
       acq_config cfg = satellite_config(40 + pass, random.range(0, 99), 2, random.range(3, 5), random.range(0, 3),
                                         seed * 10 + pass);
@@ -1033,7 +1041,7 @@ module e5acq_tb;
     bit [31:0] data;
     bit error;
     bit dropped;
-    watchdog_edges = 60000;
+    set_watchdog(60000);
     for (int step = 0; step < 6; step++) begin
       acq_config reset_config = new();
       acq_stimulus after = new(reset_config, seed + step, 20);
@@ -1087,12 +1095,15 @@ module e5acq_tb;
     run_pass(cfg, source);
   endtask
 
-  // transfers around the rise of rst_n, from 0.43 ns after a pclk edge to 0.07 ns before the next
+  // transfers around the rise of rst_n, from 0.43 ns after a pclk edge to just before the next
   task automatic sweep_release();
     int served = 0;
     int refused = 0;
-    for (int step = 0; step < 60; step++) begin
+    for (int step = 0; step < 63; step++) begin
       int kind = step % 3;
+      int position = step / 3;
+      real setup_edge;
+      real clk_before;
       bit [31:0] data;
       bit error;
       bit dropped;
@@ -1102,7 +1113,16 @@ module e5acq_tb;
       @(posedge pclk);
       #0.4;
       drive_reset(CORE, 0);
-      #(30.03 + 0.5 * (step / 3));
+      if (position < 20) begin
+        #(30.03 + 0.5 * position);
+      end else begin
+        // the last rise falls between the next pclk edge and the clk edge before it. No clk edge then separates
+        // the rise from the start's setup phase, so the start reaches the core soonest after the release, and the
+        // 0.5 ns steps miss this gap at a pclk phase where it is shorter.
+        setup_edge = edge_time(APB, edge_index(APB, $realtime) + 3);
+        clk_before = edge_time(CORE, edge_index(CORE, setup_edge) - 1);
+        #((setup_edge + clk_before) / 2.0 - $realtime);
+      end
       drive_reset(CORE, 1);
       where = $sformatf("rst_n rose at %0.3f ns, %0.3f ns after a pclk edge", $realtime,
                         $realtime - edge_time(APB, edge_index(APB, $realtime) - 1));
@@ -1166,7 +1186,7 @@ module e5acq_tb;
     bit error;
     bit dropped;
     int access_cycles;
-    watchdog_edges = 40000;
+    set_watchdog(40000);
     add_random_signals(source, 4, 20, 40);
     program_config(cfg);
     start_pass(source);
@@ -1247,7 +1267,7 @@ module e5acq_tb;
     int abort_latency;
     acq_config cfg;
     acq_stimulus source;
-    watchdog_edges = 110000;
+    set_watchdog(110000);
 
     // idle controls
     write_register(ADDR_CTRL, 32'h0);
@@ -1419,7 +1439,7 @@ module e5acq_tb;
     int lane_one[9] = '{5, 9, 13, 17, 21, 25, 29, 33, 37};
     acq_config cfg = satellite_config(12, 50, 2, 3, 1, seed);
     acq_stimulus source = new(cfg, seed, 0);
-    watchdog_edges = 90000;
+    set_watchdog(90000);
 
     // all bins zero, so every metric ties at 0
     run_pass(cfg, source);
@@ -1485,7 +1505,7 @@ module e5acq_tb;
   task automatic test_saturation();
     acq_config cfg = satellite_config(17, 88, 3, 0, 0, seed);
     acq_stimulus source = new(cfg, seed, 40);
-    watchdog_edges = 120000;
+    set_watchdog(120000);
     source.fill(0, -128);
     source.fill(77, -128);
     source.fill(511, -128);
@@ -1560,7 +1580,7 @@ module e5acq_tb;
   task automatic test_limits();
     int intervals[3] = '{64, 52, 2};
     int phases[3] = '{1, 1, 99};
-    watchdog_edges = 330000;
+    set_watchdog(330000);
     for (int pass = 0; pass < 3; pass++) begin
       acq_config cfg = satellite_config(25 + pass, phases[pass], intervals[pass], 5, 6, seed * 10 + pass);
       acq_stimulus source = new(cfg, seed * 100 + pass, 20);
@@ -1578,7 +1598,7 @@ module e5acq_tb;
   task automatic test_tail();
     acq_config cfg = satellite_config(33, 7, 3, 4, 2, seed);
     acq_stimulus source = new(cfg, seed, 15);
-    watchdog_edges = 30000;
+    set_watchdog(30000);
     source.add_signal(500, 50, 20);
     source.add_signal(511, -45, 25, 1, 1);
     run_pass(cfg, source);
@@ -1607,7 +1627,7 @@ module e5acq_tb;
     int signal_bins[4] = '{300, 301, 77, 511};
     acq_config cfg = satellite_config(36, 61, 2, 4, 1, seed);
     acq_stimulus source = new(cfg, seed, 10);
-    watchdog_edges = 30000;
+    set_watchdog(30000);
     foreach (signal_bins[index]) begin
       source.add_signal(signal_bins[index], 60, 40);
     end
@@ -1629,7 +1649,7 @@ module e5acq_tb;
   // apb transfers across a core reset
   task automatic test_reset_sweep();
     bit [31:0] table_value = 32'h5A3C_96E1;
-    watchdog_edges = 120000;
+    set_watchdog(120000);
     for (int kind = 0; kind < 2; kind++) begin
       for (int offset = -60; offset <= SWEEP_RESET_CYCLES + 5; offset++) begin
         real setup_time;
@@ -1734,7 +1754,7 @@ module e5acq_tb;
     int right_peak;
     int wrong_peak;
     string result;
-    watchdog_edges = 40000;
+    set_watchdog(40000);
 
     // after power-up
     read_all_registers();
@@ -1778,7 +1798,7 @@ module e5acq_tb;
 
   // hypothesis 1 against a count by hand, one sideband at a time
   task automatic test_transition();
-    watchdog_edges = 40000;
+    set_watchdog(40000);
 
     // E5a at phase0 10: each interval holds ten blocks of each of two symbols, and per block the pilot
     // adds (5, -3) and the data (5, -3) times sent/assisted, which hypothesis 0 sees as +1 -1 in
@@ -1802,7 +1822,9 @@ module e5acq_tb;
     int bin = side == 0 ? 137 : 310;
     int first_symbol = side == 0 ? 0 : 128;
     int symbol_count = side == 0 ? 128 : 384;
-    acq_config assisted = satellite_config(50 + side, phase0, 2, coh_shift, diff_shift, seed + side);
+    // seeded apart from the ties test, which runs first in the same run, so that the tag and the symbol
+    // words written here differ from the ones already held
+    acq_config assisted = satellite_config(50 + side, phase0, 2, coh_shift, diff_shift, seed + 1 + side);
     acq_config sent;
     acq_stimulus source;
     bit [63:0] expected;
@@ -1875,7 +1897,7 @@ module e5acq_tb;
     bit [63:0] strong_report[LIST_DEPTH];
     bit [63:0] weak_report[LIST_DEPTH];
     acq_config cfg = satellite_config(60, 23, 2, 4, 2, seed);
-    watchdog_edges = 420000;
+    set_watchdog(420000);
 
     // a pass after an abort only proves the lists empty if its bins would sit below the old ones
     void'(run_model_pass(cfg, abort_source(cfg, 0, 1), strong_report));
@@ -1967,20 +1989,49 @@ module e5acq_tb;
     end
   endtask
 
+  // second test of a run
+  // the engine is idle and the drivers at rest when it starts, and it programs every register it uses
+  task automatic follow_with(string name, longint power_up_edges);
+    repeat (20) @(negedge clk);
+    if (state != IDLE) begin
+      fail($sformatf("test ended in state %s", state.name()));
+    end
+    hold_report = 0;
+    ready_percent = 100;
+    gap_percent = 0;
+    gap_bursts = 0;
+    wait_idle(20000, {"the last pass of ", current_test});
+    stream_on = 0;
+    repeat (20) @(negedge clk);
+    watchdog_base = edge_count - power_up_edges;
+    current_test = name;
+  endtask
+
   initial begin
+    longint power_up_edges;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     short_run = $test$plusargs("short");
     random = new(32'(seed));
+    current_test = test;
     power_up();
+    power_up_edges = edge_count;
 
     case (test)
       "workload": test_workload();
       "gaps": test_gaps();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
-      "refused": test_refused();
-      "ties": test_ties();
+      "refused": begin
+        test_refused();
+        follow_with("abort_last", power_up_edges);
+        test_abort_last();
+      end
+      "ties": begin
+        test_ties();
+        follow_with("transition", power_up_edges);
+        test_transition();
+      end
       "saturation": test_saturation();
       "limits": test_limits();
       "tail": test_tail();
