@@ -52,7 +52,7 @@ set block(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 
 # eco
 set block(eco_setup_margin) 0
-# sign-off read 0.4 ps less hold than the extracted flow on an input port's
+# sign-off read 0.6 ps less hold than the extracted flow on an input port's
 # register (run eco-l4-2), so hold is repaired to 2 ps
 set block(eco_hold_margin) 2
 source $::env(FLOW_DIR)/$::env(BLOCK)/margins.tcl
