@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and who worked concrete cases through it. Each finding below was fixed in
-the plan. The last column names the testbench run or flow check that covers
-it. Every one of these runs and checks passed in the sign-off run
-``signoff-2`` (see the README).
+The plan was reviewed before any design work by working concrete cases
+through it. Each finding below was fixed in the plan. The last column names
+the testbench run or flow check that covers it. Every one of these runs and
+checks passed in the sign-off run ``signoff-5`` (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +60,10 @@ it. Every one of these runs and checks passed in the sign-off run
        after a reset, shifting every later pass.
      - high
      - ``cor_ready``, ``pk_valid`` and ``apb_pready`` are gated by their
-       domain's asynchronously asserted reset, and the correlator restarts at
-       beat 0 of a block after an early end.
+       domain's reset, which is high from the edge before the one at which the
+       registers behind them take it, and the correlator restarts at beat 0 of
+       a block after an early end. The reset was first the synchronizer's
+       asynchronously asserted output and is now its retimed copy (R1 below).
      - runs ``test=core_reset`` (several phases, mid-dwell and mid-report) and
        ``test=refused`` (abort at beat 57)
    * - DR7
@@ -80,3 +81,67 @@ it. Every one of these runs and checks passed in the sign-off run
        the macros.
      - CI floorplan and scan check on the first global placement
        (52 +/- 0.5%)
+
+Second review
+-------------
+
+Three more cases were found later by reading the plan against the
+requirements, without running anything. Each was turned into a check or a
+testbench run and tried on the design as frozen before the change, then on the
+current one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Item
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - R1
+     - A reset synchronizer's output falls between clock edges, and it drove
+       synchronous resets, clock-gate enables and the gating of ``cor_ready``,
+       ``pk_valid``, ``pk_data`` and ``apb_pready`` directly. A reset asserted
+       close to an edge could reach some flops before the edge and others after
+       it, cut a gated clock pulse short, or change an output inside a
+       neighbour's setup window. The worst outcome named for it, an APB reset
+       that lets the core write altered data to an altered address, could not
+       occur, because the held request registers have no reset and take the
+       address and data only together with the request.
+     - fixed
+     - Each synchronizer's output feeds only two plain retiming flops, and the
+       second one's output is the domain's reset. Resets, gate enables and
+       port gating now change on clock edges only, and the domain enters reset
+       two or three edges after its reset input falls.
+     - ``make check-resets`` on the layout (in CI on the global placement),
+       which failed on the frozen layout with 235 loads on the core
+       synchronizer's output and 4 on the APB one's. The testbench asserts
+       that no output changes when a reset input changes between edges.
+   * - R2
+     - A pass aborted in its last block could leave strong bins in the lane
+       lists, and a weaker next pass would then report them under its own tag.
+     - already handled, and a related fault fixed
+     - A start empties every lane list and report list, and an abort drops
+       every beat in flight, so the case itself could not occur. The test
+       written for it found that the merge took the abort one edge late, from
+       the registered flush: an abort executing as the report opened let its
+       first beat out, and one executing at rank 7 let the whole report out
+       with its last beat. The merge now closes at the edge at which the
+       abort executes, as the interface states.
+     - the ``abort_last`` test (run ``test=refused``), which aborts in the
+       last block, around the last insertion, before the report and during
+       it, and checks the next pass. Its list checks passed on the frozen RTL, and its abort sweep
+       failed there from n+15 to n+22.
+   * - R3
+     - The second hypothesis inverted every assisted symbol, which only flips
+       the data's polarity against the pilot and leaves each transition where
+       the assistance put it. With E5a symbols assisted as +1, +1 but sent as
+       +1, -1 across interval 0, both hypotheses cancelled the data part.
+     - fixed
+     - Hypothesis 1 multiplies the assisted symbol by a sign that starts at +1
+       and changes at every symbol boundary of its sideband, so it assumes a
+       transition against the assistance at each boundary. Plan and model
+       follow the same definition.
+     - the ``transition`` test (run ``test=ties``), whose expected metrics
+       are worked out in the test and not taken from the model. It failed on the frozen RTL.

@@ -23,8 +23,8 @@ Power
 The block's static drop is judged from its own M9 supply pins as ideal
 sources. Drops of the levels add, so the chip grid must bring the supply to
 those pins within the part of the specification's 2% per rail that the block
-leaves. On run ``signoff-2`` the block drops 1.46% (10.2 mV) at the workload's
-power of 90.9 mW, which includes 1.5 mW for each macro, so the top keeps its
+leaves. On run ``signoff-5`` the block drops 1.46% (10.2 mV) at the workload's
+power of 91.0 mW, which includes 1.5 mW for each macro, so the top keeps its
 own drop to the block's pins within 0.54%. The macro power rests on a typical
 view only and is an estimate.
 

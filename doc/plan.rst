@@ -425,8 +425,10 @@ than the right one.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``08f7f6d``, the last commit that changed a file
-under ``rtl/``. Every RTL check of the sign-off command passed on it, with
-coverage of every line and branch, in the complete runs ``signoff-1`` and
-``signoff-2``. A later change of the RTL needs a reason from a report,
-a review or a failing test, and is recorded in the run records.
+The RTL was first frozen at commit ``08f7f6d``. It changed once after that,
+at commit ``6ea45d9``, for three cases of the second review (Design review, R1
+to R3), each with a check or a testbench run that failed on the frozen RTL
+(record "Second review: resets, aborts and the hypothesis pair"). It is frozen
+again at ``6ea45d9``, the last commit that changed a file under ``rtl/``. A
+later change of the RTL needs a reason from a report, a review or a failing
+test, and is recorded in the run records.

@@ -198,3 +198,28 @@ The sign-off mutation check was not run again. With the draw unchanged, 29 of
 caught, with 27, 93, 95, 98, 103 and 105 left as survivors that no input can
 reach. Their reasons above come from the RTL and are not a proof, and the
 combined copy shows only that the twelve runs pass with them.
+
+After the second review
+-----------------------
+
+The RTL changes of the second review moved the numbering of the draw. In
+``signoff-5`` the check caught 29 of 30 mutants over all modules and 15 of 20
+in control logic, one of which it proved equivalent. The survivors are the
+same six places as above:
+
+========  ========  ==========================================
+Earlier   Now       Place
+========  ========  ==========================================
+27        28        ``acq_lane.sv:131``, lane 2 ``cur_read``
+93        93        ``acq_lane.sv:193``, lane 3 gate reset term
+95        95        ``acq_coh.sv:28``, lane 2 gate reset term
+98        98        ``acq_diff.sv:31``, lane 0 product gate
+103       104       ``acq_lane.sv:257``, lane 1 ``!flush``
+105       106       ``acq_lane.sv:132``, lane 0 ``prev_read``
+========  ========  ==========================================
+
+Mutant 104 needed a second look, because the merge now closes on the abort
+itself. It lets lane 1 insert a beat at the edge after an abort, which changes
+only lane 1's list. The merge starts from lane 0's insertion alone, which the
+mutant leaves alone, and the next start empties every list, so no output can
+differ. The reasons for the other five are unchanged by the review's RTL.

@@ -45,3 +45,12 @@ clean-1-route,4,detailed route,,1761,54.9,92.9,0.0,8.2,0,0,11812,signoff.rst
 clean-1-finish,4,finish,42826,1761,54.86,95.7,0.0,5.9,0,0,11812,signoff.rst
 signoff-2,4,sign-off,42826,1761,54.86,95.8,0.0,7.1,0,0,11812,signoff.rst
 signoff-3,4,sign-off,42826,1761,54.86,95.8,0.0,7.1,0,0,11812,signoff.rst
+synth-l4-6,4,synthesis,34545,,,,,,,,,review_cases.rst
+finish-l4-3,4,finish,,1761,,91.1,0.0,7.3,,0,11784,review_cases.rst
+synth-l4-7,4,synthesis,34648,,,,,,,,,review_cases.rst
+finish-l4-4,4,finish,,1761,,81.2,0.0,-0.2,,0,11787,review_cases.rst
+eco-l4-2,4,eco,,1761,,71.4,0.0,0.4,,0,11787,review_cases.rst
+eco-l4-3,4,eco,,1761,,71.4,0.0,9.1,,2,11799,review_cases.rst
+eco-l4-4,4,eco,,1761,,81.2,0.0,8.4,,0,11799,review_cases.rst
+signoff-4,4,sign-off,42894,1761,54.80,81.2,0.0,8.4,0,0,11799,signoff.rst
+signoff-5,4,sign-off,42894,1761,54.80,81.2,0.0,8.4,0,0,11799,signoff.rst

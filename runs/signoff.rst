@@ -96,3 +96,46 @@ ended ``SIGNOFF PASS`` with 29 checks passed, the record check among them::
 
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS e5acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+signoff-4 and signoff-5
+-----------------------
+
+The RTL changed for the second review (record "Second review: resets, aborts
+and the hypothesis pair"), and the flow with it. ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` ran on a clean checkout of commit ``59a6765``
+(``signoff-4``). It rebuilt every stage and passed every check but one::
+
+    FAIL  design       13 of 14 items passed, 71 s
+            fail bench/runs: 16 runs (at most 12)
+    SIGNOFF FAIL e5acq (not signed off): 27 passed; failed: design
+
+The sign-off command allows twelve testbench runs, and the review had added
+four. Commit ``8c3b453`` folds the ``transition`` test into the run of ``ties``
+and ``abort_last`` into that of ``refused``, and replaces the two extra phases
+of ``core_reset`` by one more step of its release sweep. The same checkout,
+brought to ``8c3b453``, rebuilt nothing, since no input of a stage had
+changed, and the command then ended ``SIGNOFF PASS`` with 28 checks passed
+(``signoff-5``, 26.5 minutes). Every own check passed too. Its lines stand in
+``runs/signoff_5_excerpt.txt`` and its figures in ``runs/signoff.csv``.
+
+=============================  ============  ============
+Figure                         signoff-2     signoff-5
+=============================  ============  ============
+Setup slack, SS                +95.8 ps      +81.2 ps
+Hold slack, FF                 +7.1 ps       +8.4 ps
+Clock skew (own check, SS)     28.5 ps       23.0 ps
+Port register skew, SS         8.1 ps        10.0 ps
+Placed cells                   42,826        42,894
+Utilization                    54.86%        54.80%
+Static IR drop                 1.46%         1.46%
+Power at the workload, TT      90.9 mW       91.0 mW
+Mutants caught, all / control  29/30, 15/20  29/30, 15/20
+=============================  ============  ============
+
+Setup lost 14.6 ps. The worst path runs in lane 0's differential path, from
+``previous_round[57]`` to ``products[126]``, and the placement stage's largest
+loss, 64.5 ps, stays within its margin of 85 ps. Hold gained from the ECO's
+repair to 2 ps. The worst hold path at FF is a scan path inside lane 1
+(``u_coh.stored[61]`` to the scan input of ``u_coh.stored[56]``), no longer a
+port. The mutation check drew the same
+six survivors as before under new numbers (``runs/mutants.rst``).
