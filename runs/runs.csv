@@ -54,3 +54,4 @@ eco-l4-3,4,eco,,1761,,71.4,0.0,9.1,,2,11799,review_cases.rst
 eco-l4-4,4,eco,,1761,,81.2,0.0,8.4,,0,11799,review_cases.rst
 signoff-4,4,sign-off,42894,1761,54.80,81.2,0.0,8.4,0,0,11799,signoff.rst
 signoff-5,4,sign-off,42894,1761,54.80,81.2,0.0,8.4,0,0,11799,signoff.rst
+signoff-6,4,sign-off,42894,1761,54.80,81.2,0.0,8.4,0,0,11799,signoff.rst

@@ -139,3 +139,16 @@ repair to 2 ps. The worst hold path at FF is a scan path inside lane 1
 (``u_coh.stored[61]`` to the scan input of ``u_coh.stored[56]``), no longer a
 port. The mutation check drew the same
 six survivors as before under new numbers (``runs/mutants.rst``).
+
+signoff-6
+---------
+
+``make signoff THREADS=8`` ran without ``--record`` on a new clean checkout of
+commit ``99bdfb6``, on another machine, with an empty build folder. It rebuilt
+synthesis, every layout stage, the GDS and the views (the settings file of the
+flow had changed in a comment only), and the command ended ``SIGNOFF PASS``
+with 28 checks passed, ``record`` among them (16 of 16 items within the bounds
+recorded by ``signoff-5``). Every own check passed. Its figures are those of
+``signoff-5`` to the last digit printed: setup +81.2 ps at SS, hold +8.4 ps at
+FF, 90.97 mW, 42,894 cells, the same stage margins and the same six surviving
+mutants. The rebuild at the same thread count repeats the layout exactly.
