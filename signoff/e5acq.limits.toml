@@ -79,3 +79,8 @@ macro_mw = { fakeregfile_128x64 = 1.5 }
 [[goal]]
 figure = "bench_beats_per_cycle"
 min = 1.0
+
+# outline at 52% starting utilization, 1.4:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 22840
