@@ -6,6 +6,10 @@ module e5acq_tb;
   localparam real PCLK_PERIOD = 10.0;
   localparam int APB_WAIT_LIMIT = 10;
   localparam int APB_HANG_LIMIT = 200;
+  // a request registered at a pclk edge is answered at the fourth pclk edge after it, because the core takes it
+  // within that cycle and the answer passes two synchronizer flops and the ready flop
+  localparam int ANSWER_EDGES = 4;
+  localparam int STATUS_HISTORY = 1024;
 
   localparam bit [11:0] ADDR_CTRL = 12'h000;
   localparam bit [11:0] ADDR_STATUS = 12'h004;
@@ -130,6 +134,13 @@ module e5acq_tb;
   int last_beats_taken = 0;
   int transfers = 0;
   real min_beats_per_cycle = 1.0e9;
+  longint ready_rose_edge = 0;
+  int seen_count = 0;
+  int valid_edges = 0;
+
+  // STATUS as the core shows it at each clk edge, -1 where the testbench has no exact value
+  longint status_edge[STATUS_HISTORY] = '{default: -1};
+  int status_value[STATUS_HISTORY];
 
   // stream and report drivers
   bit stream_on = 0;
@@ -223,6 +234,12 @@ module e5acq_tb;
       return $sformatf("%s edge %0d after %s rose", clock, index - rise_edge[domain] + 1, reset_name(domain));
     end
     return $sformatf("%s edge %0d after %s fell", clock, index - fall_edge[domain] + 1, reset_name(domain));
+  endfunction
+
+  // edge_count of the clk edge at which the core takes a request registered at the pclk edge at issue_time,
+  // the third after it behind the two-flop synchronizer
+  function automatic longint core_take_edge(real issue_time);
+    return edge_index(CORE, issue_time + 0.002) + 3;
   endfunction
 
   // half a picosecond of slack, because the difference of two $realtime values is not exact
@@ -375,6 +392,37 @@ module e5acq_tb;
     end
   endfunction
 
+  // status history
+  // the value for the state at this edge, before the edge's own transitions; none while armed, because the start
+  // executes inside its transfer, and none while an abort is on its way
+  function automatic int expected_status();
+    if (abort_pending) begin
+      return -1;
+    end
+    case (state)
+      IDLE: return 0;
+      RUN: return 3;
+      TAIL: return 1;
+      REPORT: return 5;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic void record_status(int value);
+    status_edge[edge_count % STATUS_HISTORY] = edge_count;
+    status_value[edge_count % STATUS_HISTORY] = value;
+  endfunction
+
+  function automatic bit status_at(longint take_at, output bit [31:0] value);
+    int slot = int'(take_at % STATUS_HISTORY);
+    value = '0;
+    if (take_at < 0 || status_edge[slot] != take_at || status_value[slot] < 0) begin
+      return 0;
+    end
+    value = 32'(status_value[slot]);
+    return 1;
+  endfunction
+
   function automatic void track_pass();
     bit accepted = cor_valid && cor_ready;
     bit taken = pk_valid && pk_ready;
@@ -409,6 +457,8 @@ module e5acq_tb;
         end
         if (cor_ready) begin
           state = RUN;
+          ready_rose_edge = edge_count;
+          seen_count = 0;
         end
       end
       RUN: begin
@@ -445,6 +495,7 @@ module e5acq_tb;
       default: begin
       end
     endcase
+    record_status(expected_status());
 
     if (pk_valid && state == REPORT && pk_data != expected_report[rank]) begin
       fail($sformatf("report beat %0d: expected %s, seen %s", rank, beat_text(expected_report[rank]),
@@ -480,6 +531,7 @@ module e5acq_tb;
       report_beats_checked++;
       hyp_wins[pk_data[18]]++;
       seen_report[rank] = pk_data;
+      seen_count++;
       rank++;
       if (rank == LIST_DEPTH) begin
         last_report = expected_report;
@@ -503,9 +555,14 @@ module e5acq_tb;
       if (pk_valid && pk_ready && pk_data[31]) begin
         last_beats_taken++;
       end
-      if (phase == OUT_OF_RESET) begin
-        track_pass();
+      if (pk_valid) begin
+        valid_edges++;
       end
+    end
+    if (core_checks && phase == OUT_OF_RESET) begin
+      track_pass();
+    end else begin
+      record_status(-1);
     end
     if (edge_count > watchdog_edges) begin
       fail($sformatf("watchdog: no end after %0d clk cycles", edge_count));
@@ -578,6 +635,7 @@ module e5acq_tb;
   real response_time;
   int response_cycles;
   bit response_cor_ready;
+  longint response_core_edge = -1;
 
   // a transfer is lost at an edge where the apb side is in reset, unless it began after presetn rose
   function automatic bit transfer_dropped(real request_time);
@@ -628,7 +686,9 @@ module e5acq_tb;
       response_time = $realtime;
       response_cycles = cycles;
       response_cor_ready = cor_ready;
+      response_core_edge = -1;
       if (!response_dropped) begin
+        response_core_edge = core_take_edge(response_time - ANSWER_EDGES * PCLK_PERIOD);
         transfers++;
         response_data = apb_prdata;
         response_error = apb_pslverr;
@@ -687,18 +747,8 @@ module e5acq_tb;
     if (word == ADDR_CTRL) begin
       data = '0;
     end else if (word == ADDR_STATUS) begin
-      case (state)
-        IDLE: data = 32'h0;
-        RUN: begin
-          data = 32'h3;
-          known = model.total_beats() - model.beats_taken > 300;
-        end
-        REPORT: begin
-          data = 32'h5;
-          known = hold_report;
-        end
-        default: known = 0;
-      endcase
+      // taken from the history once the core's edge is known
+      known = 0;
     end else if (word == ADDR_CONFIG) begin
       data = shadow.config_word();
     end else if (word == ADDR_TAG) begin
@@ -777,6 +827,13 @@ module e5acq_tb;
     apb_access(0, address, '0, 0, data, error, dropped);
     if (error !== expect_error) begin
       fail($sformatf("read %03h in state %s: pslverr %b, expected %b", address, state.name(), error, expect_error));
+    end else if (!error && address[11:2] == ADDR_STATUS[11:2]) begin
+      if (!status_at(response_core_edge, expect_data)) begin
+        fail($sformatf("STATUS taken at clk edge %0d, where the testbench has no exact value (state %s)",
+                       response_core_edge, state.name()));
+      end else if (data !== expect_data) begin
+        fail($sformatf("STATUS taken at clk edge %0d: %08h, expected %08h", response_core_edge, data, expect_data));
+      end
     end else if (known && data !== expect_data) begin
       fail($sformatf("read %03h in state %s: %08h, expected %08h", address, state.name(), data, expect_data));
     end
@@ -917,9 +974,18 @@ module e5acq_tb;
     end
   endfunction
 
+  // the report as the design sent it, which must be complete before it is read
+  function automatic bit report_complete(string what);
+    if (seen_count != LIST_DEPTH) begin
+      fail($sformatf("%s: the design sent %0d of %0d report beats", what, seen_count, LIST_DEPTH));
+      return 0;
+    end
+    return 1;
+  endfunction
+
   function automatic bit report_holds(int bin);
     for (int index = 0; index < LIST_DEPTH; index++) begin
-      if (int'(last_report[index][27:19]) == bin) begin
+      if (int'(seen_report[index][27:19]) == bin) begin
         return 1;
       end
     end
@@ -1367,23 +1433,46 @@ module e5acq_tb;
     read_register(ADDR_STATUS);
     repeat (30) @(negedge clk);
 
-    // abort after the dwell's last beat and before the report, with the last block still in the pipeline
-    source = new(cfg, seed + 6, 20);
-    add_random_signals(source, 4, 20, 40);
-    start_pass(source);
-    do begin
+    // abort at edge n+6 after the dwell's last beat, with the last block still in the pipeline
+    // the last beat is held and let go so that it is accepted six edges before the abort executes
+    begin
+      longint request_at;
+      longint abort_at;
+      int report_beats = report_beats_checked;
+      int last_beats = last_beats_taken;
+      int valid_before;
+      source = new(cfg, seed + 6, 20);
+      add_random_signals(source, 4, 20, 40);
+      start_pass(source, BEATS_PER_INTERVAL * cfg.intervals - 1);
+      wait_beats(BEATS_PER_INTERVAL * cfg.intervals - 1);
+      valid_before = valid_edges;
       @(posedge pclk);
-    end while (model.total_beats() - model.beats_taken > abort_latency + 9);
-    abort_pass();
-    if (stream_index == BEATS_PER_INTERVAL * cfg.intervals) begin
-      $display("abort took effect about %0d cycles after the dwell's last beat",
-               request_edge + abort_latency - accept_edge - 1);
-    end else begin
-      $display("abort took effect %0d beats before the end of the dwell",
-               BEATS_PER_INTERVAL * cfg.intervals - stream_index);
+      #1.0;
+      request_at = edge_count + longint'(2.0 * PCLK_PERIOD / period_ns);
+      abort_at = request_at + abort_latency - 1;
+      fork
+        begin
+          @(posedge pclk);
+          #1.0;
+          abort_pass();
+        end
+        release_beats(abort_at - 6, 1);
+      join
+      repeat (40) @(negedge clk);
+      if (request_edge != request_at || accept_edge != abort_at - 6) begin
+        fail($sformatf("abort at n+6: setup at edge %0d and last beat at %0d, planned %0d and %0d", request_edge,
+                       accept_edge, request_at, abort_at - 6));
+      end
+      if (valid_edges != valid_before || report_beats_checked != report_beats || last_beats_taken != last_beats) begin
+        fail($sformatf("abort at n+6: pk_valid high at %0d edges, %0d report beats taken, expected none",
+                       valid_edges - valid_before, report_beats_checked - report_beats));
+      end
+      if (cor_ready || state != IDLE) begin
+        fail($sformatf("abort at n+6: cor_ready %b, state %s after it", cor_ready, state.name()));
+      end
+      read_register(ADDR_STATUS);
+      repeat (30) @(negedge clk);
     end
-    read_register(ADDR_STATUS);
-    repeat (30) @(negedge clk);
 
     // abort swept across the insertion of the dwell's last beat
     // the abort is written two pclk cycles ahead, because the held last beat must be let go before the
@@ -1391,6 +1480,8 @@ module e5acq_tb;
     for (int offset = 8; offset <= 14; offset++) begin
       longint request_at;
       longint accept_at;
+      int report_beats = report_beats_checked;
+      int valid_before = valid_edges;
       source = new(cfg, seed + 20 + offset, 20);
       add_random_signals(source, 2, 20, 40);
       start_pass(source, BEATS_PER_INTERVAL * cfg.intervals - 1);
@@ -1412,6 +1503,10 @@ module e5acq_tb;
                        request_edge, accept_edge, request_at, accept_at));
       end
       repeat (30) @(negedge clk);
+      if (valid_edges != valid_before || report_beats_checked != report_beats) begin
+        fail($sformatf("abort sweep %0d: pk_valid high at %0d edges, %0d report beats taken, expected none", offset,
+                       valid_edges - valid_before, report_beats_checked - report_beats));
+      end
     end
 
     // abort in mid-report
@@ -1443,9 +1538,11 @@ module e5acq_tb;
 
     // all bins zero, so every metric ties at 0
     run_pass(cfg, source);
-    for (int index = 0; index < LIST_DEPTH; index++) begin
-      if (last_report[index][27:0] != 28'(index << 19)) begin
-        fail($sformatf("zero input: %s, expected bin %0d key 0 hyp 0", beat_text(last_report[index]), index));
+    if (report_complete("zero input")) begin
+      for (int index = 0; index < LIST_DEPTH; index++) begin
+        if (seen_report[index][27:0] != 28'(index << 19)) begin
+          fail($sformatf("zero input: %s, expected bin %0d key 0 hyp 0", beat_text(seen_report[index]), index));
+        end
       end
     end
 
@@ -1493,9 +1590,11 @@ module e5acq_tb;
       end
       start_pass(source);
       wait_idle(6000, "single-lane pass");
-      for (int index = 0; index < LIST_DEPTH; index++) begin
-        if (last_report[index][27:19] % LANES != lane) begin
-          fail($sformatf("signal only in lane %0d, yet %s", lane, beat_text(last_report[index])));
+      if (report_complete("single-lane pass")) begin
+        for (int index = 0; index < LIST_DEPTH; index++) begin
+          if (seen_report[index][27:19] % LANES != lane) begin
+            fail($sformatf("signal only in lane %0d, yet %s", lane, beat_text(seen_report[index])));
+          end
         end
       end
     end
@@ -1515,8 +1614,8 @@ module e5acq_tb;
     source.add_signal(60, 127, -127, 0, 0, 1);
     source.add_signal(61, 100, 0);
     run_pass(cfg, source);
-    if (last_report[0][17:0] != 18'd65534) begin
-      fail($sformatf("saturated bin: %s, expected key 65534", beat_text(last_report[0])));
+    if (report_complete("saturation") && seen_report[0][17:0] != 18'd65534) begin
+      fail($sformatf("saturated bin: %s, expected key 65534", beat_text(seen_report[0])));
     end
 
     // a shift of 15 rounds every sum to 0
@@ -1587,22 +1686,27 @@ module e5acq_tb;
       add_random_signals(source, 4, 20, 35);
       source.add_signal(299, 60, 30);
       run_pass(cfg, source);
-      if (int'(last_report[0][27:19]) != 299 && pass < 2) begin
+      if (report_complete("limits") && int'(seen_report[0][27:19]) != 299 && pass < 2) begin
         fail($sformatf("%0d-interval pass: rank 0 is %s, expected the strong bin 299", intervals[pass],
-                       beat_text(last_report[0])));
+                       beat_text(seen_report[0])));
       end
     end
   endtask
 
   // pipeline tail
+  // STATUS read at the edges around the dwell's end where it changes: the last beat (n) and the edge after, the
+  // last edge of the drain and the first of the report, the last report beat taken and the edge after
+  localparam int STATUS_OFFSETS[6] = '{0, 1, 15, 16, 23, 24};
+  localparam bit [31:0] STATUS_VALUES[6] = '{32'h3, 32'h1, 32'h1, 32'h5, 32'h5, 32'h0};
+
   task automatic test_tail();
     acq_config cfg = satellite_config(33, 7, 3, 4, 2, seed);
     acq_stimulus source = new(cfg, seed, 15);
-    set_watchdog(30000);
+    set_watchdog(60000);
     source.add_signal(500, 50, 20);
     source.add_signal(511, -45, 25, 1, 1);
     run_pass(cfg, source);
-    if (!report_holds(500) || !report_holds(511)) begin
+    if (report_complete("tail") && (!report_holds(500) || !report_holds(511))) begin
       fail("bins 500 and 511 missing from the report");
     end
 
@@ -1615,10 +1719,47 @@ module e5acq_tb;
     program_config(cfg);
     start_pass(source);
     wait_idle(9000, "tail pass");
-    for (int index = 0; index < LIST_DEPTH; index++) begin
-      if (last_report[index][27:19] < 480) begin
-        fail($sformatf("signal only in beats 120 to 127, yet %s", beat_text(last_report[index])));
+    if (report_complete("tail pass")) begin
+      for (int index = 0; index < LIST_DEPTH; index++) begin
+        if (seen_report[index][27:19] < 480) begin
+          fail($sformatf("signal only in beats 120 to 127, yet %s", beat_text(seen_report[index])));
+        end
       end
+    end
+
+    // the last 16 beats are held and let go so that the read is taken at n + offset
+    cfg = satellite_config(35, 40, 2, 4, 2, seed + 2);
+    program_config(cfg);
+    foreach (STATUS_OFFSETS[step]) begin
+      int total = BEATS_PER_INTERVAL * cfg.intervals;
+      longint take_at;
+      longint last_at;
+      bit [31:0] planned;
+      source = new(cfg, seed + 3 + step, 20);
+      add_random_signals(source, 3, 20, 40);
+      start_pass(source, total - 16);
+      wait_beats(total - 16);
+      @(posedge pclk);
+      #1.0;
+      take_at = core_take_edge($realtime - 1.0 + 5.0 * PCLK_PERIOD);
+      last_at = take_at - STATUS_OFFSETS[step];
+      fork
+        begin
+          repeat (3) @(posedge pclk);
+          #1.0;
+          read_register(ADDR_STATUS);
+        end
+        release_beats(last_at - 15, 16);
+      join
+      if (response_core_edge != take_at || accept_edge != last_at) begin
+        fail($sformatf("STATUS at n+%0d: taken at edge %0d and last beat at %0d, planned %0d and %0d",
+                       STATUS_OFFSETS[step], response_core_edge, accept_edge, take_at, last_at));
+      end
+      if (!status_at(take_at, planned) || planned != STATUS_VALUES[step]) begin
+        fail($sformatf("STATUS at n+%0d: the testbench expects %08h, the plan %08h", STATUS_OFFSETS[step], planned,
+                       STATUS_VALUES[step]));
+      end
+      wait_idle(2000, "pass with a STATUS read at its end");
     end
   endtask
 
@@ -1638,9 +1779,11 @@ module e5acq_tb;
       source = new(cfg, seed + 1 + pass, pass == 0 ? 0 : 12);
       start_pass(source);
       wait_idle(6000, "pass without signal");
-      foreach (signal_bins[index]) begin
-        if (pass == 0 && report_holds(signal_bins[index])) begin
-          fail($sformatf("bin %0d of the previous pass reported again", signal_bins[index]));
+      if (report_complete("pass without signal") && pass == 0) begin
+        foreach (signal_bins[index]) begin
+          if (report_holds(signal_bins[index])) begin
+            fail($sformatf("bin %0d of the previous pass reported again", signal_bins[index]));
+          end
         end
       end
     end
