@@ -135,8 +135,13 @@ module e5acq_tb;
   int transfers = 0;
   real min_beats_per_cycle = 1.0e9;
   longint ready_rose_edge = 0;
+  longint start_ready_edges = -1;
   int seen_count = 0;
   int valid_edges = 0;
+
+  // edges around the entry (-3 to 3) and the release (-4 to 5) at which reset_sweep had a request taken
+  bit [6:0] entry_positions[2] = '{0, 0};
+  bit [9:0] release_positions[2] = '{0, 0};
 
   // STATUS as the core shows it at each clk edge, -1 where the testbench has no exact value
   longint status_edge[STATUS_HISTORY] = '{default: -1};
@@ -240,6 +245,15 @@ module e5acq_tb;
   // the third after it behind the two-flop synchronizer
   function automatic longint core_take_edge(real issue_time);
     return edge_index(CORE, issue_time + 0.002) + 3;
+  endfunction
+
+  // 0 served, 1 refused, -1 either, for a request that the core takes at edge_count take_edge
+  function automatic int core_answer(longint take_edge);
+    case (reset_phase(CORE, take_edge - 1))
+      OUT_OF_RESET: return 0;
+      IN_RESET: return 1;
+      default: return -1;
+    endcase
   endfunction
 
   // half a picosecond of slack, because the difference of two $realtime values is not exact
@@ -888,6 +902,9 @@ module e5acq_tb;
     if (!cor_ready) begin
       fail("cor_ready low at the end of the start write");
     end
+    if (state != ARMED) begin
+      start_ready_edges = ready_rose_edge - response_core_edge;
+    end
   endtask
 
   task automatic wait_idle(int limit, string what);
@@ -1107,7 +1124,7 @@ module e5acq_tb;
     bit [31:0] data;
     bit error;
     bit dropped;
-    set_watchdog(60000);
+    set_watchdog(70000);
     for (int step = 0; step < 6; step++) begin
       acq_config reset_config = new();
       acq_stimulus after = new(reset_config, seed + step, 20);
@@ -1154,6 +1171,7 @@ module e5acq_tb;
     read_register(ADDR_STATUS);
 
     sweep_release();
+    sweep_release_edge();
 
     cfg = satellite_config(22, 77, 2, 5, 1, seed + 9);
     source = new(cfg, seed + 9, 25);
@@ -1193,11 +1211,13 @@ module e5acq_tb;
       where = $sformatf("rst_n rose at %0.3f ns, %0.3f ns after a pclk edge", $realtime,
                         $realtime - edge_time(APB, edge_index(APB, $realtime) - 1));
 
-      // psel rises with rst_n, so the setup phase began at the pclk edge before and either outcome is allowed
+      // psel rises with rst_n, so the setup phase began at the pclk edge before, and the edge at which the core
+      // takes the request decides the outcome
       if (kind == 0) begin
         model.start(shadow);
         state = ARMED;
         apb_access(1, ADDR_CTRL, 32'h1, 1, data, error, dropped);
+        check_release_answer("start raised as rst_n rose", error, where);
         if (error) begin
           refused++;
           if (state != ARMED || cor_ready) begin
@@ -1209,12 +1229,15 @@ module e5acq_tb;
           served++;
           if (!cor_ready) begin
             fail($sformatf("start raised as rst_n rose was served but cor_ready is low at its end, %s", where));
+          end else begin
+            check_ready_rise("start raised as rst_n rose", where);
           end
           abort_pass();
         end
         read_register(ADDR_STATUS);
       end else if (kind == 1) begin
         apb_access(1, ADDR_TAG, tag_value, 1, data, error, dropped);
+        check_release_answer("TAG write raised as rst_n rose", error, where);
         if (error) begin
           refused++;
         end else begin
@@ -1241,6 +1264,117 @@ module e5acq_tb;
       end
     end
     $display("transfers raised as rst_n rose: %0d served, %0d refused", served, refused);
+  endtask
+
+  function automatic void check_release_answer(string what, bit error, string where);
+    int answer = core_answer(response_core_edge);
+    if (answer >= 0 && error != answer[0]) begin
+      fail($sformatf("%s, taken at %s: pslverr %b, expected %b, %s", what, reset_text(CORE, response_core_edge - 1),
+                     error, answer[0], where));
+    end
+  endfunction
+
+  // a served start raises cor_ready as many edges after the core takes it as a start in normal operation
+  function automatic void check_ready_rise(string what, string where);
+    if (state == ARMED || ready_rose_edge - response_core_edge != start_ready_edges) begin
+      fail($sformatf("%s: cor_ready rose %0d edges after the core took it, %0d in normal operation, %s", what,
+                     ready_rose_edge - response_core_edge, start_ready_edges, where));
+    end
+  endfunction
+
+  // a start and then a TAG write taken at each clk edge from four before the release to five after it
+  // rst_n rises in mid-cycle, and beat 0 is offered from then on, so a served start must take it as soon as
+  // cor_ready rises
+  task automatic sweep_release_edge();
+    int refused = 0;
+    if (start_ready_edges < 0) begin
+      fail("no start was timed before the release sweep");
+    end
+    for (int position = -4; position <= 5; position++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        real issue_time;
+        longint take_at;
+        real rise_time;
+        bit [31:0] data;
+        bit error;
+        bit dropped;
+        bit [31:0] tag_value = random.next() | 32'h1;
+        bit served = position > 0;
+        string what = "TAG write";
+        string where = $sformatf("taken at R+%0d, R the release edge", position);
+        if (position < 0) begin
+          where = $sformatf("taken at R-%0d, R the release edge", -position);
+        end
+        if (kind == 0) begin
+          what = "start";
+        end
+
+        // the request is registered three pclk edges on and taken at the third clk edge after that, and rst_n
+        // rises so that its release edge comes position edges before the take
+        @(posedge pclk);
+        issue_time = $realtime + 3.0 * PCLK_PERIOD;
+        take_at = core_take_edge(issue_time);
+        rise_time = edge_time(CORE, take_at - 1 - position - 3) - 0.5 * period_ns;
+        #(edge_time(CORE, edge_index(CORE, $realtime + 0.002)) + 0.5 * period_ns - $realtime);
+        drive_reset(CORE, 0);
+        repeat (4) @(posedge clk);
+        if (kind == 0) begin
+          acq_stimulus after = new(shadow, seed + position, 20);
+          stream_from_rise(after);
+          model.start(shadow);
+          state = ARMED;
+        end
+        fork
+          begin
+            #(rise_time - $realtime);
+            drive_reset(CORE, 1);
+          end
+          begin
+            #(issue_time - PCLK_PERIOD - 5.0 - $realtime);
+            if (kind == 0) begin
+              apb_access(1, ADDR_CTRL, 32'h1, 0, data, error, dropped);
+            end else begin
+              apb_access(1, ADDR_TAG, tag_value, 0, data, error, dropped);
+            end
+          end
+        join
+        if (response_core_edge != take_at || release_edge[CORE] + 1 != take_at - position
+            || release_edge_late[CORE] != release_edge[CORE]) begin
+          fail($sformatf("release sweep: taken at edge %0d and released at %0d, planned %0d and %0d",
+                         response_core_edge, release_edge[CORE] + 1, take_at, take_at - position));
+        end
+        if (error == served) begin
+          fail($sformatf("%s %s: pslverr %b, expected %b", what, where, error, !served));
+        end
+        refused += error;
+
+        if (kind == 0) begin
+          if (!error) begin
+            check_ready_rise("start", where);
+            if (model.beats_taken == 0 || first_beat_edge != ready_rose_edge) begin
+              fail($sformatf("start %s: first beat at edge %0d, cor_ready rose at %0d", where, first_beat_edge,
+                             ready_rose_edge));
+            end
+            abort_pass();
+          end else begin
+            repeat (20) @(negedge clk);
+            if (state != ARMED) begin
+              fail($sformatf("start %s ended with pslverr, yet cor_ready rose", where));
+            end
+            state = IDLE;
+            model.drop();
+            stream_on = 0;
+          end
+          read_register(ADDR_STATUS);
+        end else begin
+          if (!error) begin
+            apply_write(ADDR_TAG, tag_value);
+          end
+          read_register(ADDR_TAG);
+        end
+      end
+    end
+    $display("release sweep: %0d of 20 requests refused", refused);
   endtask
 
   // apb reset alone
@@ -1320,12 +1454,65 @@ module e5acq_tb;
       end
       shadow.set_config_word(data);
     end
+    sweep_apb_release(access_cycles);
     read_all_registers();
 
     cfg = satellite_config(31, 5, 2, 4, 2, seed + 1);
     source = new(cfg, seed + 1, 20);
     add_random_signals(source, 3, 20, 40);
     run_pass(cfg, source);
+  endtask
+
+  // The first transfer after an APB reset, a CONFIG read and then a TAG write, with its setup phase sampled at
+  // each pclk edge from the first after presetn rose to six after the release. It must end as many edges after
+  // the later of that edge and the one after the release as a transfer without a reset takes.
+  task automatic sweep_apb_release(int access_cycles);
+    for (int position = -3; position <= 6; position++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        bit [31:0] data;
+        bit error;
+        bit dropped;
+        bit [31:0] tag_value = random.next();
+        longint setup_index;
+        longint served_index;
+        longint end_index;
+        string what = "TAG write";
+
+        // no transfer is in flight when presetn falls, so none is dropped
+        @(posedge pclk);
+        #5.0;
+        drive_reset(APB, 0);
+        repeat (3) @(posedge pclk);
+        #5.0;
+        drive_reset(APB, 1);
+        setup_index = release_edge[APB] + position;
+        served_index = position > 0 ? setup_index : release_edge[APB] + 1;
+        if (position > -3) begin
+          #(edge_time(APB, setup_index - 1) + 1.0 - $realtime);
+        end
+        if (kind == 0) begin
+          what = "CONFIG read";
+          apb_access(0, ADDR_CONFIG, '0, 1, data, error, dropped);
+        end else begin
+          apb_access(1, ADDR_TAG, tag_value, 1, data, error, dropped);
+        end
+        end_index = edge_index(APB, response_time);
+        if (dropped || error || end_index != served_index + access_cycles
+            || release_edge_late[APB] != release_edge[APB] || edge_index(APB, request_time) != setup_index) begin
+          fail($sformatf("%s sampled at pclk edge %0d, release %0d: pslverr %b, dropped %b, ended at %0d, expected %0d",
+                         what, setup_index, release_edge[APB], error, dropped, end_index,
+                         served_index + access_cycles));
+        end
+        if (kind == 0 && data != shadow.config_word()) begin
+          fail($sformatf("CONFIG read sampled at pclk edge %0d, release %0d: %08h, expected %08h", setup_index,
+                         release_edge[APB], data, shadow.config_word()));
+        end
+        if (kind == 1 && !error && !dropped) begin
+          apply_write(ADDR_TAG, tag_value);
+          read_register(ADDR_TAG);
+        end
+      end
+    end
   endtask
 
   // refused requests and aborts
@@ -1799,6 +1986,7 @@ module e5acq_tb;
         real assert_time;
         real release_time;
         real complete_time;
+        longint take_at;
         bit [31:0] data;
         bit error;
         bit dropped;
@@ -1828,6 +2016,7 @@ module e5acq_tb;
               apb_access(1, ADDR_PILOT_B + 12'h8, table_value, 0, data, error, dropped);
             end
             complete_time = response_time;
+            take_at = response_core_edge;
             ready_at_completion = response_cor_ready;
             sweep_error = error;
           end
@@ -1845,8 +2034,7 @@ module e5acq_tb;
         end
         where = $sformatf("offset %0d (setup %0.3f, reset %0.3f to %0.3f, end %0.3f)", offset, setup_time,
                           assert_time, release_time, complete_time);
-        check_sweep_step(kind, where, setup_time, assert_time, release_time, complete_time, effect,
-                         ready_at_completion);
+        check_sweep_step(kind, where, take_at, assert_time, complete_time, effect, ready_at_completion);
         if (kind == 0) begin
           if (effect) begin
             abort_pass();
@@ -1859,33 +2047,46 @@ module e5acq_tb;
           write_register(ADDR_PILOT_B + 12'h8, 32'h0);
         end
       end
+      if (!(&release_positions[kind]) || !(&entry_positions[kind])) begin
+        fail($sformatf("sweep %0d missed edges around the reset: release %b, entry %b", kind, release_positions[kind],
+                       entry_positions[kind]));
+      end
     end
   endtask
 
-  task automatic check_sweep_step(int kind, string where, real setup_time, real assert_time, real release_time,
-                                  real complete_time, bit effect, bit ready_at_completion);
-    string what = kind == 0 ? "CTRL.start" : "table write";
-    if (complete_time < assert_time) begin
-      if (sweep_error || (kind == 0 && !ready_at_completion)) begin
-        fail($sformatf("%s done before the reset at %s: pslverr %b, cor_ready %b", what, where, sweep_error,
-                       ready_at_completion));
-      end
-      if (effect) begin
-        fail($sformatf("%s served before the reset survived it at %s", what, where));
-      end
-    end else if (complete_time < release_time) begin
-      // a transfer served just before the reset may still complete without an error, its effect cleared
-      if (effect || (setup_time > assert_time && !sweep_error)) begin
-        fail($sformatf("%s completed in reset at %s: pslverr %b, effect %b", what, where, sweep_error, effect));
-      end
-    end else if (setup_time > release_time) begin
-      if (sweep_error || !effect) begin
-        fail($sformatf("%s after the reset at %s: pslverr %b, effect %b", what, where, sweep_error, effect));
-      end
-    end else if (sweep_error && effect) begin
-      fail($sformatf("%s across the release at %s took effect with pslverr", what, where));
-    end else if (!sweep_error && !effect && setup_time > assert_time) begin
-      fail($sformatf("%s across the release at %s: no pslverr and no effect", what, where));
+  // The edge at which the core takes the request decides the outcome. Up to the entry edge the request is
+  // served and the reset then clears its effect, up to the release edge it is refused, and after that it is
+  // served and its effect stays.
+  task automatic check_sweep_step(int kind, string where, longint take_at, real assert_time, real complete_time,
+                                  bit effect, bit ready_at_completion);
+    string what = "table write";
+    longint index = take_at - 1;
+    int answer = core_answer(take_at);
+    bit lasting = index > release_edge[CORE] && !sweep_error;
+    string edge_text = $sformatf("taken at clk edge %0d, entry %0d, release %0d", index, entry_edge[CORE],
+                                 release_edge[CORE]);
+    if (kind == 0) begin
+      what = "CTRL.start";
+    end
+    if (take_at < 0) begin
+      fail($sformatf("%s at %s was dropped", what, where));
+      return;
+    end
+    if (answer >= 0 && sweep_error != answer[0]) begin
+      fail($sformatf("%s %s at %s: pslverr %b, expected %b", what, edge_text, where, sweep_error, answer[0]));
+    end
+    if (effect != lasting) begin
+      fail($sformatf("%s %s at %s: pslverr %b, effect %b, expected effect %b", what, edge_text, where, sweep_error,
+                     effect, lasting));
+    end
+    if (complete_time < assert_time && kind == 0 && !ready_at_completion) begin
+      fail($sformatf("%s done before the reset at %s with cor_ready low", what, where));
+    end
+    if (index - entry_edge[CORE] >= -3 && index - entry_edge[CORE] <= 3) begin
+      entry_positions[kind][index - entry_edge[CORE] + 3] = 1'b1;
+    end
+    if (index - release_edge[CORE] >= -4 && index - release_edge[CORE] <= 5) begin
+      release_positions[kind][index - release_edge[CORE] + 4] = 1'b1;
     end
   endtask
 
