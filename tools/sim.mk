@@ -13,7 +13,10 @@ SIM_PERIOD := $(call design_field,d["clocks"][0]["period_ns"])
 
 # sign-off brings the kit's cells, these runs take the clock gate from the bench
 SIM_CELLS := tb/icg_cell_model.sv
-SIM_SOURCES = $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
+
+# checks that read signals inside the design, which the sign-off command's bench may not
+SIM_CHECKS := tb/apb_hold_check.sv
+SIM_SOURCES = $(SIM_RTL) $(SIM_CELLS) $(SIM_CHECKS) $(SIM_BENCH)
 
 BENCH_BIN := $(BENCH_DIR)/obj_dir/$(SIM_TOP)
 BENCH_ARGS ?=
