@@ -106,3 +106,32 @@ $(RESET_FAULTS:%=build/tests/reset_%.log): build/tests/reset_%.log: FORCE
 	    $(OPENROAD) -no_init -no_splash -exit -threads 1 tests/cases/reset_faults.tcl > build/tests/reset_$*.setup.log 2>&1
 	! CHECK_DEF=$(abspath build/tests/reset_$*.def) $(check_resets) > $@ 2>&1
 	grep -E -f build/tests/reset_$*.expect $@
+
+# Faults planted in a copy of the RTL. Each line of tests/cases/bench_NAME.expect
+# names a run of the testbench and a line that the run must print, and the run
+# must fail. The error limit lets a run go on after its first failed check.
+BENCH_FAULTS := $(patsubst tests/cases/bench_%.patch,%,$(wildcard tests/cases/bench_*.patch))
+FAULT_RUN_ARGS := +verilator+error+limit+1000000
+
+.PHONY: test-bench-faults
+
+test-bench-faults: $(BENCH_FAULTS:%=build/tests/bench_%/result.txt)
+
+$(BENCH_FAULTS:%=build/tests/bench_%/result.txt): build/tests/bench_%/result.txt: FORCE
+	rm -rf build/tests/bench_$* && mkdir -p build/tests/bench_$*
+	cp -r rtl build/tests/bench_$*/rtl
+	patch -s -d build/tests/bench_$* -p1 < tests/cases/bench_$*.patch
+	$(MAKE) --no-print-directory BENCH_DIR=build/tests/bench_$* SIM_RTL="$(addprefix build/tests/bench_$*/,$(RTL_FILES))" \
+	    build/tests/bench_$*/obj_dir/$(SIM_TOP)
+	@failed=0; while IFS= read -r entry; do \
+	    args=$${entry%% :: *}; pattern=$${entry#* :: }; \
+	    log=build/tests/bench_$*/$$(echo "$$args" | sed 's/^+//; s/ +/,/g').log; \
+	    build/tests/bench_$*/obj_dir/$(SIM_TOP) $(FAULT_RUN_ARGS) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	        echo "$*: $$args passed"; failed=1; \
+	    elif ! grep -qE -- "$$pattern" $$log; then \
+	        echo "$*: $$args failed without the line $$pattern"; failed=1; \
+	    else \
+	        echo "$*: $$args caught"; grep -m 1 -E -- "$$pattern" $$log | sed 's/^.*Assertion failed in [^:]*: /    /'; \
+	    fi; \
+	done < tests/cases/bench_$*.expect > $@; cat $@; test $$failed -eq 0
