@@ -46,9 +46,9 @@ module acq_apb_if (
     end
   end
 
-  // held request
+  // held request, kept through the apb reset because the core may still be reading it
   always_ff @(posedge pclk) begin
-    if (issue) begin
+    if (issue && reset_n) begin
       address <= apb_paddr[11:2];
       write <= apb_pwrite;
       write_data <= apb_pwdata;
