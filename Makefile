@@ -35,7 +35,7 @@ export SDC := $(abspath $(SDC))
 export NETLIST := $(abspath $(NETLIST))
 export PNR_DIR := $(abspath $(PNR_DIR))
 
-.PHONY: signoff layout-picture all tech synth counts floorplan place cts route global-route eco finish gds views handoff layout-signoff ci-front ci-flow ci-early check-floorplan check-docs test-check-floorplan test-flow-checks picture early clean FORCE
+.PHONY: signoff layout-picture all tech synth counts floorplan place cts route global-route eco finish gds views handoff layout-signoff ci-front ci-flow ci-early check-floorplan check-abstract test-check-abstract check-docs test-check-floorplan test-flow-checks picture early clean FORCE
 all: place check-floorplan picture
 
 # A stamp holds the hash of its inputs and is rewritten only when that
@@ -187,6 +187,29 @@ handoff: views $(HANDOFF)/$(BLOCK).gds
 layout-signoff: $(GDS)
 	$(SIGNOFF) run signoff/$(BLOCK).toml --only $(LAYOUT_CHECKS) -j $(THREADS) --out build/signoff_layout
 
+# abstract: M7 obstructed only between the reserved bands, every other used
+# metal in full
+check_abstract = ABSTRACT_DEF=$(PNR_DIR)/$(BLOCK)_final.def ABSTRACT_GDS=$(GDS) $(KLAYOUT) -zz -r scripts/check_abstract.py
+
+check-abstract: $(HANDOFF)/$(BLOCK).lef $(GDS)
+	ABSTRACT_LEF=$(HANDOFF)/$(BLOCK).lef $(check_abstract)
+
+ABSTRACT_FAULTS := m7_over_band m7_strip_missing m7_wide_rule m2_open
+
+test-check-abstract: $(ABSTRACT_FAULTS:%=build/tests/abstract_%.log)
+
+build/tests/abstract_m7_over_band.log: ABSTRACT_FAILS := m7_bands_clear
+build/tests/abstract_m7_strip_missing.log: ABSTRACT_FAILS := m7_covered
+build/tests/abstract_m7_wide_rule.log: ABSTRACT_FAILS := m7_rule_width
+build/tests/abstract_m2_open.log: ABSTRACT_FAILS := other_layers
+
+$(ABSTRACT_FAULTS:%=build/tests/abstract_%.log): build/tests/abstract_%.log: $(HANDOFF)/$(BLOCK).lef $(GDS) FORCE
+	@mkdir -p build/tests
+	sed -f tests/cases/abstract_$*.sed $(HANDOFF)/$(BLOCK).lef > build/tests/abstract_$*.lef
+	! cmp -s $(HANDOFF)/$(BLOCK).lef build/tests/abstract_$*.lef
+	! ABSTRACT_LEF=build/tests/abstract_$*.lef $(check_abstract) > $@ 2>&1
+	grep '^FAIL  $(ABSTRACT_FAILS) ' $@
+
 # checks
 check_floorplan = $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
@@ -265,7 +288,7 @@ layout-picture: $(LAYOUT_PICTURE)
 
 # sign-off: the flow to GDS and the views, the sign-off command, then the
 # project's own checks, which run even when the command fails
-sign_off_checks := check-floorplan own-checks check-rc check-margins xcheck
+sign_off_checks := check-floorplan own-checks check-abstract check-rc check-margins xcheck
 
 signoff: handoff $(LAYOUT_PICTURE)
 	status=0; \

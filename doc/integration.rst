@@ -12,10 +12,30 @@ Placement at the top
 The block is a rectangle 1.4 wide to 1 high, with the correlator stream on the
 west edge, the peak report on the east edge, APB on the north edge, and
 ``clk``, ``rst_n`` and the scan ports on the south edge. Signals use M2 to M7.
-The block keeps every third M7 track free in evenly spaced vertical bands over
-its whole area, so that the top can route its RF sample buses and fabric
+The block keeps a third of its M7 tracks free in evenly spaced vertical bands
+over its whole height, so that the top can route its RF sample buses and fabric
 across it. M8 and M9 carry the block's supply mesh, and ``VDD`` and ``VSS`` pins
 are on M9. The top must not route signals over the block on M8 or M9.
+
+The bands lie on the M7 track grid of the block (pitch 0.064 um, first track
+at x = 0.016 um in block coordinates). In block coordinates they are:
+
+==================  ==========================================================
+Band                Extent in x
+==================  ==========================================================
+first               0.000 to 2.032 um (tracks 0 to 31, cut at the west edge)
+band n, n = 1..28   6.144 n - 0.016 to 6.144 n + 2.032 um (32 tracks)
+last, n = 29        178.160 to 178.794 um (10 tracks, cut at the east edge)
+==================  ==========================================================
+
+There are 30 bands with a period of 6.144 um (96 tracks), 938 of the 2,794
+tracks in all. The abstract LEF obstructs M7 only between the bands, in 29
+strips that end 0.016 um short of each band, where the block's own wires beside
+the band end. The strips carry a design rule width of 0.032 um, because the
+block's wide M7 straps stand more than the wide spacing away from every band,
+so the top can use every track of a band, its edge tracks included. Every other
+layer that the block uses is obstructed over the whole block.
+``make check-abstract`` holds the written LEF to this.
 
 Power
 -----
@@ -70,7 +90,8 @@ pilot codes and the symbols, then write ``CTRL.start``. The correlator then
 streams ``128 * 20 * N`` beats, starting at beat 0 of the block whose code
 phase is ``phase0``. The report arrives 16 cycles after the last beat, and
 ``busy`` falls when its last beat is taken. A start is refused while ``busy``
-is high. After an abort or a core reset, the correlator restarts at beat 0 of a
+is high. An allocator that holds ``pk_ready`` low therefore keeps ``busy``
+high and delays the next pass by as long as it holds the report. After an abort or a core reset, the correlator restarts at beat 0 of a
 block with the next pass, and the allocator drops a report that ended without
 its last beat.
 

@@ -1,0 +1,1 @@
+s/^    LAYER M7 DESIGNRULEWIDTH [0-9.]* ;/    LAYER M7 ;/
