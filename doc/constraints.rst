@@ -105,7 +105,9 @@ from the launching register or port to the capturing register, whatever the
 two clock trees do. The bound of 1000 ps is one core period, the longest that
 the specification allows for any ``set_max_delay``. The APB side loads the held
 address, write data and direction at the ``pclk`` edge at which the request bit
-rises, and changes them only after the acknowledge has been seen. The
+rises, and changes them only after the acknowledge has been seen. An APB
+reset leaves them as they are, because the core may still be answering the
+request that the reset dropped. The
 synchronized request rises no earlier than the second ``clk`` edge after that,
 so data that settle within one core period are stable at the core's registers
 for at least one cycle before the responder uses them. The answer path is the

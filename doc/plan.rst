@@ -370,10 +370,16 @@ Floorplan
 
 The outline is a rectangle 1.4 wide to 1 high. Its core is sized for 52%
 utilization of the cells after the scan swap, the tap cells and the macros, as
-the sign-off command counts it. With about 7,500 um2 of cells and taps and
-20 x 281 um2 = 5,620 um2 of macros, the core is 13,120 / 0.52 = 25,230 um2,
-about 188 x 134 um. The floorplan script derives the size from the
-synthesized netlist, scaled for the scan swap and the taps.
+the sign-off command counts it. The frozen netlist has 5,534 um2 of cells once
+its 8,628 flops are swapped for scan flops, its 1,761 tap cells take 51 um2,
+and the 20 macros 5,618 um2 (281 um2 each), so the core needs
+(5,534 + 51 + 5,618) / 0.52 = 21,545 um2. Rounded to whole rows and sites,
+with a core margin of 2.16 um (eight rows) on each side, the core is
+174.474 x 123.39 um at 52.04% and the die 178.794 x 127.71 um (22,834 um2).
+The floorplan script derives these sizes from the synthesized netlist every
+time (run ``signoff-7``, floorplan log). The die is the specification's outline
+goal of at most 22,840 um2, so a change that moves the outline by a row is a
+finding to report, not a new outline.
 
 The die is cut into four lane slices of about 47 um from west to east, lane 0
 at the west. The current banks stand in a row along the north edge, the
@@ -425,10 +431,13 @@ than the right one.
 RTL freeze
 ----------
 
-The RTL was first frozen at commit ``08f7f6d``. It changed once after that,
-at commit ``6ea45d9``, for three cases of the second review (Design review, R1
-to R3), each with a check or a testbench run that failed on the frozen RTL
-(record "Second review: resets, aborts and the hypothesis pair"). It is frozen
-again at ``6ea45d9``, the last commit that changed a file under ``rtl/``. A
-later change of the RTL needs a reason from a report, a review or a failing
-test, and is recorded in the run records.
+The RTL was first frozen at commit ``08f7f6d``. It changed at commit
+``6ea45d9`` for three cases of the second review (Design review, R1 to R3), each
+with a check or a testbench run that failed on the frozen RTL (record "Second
+review: resets, aborts and the hypothesis pair"). It changed once more, at
+commit ``21792a1``, for finding F5 of the third review: the held APB request
+now keeps its value through an APB reset, as the crossing's written reason
+states, and a testbench assertion failed before the change (record "Third
+review"). It is frozen again at ``21792a1``, the last commit that changed a file
+under ``rtl/``. A later change of the RTL needs a reason from a report, a
+review or a failing test, and is recorded in the run records.
