@@ -882,8 +882,8 @@ Margin set                         85           40           10
 =================  ==============  ===========  ===========  ===========
 
 Losses are in ps. The placement margin covers the derates that the built tree
-brings on about 200 ps of latency at both ends of every path and the port
-buffers of the clock tree stage. The clock tree margin covers the detours of
+brings on the clock latency at both ends of every path (a register mean of
+208.5 ps at SS in ``cts-l4-6``) and the port buffers of the clock tree stage. The clock tree margin covers the detours of
 the lane buses on M5 and M6 over the macro pins, where M7 is reserved. The
 routing margin covers the global-route estimate, which reads pessimistic on
 median against extraction, and the few registers of the differential path that
