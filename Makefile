@@ -35,7 +35,7 @@ export SDC := $(abspath $(SDC))
 export NETLIST := $(abspath $(NETLIST))
 export PNR_DIR := $(abspath $(PNR_DIR))
 
-.PHONY: signoff layout-picture all tech synth counts floorplan place cts route global-route eco finish gds views handoff layout-signoff ci-front ci-flow ci-early check-floorplan check-abstract test-check-abstract check-docs test-check-floorplan test-flow-checks picture early clean FORCE
+.PHONY: signoff layout-picture all tech synth counts floorplan place cts route global-route eco finish gds views handoff update-views layout-signoff ci-front ci-flow ci-early check-floorplan check-abstract test-check-abstract check-docs test-check-floorplan test-flow-checks picture early clean FORCE
 all: place check-floorplan picture
 
 # A stamp holds the hash of its inputs and is rewritten only when that
@@ -182,6 +182,14 @@ views: $(HANDOFF)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(BLO
 
 handoff: views $(HANDOFF)/$(BLOCK).gds
 	ls -l $(HANDOFF)
+
+# The abstract and the Liberty views are committed under views/, and the
+# sign-off run compares them with the ones that it has just rebuilt.
+COMMITTED_VIEWS := $(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib)
+
+update-views: views
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
+	git status --short views
 
 # layout checks of the sign-off command
 layout-signoff: $(GDS)

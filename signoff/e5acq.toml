@@ -59,3 +59,12 @@ scheme = "qualified"
 from = ["u_regs.read_data", "u_regs.error"]
 gated_by = ["u_apb_if.u_acknowledge_sync.q"]
 reason = "held from the acknowledge's rising edge until the next request is served, and captured only when the synchronized acknowledge is high"
+
+# hand-off views, written by make views and committed for integration
+[[rebuilt]]
+committed = "views/e5acq.lef"
+built = "build/handoff/e5acq.lef"
+
+[[rebuilt]]
+committed = "views/e5acq_*.lib"
+built = "build/handoff/e5acq_*.lib"

@@ -62,7 +62,11 @@ set obs [string range $lef $obs_start end]
 if {[regsub {    LAYER M7 ;\n(     RECT [^\n]*\n)+} $obs $m7_obstruction obs] != 1} {
     error "no single M7 obstruction in $lef_file"
 }
+# the committed view names the target that writes it
+set lef [string range $lef 0 [expr {$obs_start - 1}]]$obs
+regsub {\A#[^\n]*\n} $lef "" lef
 set channel [open $lef_file w]
-puts -nonewline $channel "[string range $lef 0 [expr {$obs_start - 1}]]$obs"
+puts $channel "# $::env(BLOCK) abstract, written by make views (flow/stages/abstract.tcl), not edited by hand"
+puts -nonewline $channel $lef
 close $channel
 puts [format "abstract: M7 obstructed in %d strips between %d reserved bands" [llength $rects] [llength $bands]]

@@ -14,6 +14,17 @@ timing_setup
 set_propagated_clock [all_clocks]
 run_hook timing_view
 
-write_timing_model -library_name $::env(BLOCK)_$corner $::env(HANDOFF_DIR)/$::env(BLOCK)_$corner.lib
+set view $::env(HANDOFF_DIR)/$::env(BLOCK)_$corner.lib
+write_timing_model -library_name $::env(BLOCK)_$corner $view
+
+# the committed view names the target that writes it
+set channel [open $view]
+set liberty [read $channel]
+close $channel
+regsub {\A/\*[^\n]*\*/\n} $liberty "" liberty
+set channel [open $view w]
+puts $channel "/* $::env(BLOCK) timing view at $corner, written by make views (flow/stages/timing_view.tcl), not edited by hand */"
+puts -nonewline $channel $liberty
+close $channel
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
