@@ -5,6 +5,7 @@ THREADS ?= 8
 SDC ?= constraints/$(BLOCK)_func.sdc
 PYTHON ?= python3
 OPENROAD ?= openroad
+STA ?= sta
 SIGNOFF ?= signoff
 KLAYOUT ?= klayout
 LAYOUT_CHECKS ?= slack,electrical,clocks
@@ -296,7 +297,7 @@ layout-picture: $(LAYOUT_PICTURE)
 
 # sign-off: the flow to GDS and the views, the sign-off command, then the
 # project's own checks, which run even when the command fails
-sign_off_checks := check-floorplan own-checks check-abstract check-rc check-margins xcheck
+sign_off_checks := check-floorplan own-checks check-abstract compare-views check-rc check-margins xcheck
 
 signoff: handoff $(LAYOUT_PICTURE)
 	status=0; \

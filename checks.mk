@@ -9,7 +9,7 @@ SCAN_REPORT := $(PNR_DIR)/reports/scan_chains.txt
 
 include tools/scan_sim.mk
 
-.PHONY: own-checks check-scan check-vt check-clock check-resets test-check-scan test-check-vt test-check-clock test-check-resets
+.PHONY: compare-views test-compare-views own-checks check-scan check-vt check-clock check-resets test-check-scan test-check-vt test-check-clock test-check-resets
 
 # These checks judge the finished layout as it stands and never start a stage
 # of the flow, so run them after make finish.
@@ -106,3 +106,33 @@ $(RESET_FAULTS:%=build/tests/reset_%.log): build/tests/reset_%.log: FORCE
 	    $(OPENROAD) -no_init -no_splash -exit -threads 1 tests/cases/reset_faults.tcl > build/tests/reset_$*.setup.log 2>&1
 	! CHECK_DEF=$(abspath build/tests/reset_$*.def) $(check_resets) > $@ 2>&1
 	grep -E -f build/tests/reset_$*.expect $@
+
+# The Liberty view at SS against flat timing of the same layout: the setup
+# figure of one input and the delay of one output of each interface must agree
+# within VIEW_TOLERANCE ps.
+VIEW_DIR := $(CHECK_DIR)/views
+VIEW_LIB ?= $(HANDOFF)/$(BLOCK)_SS.lib
+VIEW_TOLERANCE := 2.0
+
+compare-views: $(VIEW_LIB) $(HANDOFF)/$(BLOCK)_SS.lib
+	@mkdir -p $(VIEW_DIR)
+	COMPARE_SIDE=flat COMPARE_DEF=$(PNR_DIR)/$(BLOCK)_final.def COMPARE_SPEF=$(HANDOFF)/$(BLOCK)_SS.spef \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/view_compare.tcl > $(VIEW_DIR)/flat.log 2>&1 || { tail -5 $(VIEW_DIR)/flat.log; exit 1; }
+	COMPARE_SIDE=model COMPARE_LIB=$(VIEW_LIB) COMPARE_DIR=$(VIEW_DIR) \
+	    $(STA) -no_init -no_splash -exit scripts/view_compare.tcl > $(VIEW_DIR)/model.log 2>&1 || { tail -5 $(VIEW_DIR)/model.log; exit 1; }
+	@grep -h '^compare:' $(VIEW_DIR)/flat.log $(VIEW_DIR)/model.log | awk -v tolerance=$(VIEW_TOLERANCE) ' \
+	    { figure[$$2, $$3] = $$6; kind[$$3] = $$4; if ($$2 == "flat") order[++count] = $$3 } \
+	    END { failed = 0; \
+	        for (item = 1; item <= count; item++) { port = order[item]; \
+	            if (!((("flat", port) in figure) && (("model", port) in figure))) { print "FAIL  " port " has no figure on one side"; failed++; continue } \
+	            difference = figure["model", port] - figure["flat", port]; bad = difference > tolerance || difference < -tolerance; \
+	            printf "%s  %-14s %-5s flat %8.1f  view %8.1f  difference %+6.1f ps\n", bad ? "FAIL" : "PASS", port, kind[port], figure["flat", port], figure["model", port], difference; \
+	            failed += bad } \
+	        if (count != 6) { print "FAIL  " count " ports compared, not 6"; failed++ } \
+	        print "views: " failed " failed"; exit failed > 0 }'
+
+# the typical view in place of the slow one must fail on every port
+test-compare-views: $(HANDOFF)/$(BLOCK)_TT.lib
+	@mkdir -p build/tests
+	! $(MAKE) --no-print-directory compare-views VIEW_LIB=$(HANDOFF)/$(BLOCK)_TT.lib > build/tests/compare_views_tt.log 2>&1
+	grep '^views: 6 failed' build/tests/compare_views_tt.log
