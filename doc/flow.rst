@@ -979,6 +979,17 @@ command does. The driving cell is left out of the constraints, because the
 model would count it into every arc. The LEF and the netlist come from a
 further session, and the GDS from ``make gds``.
 
+The abstract and the three Liberty views are also committed under ``views/``
+for integration. Their first line names the make target that wrote them, and
+``make update-views`` copies them there after a change of the layout. Every
+sign-off run compares the committed views with the ones that it has just
+rebuilt (the ``rebuilt`` check, LEF byte for byte, Liberty within 1%). Two
+checks of ``make signoff`` read the views themselves. ``make check-abstract``
+holds the LEF to the M7 bands of the layout and to the block's own M7 shapes
+in the GDS. ``make compare-views`` times one input and one output of each
+interface through the SS view and flat on the layout, under the same clocks,
+loads and derates, and allows 2 ps between the two.
+
 Make targets
 ------------
 
@@ -1006,10 +1017,17 @@ Make targets
      - LEF, netlist, Liberty and SPEF of each corner, SDC
    * - ``make handoff``
      - views and GDS under ``build/handoff``
+   * - ``make update-views``
+     - copies the abstract and the Liberty views to ``views/``
    * - ``make signoff``
      - hand-off and layout picture, the sign-off command, then
-       ``check-floorplan``, ``own-checks``, ``check-rc``, ``check-margins`` and
-       ``xcheck``, which run even when the command fails
+       ``check-floorplan``, ``own-checks``, ``check-abstract``,
+       ``compare-views``, ``check-rc``, ``check-margins`` and ``xcheck``, which
+       run even when the command fails
+   * - ``make check-abstract``
+     - abstract LEF against the M7 bands and the block's M7 shapes
+   * - ``make compare-views``
+     - SS Liberty view against flat timing at six ports
    * - ``make layout-signoff``
      - the sign-off command's ``slack``, ``electrical`` and ``clocks`` checks
        (``LAYOUT_CHECKS``) on the finished layout

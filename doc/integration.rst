@@ -6,6 +6,50 @@ top connects it by abutment of its port budgets, not by flat timing. This
 document collects what the top and the software must do. Ports, registers and
 reset behaviour are specified in the Interface document.
 
+Views
+-----
+
+The views for the top are written by ``make views`` from the finished layout.
+The abstract and the Liberty views are committed, and every sign-off run checks
+that they equal the ones that it rebuilds. The netlist, the parasitics and the
+GDS are built by ``make handoff`` and are not committed.
+
+========================  ==================================================
+View                      Content
+========================  ==================================================
+``views/e5acq.lef``       abstract: outline, pins, obstructions
+``views/e5acq_SS.lib``    ``func`` mode at SS, 0.63 V, 100 C, for setup
+``views/e5acq_TT.lib``    ``func`` mode at TT, for power and typical timing
+``views/e5acq_FF.lib``    ``func`` mode at FF, for hold
+``e5acq.v``               routed netlist with tap cells, without fill
+``e5acq_SS.spef`` etc.    parasitics of the routed layout at each corner
+``e5acq.gds``             layout, with the register file as a black box
+``e5acq_func.sdc``,       the block's own constraints in both modes
+``e5acq_shift.sdc``
+========================  ==================================================
+
+Each Liberty view holds the block's ports with setup and hold arcs for the
+inputs and clock-to-output arcs for the outputs, timed on the routed layout
+with extracted parasitics and the block's 5% OCV derate. The block's clock
+insertion is held as a clock tree arc of ``clk`` and ``pclk``, which a timer
+counts only with propagated clocks. The output arcs are written without the
+derate, so the top applies its own OCV derate to the view as to any cell. With
+that, the SS view agrees with the block's flat timing within 0.1 ps at one input
+and one output of each interface (``make compare-views``).
+
+The views model the ``func`` mode only, with ``scan_en`` low. The block's shift
+mode is signed off with the block's own constraints, and the top must time its
+scan ports against the shift budgets in "Port budgets" below.
+
+The top must still do what the views do not carry:
+
+* balance its clocks to the block's ``clk`` and ``pclk`` pins, counting the
+  block's own insertion (below);
+* connect ``VDD`` and ``VSS`` to the block's M9 pins and keep its own supply
+  drop within the block's share;
+* route nothing on M8 or M9 over the block, and route over it on M7 only in
+  the reserved bands.
+
 Placement at the top
 --------------------
 
