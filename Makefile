@@ -47,9 +47,13 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# technology setup
+# technology setup, redone when the kit's files change as well
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_FILES := $(wildcard $(KIT)/lib/NLDM/*.lib* $(KIT)/lef/*.lef $(KIT)/gds/*.gds $(KIT)/rcx_patterns.rules \
+    $(KIT)/openRoad/make_tracks.tcl $(KIT)/setRC.tcl $(KIT)/KLayout/asap7.lyt)
+
 $(STAMPS)/tech.sha: FORCE
-	$(call stamp,flow/tech.tcl,$(FLOW_HOME))
+	$(call stamp,flow/tech.tcl $(KIT_FILES),$(FLOW_HOME))
 
 $(TECH): $(STAMPS)/tech.sha
 	tclsh flow/tech.tcl build/tech
@@ -63,7 +67,7 @@ $(SYN_DIR)/acq_pkg.sv: rtl/acq_pkg.sv
 	grep -q 'LANES = $(LANES);' $@
 
 $(STAMPS)/synth.sha: $(TECH) FORCE
-	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(TECH),$(LANES) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(TECH) $(STAMPS)/tech.sha,$(LANES) $(THREADS))
 
 $(NETLIST): $(STAMPS)/synth.sha $(TECH) $(filter build/%,$(SYN_RTL))
 	@mkdir -p $(SYN_DIR)
@@ -80,7 +84,7 @@ counts:
 
 # layout
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC) $(TECH) $(FLOW_FILES) flow/stages/floorplan.tcl tools/tools.mk $(wildcard tools/hooks/floorplan.tcl),$(THREADS))
+	$(call stamp,$(NETLIST) $(SDC) $(TECH) $(STAMPS)/tech.sha $(FLOW_FILES) flow/stages/floorplan.tcl tools/tools.mk $(wildcard tools/hooks/floorplan.tcl),$(THREADS))
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha $(NETLIST)
 	@mkdir -p $(PNR_DIR)/logs
@@ -146,7 +150,10 @@ finish: $(PNR_DIR)/6_finish.odb
 GDS := $(PNR_DIR)/$(BLOCK).gds
 view_lefs = $$(echo 'source $(TECH); puts [concat $$tech(tech_lef) $$tech(cell_lefs) $$tech(macro_lefs)]' | tclsh)
 
-$(GDS): $(PNR_DIR)/6_finish.odb flow/stages/gds.py
+$(STAMPS)/gds.sha: $(PNR_DIR)/6_finish.odb FORCE
+	$(call stamp,$(PNR_DIR)/6_finish.odb flow/stages/gds.py $(STAMPS)/tech.sha,)
+
+$(GDS): $(STAMPS)/gds.sha $(PNR_DIR)/6_finish.odb
 	GDS_DEF=$(PNR_DIR)/$(BLOCK)_final.def GDS_OUT=$@ GDS_LEFS="$(view_lefs)" \
 	    $(KLAYOUT) -zz -r flow/stages/gds.py > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
 	grep '^gds:' $(PNR_DIR)/logs/gds.log
@@ -163,11 +170,19 @@ $(VIEW_SDC): $(SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(BLOCK).lef: $(PNR_DIR)/6_finish.odb $(FLOW_FILES) flow/stages/abstract.tcl
+$(STAMPS)/abstract.sha: $(PNR_DIR)/6_finish.odb FORCE
+	$(call stamp,$(PNR_DIR)/6_finish.odb $(FLOW_FILES) flow/stages/abstract.tcl $(wildcard tools/hooks/abstract.tcl),$(THREADS))
+
+$(HANDOFF)/$(BLOCK).lef: $(STAMPS)/abstract.sha $(PNR_DIR)/6_finish.odb
 	@mkdir -p $(@D)
 	HANDOFF_DIR=$(abspath $(HANDOFF)) $(pnr_run) flow/stages/abstract.tcl > $(PNR_DIR)/logs/abstract.log 2>&1 || { tail -20 $(PNR_DIR)/logs/abstract.log; exit 1; }
 
-$(HANDOFF)/$(BLOCK)_%.lib: $(PNR_DIR)/6_finish.odb $(VIEW_SDC) $(FLOW_FILES) flow/stages/timing_view.tcl
+$(STAMPS)/view_%.sha: $(PNR_DIR)/6_finish.odb $(VIEW_SDC) FORCE
+	$(call stamp,$(PNR_DIR)/6_finish.odb $(VIEW_SDC) $(FLOW_FILES) flow/stages/timing_view.tcl $(wildcard tools/hooks/timing_view.tcl),$(THREADS))
+
+.PRECIOUS: $(STAMPS)/view_%.sha
+
+$(HANDOFF)/$(BLOCK)_%.lib: $(STAMPS)/view_%.sha $(PNR_DIR)/6_finish.odb
 	SDC=$(abspath $(VIEW_SDC)) VIEW_CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF)) \
 	    $(pnr_run) flow/stages/timing_view.tcl > $(PNR_DIR)/logs/view_$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/view_$*.log; exit 1; }
 
