@@ -234,14 +234,15 @@ input of a stage had changed (``signoff-5``, record "Whole sign-off runs").
      - Files hashed
      - Values
    * - ``tech.sha``
-     - ``flow/tech.tcl``
+     - ``flow/tech.tcl`` and the kit's Liberty, LEF, GDS, extraction rules,
+       track script, RC script and KLayout layer map
      - the path ``$FLOW_HOME``
    * - ``synth.sha``
      - RTL files of ``design.json``, the SDC, ``tools/synth.tcl``,
-       ``tools/tools.mk``, ``build/tech/asap7.tcl``
+       ``tools/tools.mk``, ``build/tech/asap7.tcl``, ``tech.sha``
      - ``LANES``, ``THREADS``
    * - ``floorplan.sha``
-     - netlist, SDC, ``build/tech/asap7.tcl``, flow files,
+     - netlist, SDC, ``build/tech/asap7.tcl``, ``tech.sha``, flow files,
        ``flow/stages/floorplan.tcl``, ``tools/tools.mk``, hook
      - ``THREADS``
    * - ``place.sha``
@@ -259,6 +260,16 @@ input of a stage had changed (``signoff-5``, record "Whole sign-off runs").
    * - ``finish.sha``
      - ``5_eco.odb``, flow files, ``flow/stages/finish.tcl``, hook
      - ``THREADS``
+   * - ``gds.sha``
+     - ``6_finish.odb``, ``flow/stages/gds.py``, ``tech.sha``
+     -
+   * - ``abstract.sha``
+     - ``6_finish.odb``, flow files, ``flow/stages/abstract.tcl``, hook
+     - ``THREADS``
+   * - ``view_SS.sha`` and the others
+     - ``6_finish.odb``, the views' SDC, flow files,
+       ``flow/stages/timing_view.tcl``, hook
+     - ``THREADS``
 
 The flow files are ``flow/common.tcl``, ``flow/asap7_rc.tcl`` and every
 ``flow/BLOCK/*.tcl``, so a change of any block setting, a margin included, or
@@ -267,10 +278,11 @@ of the RC table redoes every layout stage from the floorplan. The hook is
 the file exists, for settings that only the router knows. None exists at
 present.
 
-The technology stamp holds the kit's path, not its files. A kit that is
-changed in place under the same path redoes nothing, so ``make clean`` must
-follow such a change. The GDS and the views are not stamped and are made again
-when their inputs are newer by date.
+The technology stamp hashes the kit's files, and synthesis and the floorplan
+take that stamp into their own, so a kit changed in place under the same path
+redoes the flow from synthesis. Stamps hold the paths of their files as they
+are named, and the stage paths are absolute, so a checkout in another folder
+rebuilds every stage once.
 
 Thread count
 ~~~~~~~~~~~~
