@@ -106,3 +106,23 @@ $(RESET_FAULTS:%=build/tests/reset_%.log): build/tests/reset_%.log: FORCE
 	    $(OPENROAD) -no_init -no_splash -exit -threads 1 tests/cases/reset_faults.tcl > build/tests/reset_$*.setup.log 2>&1
 	! CHECK_DEF=$(abspath build/tests/reset_$*.def) $(check_resets) > $@ 2>&1
 	grep -E -f build/tests/reset_$*.expect $@
+
+# testbench pilot codes, regenerated and compared with the committed table
+TEST_CODES := tb/acq_test_codes_pkg.sv
+test_codes = $(PYTHON) scripts/test_codes.py
+
+.PHONY: test-codes test-check-codes
+
+test-codes:
+	@mkdir -p build/test_codes
+	$(test_codes) --check $(TEST_CODES)
+	$(test_codes) --out build/test_codes/acq_test_codes_pkg.sv
+	cmp build/test_codes/acq_test_codes_pkg.sv $(TEST_CODES)
+
+# E5a 44 replaced by a random code, whose sidelobes reach 28
+test-check-codes:
+	@mkdir -p build/tests
+	sed -f tests/cases/random_pilot_code.sed $(TEST_CODES) > build/tests/random_pilot_code.sv
+	! cmp -s $(TEST_CODES) build/tests/random_pilot_code.sv
+	! $(test_codes) --check build/tests/random_pilot_code.sv > build/tests/random_pilot_code.log 2>&1
+	grep '^FAIL  E5a 44: sidelobes' build/tests/random_pilot_code.log
