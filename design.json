@@ -26,7 +26,8 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "e5acq_tb",
-    "files": ["models/fakeregfile_128x64.sv", "tb/acq_model_pkg.sv", "tb/e5acq_tb.sv"],
+    "files": ["models/fakeregfile_128x64.sv", "tb/acq_test_codes_pkg.sv", "tb/acq_model_pkg.sv",
+              "tb/e5acq_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -1,6 +1,7 @@
 package acq_model_pkg;
 
   import acq_pkg::*;
+  import acq_test_codes_pkg::*;
 
   localparam int BINS = LANES * BEATS;
   localparam int BEATS_PER_INTERVAL = BEATS * BLOCKS;
@@ -107,14 +108,12 @@ package acq_model_pkg;
     endfunction
   endclass
 
-  // project test codes: 100 chips per satellite and sideband
+  // generated test codes, one per satellite and sideband
   function automatic bit [99:0] test_pilot_code(int satellite, int sideband);
-    acq_random random = new(32'(1000 + 2 * satellite + sideband));
-    bit [99:0] code;
-    for (int chip = 0; chip < 100; chip++) begin
-      code[chip] = random.next()[16];
+    if (satellite < 0 || satellite >= TEST_SATELLITES || sideband < 0 || sideband > 1) begin
+      $fatal(1, "no test code for satellite %0d sideband %0d", satellite, sideband);
     end
-    return code;
+    return TEST_CODES[sideband][satellite];
   endfunction
 
   function automatic bit cs20_chip(int chip);
@@ -571,7 +570,7 @@ package acq_model_pkg;
 
   // a pass run at a wrong code phase must peak lower than one at the right phase, because a
   // 20 ms interval correlates only part of the pilot code ("Galileo E5 Signal Acquisition using
-  // Intermediate Coherent Integration Time", sections 2.3 and 3.3)
+  // Intermediate Coherent Integration Time", sections 2.4 and 3.3)
   function automatic string code_phase_check(output int right_peak, output int wrong_peak);
     int offsets[4] = '{1, 7, 20, 50};
     bit [63:0] report[LIST_DEPTH];
