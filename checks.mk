@@ -126,3 +126,18 @@ test-check-codes:
 	! cmp -s $(TEST_CODES) build/tests/random_pilot_code.sv
 	! $(test_codes) --check build/tests/random_pilot_code.sv > build/tests/random_pilot_code.log 2>&1
 	grep '^FAIL  E5a 44: sidelobes' build/tests/random_pilot_code.log
+
+# the bench with its partial correlations taken one chip off must fail the readback run
+CODE_PHASE_TESTS := build/tests/code_phase
+
+.PHONY: test-code-phase
+
+test-code-phase:
+	@mkdir -p $(CODE_PHASE_TESTS)
+	sed -f tests/cases/partial_one_chip_off.sed tb/e5acq_tb.sv > $(CODE_PHASE_TESTS)/e5acq_tb.sv
+	! cmp -s tb/e5acq_tb.sv $(CODE_PHASE_TESTS)/e5acq_tb.sv
+	$(MAKE) --no-print-directory BENCH_DIR=$(CODE_PHASE_TESTS) \
+	    SIM_BENCH="$(filter-out tb/e5acq_tb.sv,$(SIM_BENCH)) $(CODE_PHASE_TESTS)/e5acq_tb.sv" $(CODE_PHASE_TESTS)/obj_dir/$(SIM_TOP)
+	! $(CODE_PHASE_TESTS)/obj_dir/$(SIM_TOP) +test=readback +seed=12 +period_ns=$(SIM_PERIOD) < /dev/null \
+	    > $(CODE_PHASE_TESTS)/readback.log 2>&1 || ! grep -qx 'BENCH PASS' $(CODE_PHASE_TESTS)/readback.log
+	grep -E 'code phase 63 lag 0: rank 0 reported as .*, from the partial correlations' $(CODE_PHASE_TESTS)/readback.log

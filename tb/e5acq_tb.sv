@@ -1754,7 +1754,7 @@ module e5acq_tb;
     int right_peak;
     int wrong_peak;
     string result;
-    set_watchdog(40000);
+    set_watchdog(100000);
 
     // after power-up
     read_all_registers();
@@ -1784,15 +1784,163 @@ module e5acq_tb;
     source = new(cfg, 77, 24);
     source.add_signal(301, 18, 12);
     run_pass(cfg, source);
-    right_peak = int'($signed(last_report[0][17:0]));
+    right_peak = int'($signed(seen_report[0][17:0]));
     truth = cfg.copy();
     cfg.phase0 = 38;
     source = new(truth, 77, 24);
     source.add_signal(301, 18, 12);
     run_pass(cfg, source);
-    wrong_peak = int'($signed(last_report[0][17:0]));
+    wrong_peak = int'($signed(seen_report[0][17:0]));
     if (wrong_peak >= right_peak) begin
       fail($sformatf("engine peaks at %0d with a wrong code phase, %0d with the right one", wrong_peak, right_peak));
+    end
+
+    test_code_phase();
+  endtask
+
+  // pilot sum of one interval, in units of the signal: the code against itself lag chips on, over the
+  // 20 chips from chip first
+  function automatic int partial_correlation(bit [99:0] code, int first, int lag);
+    int sum = 0;
+    for (int chip = first; chip < first + BLOCKS; chip++) begin
+      sum += code[chip % 100] == code[(chip + lag) % 100] ? 1 : -1;
+    end
+    return sum;
+  endfunction
+
+  // code phase passes
+  // with both shifts at 0 a key is the sum of the products of consecutive interval sums, and a pilot-only
+  // interval sum is the signal times the partial correlation, so the keys follow from the code bits alone.
+  // Bins 1 and 3 flip sign in interval 1, which negates their keys and brings a negative product into the
+  // report through one bin of each pair.
+  localparam int CODE_PHASE_INTERVALS = 3;
+  localparam int SIGNAL_I = 4;
+  localparam int SIGNAL_Q = -2;
+
+  task automatic test_code_phase();
+    acq_config truth = satellite_config(51, 63, CODE_PHASE_INTERVALS, 0, 0, seed + 20);
+    acq_config guess = truth.copy();
+    bit [99:0] codes[2] = '{truth.pilot_a, truth.pilot_b};
+    int starts[5] = '{63, 63, 0, 0, 63};
+    int lags[5] = '{0, 1, 0, 0, -1};
+    int largest = -BLOCKS - 1;
+    int smallest = BLOCKS + 1;
+
+    // the right phase and one chip off from chip 63, the largest and the most negative E5a partial
+    // correlation of interval 0 over every start and lag, and the first lag that gives 0 from chip 63
+    for (int start = 0; start < 100; start++) begin
+      for (int lag = 1; lag < 100; lag++) begin
+        int partial = partial_correlation(codes[0], start, lag);
+        if (partial > largest) begin
+          largest = partial;
+          starts[2] = start;
+          lags[2] = lag;
+        end
+        if (partial < smallest) begin
+          smallest = partial;
+          starts[3] = start;
+          lags[3] = lag;
+        end
+        if (start == starts[4] && lags[4] < 0 && partial == 0) begin
+          lags[4] = lag;
+        end
+      end
+    end
+    if (lags[4] < 0) begin
+      fail("code phase: no lag gives a zero partial correlation from chip 63");
+      return;
+    end
+
+    program_config(truth);
+    foreach (lags[pass]) begin
+      int partials[2][CODE_PHASE_INTERVALS];
+      int keys[BINS];
+      bit [63:0] worked_out[LIST_DEPTH];
+      bit taken[BINS];
+      string design_keys = "";
+      string model_keys = "";
+      string worked_keys = "";
+      acq_stimulus source;
+      int reports = passes_done;
+      string name = $sformatf("code phase %0d lag %0d", starts[pass], lags[pass]);
+
+      // keys from the partial correlations
+      truth.phase0 = starts[pass];
+      source = new(truth, seed + pass, 0);
+      for (int bin = 0; bin < BINS; bin++) begin
+        keys[bin] = 0;
+        taken[bin] = 0;
+      end
+      for (int side = 0; side < 2; side++) begin
+        for (int interval = 0; interval < CODE_PHASE_INTERVALS; interval++) begin
+          partials[side][interval] = partial_correlation(codes[side], starts[pass] + BLOCKS * interval, lags[pass]);
+        end
+        for (int flip = 0; flip < 2; flip++) begin
+          int bin = 2 * side + flip;
+          int sums[CODE_PHASE_INTERVALS];
+          for (int interval = 0; interval < CODE_PHASE_INTERVALS; interval++) begin
+            sums[interval] = (flip && interval % 2 == 1 ? -1 : 1) * partials[side][interval];
+          end
+          for (int interval = 1; interval < CODE_PHASE_INTERVALS; interval++) begin
+            keys[bin] += SIGNAL_I * sums[interval] * SIGNAL_I * sums[interval - 1]
+                       + SIGNAL_Q * sums[interval] * SIGNAL_Q * sums[interval - 1];
+          end
+          source.add_signal(bin, SIGNAL_I, SIGNAL_Q, 0, 0, flip, 1);
+          source.silence(bin, 1 - side);
+        end
+      end
+
+      // expected report, larger key first and the lower bin among equal keys
+      for (int rank = 0; rank < LIST_DEPTH; rank++) begin
+        int best = -1;
+        for (int bin = 0; bin < BINS; bin++) begin
+          if (!taken[bin] && (best < 0 || keys[bin] > keys[best])) begin
+            best = bin;
+          end
+        end
+        taken[best] = 1;
+        worked_out[rank] = report_beat(keys[best], 0, best, rank, truth.tag);
+      end
+
+      // the pass at this lag
+      guess.phase0 = (starts[pass] + lags[pass]) % 100;
+      write_register(ADDR_CONFIG, guess.config_word());
+      start_pass(source);
+      wait_idle(BEATS_PER_INTERVAL * CODE_PHASE_INTERVALS + 2000, "code phase pass");
+      if (passes_done != reports + 1) begin
+        fail({name, ": no report"});
+        continue;
+      end
+
+      // design and model against the worked-out keys
+      for (int rank = 0; rank < LIST_DEPTH; rank++) begin
+        if (seen_report[rank] != worked_out[rank]) begin
+          fail($sformatf("%s: rank %0d reported as %s, from the partial correlations %s", name, rank,
+                         beat_text(seen_report[rank]), beat_text(worked_out[rank])));
+        end
+        if (last_report[rank] != worked_out[rank]) begin
+          fail($sformatf("%s: model gives rank %0d as %s, from the partial correlations %s", name, rank,
+                         beat_text(last_report[rank]), beat_text(worked_out[rank])));
+        end
+      end
+      for (int bin = 0; bin < 4; bin++) begin
+        string seen = "-";
+        for (int rank = 0; rank < LIST_DEPTH; rank++) begin
+          if (int'(seen_report[rank][27:19]) == bin) begin
+            seen = $sformatf("%0d", $signed(seen_report[rank][17:0]));
+          end
+        end
+        if (model.metric[bin] != keys[bin]) begin
+          fail($sformatf("%s: model key %0d for bin %0d, %0d from the partial correlations", name,
+                         model.metric[bin], bin, keys[bin]));
+        end
+        worked_keys = {worked_keys, $sformatf(" %6d", keys[bin])};
+        design_keys = {design_keys, $sformatf(" %6s", seen)};
+        model_keys = {model_keys, $sformatf(" %6d", model.metric[bin])};
+      end
+      $display("%s: partial correlations E5a %0d %0d %0d, E5b %0d %0d %0d", name, partials[0][0], partials[0][1],
+               partials[0][2], partials[1][0], partials[1][1], partials[1][2]);
+      $display("  keys of bins 0 to 3  worked out%s  design%s  model%s", worked_keys, design_keys, model_keys);
     end
   endtask
 
