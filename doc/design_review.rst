@@ -145,3 +145,79 @@ current one.
        follow the same definition.
      - the ``transition`` test (run ``test=ties``), whose expected metrics
        are worked out in the test and not taken from the model. It failed on the frozen RTL.
+
+Third review
+------------
+
+A third reading of the landed design, with the views for integration, found
+six more cases. Each was first shown on the design as it stood by a test, a
+check or a reading of a built view, then fixed at its cause and tried again
+(record "Third review").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Item
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - F1
+     - The abstract LEF put one obstruction over the whole block on every used
+       layer, M7 included, so the top could not route over the reserved M7
+       bands and the reservation was lost at integration.
+     - fixed
+     - The abstract stage writes M7 as 29 strips between the 30 bands, each
+       ending where the block's own wires beside a band end, with the design
+       rule width of a plain wire. Every other used layer stays obstructed in
+       full. The integration notes give the bands in block coordinates.
+     - ``make check-abstract`` in ``make signoff``, which failed on the old
+       abstract with 30 overlaps, and its four planted faults
+       (``make test-check-abstract``)
+   * - F2
+     - The testbench could not see the release edge of a reset: a responder
+       that refused requests for eight core cycles after its release passed
+       every run.
+     - F2_OUTCOME
+     - F2_FIX
+     - F2_COVER
+   * - F3
+     - The test codes were random, with full-period sidelobes of 16 to 40
+       where the E5 pilot codes have 0, +/-4 or +/-8, so the code-phase test
+       passed on codes far weaker than the real ones.
+     - fixed
+     - A committed generator draws 64 codes per sideband whose sidelobes are
+       exactly -8, -4, 0, 4 and 8 and whose side peaks stay within 24 over 50
+       chips and 21 over 25. The ``readback`` run now checks the keys that the
+       design reports at the right and at four wrong code phases against keys
+       worked out from the codes' own 20-chip partial correlations, and
+       against the model.
+     - ``make test-codes`` (in CI), ``make test-check-codes``, which fails on
+       one random code, and ``make test-code-phase``, which fails with the
+       partial correlations taken one chip off
+   * - F4
+     - Direct checks of several tests read the model's expected list instead
+       of the report captured from the design, ``STATUS`` was never compared
+       while a pass drained or reported, and one abort case asserted nothing.
+     - F4_OUTCOME
+     - F4_FIX
+     - F4_COVER
+   * - F5
+     - The held APB request registers loaded from the bus while the APB side's
+       reset was asserted, against the rule that the crossing's reason and the
+       constraints document state.
+     - fixed in the RTL
+     - The load is gated by the APB side's retimed reset, so the held request
+       changes only after the acknowledge has been seen, also through an APB
+       reset. The documents already stated this rule and were kept.
+     - F5_COVER
+   * - F6
+     - The plan derived the core from an early estimate (25,230 um2), and the
+       integration notes gave no clock insertion delay and did not say that a
+       held ``pk_ready`` delays the next pass.
+     - fixed
+     - The plan derives the core from the frozen netlist's cell area after
+       the scan swap, the taps and the macros, and the integration notes give
+       both, with the run that measured the insertion.
+     - reading of the documents against ``signoff-7``

@@ -314,6 +314,12 @@ Target                          Fault                                       Resu
 ``make test-check-codes``       test code E5a 44 replaced by a random code  ``FAIL  E5a 44: sidelobes``
 ``make test-code-phase``        the testbench's partial correlations taken  key 16000 reported at the right phase
                                 one chip off                                against 480 worked out
+``make test-check-abstract``    every M7 strip of the abstract widened to   ``FAIL  m7_bands_clear``
+                                the west edge
+``make test-check-abstract``    the first M7 strip removed                  ``FAIL  m7_covered``
+``make test-check-abstract``    the strips' design rule width removed       ``FAIL  m7_rule_width``
+``make test-check-abstract``    the M2 obstruction removed                  ``FAIL  other_layers``
+``make test-compare-views``     the TT view read in place of the SS one     ``FAIL`` at all six ports
 ==============================  ==========================================  ======================================
 
 A fault deep in the datapath can be harder to refute. With the two inputs of
@@ -326,7 +332,8 @@ What is not checked
 * CI does not judge netlist simulation, timing, crossings or the layout
   checks. These run in ``make signoff``, together with the project's own
   checks of the finished layout: the scan shift simulation, the SLVT share,
-  the clock tree, the layer RC and path delay correlation and the stage
+  the clock tree, the abstract's M7 obstructions, the SS view against flat
+  timing, the layer RC and path delay correlation and the stage
   margins (``runs/own_checks.rst``, ``runs/rc_correlation.rst``,
   ``runs/stage_margins.rst``), and the four-state run ``make xcheck``.
 * The block is flat, so no timing across a hierarchy is needed.

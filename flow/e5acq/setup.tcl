@@ -39,7 +39,10 @@ set block(place_density) 0.60
 
 # clock tree
 set block(cts_cluster) 24
-set block(cts_max_skew) 30
+# The tree's own limit leaves 10 ps of the 30 ps skew limit for what routing
+# adds. Built to 30 ps, the tree of the changed netlist ended at 31.4 ps at SS
+# on extracted wires.
+set block(cts_max_skew) 20
 set block(cts_max_slew) 50
 set block(macro_clock_offset) 30
 set block(cts_hold_margin) 10
@@ -52,7 +55,9 @@ set block(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 
 # eco
 set block(eco_setup_margin) 0
-# sign-off read 0.6 ps less hold than the extracted flow on an input port's
-# register (run eco-l4-2), so hold is repaired to 2 ps
-set block(eco_hold_margin) 2
+# Sign-off read 0.6 ps less hold than the extracted flow on an input port's
+# register (run eco-l4-2). Hold at FF is repaired to 10 ps, because the route
+# stage's 5 ps left the input ports with 4.2 ps at sign-off once the tree was
+# held to 20 ps.
+set block(eco_hold_margin) 10
 source $::env(FLOW_DIR)/$::env(BLOCK)/margins.tcl
