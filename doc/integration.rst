@@ -98,7 +98,19 @@ Clocks and resets
 ``clk`` is 1.0 GHz and ``pclk`` 100 MHz, asynchronous to each other. The block
 has its own clock trees, and its port budgets count from the mean clock arrival
 at its registers, so the top balances its clock to the block's clock pins like
-any register. ``rst_n`` and ``presetn`` may be asserted asynchronously and
+any register, with the insertion delay below added. The Liberty views carry
+the same insertion as their clock tree arcs.
+
+=========  =========================  =========================
+Clock      Insertion at SS            Insertion at FF
+=========  =========================  =========================
+``clk``    220.8 ps (211.5 to 227.5)  131.9 ps (126.7 to 138.4)
+``pclk``   52.5 ps (51.9 to 53.1)     31.8 ps (30.9 to 32.4)
+=========  =========================  =========================
+
+The figures are the mean arrival at the registers and macro clock pins, with
+the earliest and latest sink, from ``make check-clock`` on the layout of run
+``signoff-7``. ``rst_n`` and ``presetn`` may be asserted asynchronously and
 released in any relation to their clock, because each passes a two-flop reset
 synchronizer inside the block. The synchronizer is followed by two retiming
 flops, so the block's outputs change on clock edges only. The block enters
