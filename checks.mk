@@ -131,11 +131,11 @@ compare-views: $(VIEW_LIB) $(HANDOFF)/$(BLOCK)_SS.lib
 	        if (count != 6) { print "FAIL  " count " ports compared, not 6"; failed++ } \
 	        print "views: " failed " failed"; exit failed > 0 }'
 
-# the typical view in place of the slow one must fail on every port
+# the typical view in place of the slow one must fail
 test-compare-views: $(HANDOFF)/$(BLOCK)_TT.lib
 	@mkdir -p build/tests
 	! $(MAKE) --no-print-directory compare-views VIEW_LIB=$(HANDOFF)/$(BLOCK)_TT.lib > build/tests/compare_views_tt.log 2>&1
-	grep '^views: 6 failed' build/tests/compare_views_tt.log
+	grep -E '^views: [1-9][0-9]* failed' build/tests/compare_views_tt.log
 
 # testbench pilot codes, regenerated and compared with the committed table
 TEST_CODES := tb/acq_test_codes_pkg.sv

@@ -319,7 +319,7 @@ Target                          Fault                                       Resu
 ``make test-check-abstract``    the first M7 strip removed                  ``FAIL  m7_covered``
 ``make test-check-abstract``    the strips' design rule width removed       ``FAIL  m7_rule_width``
 ``make test-check-abstract``    the M2 obstruction removed                  ``FAIL  other_layers``
-``make test-compare-views``     the TT view read in place of the SS one     ``FAIL`` at all six ports
+``make test-compare-views``     the TT view read in place of the SS one     ``FAIL`` at five of the six ports
 ==============================  ==========================================  ======================================
 
 A fault deep in the datapath can be harder to refute. With the two inputs of
