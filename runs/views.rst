@@ -46,8 +46,8 @@ figure is the period less its slack, which is the time before the clock edge
 at the block's pin by which the data must be at the port. An output's figure
 is its arrival after that clock edge.
 
-The first reading, with ideal clocks and no derate on the view, disagreed by
-up to 217 ps. Two causes explain it. The view holds the block's clock
+The first reading, on the layout ``eco-l4-5`` with ideal clocks and no derate
+on the view, disagreed by up to 217 ps. Two causes explain it. The view holds the block's clock
 insertion as a ``max_clock_tree_path`` arc, which a timer counts only with
 propagated clocks. With those, the inputs agreed within 0.1 ps, and the
 outputs still read 5% short (cor_ready 505.3 ps against 530.5 ps flat). The
