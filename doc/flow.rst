@@ -140,7 +140,7 @@ placement         SS        placement estimate         ideal        85 ps       
 clock tree        SS, FF    placement estimate, clock  propagated   40 ps          10 ps
                             wire as M5
 routing           SS, FF    global route               propagated   10 ps          5 ps
-ECO               SS, FF    extracted                  propagated   0 ps           2 ps
+ECO               SS, FF    extracted                  propagated   0 ps           10 ps
 finish            SS, FF    extracted                  propagated   none           none
 ================  ========  =========================  ===========  =============  ============
 
@@ -628,10 +628,12 @@ reason is marked so, and a new block may choose it afresh.
      - sinks
      - leaf cluster size. No reason recorded.
    * - ``cts_max_skew``
-     - 30
+     - 20
      - ps
-     - the 30 ps of setup uncertainty that synthesis and placement set aside
-       for the tree, which is also the limit of ``make check-clock``
+     - the tree's own limit, 10 ps under the 30 ps that synthesis and
+       placement set aside for the tree and that ``make check-clock`` allows,
+       to leave room for what routing adds. Built to 30 ps, the tree of
+       ``eco-l4-5`` ended at 31.4 ps at SS (record "Third review").
    * - ``cts_max_slew``
      - 50
      - ps
@@ -665,10 +667,12 @@ reason is marked so, and a new block may choose it afresh.
      - ps
      - the ECO repairs setup to zero slack. No reason recorded.
    * - ``eco_hold_margin``
-     - 2
+     - 10
      - ps
      - the sign-off command read 0.6 ps less hold than the flow's extracted
-       timing on an input register (``eco-l4-2``)
+       timing on an input register (``eco-l4-2``), and the more even tree of
+       ``eco-l4-6`` left the input ports 4.2 ps at FF. Repaired to 10 ps,
+       ``eco-l4-7`` has 11.1 ps (record "Third review").
    * - ``place_setup_margin``, ``cts_setup_margin``, ``route_setup_margin``
      - 85, 40, 10
      - ps
@@ -942,7 +946,8 @@ Otherwise it repairs in this order:
 
 The stage then saves ``5_eco`` again, extracts into ``eco_after.spef`` and
 writes the ``eco_after`` reports. The repair to 2 ps of hold added 206 hold
-buffers in ``eco-l4-3``, and the marker spreading moved five cells and left the
+buffers in ``eco-l4-3``, and the repair to 10 ps added 1,261 in ``eco-l4-7``.
+The marker spreading moved five cells and left the
 layout without a marker in ``eco-l4-4`` (record "Second review: resets, aborts
 and the hypothesis pair").
 

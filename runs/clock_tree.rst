@@ -4,7 +4,8 @@ Clock tree
 The tree is built on the placed design at SS and FF together, with M5 as the
 clock wire estimate, a leaf cluster of 24 sinks, a skew limit of 30 ps and a
 sink slew limit of 50 ps. The SDC is read again once the tree exists, so that
-the port delays count from a register at the mean arrival.
+the port delays count from a register at the mean arrival. The skew limit was
+later lowered to 20 ps (record "Third review").
 
 Macro clock pins
 ----------------
