@@ -5,6 +5,7 @@ THREADS ?= 8
 SDC ?= constraints/$(BLOCK)_func.sdc
 PYTHON ?= python3
 OPENROAD ?= openroad
+STA ?= sta
 SIGNOFF ?= signoff
 KLAYOUT ?= klayout
 LAYOUT_CHECKS ?= slack,electrical,clocks
@@ -35,7 +36,7 @@ export SDC := $(abspath $(SDC))
 export NETLIST := $(abspath $(NETLIST))
 export PNR_DIR := $(abspath $(PNR_DIR))
 
-.PHONY: signoff layout-picture all tech synth counts floorplan place cts route global-route eco finish gds views handoff layout-signoff ci-front ci-flow ci-early check-floorplan check-docs test-check-floorplan test-flow-checks picture early clean FORCE
+.PHONY: signoff layout-picture all tech synth counts floorplan place cts route global-route eco finish gds views handoff update-views layout-signoff ci-front ci-flow ci-early check-floorplan check-abstract test-check-abstract check-docs test-check-floorplan test-flow-checks picture early clean FORCE
 all: place check-floorplan picture
 
 # A stamp holds the hash of its inputs and is rewritten only when that
@@ -46,9 +47,13 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# technology setup
+# technology setup, redone when the kit's files change as well
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_FILES := $(wildcard $(KIT)/lib/NLDM/*.lib* $(KIT)/lef/*.lef $(KIT)/gds/*.gds $(KIT)/rcx_patterns.rules \
+    $(KIT)/openRoad/make_tracks.tcl $(KIT)/setRC.tcl $(KIT)/KLayout/asap7.lyt)
+
 $(STAMPS)/tech.sha: FORCE
-	$(call stamp,flow/tech.tcl,$(FLOW_HOME))
+	$(call stamp,flow/tech.tcl $(KIT_FILES),$(FLOW_HOME))
 
 $(TECH): $(STAMPS)/tech.sha
 	tclsh flow/tech.tcl build/tech
@@ -62,7 +67,7 @@ $(SYN_DIR)/acq_pkg.sv: rtl/acq_pkg.sv
 	grep -q 'LANES = $(LANES);' $@
 
 $(STAMPS)/synth.sha: $(TECH) FORCE
-	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(TECH),$(LANES) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(TECH) $(STAMPS)/tech.sha,$(LANES) $(THREADS))
 
 $(NETLIST): $(STAMPS)/synth.sha $(TECH) $(filter build/%,$(SYN_RTL))
 	@mkdir -p $(SYN_DIR)
@@ -79,7 +84,7 @@ counts:
 
 # layout
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC) $(TECH) $(FLOW_FILES) flow/stages/floorplan.tcl tools/tools.mk $(wildcard tools/hooks/floorplan.tcl),$(THREADS))
+	$(call stamp,$(NETLIST) $(SDC) $(TECH) $(STAMPS)/tech.sha $(FLOW_FILES) flow/stages/floorplan.tcl tools/tools.mk $(wildcard tools/hooks/floorplan.tcl),$(THREADS))
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha $(NETLIST)
 	@mkdir -p $(PNR_DIR)/logs
@@ -145,7 +150,10 @@ finish: $(PNR_DIR)/6_finish.odb
 GDS := $(PNR_DIR)/$(BLOCK).gds
 view_lefs = $$(echo 'source $(TECH); puts [concat $$tech(tech_lef) $$tech(cell_lefs) $$tech(macro_lefs)]' | tclsh)
 
-$(GDS): $(PNR_DIR)/6_finish.odb flow/stages/gds.py
+$(STAMPS)/gds.sha: $(PNR_DIR)/6_finish.odb FORCE
+	$(call stamp,$(PNR_DIR)/6_finish.odb flow/stages/gds.py $(STAMPS)/tech.sha,)
+
+$(GDS): $(STAMPS)/gds.sha $(PNR_DIR)/6_finish.odb
 	GDS_DEF=$(PNR_DIR)/$(BLOCK)_final.def GDS_OUT=$@ GDS_LEFS="$(view_lefs)" \
 	    $(KLAYOUT) -zz -r flow/stages/gds.py > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
 	grep '^gds:' $(PNR_DIR)/logs/gds.log
@@ -162,11 +170,19 @@ $(VIEW_SDC): $(SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(BLOCK).lef: $(PNR_DIR)/6_finish.odb $(FLOW_FILES) flow/stages/abstract.tcl
+$(STAMPS)/abstract.sha: $(PNR_DIR)/6_finish.odb FORCE
+	$(call stamp,$(PNR_DIR)/6_finish.odb $(FLOW_FILES) flow/stages/abstract.tcl $(wildcard tools/hooks/abstract.tcl),$(THREADS))
+
+$(HANDOFF)/$(BLOCK).lef: $(STAMPS)/abstract.sha $(PNR_DIR)/6_finish.odb
 	@mkdir -p $(@D)
 	HANDOFF_DIR=$(abspath $(HANDOFF)) $(pnr_run) flow/stages/abstract.tcl > $(PNR_DIR)/logs/abstract.log 2>&1 || { tail -20 $(PNR_DIR)/logs/abstract.log; exit 1; }
 
-$(HANDOFF)/$(BLOCK)_%.lib: $(PNR_DIR)/6_finish.odb $(VIEW_SDC) $(FLOW_FILES) flow/stages/timing_view.tcl
+$(STAMPS)/view_%.sha: $(PNR_DIR)/6_finish.odb $(VIEW_SDC) FORCE
+	$(call stamp,$(PNR_DIR)/6_finish.odb $(VIEW_SDC) $(FLOW_FILES) flow/stages/timing_view.tcl $(wildcard tools/hooks/timing_view.tcl),$(THREADS))
+
+.PRECIOUS: $(STAMPS)/view_%.sha
+
+$(HANDOFF)/$(BLOCK)_%.lib: $(STAMPS)/view_%.sha $(PNR_DIR)/6_finish.odb
 	SDC=$(abspath $(VIEW_SDC)) VIEW_CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF)) \
 	    $(pnr_run) flow/stages/timing_view.tcl > $(PNR_DIR)/logs/view_$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/view_$*.log; exit 1; }
 
@@ -183,9 +199,40 @@ views: $(HANDOFF)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(BLO
 handoff: views $(HANDOFF)/$(BLOCK).gds
 	ls -l $(HANDOFF)
 
+# The abstract and the Liberty views are committed under views/, and the
+# sign-off run compares them with the ones that it has just rebuilt.
+COMMITTED_VIEWS := $(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib)
+
+update-views: views
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
+	git status --short views
+
 # layout checks of the sign-off command
 layout-signoff: $(GDS)
 	$(SIGNOFF) run signoff/$(BLOCK).toml --only $(LAYOUT_CHECKS) -j $(THREADS) --out build/signoff_layout
+
+# abstract: M7 obstructed only between the reserved bands, every other used
+# metal in full
+check_abstract = ABSTRACT_DEF=$(PNR_DIR)/$(BLOCK)_final.def ABSTRACT_GDS=$(GDS) $(KLAYOUT) -zz -r scripts/check_abstract.py
+
+check-abstract: $(HANDOFF)/$(BLOCK).lef $(GDS)
+	ABSTRACT_LEF=$(HANDOFF)/$(BLOCK).lef $(check_abstract)
+
+ABSTRACT_FAULTS := m7_over_band m7_strip_missing m7_wide_rule m2_open
+
+test-check-abstract: $(ABSTRACT_FAULTS:%=build/tests/abstract_%.log)
+
+build/tests/abstract_m7_over_band.log: ABSTRACT_FAILS := m7_bands_clear
+build/tests/abstract_m7_strip_missing.log: ABSTRACT_FAILS := m7_covered
+build/tests/abstract_m7_wide_rule.log: ABSTRACT_FAILS := m7_rule_width
+build/tests/abstract_m2_open.log: ABSTRACT_FAILS := other_layers
+
+$(ABSTRACT_FAULTS:%=build/tests/abstract_%.log): build/tests/abstract_%.log: $(HANDOFF)/$(BLOCK).lef $(GDS) FORCE
+	@mkdir -p build/tests
+	sed -f tests/cases/abstract_$*.sed $(HANDOFF)/$(BLOCK).lef > build/tests/abstract_$*.lef
+	! cmp -s $(HANDOFF)/$(BLOCK).lef build/tests/abstract_$*.lef
+	! ABSTRACT_LEF=build/tests/abstract_$*.lef $(check_abstract) > $@ 2>&1
+	grep '^FAIL  $(ABSTRACT_FAILS) ' $@
 
 # checks
 check_floorplan = $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
@@ -265,7 +312,7 @@ layout-picture: $(LAYOUT_PICTURE)
 
 # sign-off: the flow to GDS and the views, the sign-off command, then the
 # project's own checks, which run even when the command fails
-sign_off_checks := check-floorplan own-checks check-rc check-margins xcheck
+sign_off_checks := check-floorplan own-checks check-abstract compare-views check-rc check-margins xcheck
 
 signoff: handoff $(LAYOUT_PICTURE)
 	status=0; \

@@ -9,7 +9,7 @@ SCAN_REPORT := $(PNR_DIR)/reports/scan_chains.txt
 
 include tools/scan_sim.mk
 
-.PHONY: own-checks check-scan check-vt check-clock check-resets test-check-scan test-check-vt test-check-clock test-check-resets
+.PHONY: compare-views test-compare-views own-checks check-scan check-vt check-clock check-resets test-check-scan test-check-vt test-check-clock test-check-resets
 
 # These checks judge the finished layout as it stands and never start a stage
 # of the flow, so run them after make finish.
@@ -106,6 +106,71 @@ $(RESET_FAULTS:%=build/tests/reset_%.log): build/tests/reset_%.log: FORCE
 	    $(OPENROAD) -no_init -no_splash -exit -threads 1 tests/cases/reset_faults.tcl > build/tests/reset_$*.setup.log 2>&1
 	! CHECK_DEF=$(abspath build/tests/reset_$*.def) $(check_resets) > $@ 2>&1
 	grep -E -f build/tests/reset_$*.expect $@
+
+# The Liberty view at SS against flat timing of the same layout: the setup
+# figure of one input and the delay of one output of each interface must agree
+# within VIEW_TOLERANCE ps.
+VIEW_DIR := $(CHECK_DIR)/views
+VIEW_LIB ?= $(HANDOFF)/$(BLOCK)_SS.lib
+VIEW_TOLERANCE := 2.0
+
+compare-views: $(VIEW_LIB) $(HANDOFF)/$(BLOCK)_SS.lib
+	@mkdir -p $(VIEW_DIR)
+	COMPARE_SIDE=flat COMPARE_DEF=$(PNR_DIR)/$(BLOCK)_final.def COMPARE_SPEF=$(HANDOFF)/$(BLOCK)_SS.spef \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/view_compare.tcl > $(VIEW_DIR)/flat.log 2>&1 || { tail -5 $(VIEW_DIR)/flat.log; exit 1; }
+	COMPARE_SIDE=model COMPARE_LIB=$(VIEW_LIB) COMPARE_DIR=$(VIEW_DIR) \
+	    $(STA) -no_init -no_splash -exit scripts/view_compare.tcl > $(VIEW_DIR)/model.log 2>&1 || { tail -5 $(VIEW_DIR)/model.log; exit 1; }
+	@grep -h '^compare:' $(VIEW_DIR)/flat.log $(VIEW_DIR)/model.log | awk -v tolerance=$(VIEW_TOLERANCE) ' \
+	    { figure[$$2, $$3] = $$6; kind[$$3] = $$4; if ($$2 == "flat") order[++count] = $$3 } \
+	    END { failed = 0; \
+	        for (item = 1; item <= count; item++) { port = order[item]; \
+	            if (!((("flat", port) in figure) && (("model", port) in figure))) { print "FAIL  " port " has no figure on one side"; failed++; continue } \
+	            difference = figure["model", port] - figure["flat", port]; bad = difference > tolerance || difference < -tolerance; \
+	            printf "%s  %-14s %-5s flat %8.1f  view %8.1f  difference %+6.1f ps\n", bad ? "FAIL" : "PASS", port, kind[port], figure["flat", port], figure["model", port], difference; \
+	            failed += bad } \
+	        if (count != 6) { print "FAIL  " count " ports compared, not 6"; failed++ } \
+	        print "views: " failed " failed"; exit failed > 0 }'
+
+# the typical view in place of the slow one must fail
+test-compare-views: $(HANDOFF)/$(BLOCK)_TT.lib
+	@mkdir -p build/tests
+	! $(MAKE) --no-print-directory compare-views VIEW_LIB=$(HANDOFF)/$(BLOCK)_TT.lib > build/tests/compare_views_tt.log 2>&1
+	grep -E '^views: [1-9][0-9]* failed' build/tests/compare_views_tt.log
+
+# testbench pilot codes, regenerated and compared with the committed table
+TEST_CODES := tb/acq_test_codes_pkg.sv
+test_codes = $(PYTHON) scripts/test_codes.py
+
+.PHONY: test-codes test-check-codes
+
+test-codes:
+	@mkdir -p build/test_codes
+	$(test_codes) --check $(TEST_CODES)
+	$(test_codes) --out build/test_codes/acq_test_codes_pkg.sv
+	cmp build/test_codes/acq_test_codes_pkg.sv $(TEST_CODES)
+
+# E5a 44 replaced by a random code, whose sidelobes reach 28
+test-check-codes:
+	@mkdir -p build/tests
+	sed -f tests/cases/random_pilot_code.sed $(TEST_CODES) > build/tests/random_pilot_code.sv
+	! cmp -s $(TEST_CODES) build/tests/random_pilot_code.sv
+	! $(test_codes) --check build/tests/random_pilot_code.sv > build/tests/random_pilot_code.log 2>&1
+	grep '^FAIL  E5a 44: sidelobes' build/tests/random_pilot_code.log
+
+# the bench with its partial correlations taken one chip off must fail the readback run
+CODE_PHASE_TESTS := build/tests/code_phase
+
+.PHONY: test-code-phase
+
+test-code-phase:
+	@mkdir -p $(CODE_PHASE_TESTS)
+	sed -f tests/cases/partial_one_chip_off.sed tb/e5acq_tb.sv > $(CODE_PHASE_TESTS)/e5acq_tb.sv
+	! cmp -s tb/e5acq_tb.sv $(CODE_PHASE_TESTS)/e5acq_tb.sv
+	$(MAKE) --no-print-directory BENCH_DIR=$(CODE_PHASE_TESTS) \
+	    SIM_BENCH="$(filter-out tb/e5acq_tb.sv,$(SIM_BENCH)) $(CODE_PHASE_TESTS)/e5acq_tb.sv" $(CODE_PHASE_TESTS)/obj_dir/$(SIM_TOP)
+	! $(CODE_PHASE_TESTS)/obj_dir/$(SIM_TOP) +test=readback +seed=12 +period_ns=$(SIM_PERIOD) < /dev/null \
+	    > $(CODE_PHASE_TESTS)/readback.log 2>&1 || ! grep -qx 'BENCH PASS' $(CODE_PHASE_TESTS)/readback.log
+	grep -E 'code phase 63 lag 0: rank 0 reported as .*, from the partial correlations' $(CODE_PHASE_TESTS)/readback.log
 
 # Faults planted in a copy of the RTL. Each line of tests/cases/bench_NAME.expect
 # names a run of the testbench and a line that the run must print, and the run

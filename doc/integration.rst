@@ -6,16 +6,80 @@ top connects it by abutment of its port budgets, not by flat timing. This
 document collects what the top and the software must do. Ports, registers and
 reset behaviour are specified in the Interface document.
 
+Views
+-----
+
+The views for the top are written by ``make views`` from the finished layout.
+The abstract and the Liberty views are committed, and every sign-off run checks
+that they equal the ones that it rebuilds. The netlist, the parasitics and the
+GDS are built by ``make handoff`` and are not committed.
+
+========================  ==================================================
+View                      Content
+========================  ==================================================
+``views/e5acq.lef``       abstract: outline, pins, obstructions
+``views/e5acq_SS.lib``    ``func`` mode at SS, 0.63 V, 100 C, for setup
+``views/e5acq_TT.lib``    ``func`` mode at TT, for power and typical timing
+``views/e5acq_FF.lib``    ``func`` mode at FF, for hold
+``e5acq.v``               routed netlist with tap cells, without fill
+``e5acq_SS.spef`` etc.    parasitics of the routed layout at each corner
+``e5acq.gds``             layout, with the register file as a black box
+``e5acq_func.sdc``,       the block's own constraints in both modes
+``e5acq_shift.sdc``
+========================  ==================================================
+
+Each Liberty view holds the block's ports with setup and hold arcs for the
+inputs and clock-to-output arcs for the outputs, timed on the routed layout
+with extracted parasitics and the block's 5% OCV derate. The block's clock
+insertion is held as a clock tree arc of ``clk`` and ``pclk``, which a timer
+counts only with propagated clocks. The output arcs are written without the
+derate, so the top applies its own OCV derate to the view as to any cell. With
+that, the SS view agrees with the block's flat timing within 0.1 ps at one input
+and one output of each interface (``make compare-views``).
+
+The views model the ``func`` mode only, with ``scan_en`` low. The block's shift
+mode is signed off with the block's own constraints, and the top must time its
+scan ports against the shift budgets in "Port budgets" below.
+
+The top must still do what the views do not carry:
+
+* balance its clocks to the block's ``clk`` and ``pclk`` pins, counting the
+  block's own insertion (below);
+* connect ``VDD`` and ``VSS`` to the block's M9 pins and keep its own supply
+  drop within the block's share;
+* route nothing on M8 or M9 over the block, and route over it on M7 only in
+  the reserved bands.
+
 Placement at the top
 --------------------
 
 The block is a rectangle 1.4 wide to 1 high, with the correlator stream on the
 west edge, the peak report on the east edge, APB on the north edge, and
 ``clk``, ``rst_n`` and the scan ports on the south edge. Signals use M2 to M7.
-The block keeps every third M7 track free in evenly spaced vertical bands over
-its whole area, so that the top can route its RF sample buses and fabric
+The block keeps a third of its M7 tracks free in evenly spaced vertical bands
+over its whole height, so that the top can route its RF sample buses and fabric
 across it. M8 and M9 carry the block's supply mesh, and ``VDD`` and ``VSS`` pins
 are on M9. The top must not route signals over the block on M8 or M9.
+
+The bands lie on the M7 track grid of the block (pitch 0.064 um, first track
+at x = 0.016 um in block coordinates). In block coordinates they are:
+
+==================  ==========================================================
+Band                Extent in x
+==================  ==========================================================
+first               0.000 to 2.032 um (tracks 0 to 31, cut at the west edge)
+band n, n = 1..28   6.144 n - 0.016 to 6.144 n + 2.032 um (32 tracks)
+last, n = 29        178.160 to 178.794 um (10 tracks, cut at the east edge)
+==================  ==========================================================
+
+There are 30 bands with a period of 6.144 um (96 tracks), 938 of the 2,794
+tracks in all. The abstract LEF obstructs M7 only between the bands, in 29
+strips that end 0.016 um short of each band, where the block's own wires beside
+the band end. The strips carry a design rule width of 0.032 um, because the
+block's wide M7 straps stand more than the wide spacing away from every band,
+so the top can use every track of a band, its edge tracks included. Every other
+layer that the block uses is obstructed over the whole block.
+``make check-abstract`` holds the written LEF to this.
 
 Power
 -----
@@ -34,7 +98,19 @@ Clocks and resets
 ``clk`` is 1.0 GHz and ``pclk`` 100 MHz, asynchronous to each other. The block
 has its own clock trees, and its port budgets count from the mean clock arrival
 at its registers, so the top balances its clock to the block's clock pins like
-any register. ``rst_n`` and ``presetn`` may be asserted asynchronously and
+any register, with the insertion delay below added. The Liberty views carry
+the same insertion as their clock tree arcs.
+
+=========  =========================  =========================
+Clock      Insertion at SS            Insertion at FF
+=========  =========================  =========================
+``clk``    220.8 ps (211.5 to 227.5)  131.9 ps (126.7 to 138.4)
+``pclk``   52.5 ps (51.9 to 53.1)     31.8 ps (30.9 to 32.4)
+=========  =========================  =========================
+
+The figures are the mean arrival at the registers and macro clock pins, with
+the earliest and latest sink, from ``make check-clock`` on the layout of run
+``signoff-7``. ``rst_n`` and ``presetn`` may be asserted asynchronously and
 released in any relation to their clock, because each passes a two-flop reset
 synchronizer inside the block. The synchronizer is followed by two retiming
 flops, so the block's outputs change on clock edges only. The block enters
@@ -70,7 +146,8 @@ pilot codes and the symbols, then write ``CTRL.start``. The correlator then
 streams ``128 * 20 * N`` beats, starting at beat 0 of the block whose code
 phase is ``phase0``. The report arrives 16 cycles after the last beat, and
 ``busy`` falls when its last beat is taken. A start is refused while ``busy``
-is high. After an abort or a core reset, the correlator restarts at beat 0 of a
+is high. An allocator that holds ``pk_ready`` low therefore keeps ``busy``
+high and delays the next pass by as long as it holds the report. After an abort or a core reset, the correlator restarts at beat 0 of a
 block with the next pass, and the allocator drops a report that ended without
 its last beat.
 
