@@ -302,6 +302,7 @@ Patch                   Fault                                               Caug
 ``report_fields``       bin bits 0 and 8 and key bit 1 of every report      ``ties``, ``saturation``,
                         beat inverted                                       ``limits``, ``tail``
 ``list_keep``           lane lists not emptied at a start                   ``ghost``
+``held_load``           held request loaded from the bus in the APB reset   ``apb_reset``
 ======================  ==================================================  ===============================
 
 Sign-off checks
@@ -427,6 +428,7 @@ Target                          Fault                                       Resu
 ``make test-check-abstract``    the strips' design rule width removed       ``FAIL  m7_rule_width``
 ``make test-check-abstract``    the M2 obstruction removed                  ``FAIL  other_layers``
 ``make test-compare-views``     the TT view read in place of the SS one     ``FAIL`` at five of the six ports
+``make test-bench-faults``      the ten faults listed under Planted faults  each named run fails with its line
 ==============================  ==========================================  ======================================
 
 A fault deep in the datapath can be harder to refute. With the two inputs of
@@ -444,16 +446,16 @@ What is not checked
   margins (``runs/own_checks.rst``, ``runs/rc_correlation.rst``,
   ``runs/stage_margins.rst``), and the four-state run ``make xcheck``.
 * The block is flat, so no timing across a hierarchy is needed.
-* The release edge of a reset is checked only by outputs that stay low, which
-  they would be anyway, because the reset has ended the pass. No port shows
-  the exact edge, since the delay of a request through the synchronizers is
-  not specified. In these runs a transfer that must be served normally reaches
-  the core nine ``clk`` cycles after the release at the earliest, and one that
-  reaches it sooner may end either way. Copies of the RTL that release the
-  core one edge early or two edges late, or whose responder still refuses every request
-  for 8 cycles after the release, fail none of the checks. A responder that
-  refuses for 9 cycles fails the ``core_reset`` run, and one that refuses for
-  10 fails it and ``reset_sweep``.
+* The testbench takes the delay of a request through the synchronizers from
+  the plan, which has the core take it at the third ``clk`` edge after the
+  ``pclk`` edge that registers it. The Interface document does not give that
+  delay, so a design with deeper synchronizers would fail the release sweeps
+  and the ``STATUS`` reads although it might meet the interface. A request
+  taken at the entry edge itself counts as taken before the reset.
+* No read of ``STATUS`` can be taken between a start and the rise of
+  ``cor_ready``, so the value of that state is checked in the drain only.
+* The checker of the held APB request runs in ``make bench`` and
+  ``make xcheck`` only, not in the sign-off command's runs or on a netlist.
 * The equivalence check does not look at glitches on clocks and resets or at
   the structure of the crossings. The sign-off command's ``crossings`` check
   covers those.
