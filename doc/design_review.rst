@@ -179,9 +179,19 @@ check or a reading of a built view, then fixed at its cause and tried again
      - The testbench could not see the release edge of a reset: a responder
        that refused requests for eight core cycles after its release passed
        every run.
-     - F2_OUTCOME
-     - F2_FIX
-     - F2_COVER
+     - fixed in the testbench
+     - The testbench knows every edge in zero-delay simulation. ``core_reset``
+       takes a start and a table write at each ``clk`` edge from four before
+       the release edge to five after it and requires an error answer up to
+       the release edge and normal service from the edge after.
+       ``reset_sweep`` judges every offset by the edge at which the core takes
+       the request. The first beat must be accepted at the first edge at which
+       ``cor_ready`` can rise after a start taken right after the release, and
+       ``apb_reset`` sweeps the first access after 20 APB resets.
+     - runs ``test=core_reset``, ``test=apb_reset`` and ``test=reset_sweep``.
+       The old testbench passed every run on RTL copies that released one edge
+       late, served one edge early, or refused requests for eight cycles after
+       the release. The new one fails on each (``make test-bench-faults``).
    * - F3
      - The test codes were random, with full-period sidelobes of 16 to 40
        where the E5 pilot codes have 0, +/-4 or +/-8, so the code-phase test
@@ -200,9 +210,18 @@ check or a reading of a built view, then fixed at its cause and tried again
      - Direct checks of several tests read the model's expected list instead
        of the report captured from the design, ``STATUS`` was never compared
        while a pass drained or reported, and one abort case asserted nothing.
-     - F4_OUTCOME
-     - F4_FIX
-     - F4_COVER
+     - fixed in the testbench
+     - The zero-input, single-lane, saturation, limits, tail and ghost checks
+       read the beats taken from ``pk_data``, after all eight have arrived.
+       ``STATUS`` is compared with its value at the exact edge at which the
+       core takes each read, in the drain and during held and unheld reports
+       too. The abort at n+6, after the last beat and before the report,
+       asserts no report beat, an idle engine and ``STATUS`` 0.
+     - ``make test-bench-faults``: RTL copies with ``busy`` masked in the drain,
+       ``STATUS`` one edge late, the lanes ignoring the flush, report fields
+       flipped and the lane lists kept each fail a strengthened check, where
+       the old testbench passed the first two and caught the third only in a
+       later test
    * - F5
      - The held APB request registers loaded from the bus while the APB side's
        reset was asserted, against the rule that the crossing's reason and the
@@ -211,7 +230,10 @@ check or a reading of a built view, then fixed at its cause and tried again
      - The load is gated by the APB side's retimed reset, so the held request
        changes only after the acknowledge has been seen, also through an APB
        reset. The documents already stated this rule and were kept.
-     - F5_COVER
+     - a checker bound into the APB interface by ``make bench`` and
+       ``make xcheck``, which failed 11 of the 12 runs before the change and
+       passes after it. The sign-off command's testbench cannot read inside
+       the design, so its runs do not include this checker.
    * - F6
      - The plan derived the core from an early estimate (25,230 um2), and the
        integration notes gave no clock insertion delay and did not say that a

@@ -18,7 +18,39 @@ check's planted faults are in the record "Views for integration".
 Release edges (F2)
 ------------------
 
-F2_TEXT
+The testbench now places requests on each ``clk`` edge around a release and
+judges each by the edge at which the core takes it. The core takes a request
+at the third ``clk`` edge after the ``pclk`` edge that registers it. In
+``core_reset`` a start and a ``TAG`` write are taken at each edge from R-4 to
+R+5, where R is the release edge, and must be refused up to R and served from
+R+1. A start served right after the release must raise ``cor_ready`` as many
+edges after its take as in normal operation, with beat 0 accepted at that edge.
+``apb_reset`` adds 20 APB resets, each with a ``CONFIG`` read or ``TAG`` write
+sampled at one ``pclk`` edge from the first after the rise to R+6, and
+``reset_sweep`` fails unless it reached every edge from entry-3 to entry+3 and
+R-4 to R+5.
+
+``make test-bench-faults`` patches a copy of ``rtl/`` for each case in
+``tests/cases/bench_*.patch`` and requires the listed runs to fail with the
+listed line. The old testbench (``tb/e5acq_tb.sv`` at ``81cc91c``) passed all
+12 runs on each of these copies, and the new one fails:
+
+=================================  ====================================================================
+RTL copy                           First failing line
+=================================  ====================================================================
+release one edge late              ``[core_reset] start taken at R+1, R the release edge: pslverr 1,
+                                   expected 0``
+core served one edge early         ``[core_reset] start taken at R+0, R the release edge: pslverr 0,
+                                   expected 1``
+APB side served one edge early     ``[apb_reset] TAG write sampled at pclk edge 992, release 995: ...
+                                   ended at 999, expected 1000``
+refused 8 cycles after release     ``[core_reset] TAG write taken at R+5, R the release edge:
+                                   pslverr 1, expected 0``
+=================================  ====================================================================
+
+The sweeps hold in zero delay and at the runs' ``pclk`` phases only. The edge
+at which the core takes a request follows from the plan's two-flop
+synchronizer, which the interface document does not state in edges.
 
 Test codes (F3)
 ---------------
@@ -65,12 +97,59 @@ The ``readback`` run grew from 23,279 to 63,789 core cycles.
 Checks that read the design (F4)
 --------------------------------
 
-F4_TEXT
+The direct checks of the zero-input and single-lane passes (``ties``),
+``saturation``, ``limits``, ``tail`` and ``ghost`` now read the beats taken
+from ``pk_data`` and require all eight first. ``STATUS`` is compared with its
+expected value at the exact edge at which the core takes each read, with reads
+in the drain and in held and unheld reports. ``tail`` reads it at n, n+1, n+15,
+n+16, n+23 and n+24, expecting 3, 1, 1, 5, 5 and 0. In the ``refused`` run the
+abort after the last beat executes at n+6 and must leave no ``pk_valid``, no
+report beat, an idle engine and ``STATUS`` 0, as must the aborts of the
+insertion sweep from n+8 to n+14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - RTL copy
+     - First failing line of the new testbench
+     - Old testbench
+   * - ``busy`` masked in the drain
+     - ``[tail] STATUS taken at clk edge 30631: 00000000, expected 00000001``
+     - passed
+   * - ``STATUS`` one edge late
+     - ``[tail] STATUS taken at clk edge 41091: 00000001, expected 00000005``
+     - passed
+   * - lanes ignore the flush
+     - ``[refused] abort at n+6: pk_valid high at 8 edges, 8 report beats taken, expected none``
+     - caught later, in ``abort_last``
+   * - report fields flipped
+     - ``[ties] zero input: rank 0 bin 257 hyp 0 key 2 ...``
+     - not run
+   * - lane lists never cleared
+     - ``[ghost] bin 300 of the previous pass reported again``
+     - not run
+
+The guard that all eight beats arrived was seen to fail once on a wrong
+expectation (nine beats) in a copy under ``build/``, since a design that sends
+fewer beats fails the protocol checks first. No ``STATUS`` read can fall
+between a start and the rise of ``cor_ready``, so the armed value is checked
+in the drain only, where it is the same.
 
 Held APB request during an APB reset (F5)
 -----------------------------------------
 
-F5_TEXT
+A checker bound into ``acq_apb_if`` fails when the held address, direction or
+write data change at a ``pclk`` edge at which the retimed APB reset is low. On
+the RTL before the change, ``make bench`` failed 11 of the 12 runs::
+
+    %Error: apb_hold_check.sv:19: Assertion failed in e5acq_tb.dut.u_apb_if.u_hold_check: held APB request changed inside the APB reset: address 000 write 0 data 00000000 became 008 1 122483aa
+
+and ``apb_reset`` counted 19 such changes. After the change every run and
+``make xcheck`` pass, and a copy with the change undone fails again
+(``make test-bench-faults``). The sign-off command's testbench may not read
+inside the design, so the checker runs in ``make bench`` and ``make xcheck``
+only. The RTL is frozen again at ``21792a1``.
 
 Documents (F6)
 --------------
