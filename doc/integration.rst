@@ -104,7 +104,7 @@ the same insertion as their clock tree arcs.
 =========  =========================  =========================
 Clock      Insertion at SS            Insertion at FF
 =========  =========================  =========================
-``clk``    220.8 ps (211.5 to 227.5)  131.9 ps (126.7 to 138.4)
+``clk``    220.9 ps (211.5 to 227.6)  131.9 ps (126.7 to 138.4)
 ``pclk``   52.5 ps (51.9 to 53.1)     31.8 ps (30.9 to 32.4)
 =========  =========================  =========================
 

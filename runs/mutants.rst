@@ -223,3 +223,13 @@ itself. It lets lane 1 insert a beat at the edge after an abort, which changes
 only lane 1's list. The merge starts from lane 0's insertion alone, which the
 mutant leaves alone, and the next start empties every list, so no output can
 differ. The reasons for the other five are unchanged by the review's RTL.
+
+After the third review
+----------------------
+
+In ``signoff-7`` the RTL change of F5 and the new checks of the testbench left
+the draw and its verdicts as they were: 29 of 30 caught over all modules and 15
+of 20 in control logic, one proved equivalent, and the same six survivors
+under the same numbers (28, 93, 95, 98, 104 and 106). The release-edge sweeps
+and the ``STATUS`` checks at exact edges do not reach them, which fits their
+reasons above.

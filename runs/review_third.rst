@@ -189,7 +189,7 @@ Clock skew at SS (own check)   31.4 ps    16.1 ps    16.1 ps    23.0 ps
 Setup slack at SS              +98.2 ps   +95.2 ps   +95.1 ps   +81.2 ps
 Hold slack at FF               +8.6 ps    +4.2 ps    +11.1 ps   +8.4 ps
 Port register skew at SS       not run    not run    6.5 ps     10.0 ps
-Mean ``clk`` insertion, SS     191.0 ps   220.8 ps   220.8 ps   199.1 ps
+Mean ``clk`` insertion, SS     191.0 ps   220.8 ps   220.9 ps   199.1 ps
 =============================  =========  =========  =========  ==========
 
 The figures of ``eco-l4-6`` and ``eco-l4-7`` are from the sign-off command's

@@ -152,3 +152,53 @@ recorded by ``signoff-5``). Every own check passed. Its figures are those of
 ``signoff-5`` to the last digit printed: setup +81.2 ps at SS, hold +8.4 ps at
 FF, 90.97 mW, 42,894 cells, the same stage margins and the same six surviving
 mutants. The rebuild at the same thread count repeats the layout exactly.
+
+signoff-7
+---------
+
+The third review changed the RTL (F5), the abstract stage, the testbench and
+two settings of the flow (record "Third review"), and the locked limits gained
+the outline goal. ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran on a
+clean checkout of commit ``ba28ade`` with an empty build folder. It rebuilt
+every stage, the GDS and the views in about 5 minutes, and the whole run took
+19.7 minutes. The command ended ``SIGNOFF PASS`` with 28 checks passed, the
+``goals`` check covering both goals (beats per cycle 1, die area 22,834 of at
+most 22,840 um2) and the ``rebuilt`` check finding the committed views equal to
+the rebuilt ones. Every own check passed, the two new ones among them (the
+abstract against the M7 bands and the SS view against flat timing). Its lines
+stand in ``runs/signoff_7_excerpt.txt`` and its figures in
+``runs/signoff.csv``.
+
+The checkout lay outside the folder in which the specification's lock is
+kept, so the ``lock`` check had nothing to compare and reported N/A. The
+project's copy of the lock was compared with ``signoff lock`` in the working
+folder (``LOCK PASS``), and the release run ``signoff-8`` compared it again.
+
+=============================  ============  ============
+Figure                         signoff-5     signoff-7
+=============================  ============  ============
+Setup slack, SS                +81.2 ps      +95.1 ps
+Setup slack, shift             +255 ps       +260.6 ps
+Hold slack, FF                 +8.4 ps       +11.1 ps
+Clock skew (own check, SS)     23.0 ps       16.1 ps
+Port register skew, SS         10.0 ps       6.5 ps
+Placed cells, without taps     42,894        44,705
+Cell area                      6,129 um2     6,308 um2
+Utilization                    54.80%        55.63%
+Static IR drop                 1.46%         1.46%
+Power at the workload, TT      91.0 mW       91.8 mW
+SLVT cells                     1.2%          1.0% (432)
+Stage margins (place, tree,    64.5/85,      64.4/85,
+route)                         28.1/40,      29.1/40,
+                               8.2/10 ps     3.1/10 ps
+Mutants caught, all / control  29/30, 15/20  29/30, 15/20
+Coverage, lines and branches   100%          100%
+=============================  ============  ============
+
+Setup, hold, skew and the routing stage margin all have more room than in
+``signoff-5``. The cost is 1,261 hold buffers of the ECO's repair to 10 ps,
+which add 179 um2 of cells (2.9%) and 0.8 mW. The worst setup path runs from
+``first_block[3]`` to ``u_coh.sums[95]`` in lane 2, and the worst hold path at
+FF is a scan path in the register file (``g_symbol[1].word[7]`` to the scan
+input of ``g_symbol[2].word[7]``). The mutation check drew the same six
+survivors as before (``runs/mutants.rst``).
