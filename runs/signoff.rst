@@ -172,7 +172,7 @@ stand in ``runs/signoff_7_excerpt.txt`` and its figures in
 The checkout lay outside the folder in which the specification's lock is
 kept, so the ``lock`` check had nothing to compare and reported N/A. The
 project's copy of the lock was compared with ``signoff lock`` in the working
-folder (``LOCK PASS``), and the release run ``signoff-8`` compared it again.
+folder (``LOCK PASS``).
 
 =============================  ============  ============
 Figure                         signoff-5     signoff-7
