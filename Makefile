@@ -299,14 +299,15 @@ picture: $(PNR_DIR)/$(BLOCK).png
 $(PNR_DIR)/$(BLOCK).png: $(PNR_DIR)/2_place.odb flow/picture.tcl
 	PICTURE_DEF=$(PNR_DIR)/2_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 
-# the README's picture of the finished layout, reduced to a small palette
+# the README's picture of the finished layout, reduced to a small palette and
+# written without a date, so that a rebuild leaves the committed file as it is
 LAYOUT_PICTURE := runs/$(BLOCK)_layout.png
 CONVERT ?= /usr/bin/convert
 
 $(LAYOUT_PICTURE): $(PNR_DIR)/6_finish.odb flow/picture.tcl
 	PICTURE_DEF=$(PNR_DIR)/$(BLOCK)_final.def PICTURE=$(PNR_DIR)/$(BLOCK)_final.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1
-	$(CONVERT) $(PNR_DIR)/$(BLOCK)_final.png -resize 560x -colors 48 $@
+	$(CONVERT) $(PNR_DIR)/$(BLOCK)_final.png -resize 560x -colors 48 -define png:exclude-chunks=date,time $@
 
 layout-picture: $(LAYOUT_PICTURE)
 

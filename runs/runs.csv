@@ -59,3 +59,4 @@ eco-l4-5,4,eco,,1761,,98.2,0.0,8.6,,0,11835,review_third.rst
 eco-l4-6,4,eco,,1761,,95.2,0.0,4.2,,0,11904,review_third.rst
 eco-l4-7,4,eco,,1761,,95.1,0.0,11.1,,0,11977,review_third.rst
 signoff-7,4,sign-off,44705,1761,55.63,95.1,0.0,11.1,0,0,11977,signoff.rst
+signoff-8,4,sign-off,44705,1761,55.63,95.1,0.0,11.1,0,0,11977,release.rst

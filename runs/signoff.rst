@@ -202,3 +202,16 @@ which add 179 um2 of cells (2.9%) and 0.8 mW. The worst setup path runs from
 FF is a scan path in the register file (``g_symbol[1].word[7]`` to the scan
 input of ``g_symbol[2].word[7]``). The mutation check drew the same six
 survivors as before (``runs/mutants.rst``).
+
+signoff-8
+---------
+
+The release run. A new clone of commit ``57a609c`` in the folder beside the
+specification's lock, with an empty build folder and an empty ``HOME``, ran
+``bash .ci/run`` (8 steps passed, 8.5 minutes) and then
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` (19.9 minutes). The command
+ended ``SIGNOFF PASS`` with 30 checks passed under the release bars, ``lock``,
+``rebuilt``, ``goals`` and ``record`` among them, and nothing open. Every own
+check passed. The figures and the own checks' lines are those of ``signoff-7``
+to the last digit printed (``runs/signoff_8_excerpt.txt``). The record
+``runs/release.rst`` gives the release.
