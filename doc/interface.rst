@@ -110,7 +110,7 @@ Registers
 Address     Name           Access  Reset          Content
 ==========  =============  ======  =============  ===============================================
 0x000       ``CTRL``       W       0              bit 0 ``start``, bit 1 ``abort``; reads 0
-0x004       ``STATUS``     R       0              bit 0 ``busy``, bit 1 ``accepting``, bit 2 ``reporting``
+0x004       ``STATUS``     R       0              bit 0 ``busy``, bit 1 ``accepting``, bit 2 ``reporting``, bit 3 ``done``
 0x008       ``CONFIG``     RW      0x0000_0200    bits 6:0 ``phase0``, 14:8 ``intervals``, 19:16 ``coh_shift``, 23:20 ``diff_shift``
 0x00C       ``TAG``        RW      0              32-bit pass tag, copied into every report beat
 0x100-10C   ``PILOT_A``    RW      0              E5a pilot code, four words
@@ -128,6 +128,35 @@ E5b symbols 0 to 383. A chip or symbol bit of 1 stands for -1.
 accepted, an abort, or a core reset. ``accepting`` equals ``cor_ready``.
 ``reporting`` is high while report beats are outstanding, from the first
 beat's valid until the last beat is accepted.
+
+``done`` is part of release 1.1, and bit 3 reads 0 in release 1.0. It tells
+software how the last pass ended once ``busy`` has fallen. It rises at the
+edge at which the report's last beat (rank 7) is accepted, which is the edge at
+which ``busy`` falls. It falls at the edge at which ``busy`` rises for an
+accepted start, and at the first edge at which the core is in reset, the edge
+after the one at which it enters reset. An abort, a refused start and an APB
+reset leave it as it is. Its reset value is 0. ``busy`` and ``done`` are never
+high together, so once ``busy`` is low, ``done`` high means that the pass ended
+with its whole report, and ``done`` low means that it was aborted, that the
+core was reset, or that no pass has ended since.
+
+A read returns ``STATUS`` as it stands before the ``clk`` edge at which the
+read reaches the core. The table below gives the cases in which that edge, a
+start, an abort or a core reset meets the acceptance of the last beat.
+
+=====================================================  ==========================================================
+Case at the edge at which the last beat is accepted    Outcome
+=====================================================  ==========================================================
+a start reaches the core                               refused with ``apb_pslverr``, because ``busy`` is still
+                                                       high; ``done`` rises
+an abort executes                                      the beat is taken and the report is whole; ``done``
+                                                       rises and the abort has no further effect
+the core enters reset                                  the beat is taken; ``done`` rises at that edge and falls
+                                                       at the next, and reads 0 after the reset
+a read of ``STATUS`` reaches the core                  returns ``busy`` 1, ``reporting`` 1 and ``done`` 0; a
+                                                       read that reaches the core at the next edge returns
+                                                       ``busy`` 0, ``reporting`` 0 and ``done`` 1
+=====================================================  ==========================================================
 
 Errors
 ~~~~~~
