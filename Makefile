@@ -324,4 +324,5 @@ signoff: handoff $(LAYOUT_PICTURE)
 clean:
 	rm -rf build/tech build/syn* build/pnr* build/stamps*
 include checks.mk
+include eco.mk
 include corr.mk
