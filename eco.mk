@@ -9,7 +9,7 @@ ECO_DESIGN := eco/$(BLOCK)_$(ECO).json
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
 
-.PHONY: eco-sources eco-bench eco-xcheck eco-synth
+.PHONY: eco-sources eco-bench eco-xcheck eco-synth eco-cone
 
 # patched copy of the RTL and the testbench
 $(STAMPS)/$(ECO)_src.sha: FORCE
@@ -47,3 +47,17 @@ $(ECO_NETLIST): $(STAMPS)/$(ECO)_synth.sha
 	grep -E '^(cells|registers|area|worst slack)' $(ECO_SYN)/results.txt
 
 eco-synth: $(ECO_NETLIST)
+
+# fan-in cones of the changed registers, proved against the 1.0 netlist
+ECO_CONE := $(ECO_DIR)/cone/cone.tcl
+view_libs = $$(echo 'source $(TECH); foreach vt $$tech(vt_used) {puts $$tech(lib,$$vt,$$tech(corner,setup))}' | tclsh)
+
+$(STAMPS)/$(ECO)_cone.sha: $(ECO_NETLIST) $(NETLIST) FORCE
+	$(call stamp,$(ECO_NETLIST) $(NETLIST) eco/cone.py $(STAMPS)/tech.sha,)
+
+$(ECO_CONE): $(STAMPS)/$(ECO)_cone.sha $(ECO_NETLIST) $(NETLIST)
+	@mkdir -p $(@D)
+	$(PYTHON) eco/cone.py --old $(NETLIST) --new $(ECO_NETLIST) --lef $(view_lefs) --lib $(view_libs) \
+	    --tcl $@ --report $(@D)/cone.txt | cut -c1-300
+
+eco-cone: $(ECO_CONE)
