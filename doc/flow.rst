@@ -524,7 +524,11 @@ reason is marked so, and a new block may choose it afresh.
    * - ``core_margin``
      - 2.16
      - um
-     - die edge to core on each side. No reason recorded.
+     - die edge to core on each side, eight rows. 2.16 um is the least
+       common multiple of the row height, the site width, the M1 to M3 pitch
+       and the M4 and M5 pitch (8 rows, 40 sites, 60 and 45 tracks), so the
+       core starts on the kit's tracks (``make_tracks.tcl``) in the same
+       phase as the die. No other margin was tried.
    * - ``pin_channel``
      - 8.0
      - um
@@ -537,18 +541,28 @@ reason is marked so, and a new block may choose it afresh.
    * - ``halo_y``
      - 1.08
      - um
-     - No reason recorded.
+     - keep-out above and below each macro, four rows. The macro has all its
+       signal pins on one side edge (``fakeregfile_128x64.lef``), so no pin
+       is reached from above or below. With ``south_rows`` it puts the south
+       macros on the M4 grid. The count of four has no other recorded reason,
+       and no other value was tried.
    * - ``apb_gap``
      - 24.0
      - um
      - gap in the middle of the north row that lets the APB pins and logic in
-       (specification, section "Floorplan"). The width has no recorded reason.
+       (specification, section "Floorplan"). The gap is 4 um wider than the
+       north pin span, and both are centred on the die, so the APB pins stand
+       about 2 um clear of the macros on either side. The width has no other
+       recorded reason, and no other width was tried.
    * - ``south_rows``
      - 4
      - rows
      - rows left under the south macros, because a DEF reader takes the core
-       from the rows and would otherwise start it above them. The count has no
-       recorded reason.
+       from the rows and would otherwise start it above them. Four is the
+       fewest rows that, with the halo, put the macros on the M4 pitch that
+       the floorplan check requires (2.16 + 1.08 + 4 x 0.27 = 4.32 um, 90
+       pitches). The floorplan does not snap this row, so one to three rows
+       would leave it off the grid.
    * - ``north_banks``
      - ``u_cur0 MY u_cur1 R0``
      - bank, orientation
@@ -570,12 +584,23 @@ reason is marked so, and a new block may choose it afresh.
    * - ``tap_distance``
      - 25
      - um
-     - tap spacing along a row. No reason recorded.
+     - distance of the tap checkerboard, the kit's own value
+       (``openRoad/tapcell.tcl``). The kit's design rule manual allows at
+       most 30 um from a device to a tap of its well (ACTIVE.LUP.1), and the
+       sign-off command's placement check holds every cell to that reach. The
+       check passed in every sign-off run, ``signoff-7`` and ``signoff-8``
+       among them.
    * - ``m7_period``
      - 96
      - M7 tracks
      - period of the M7 reservation, 32 tracks reserved in each. The M7 strap
-       pitch is one period and the M9 pitch two. No reason recorded for 96.
+       pitch is one period and the M9 pitch two. 96 is a multiple of three,
+       so every full period reserves exactly a third. The free part of 64
+       tracks (4.096 um) holds the M7 supply pair, 1.588 um wide, with 1.25 um
+       to each band, where the wide-metal spacing of M7 is 0.072 um. Why 96
+       was chosen over another multiple of three is not recorded, and no other
+       period was tried. With it the grid dropped 1.46% in ``signoff-5`` and
+       ``signoff-7``.
 
 .. list-table:: Pins, scan and placement
    :header-rows: 1
