@@ -629,8 +629,13 @@ reason is marked so, and a new block may choose it afresh.
    * - ``pin_span,east``, ``pin_span,north``, ``pin_span,south``
      - 40.0, 20.0, 40.0
      - um
-     - length of the edge, centred on its middle, that the pins may use. No
-       reason recorded.
+     - length of the edge, centred on its middle, that the pins may use.
+       Centred spans keep the ports near the logic that takes them: the peak
+       report faces the merge at mid-height on the east edge, between the two
+       macro rows, and the APB ports fall inside the APB gap (20 of its
+       24 um). The lengths and the south span have no other recorded reason,
+       and none was varied. In ``signoff-7`` all 442 ports were on their edge
+       and every port budget was met.
    * - ``chains``
      - 16
      - chains
@@ -638,7 +643,11 @@ reason is marked so, and a new block may choose it afresh.
    * - ``place_density``
      - 0.60
      - fraction
-     - target density of global placement. No reason recorded.
+     - target density of global placement, the kit's default
+       (``PLACE_DENSITY`` in the platform's ``config.mk``). It has not
+       changed since the flow's first commit, so every placement of the run
+       table used it, and no other density was tried. Global placement ended
+       at an overflow of 0.099 to 0.0995 in every run that records one.
 
 .. list-table:: Clock tree, routing and ECO
    :header-rows: 1
