@@ -491,8 +491,9 @@ procedures and commands that the stages source at their place in the flow.
      - repair on extracted wires
      - can copy
 
-The settings of ``setup.tcl`` follow, by stage. A value without a recorded
-reason is marked so, and a new block may choose it afresh.
+The settings of ``setup.tcl`` follow, by stage. Where a value was neither
+derived nor compared with another, its row says so and names the runs that
+used it, and a new block may choose such a value afresh.
 
 .. list-table:: Outline and macros
    :header-rows: 1
@@ -660,7 +661,11 @@ reason is marked so, and a new block may choose it afresh.
    * - ``cts_cluster``
      - 24
      - sinks
-     - leaf cluster size. No reason recorded.
+     - leaf cluster size. It has stood unchanged since the clock tree stage
+       was first committed and was never varied, so it has no recorded reason
+       beyond the trees built with it. In ``signoff-7`` and ``signoff-8`` the
+       ``clk`` tree of 8,588 sinks ended at a skew of 16.1 ps at SS and
+       11.8 ps at FF (``make check-clock``).
    * - ``cts_max_skew``
      - 20
      - ps
@@ -671,7 +676,11 @@ reason is marked so, and a new block may choose it afresh.
    * - ``cts_max_slew``
      - 50
      - ps
-     - sink slew limit. No reason recorded.
+     - sink slew limit, under the sign-off command's bar of 60 ps at the
+       registers' clock pins, which it measures at TT on this kit. The only
+       recorded slew is 23.7 ps at TT (``signoff-1``), and the bar has held in
+       every sign-off run. The 10 ps between limit and bar has no recorded
+       reason, and no other limit was tried.
    * - ``macro_clock_offset``
      - 30
      - ps
@@ -681,16 +690,32 @@ reason is marked so, and a new block may choose it afresh.
    * - ``cts_hold_margin``
      - 10
      - ps
-     - No reason recorded.
+     - hold repair of the clock tree stage at FF, on placement estimates. The
+       first flow repaired to 5 ps here (+5.3 ps with 3,222 hold buffers in
+       ``cts-l4-4``), and every run from ``cts-l4-5`` on used 10 ps (3,604
+       buffers, record "Clock tree"). No record gives the reason for the
+       change, and the two values were not compared on one netlist. The hold
+       that routing takes from this repair has not been measured, because
+       ``make check-margins`` judges setup only.
    * - ``grt_adjust,M2``, ``grt_adjust,upper``
      - 0.5, 0.3
      - fraction
-     - global routing capacity adjustment of M2 and of M3 to M7. No reason
-       recorded.
+     - global routing capacity adjustment of M2 and of M3 to M7, both above
+       the kit's 0.25 on every layer (``fastroute.tcl``). Neither value has a
+       recorded reason, and neither was varied. Every global route of the run
+       table left no overflow. In ``route-l4-1`` and ``route-l4-2`` two gcell
+       edges went over the adjusted capacity with free tracks left (record
+       "Detailed routing at the macro pins"), and ``signoff-7`` and
+       ``signoff-8`` have no routing markers.
    * - ``route_hold_margin``
      - 5
      - ps
-     - No reason recorded.
+     - hold repair of the routing stage at FF, on global-route estimates,
+       unchanged since the stage was first committed and never varied. In
+       ``eco-l4-6`` the input ports kept only 4.2 ps at sign-off after this
+       repair and the ECO's 2 ps. The ECO margin was raised to 10 ps rather
+       than this one (record "Third review"), so the final hold rests on the
+       ECO.
    * - ``fillers``
      - ``FILLER`` and ``FILLERxp5``, LVT and SLVT
      - cells
@@ -699,7 +724,13 @@ reason is marked so, and a new block may choose it afresh.
    * - ``eco_setup_margin``
      - 0
      - ps
-     - the ECO repairs setup to zero slack. No reason recorded.
+     - the ECO repairs setup to zero slack. It times extracted wires, as the
+       finish stage and the sign-off command do, so no later estimate is left
+       to cover, and the flow's extracted setup lay within 5 ps of the sign-off
+       command's in ``finish-l4-1`` and ``finish-l4-2`` (record "Layout
+       sign-off checks"). The repair has never had an endpoint to work on,
+       because setup at SS was +71.4 ps or more in every ECO run of the run
+       table and +95.1 ps in ``signoff-7``. No other value was tried.
    * - ``eco_hold_margin``
      - 10
      - ps
