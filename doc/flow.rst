@@ -546,7 +546,8 @@ used it, and a new block may choose such a value afresh.
        signal pins on one side edge (``fakeregfile_128x64.lef``), so no pin
        is reached from above or below. With ``south_rows`` it puts the south
        macros on the M4 grid. The count of four has no other recorded reason,
-       and no other value was tried.
+       and no other value was tried. No cell stood inside a keep-out in
+       ``signoff-7`` and ``signoff-8``.
    * - ``apb_gap``
      - 24.0
      - um
@@ -554,7 +555,8 @@ used it, and a new block may choose such a value afresh.
        (specification, section "Floorplan"). The gap is 4 um wider than the
        north pin span, and both are centred on the die, so the APB pins stand
        about 2 um clear of the macros on either side. The width has no other
-       recorded reason, and no other width was tried.
+       recorded reason and has not changed since the flow's first commit, so
+       every layout of the run table was built with it.
    * - ``south_rows``
      - 4
      - rows
