@@ -635,9 +635,8 @@ used it, and a new block may choose such a value afresh.
      - length of the edge, centred on its middle, that the pins may use.
        Centred spans keep the ports near the logic that takes them: the peak
        report faces the merge at mid-height on the east edge, between the two
-       macro rows, and the APB ports fall inside the APB gap (20 of its
-       24 um). The lengths and the south span have no other recorded reason,
-       and none was varied. In ``signoff-7`` all 442 ports were on their edge
+       macro rows, and the APB ports fall inside the APB gap. The lengths and
+       the south span have no other recorded reason, and none was varied. In ``signoff-7`` all 442 ports were on their edge
        and every port budget was met.
    * - ``chains``
      - 16
