@@ -491,8 +491,9 @@ procedures and commands that the stages source at their place in the flow.
      - repair on extracted wires
      - can copy
 
-The settings of ``setup.tcl`` follow, by stage. A value without a recorded
-reason is marked so, and a new block may choose it afresh.
+The settings of ``setup.tcl`` follow, by stage. Where a value was neither
+derived nor compared with another, its row says so and names the runs that
+used it, and a new block may choose such a value afresh.
 
 .. list-table:: Outline and macros
    :header-rows: 1
@@ -524,7 +525,11 @@ reason is marked so, and a new block may choose it afresh.
    * - ``core_margin``
      - 2.16
      - um
-     - die edge to core on each side. No reason recorded.
+     - die edge to core on each side, eight rows. 2.16 um is the least
+       common multiple of the row height, the site width, the M1 to M3 pitch
+       and the M4 and M5 pitch (8 rows, 40 sites, 60 and 45 tracks), so the
+       core starts on the kit's tracks (``make_tracks.tcl``) in the same
+       phase as the die. No other margin was tried.
    * - ``pin_channel``
      - 8.0
      - um
@@ -537,18 +542,30 @@ reason is marked so, and a new block may choose it afresh.
    * - ``halo_y``
      - 1.08
      - um
-     - No reason recorded.
+     - keep-out above and below each macro, four rows. The macro has all its
+       signal pins on one side edge (``fakeregfile_128x64.lef``), so no pin
+       is reached from above or below. With ``south_rows`` it puts the south
+       macros on the M4 grid. The count of four has no other recorded reason,
+       and no other value was tried. No cell stood inside a keep-out in
+       ``signoff-7`` and ``signoff-8``.
    * - ``apb_gap``
      - 24.0
      - um
      - gap in the middle of the north row that lets the APB pins and logic in
-       (specification, section "Floorplan"). The width has no recorded reason.
+       (specification, section "Floorplan"). The gap is 4 um wider than the
+       north pin span, and both are centred on the die, so the APB pins stand
+       about 2 um clear of the macros on either side. The width has no other
+       recorded reason and has not changed since the flow's first commit, so
+       every layout of the run table was built with it.
    * - ``south_rows``
      - 4
      - rows
      - rows left under the south macros, because a DEF reader takes the core
-       from the rows and would otherwise start it above them. The count has no
-       recorded reason.
+       from the rows and would otherwise start it above them. Four is the
+       fewest rows that, with the halo, put the macros on the M4 pitch that
+       the floorplan check requires (2.16 + 1.08 + 4 x 0.27 = 4.32 um, 90
+       pitches). The floorplan does not snap this row, so one to three rows
+       would leave it off the grid.
    * - ``north_banks``
      - ``u_cur0 MY u_cur1 R0``
      - bank, orientation
@@ -570,12 +587,23 @@ reason is marked so, and a new block may choose it afresh.
    * - ``tap_distance``
      - 25
      - um
-     - tap spacing along a row. No reason recorded.
+     - distance of the tap checkerboard, the kit's own value
+       (``openRoad/tapcell.tcl``). The kit's design rule manual allows at
+       most 30 um from a device to a tap of its well (ACTIVE.LUP.1), and the
+       sign-off command's placement check holds every cell to that reach. The
+       check passed in every sign-off run, ``signoff-7`` and ``signoff-8``
+       among them.
    * - ``m7_period``
      - 96
      - M7 tracks
      - period of the M7 reservation, 32 tracks reserved in each. The M7 strap
-       pitch is one period and the M9 pitch two. No reason recorded for 96.
+       pitch is one period and the M9 pitch two. 96 is a multiple of three,
+       so every full period reserves exactly a third. The free part of 64
+       tracks (4.096 um) holds the M7 supply pair, 1.588 um wide, with 1.25 um
+       to each band, where the wide-metal spacing of M7 is 0.072 um. Why 96
+       was chosen over another multiple of three is not recorded, and no other
+       period was tried. With it the grid dropped 1.46% in ``signoff-5`` and
+       ``signoff-7``.
 
 .. list-table:: Pins, scan and placement
    :header-rows: 1
@@ -604,8 +632,12 @@ reason is marked so, and a new block may choose it afresh.
    * - ``pin_span,east``, ``pin_span,north``, ``pin_span,south``
      - 40.0, 20.0, 40.0
      - um
-     - length of the edge, centred on its middle, that the pins may use. No
-       reason recorded.
+     - length of the edge, centred on its middle, that the pins may use.
+       Centred spans keep the ports near the logic that takes them: the peak
+       report faces the merge at mid-height on the east edge, between the two
+       macro rows, and the APB ports fall inside the APB gap. The lengths and
+       the south span have no other recorded reason, and none was varied. In ``signoff-7`` all 442 ports were on their edge
+       and every port budget was met.
    * - ``chains``
      - 16
      - chains
@@ -613,7 +645,11 @@ reason is marked so, and a new block may choose it afresh.
    * - ``place_density``
      - 0.60
      - fraction
-     - target density of global placement. No reason recorded.
+     - target density of global placement, the kit's default
+       (``PLACE_DENSITY`` in the platform's ``config.mk``). It has not
+       changed since the flow's first commit, so every placement of the run
+       table used it, and no other density was tried. Global placement ended
+       at an overflow of 0.099 to 0.0995 in every run that records one.
 
 .. list-table:: Clock tree, routing and ECO
    :header-rows: 1
@@ -626,7 +662,11 @@ reason is marked so, and a new block may choose it afresh.
    * - ``cts_cluster``
      - 24
      - sinks
-     - leaf cluster size. No reason recorded.
+     - leaf cluster size. It has stood unchanged since the clock tree stage
+       was first committed and was never varied, so it has no recorded reason
+       beyond the trees built with it. In ``signoff-7`` and ``signoff-8`` the
+       ``clk`` tree of 8,588 sinks ended at a skew of 16.1 ps at SS and
+       11.8 ps at FF (``make check-clock``).
    * - ``cts_max_skew``
      - 20
      - ps
@@ -637,7 +677,11 @@ reason is marked so, and a new block may choose it afresh.
    * - ``cts_max_slew``
      - 50
      - ps
-     - sink slew limit. No reason recorded.
+     - sink slew limit, under the sign-off command's bar of 60 ps at the
+       registers' clock pins, which it measures at TT on this kit. The only
+       recorded slew is 23.7 ps at TT (``signoff-1``), and the bar has held in
+       every sign-off run. The 10 ps between limit and bar has no recorded
+       reason, and no other limit was tried.
    * - ``macro_clock_offset``
      - 30
      - ps
@@ -647,16 +691,32 @@ reason is marked so, and a new block may choose it afresh.
    * - ``cts_hold_margin``
      - 10
      - ps
-     - No reason recorded.
+     - hold repair of the clock tree stage at FF, on placement estimates. The
+       first flow repaired to 5 ps here (+5.3 ps with 3,222 hold buffers in
+       ``cts-l4-4``), and every run from ``cts-l4-5`` on used 10 ps (3,604
+       buffers, record "Clock tree"). No record gives the reason for the
+       change, and the two values were not compared on one netlist. The hold
+       that routing takes from this repair has not been measured, because
+       ``make check-margins`` judges setup only.
    * - ``grt_adjust,M2``, ``grt_adjust,upper``
      - 0.5, 0.3
      - fraction
-     - global routing capacity adjustment of M2 and of M3 to M7. No reason
-       recorded.
+     - global routing capacity adjustment of M2 and of M3 to M7, both above
+       the kit's 0.25 on every layer (``fastroute.tcl``). Neither value has a
+       recorded reason, and neither was varied. Every global route of the run
+       table left no overflow. In ``route-l4-1`` and ``route-l4-2`` two gcell
+       edges went over the adjusted capacity with free tracks left (record
+       "Detailed routing at the macro pins"), and ``signoff-7`` and
+       ``signoff-8`` have no routing markers.
    * - ``route_hold_margin``
      - 5
      - ps
-     - No reason recorded.
+     - hold repair of the routing stage at FF, on global-route estimates,
+       unchanged since the stage was first committed and never varied. In
+       ``eco-l4-6`` the input ports kept only 4.2 ps at sign-off after this
+       repair and the ECO's 2 ps. The ECO margin was raised to 10 ps rather
+       than this one (record "Third review"), so the final hold rests on the
+       ECO.
    * - ``fillers``
      - ``FILLER`` and ``FILLERxp5``, LVT and SLVT
      - cells
@@ -665,7 +725,13 @@ reason is marked so, and a new block may choose it afresh.
    * - ``eco_setup_margin``
      - 0
      - ps
-     - the ECO repairs setup to zero slack. No reason recorded.
+     - the ECO repairs setup to zero slack. It times extracted wires, as the
+       finish stage and the sign-off command do, so no later estimate is left
+       to cover, and the flow's extracted setup lay within 5 ps of the sign-off
+       command's in ``finish-l4-1`` and ``finish-l4-2`` (record "Layout
+       sign-off checks"). The repair has never had an endpoint to work on,
+       because setup at SS was +71.4 ps or more in every ECO run of the run
+       table and +95.1 ps in ``signoff-7``. No other value was tried.
    * - ``eco_hold_margin``
      - 10
      - ps
