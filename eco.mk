@@ -9,7 +9,7 @@ ECO_DESIGN := eco/$(BLOCK)_$(ECO).json
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
 
-.PHONY: eco-sources eco-bench eco-xcheck eco-synth eco-cone
+.PHONY: eco-sources eco-bench eco-xcheck eco-synth eco-cone eco-stage eco-finish eco-views eco-handoff eco-update-views
 
 # patched copy of the RTL and the testbench
 $(STAMPS)/$(ECO)_src.sha: FORCE
@@ -61,3 +61,76 @@ $(ECO_CONE): $(STAMPS)/$(ECO)_cone.sha $(ECO_NETLIST) $(NETLIST)
 	    --tcl $@ --report $(@D)/cone.txt | cut -c1-300
 
 eco-cone: $(ECO_CONE)
+
+# the ECO stage on the 1.0 final database, then the 1.0 finish stage
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_FILES := eco/eco1.tcl $(ECO_CONE) $(FLOW_FILES) $(wildcard tools/hooks/*.tcl)
+eco_env = PNR_DIR=$(abspath $(ECO_PNR))
+
+$(STAMPS)/$(ECO)_stage.sha: $(PNR_DIR)/6_finish.odb $(ECO_CONE) FORCE
+	$(call stamp,$(PNR_DIR)/6_finish.odb $(PNR_DIR)/reports/scan_chains.txt $(ECO_FILES),$(THREADS))
+
+$(ECO_PNR)/5_eco.odb: $(STAMPS)/$(ECO)_stage.sha $(PNR_DIR)/6_finish.odb $(ECO_CONE)
+	@mkdir -p $(ECO_PNR)/logs
+	$(eco_env) ECO_START=$(PNR_DIR)/6_finish.odb ECO_START_REPORTS=$(PNR_DIR)/reports ECO_CONE=$(abspath $(ECO_CONE)) \
+	    $(pnr_run) eco/eco1.tcl > $(ECO_PNR)/logs/5_eco.log 2>&1 || { tail -30 $(ECO_PNR)/logs/5_eco.log; exit 1; }
+	grep '^eco1:' $(ECO_PNR)/logs/5_eco.log
+
+$(STAMPS)/$(ECO)_finish.sha: $(ECO_PNR)/5_eco.odb FORCE
+	$(call stamp,$(ECO_PNR)/5_eco.odb $(FLOW_FILES) flow/stages/finish.tcl,$(THREADS))
+
+$(ECO_PNR)/6_finish.odb: $(STAMPS)/$(ECO)_finish.sha $(ECO_PNR)/5_eco.odb
+	$(eco_env) $(pnr_run) flow/stages/finish.tcl > $(ECO_PNR)/logs/6_finish.log 2>&1 || { tail -30 $(ECO_PNR)/logs/6_finish.log; exit 1; }
+	grep '^finish:' $(ECO_PNR)/logs/6_finish.log
+	cat $(ECO_PNR)/reports/finish.summary.txt $(ECO_PNR)/reports/finish.clocks.txt
+
+eco-stage: $(ECO_PNR)/5_eco.odb
+
+eco-finish: $(ECO_PNR)/6_finish.odb
+
+# gds and hand-off views of the ECO, by the 1.0 scripts
+ECO_GDS := $(ECO_PNR)/$(BLOCK).gds
+ECO_HANDOFF := $(ECO_DIR)/handoff
+
+$(STAMPS)/$(ECO)_gds.sha: $(ECO_PNR)/6_finish.odb FORCE
+	$(call stamp,$(ECO_PNR)/6_finish.odb flow/stages/gds.py $(STAMPS)/tech.sha,)
+
+$(ECO_GDS): $(STAMPS)/$(ECO)_gds.sha $(ECO_PNR)/6_finish.odb
+	GDS_DEF=$(ECO_PNR)/$(BLOCK)_final.def GDS_OUT=$@ GDS_LEFS="$(view_lefs)" \
+	    $(KLAYOUT) -zz -r flow/stages/gds.py > $(ECO_PNR)/logs/gds.log 2>&1 || { tail -20 $(ECO_PNR)/logs/gds.log; exit 1; }
+	grep '^gds:' $(ECO_PNR)/logs/gds.log
+
+$(STAMPS)/$(ECO)_abstract.sha: $(ECO_PNR)/6_finish.odb FORCE
+	$(call stamp,$(ECO_PNR)/6_finish.odb $(FLOW_FILES) flow/stages/abstract.tcl,$(THREADS))
+
+$(ECO_HANDOFF)/$(BLOCK).lef: $(STAMPS)/$(ECO)_abstract.sha $(ECO_PNR)/6_finish.odb
+	@mkdir -p $(@D)
+	$(eco_env) HANDOFF_DIR=$(abspath $(ECO_HANDOFF)) $(pnr_run) flow/stages/abstract.tcl > $(ECO_PNR)/logs/abstract.log 2>&1 || { tail -20 $(ECO_PNR)/logs/abstract.log; exit 1; }
+
+$(STAMPS)/$(ECO)_view_%.sha: $(ECO_PNR)/6_finish.odb $(VIEW_SDC) FORCE
+	$(call stamp,$(ECO_PNR)/6_finish.odb $(VIEW_SDC) $(FLOW_FILES) flow/stages/timing_view.tcl,$(THREADS))
+
+.PRECIOUS: $(STAMPS)/$(ECO)_view_%.sha
+
+$(ECO_HANDOFF)/$(BLOCK)_%.lib: $(STAMPS)/$(ECO)_view_%.sha $(ECO_PNR)/6_finish.odb
+	@mkdir -p $(@D)
+	$(eco_env) SDC=$(abspath $(VIEW_SDC)) VIEW_CORNER=$* HANDOFF_DIR=$(abspath $(ECO_HANDOFF)) \
+	    $(pnr_run) flow/stages/timing_view.tcl > $(ECO_PNR)/logs/view_$*.log 2>&1 || { tail -20 $(ECO_PNR)/logs/view_$*.log; exit 1; }
+
+$(ECO_HANDOFF)/$(BLOCK).gds: $(ECO_GDS)
+	cp $< $@
+
+$(ECO_HANDOFF)/$(BLOCK)_%.sdc: constraints/$(BLOCK)_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+ECO_VIEWS := $(ECO_HANDOFF)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_HANDOFF)/$(BLOCK)_$(corner).lib)
+
+eco-views: $(ECO_VIEWS) $(ECO_HANDOFF)/$(BLOCK)_func.sdc $(ECO_HANDOFF)/$(BLOCK)_shift.sdc
+
+eco-handoff: eco-views $(ECO_HANDOFF)/$(BLOCK).gds
+
+eco-update-views: eco-views
+	@mkdir -p views/$(ECO)
+	cp $(ECO_VIEWS) views/$(ECO)/
+	git status --short views/$(ECO)

@@ -276,9 +276,11 @@ def main():
 
     predicted_nets = len(nets) + len(old_nets) + 3
     with open(args.tcl, "w") as tcl:
+        tcl.write(f"set cone_registers [list {' '.join('{' + name + '}' for name in new_registers)}]\n")
+        tcl.write("set cone_endpoints {}\n")
         for name in sorted(gates) + new_registers:
             cell = new.cells[name]
-            pins = " ".join(connection(pin, net, cell) for pin, net in sorted(new.pins[name].items()) if pin != "CLK")
+            pins = " ".join(f"{{{connection(pin, net, cell)}}}" for pin, net in sorted(new.pins[name].items()) if pin != "CLK")
             tcl.write(f"lappend cone_cells [list {{{name}}} {cell} [list {pins}]]\n")
         for point in changed:
             register, pin = point.rsplit("/", 1)
