@@ -9,7 +9,7 @@ ECO_DESIGN := eco/$(BLOCK)_$(ECO).json
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
 
-.PHONY: eco-sources eco-bench eco-xcheck eco-synth eco-cone eco-stage eco-finish eco-views eco-handoff eco-update-views
+.PHONY: eco-sources eco-bench eco-xcheck eco-synth eco-cone eco-stage eco-finish eco-views eco-handoff eco-update-views eco-checks
 
 # patched copy of the RTL and the testbench
 $(STAMPS)/$(ECO)_src.sha: FORCE
@@ -134,3 +134,44 @@ eco-update-views: eco-views
 	@mkdir -p views/$(ECO)
 	cp $(ECO_VIEWS) views/$(ECO)/
 	git status --short views/$(ECO)
+
+# the project's own checks on the ECO database, by the 1.0 scripts
+ECO_CHECKS := $(ECO_DIR)/checks
+ECO_DEF := $(ECO_PNR)/$(BLOCK)_final.def
+ECO_FINAL_NETLIST := $(ECO_PNR)/$(BLOCK)_final.v
+ECO_CLOCK_REPORT := $(ECO_CHECKS)/clock_tree.txt
+
+.PHONY: eco-checks eco-check-floorplan eco-check-resets eco-check-abstract eco-check-clock eco-check-vt eco-check-scan
+
+eco-checks: eco-check-floorplan eco-check-resets eco-check-abstract eco-check-clock eco-check-vt eco-check-scan eco-xcheck
+
+eco-check-floorplan: $(ECO_PNR)/6_finish.odb
+	CHECK_DEF=$(abspath $(ECO_DEF)) CHECK_STAGE=place $(check_floorplan)
+
+eco-check-resets: $(ECO_PNR)/6_finish.odb
+	@mkdir -p $(ECO_CHECKS)
+	CHECK_DEF=$(ECO_DEF) $(check_resets) > $(ECO_CHECKS)/resets.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|resets|Error)' $(ECO_CHECKS)/resets.log; \
+	    test $$status -eq 0 && grep -q '^resets: 0 failed' $(ECO_CHECKS)/resets.log
+
+eco-check-abstract: $(ECO_HANDOFF)/$(BLOCK).lef $(ECO_GDS)
+	ABSTRACT_LEF=$(ECO_HANDOFF)/$(BLOCK).lef ABSTRACT_DEF=$(ECO_DEF) ABSTRACT_GDS=$(ECO_GDS) \
+	    $(KLAYOUT) -zz -r scripts/check_abstract.py
+
+$(ECO_CLOCK_REPORT): $(ECO_PNR)/6_finish.odb scripts/clock_tree_report.tcl $(SDC)
+	@mkdir -p $(@D)
+	rm -f $@
+	CHECK_DEF=$(ECO_DEF) CHECK_SPEF=$(ECO_PNR)/$(BLOCK)_final.spef CLOCK_REPORT=$(abspath $@) THREADS=$(CHECK_THREADS) \
+	    timeout 1200 $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_tree_report.tcl \
+	    > $(ECO_CHECKS)/clock_tree.log 2>&1 || { tail -20 $(ECO_CHECKS)/clock_tree.log; rm -f $@; exit 1; }
+
+eco-check-clock: $(ECO_CLOCK_REPORT)
+	cat $(ECO_CLOCK_REPORT)
+	CLOCK_REPORT=$(ECO_CLOCK_REPORT) $(check_clock)
+
+eco-check-vt: $(ECO_PNR)/6_finish.odb
+	VT_DEF=$(ECO_DEF) $(check_vt)
+
+eco-check-scan: SCAN_REPORT := $(ECO_PNR)/reports/scan_chains.txt
+eco-check-scan: $(SCAN_MODELS) $(ECO_PNR)/6_finish.odb
+	@$(call scan_shift,$(abspath $(ECO_FINAL_NETLIST)),$(ECO_CHECKS)/scan)

@@ -263,10 +263,10 @@ def main():
         if pin in new.outputs_of[cell]:
             return f"{pin} net {{{net}}}"
         source = new.source(net)
-        if source == net:
-            return f"{pin} net {{{net}}}"
         if source in new.inputs:
             return f"{pin} port {{{source}}}"
+        if source == net:
+            return f"{pin} net {{{net}}}"
         if source.startswith("undriven"):
             sys.exit(f"cone pin {pin} reads an undriven net {net}")
         register, register_pin = source.rsplit("/", 1)
