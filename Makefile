@@ -312,13 +312,16 @@ $(LAYOUT_PICTURE): $(PNR_DIR)/6_finish.odb flow/picture.tcl
 layout-picture: $(LAYOUT_PICTURE)
 
 # sign-off: the flow to GDS and the views, the sign-off command, then the
-# project's own checks, which run even when the command fails
+# project's own checks, which run even when the command fails; then the same
+# for the ECO on the 1.0 database
 sign_off_checks := check-floorplan own-checks check-abstract compare-views check-rc check-margins xcheck
 
-signoff: handoff $(LAYOUT_PICTURE)
+signoff: handoff $(LAYOUT_PICTURE) eco-handoff
 	status=0; \
 	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(sign_off_checks) || status=1; \
+	$(SIGNOFF) run signoff/$(BLOCK)_$(ECO).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 clean:

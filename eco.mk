@@ -175,3 +175,9 @@ eco-check-vt: $(ECO_PNR)/6_finish.odb
 eco-check-scan: SCAN_REPORT := $(ECO_PNR)/reports/scan_chains.txt
 eco-check-scan: $(SCAN_MODELS) $(ECO_PNR)/6_finish.odb
 	@$(call scan_shift,$(abspath $(ECO_FINAL_NETLIST)),$(ECO_CHECKS)/scan)
+
+# continuous integration of the patched copy
+.PHONY: ci-eco-front
+
+ci-eco-front: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/$(BLOCK)_$(ECO).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff_eco_front

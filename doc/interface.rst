@@ -135,28 +135,21 @@ edge at which the report's last beat (rank 7) is accepted, which is the edge at
 which ``busy`` falls. It falls at the edge at which ``busy`` rises for an
 accepted start, and at the first edge at which the core is in reset, the edge
 after the one at which it enters reset. An abort, a refused start and an APB
-reset leave it as it is. Its reset value is 0. ``busy`` and ``done`` are never
-high together, so once ``busy`` is low, ``done`` high means that the pass ended
-with its whole report, and ``done`` low means that it was aborted, that the
-core was reset, or that no pass has ended since.
+reset do not change it, but a start in flight that takes effect across an APB
+reset (see APB reset alone) clears it as any start does. Its reset value is 0.
+``busy`` and ``done`` are never high together, so once ``busy`` is low,
+``done`` high means that the pass ended with its whole report, and ``done`` low
+means that it was aborted, that the core was reset, or that no pass has ended
+since the last core reset.
 
-A read returns ``STATUS`` as it stands before the ``clk`` edge at which the
-read reaches the core. The table below gives the cases in which that edge, a
-start, an abort or a core reset meets the acceptance of the last beat.
-
-=====================================================  ==========================================================
-Case at the edge at which the last beat is accepted    Outcome
-=====================================================  ==========================================================
-a start reaches the core                               refused with ``apb_pslverr``, because ``busy`` is still
-                                                       high; ``done`` rises
-an abort executes                                      the beat is taken and the report is whole; ``done``
-                                                       rises and the abort has no further effect
-the core enters reset                                  the beat is taken; ``done`` rises at that edge and falls
-                                                       at the next, and reads 0 after the reset
-a read of ``STATUS`` reaches the core                  returns ``busy`` 1, ``reporting`` 1 and ``done`` 0; a
-                                                       read that reaches the core at the next edge returns
-                                                       ``busy`` 0, ``reporting`` 0 and ``done`` 1
-=====================================================  ==========================================================
+The APB side issues a transfer's request at the ``pclk`` edge that samples its
+setup phase, or later while the core is still answering an earlier request.
+The core takes the request at the third ``clk`` edge after that ``pclk`` edge.
+When a ``clk`` edge falls within 50 ps of the ``pclk`` edge, it may or may not
+count as the first. A read
+returns the registers as they stand before the edge at which the core takes
+it. A ``CTRL`` write's start or abort executes one ``clk`` edge after the core
+takes it, so ``busy`` rises, or the abort ends the pass, at that edge.
 
 Errors
 ~~~~~~
@@ -246,19 +239,23 @@ dropped request.
 Requests that meet
 ------------------
 
-========================================================  =========================================================
-Case                                                      Outcome
-========================================================  =========================================================
-start while ``busy``                                      refused with ``apb_pslverr``, the pass goes on
-start and abort in one write                              abort
-abort while idle                                          no effect, no error
-table or configuration write while ``busy``               refused with ``apb_pslverr``, no effect
-read of any register during a pass                        served, shows the current value
-beat accepted at the edge where the abort executes        dropped with the pipeline
-report beat taken at the edge where the abort executes    taken; ``pk_valid`` is low after that edge
-abort in the dwell's last block or before the report      no report; the next pass reports its own bins only
-core reset during a transfer                              the transfer completes once, as in Resets
-equal metrics in one lane                                 lower bin first
-equal metrics across lanes in the merge                   lower bin first
-equal hypothesis metrics of one bin                       hypothesis 0
-========================================================  =========================================================
+================================================================================  ==================================================================================================
+Case                                                                              Outcome
+================================================================================  ==================================================================================================
+start while ``busy``                                                              refused with ``apb_pslverr``, the pass goes on
+start and abort in one write                                                      abort
+abort while idle                                                                  no effect, no error
+table or configuration write while ``busy``                                       refused with ``apb_pslverr``, no effect
+read of any register during a pass                                                served, shows the current value
+beat accepted at the edge where the abort executes                                dropped with the pipeline
+report beat taken at the edge where the abort executes                            taken; ``pk_valid`` is low after that edge
+abort in the dwell's last block or before the report                              no report; the next pass reports its own bins only
+core reset during a transfer                                                      the transfer completes once, as in Resets
+equal metrics in one lane                                                         lower bin first
+equal metrics across lanes in the merge                                           lower bin first
+equal hypothesis metrics of one bin                                               hypothesis 0
+start taken at the edge at which the report's last beat is accepted               refused with ``apb_pslverr`` because ``busy`` is still high, and ``done`` rises
+abort that executes at the edge at which the report's last beat is accepted       the beat is taken, the report is whole and ``done`` rises
+core that enters reset at the edge at which the report's last beat is accepted    the beat is taken, ``done`` rises at that edge, falls at the next and reads 0 after the reset
+read of ``STATUS`` taken at the edge at which the report's last beat is accepted  returns 0x5 (``busy`` and ``reporting``), and a read taken at the next edge returns 0x8 (``done``)
+================================================================================  ==================================================================================================

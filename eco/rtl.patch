@@ -27,13 +27,11 @@
      end else if (is_config) begin
        read_value = {8'd0, diff_shift, coh_shift, 1'b0, intervals, 1'b0, phase0};
      end else if (is_tag) begin
-@@ -119,6 +121,17 @@
+@@ -119,6 +121,15 @@
      end
    end
  
 +  // pass completed with its whole report
-+  // The start pulse clears it at the edge at which busy rises. Neither an abort nor the
-+  // APB reset touches it.
 +  always_ff @(posedge clk) begin
 +    if (rst || start) begin
 +      done <= 1'b0;
