@@ -96,6 +96,76 @@ foreach inst [$db_block getInsts] {
 }
 note $summary "start: [array size start] cells"
 
+# An inverter or buffer of the cone whose input is already a net of the
+# database is not copied where the database has a like cell on that value,
+# and its output is used instead. Copies of the synthesized reset inverters
+# had loaded the reset synchronizer's output, which made the clock-to-output
+# arcs of the report and stream ports 20 ps slower at SS (run eco1-2).
+proc like_cell {nets class} {
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} {
+                continue
+            }
+            if {($class eq "INV" && [regexp {^INV} $master]) || ($class eq "BUF" && [regexp {^(BUF|HB)} $master])} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && [$output getSigType] ne "CLOCK"} {
+                    return $inst
+                }
+            }
+        }
+    }
+    return NULL
+}
+
+proc database_net {connection} {
+    global db_value db_block
+    lassign $connection pin kind value register_pin
+    switch -- $kind {
+        register {
+            set iterm [[find_inst $value] findITerm $register_pin]
+            return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        }
+        port {
+            return [[$db_block findBTerm $value] getNet]
+        }
+        net {
+            return [expr {[dict exists $db_value $value] ? [dict get $db_value $value] : "NULL"}]
+        }
+    }
+    return NULL
+}
+
+set db_value {}
+set reused {}
+set growing 1
+while {$growing} {
+    set growing 0
+    foreach entry $cone_cells {
+        lassign $entry name master_name pins
+        if {[dict exists $reused $name] || ![regexp {^(INV|BUF)} $master_name]} {
+            continue
+        }
+        set input [lsearch -inline -index 0 $pins A]
+        set output [lsearch -inline -index 0 $pins Y]
+        set source [database_net $input]
+        if {$source eq "NULL"} {
+            continue
+        }
+        set like [like_cell [buffered_nets $source] [string range $master_name 0 2]]
+        if {$like ne "NULL"} {
+            dict set db_value [lindex $output 2] [[$like findITerm Y] getNet]
+            dict set reused $name [$like getName]
+            set growing 1
+        }
+    }
+}
+dict for {name like} $reused {
+    note $summary "reused: $name as $like"
+}
+
 # cone cells, the new register as its scan twin
 foreach {plain scan} $tech(scan_pairs) {
     set twin($plain) $scan
@@ -103,6 +173,9 @@ foreach {plain scan} $tech(scan_pairs) {
 set created {}
 foreach entry $cone_cells {
     lassign $entry name master_name
+    if {[dict exists $reused $name]} {
+        continue
+    }
     if {[lsearch -exact $cone_registers $name] >= 0} {
         if {![info exists twin($master_name)]} {
             stop "new register $name ($master_name) has no scan twin"
@@ -124,10 +197,18 @@ set cone_nets {}
 set anchors {}
 foreach entry $cone_cells {
     lassign $entry name master_name pins
+    if {[dict exists $reused $name]} {
+        continue
+    }
     set inst [dict get $created $name]
     dict set anchors $name {}
     foreach connection $pins {
         lassign $connection pin kind value register_pin
+        if {$kind eq "net" && [dict exists $db_value $value]} {
+            set driver [driver_of [dict get $db_value $value]]
+            dict lappend anchors $name [center [$driver getInst]]
+            continue
+        }
         switch -- $kind {
             net {
                 if {![dict exists $cone_nets $value]} {
@@ -161,6 +242,9 @@ foreach entry $cone_endpoints {
     set inst [find_inst $register]
     if {$inst eq "NULL"} {
         stop "changed register $register is not in the database"
+    }
+    if {![dict exists $cone_nets $net_name]} {
+        stop "the cone output $net_name of $register is not a new net"
     }
     lappend endpoints [list $inst $pin [dict get $cone_nets $net_name]]
 }
@@ -213,10 +297,19 @@ for {set round 0} {$round < 40} {incr round} {
 set touched {}
 foreach entry $cone_cells {
     lassign $entry name master_name pins
+    if {[dict exists $reused $name]} {
+        continue
+    }
     set inst [dict get $created $name]
     foreach connection $pins {
         lassign $connection pin kind value register_pin
+        if {$kind eq "net" && [dict exists $db_value $value]} {
+            set kind database
+        }
         switch -- $kind {
+            database {
+                set candidates [buffered_nets [dict get $db_value $value]]
+            }
             register {
                 set iterm [[find_inst $value] findITerm $register_pin]
                 if {$iterm eq "NULL"} {
