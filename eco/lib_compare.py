@@ -68,6 +68,7 @@ class Parser:
         self.tokens = tokens
         self.path = path
         self.position = 0
+        self.open = []
 
     def peek(self):
         if self.position < len(self.tokens):
@@ -77,9 +78,13 @@ class Parser:
     def take(self):
         token = self.peek()
         if token[0] == "end":
-            raise LibertyError(f"{self.path}:{token[2]}: unexpected end of file")
+            self.ended()
         self.position += 1
         return token
+
+    def ended(self):
+        where = f", inside {self.open[-1].kind} from line {self.open[-1].line}" if self.open else ""
+        raise LibertyError(f"{self.path}: file ends early{where}")
 
     def fail(self, token, message):
         raise LibertyError(f"{self.path}:{token[2]}: {message}, found {token[1]!r}")
@@ -134,7 +139,9 @@ class Parser:
         if following[0] == "punct" and following[1] == "{":
             self.take()
             child = Group(name[1], args, name[2])
+            self.open.append(child)
             self.body(child)
+            self.open.pop()
             group.groups.append(child)
             return
         if following[0] == "punct" and following[1] == ";":
@@ -145,7 +152,7 @@ class Parser:
         while True:
             token = self.peek()
             if token[0] == "end":
-                raise LibertyError(f"{self.path}:{group.line}: group {group.kind} not closed")
+                self.ended()
             if token[0] == "punct" and token[1] == "}":
                 self.take()
                 return
@@ -203,7 +210,7 @@ def numbers(text, path, line):
     try:
         return [float(item) for item in text.replace("\\", " ").split(",") if item.strip()]
     except ValueError:
-        raise LibertyError(f"{path}:{line}: not a list of numbers: {text!r}")
+        raise LibertyError(f"{path}:{line}: not a list of numbers: {text[:60]!r}")
 
 
 class Table:
@@ -402,7 +409,7 @@ def compare_tables(old, new, tolerance):
     result = {"same_grid": same_grid, "grid": [len(axis) for axis in grid], "points": len(points),
               "beyond": 0, "largest": 0.0, "worst": None}
     for point, (a, b) in zip(points, pairs):
-        difference = b - a
+        difference = 0.0 if near(a, b) else b - a
         relative = abs(difference) / max(abs(a), abs(b)) if difference else 0.0
         if abs(difference) > abs(result["largest"]):
             result["largest"] = difference
