@@ -135,6 +135,36 @@ eco-update-views: eco-views
 	cp $(ECO_VIEWS) views/$(ECO)/
 	git status --short views/$(ECO)
 
+# Liberty arcs of the ECO's views against the committed 1.0 views. A difference
+# is reported, not failed, and only a view that cannot be read stops the target.
+ECO_LIB_COMPARE := $(ECO_DIR)/lib_compare
+lib_compare = $(PYTHON) eco/lib_compare.py
+
+.PHONY: eco-lib-compare test-lib-compare
+
+eco-lib-compare: $(foreach corner,$(VIEW_CORNERS),$(ECO_HANDOFF)/$(BLOCK)_$(corner).lib)
+	@mkdir -p $(ECO_LIB_COMPARE)
+	@for corner in $(VIEW_CORNERS); do \
+	    $(lib_compare) views/$(BLOCK)_$$corner.lib $(ECO_HANDOFF)/$(BLOCK)_$$corner.lib > $(ECO_LIB_COMPARE)/$$corner.txt; \
+	    test $$? -le 1 || exit 1; \
+	    echo "$$corner  $$(grep '^arcs:' $(ECO_LIB_COMPARE)/$$corner.txt)"; \
+	done
+
+# one clock-to-output value of apb_pready raised by 10 ps, the SS view against
+# itself, and the SS view cut short
+test-lib-compare:
+	@mkdir -p build/tests
+	sed -f tests/cases/lib_arc_shifted.sed views/$(BLOCK)_SS.lib > build/tests/lib_arc_shifted.lib
+	! cmp -s views/$(BLOCK)_SS.lib build/tests/lib_arc_shifted.lib
+	$(lib_compare) views/$(BLOCK)_SS.lib build/tests/lib_arc_shifted.lib > build/tests/lib_arc_shifted.txt; test $$? -eq 1
+	grep '^arc apb_pready <- pclk rising_edge cell_rise: +10.00 ps' build/tests/lib_arc_shifted.txt
+	grep -x 'arcs: [0-9]* compared, 1 differ, 0 only in one file' build/tests/lib_arc_shifted.txt
+	$(lib_compare) views/$(BLOCK)_SS.lib views/$(BLOCK)_SS.lib > build/tests/lib_same.txt
+	grep -x 'arcs: [0-9]* compared, 0 differ, 0 only in one file' build/tests/lib_same.txt
+	head -n 4000 views/$(BLOCK)_SS.lib > build/tests/lib_cut.lib
+	$(lib_compare) views/$(BLOCK)_SS.lib build/tests/lib_cut.lib > build/tests/lib_cut.txt 2>&1; test $$? -eq 2
+	grep '^ERROR .*: file ends early' build/tests/lib_cut.txt
+
 # the project's own checks on the ECO database, by the 1.0 scripts
 ECO_CHECKS := $(ECO_DIR)/checks
 ECO_DEF := $(ECO_PNR)/$(BLOCK)_final.def
