@@ -428,6 +428,9 @@ Target                          Fault                                       Resu
 ``make test-check-abstract``    the strips' design rule width removed       ``FAIL  m7_rule_width``
 ``make test-check-abstract``    the M2 obstruction removed                  ``FAIL  other_layers``
 ``make test-compare-views``     the TT view read in place of the SS one     ``FAIL`` at five of the six ports
+``make test-lib-compare``       one ``cell_rise`` value of ``apb_pready``   that arc reported, exit status 1
+                                raised by 10 ps in the SS view
+``make test-lib-compare``       the SS view cut off inside a table          the file named, exit status 2
 ``make test-bench-faults``      the ten faults listed under Planted faults  each named run fails with its line
 ==============================  ==========================================  ======================================
 
