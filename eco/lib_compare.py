@@ -309,6 +309,8 @@ class Pin:
                 self.caps[attribute] = float(group.simple[attribute]) * cap
 
 
+# The view writer gives each output two clock-to-output groups of the same
+# type, the early one with an sdf_cond, so the conditions belong to the name.
 def arc_name(pin, timing):
     related = " ".join(timing.simple.get("related_pin", "").split())
     words = [pin, "<-", related] if related else [pin]
@@ -525,7 +527,7 @@ def main():
     parser.add_argument("old")
     parser.add_argument("new")
     parser.add_argument("--abs", type=float, default=0.5, help="absolute tolerance in ps (0.5)")
-    parser.add_argument("--rel", type=float, default=1.0, help="relative tolerance in percent (1)")
+    parser.add_argument("--rel", type=float, default=1.0, help="relative tolerance in percent of the larger value (1)")
     parser.add_argument("--cap", type=float, default=0.001, help="absolute pin capacitance tolerance in fF (0.001)")
     options = parser.parse_args()
 
