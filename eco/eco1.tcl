@@ -55,19 +55,40 @@ proc distance {point other} {
 
 # the net and the nets behind its buffers, which all carry its value
 proc buffered_nets {net} {
-    set found [list $net]
+    return [lmap item [value_nets $net] {expr {[lindex $item 1] == 0 ? [lindex $item 0] : [continue]}}]
+}
+
+# the nets behind a net's buffers and inverters, each with its polarity
+proc value_nets {net} {
+    set found [list [list $net 0]]
+    set seen([$net getName]) 1
     for {set index 0} {$index < [llength $found]} {incr index} {
-        foreach iterm [[lindex $found $index] getITerms] {
+        lassign [lindex $found $index] current polarity
+        foreach iterm [$current getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isOutputSignal] && [is_buffer $inst]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL" && [lsearch -exact $found $output] < 0} {
-                    lappend found $output
-                }
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                set flip 0
+            } elseif {[regexp {^INV} $master]} {
+                set flip 1
+            } else {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [$output getSigType] ne "CLOCK" && ![info exists seen([$output getName])]} {
+                set seen([$output getName]) 1
+                lappend found [list $output [expr {$polarity ^ $flip}]]
             }
         }
     }
     return $found
+}
+
+proc polarity_nets {net polarity} {
+    return [lmap item [value_nets $net] {expr {[lindex $item 1] == $polarity ? [lindex $item 0] : [continue]}}]
 }
 
 proc nearest_net {nets point} {
@@ -96,46 +117,31 @@ foreach inst [$db_block getInsts] {
 }
 note $summary "start: [array size start] cells"
 
-# An inverter or buffer of the cone whose input is already a net of the
-# database is not copied where the database has a like cell on that value,
-# and its output is used instead. Copies of the synthesized reset inverters
-# had loaded the reset synchronizer's output, which made the clock-to-output
-# arcs of the report and stream ports 20 ps slower at SS (run eco1-2).
-proc like_cell {nets class} {
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} {
-                continue
-            }
-            if {($class eq "INV" && [regexp {^INV} $master]) || ($class eq "BUF" && [regexp {^(BUF|HB)} $master])} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL" && [$output getSigType] ne "CLOCK"} {
-                    return $inst
-                }
-            }
-        }
-    }
-    return NULL
-}
-
-proc database_net {connection} {
+# An inverter or buffer of the cone whose input is a value of the database
+# is not copied where the database has that value, or its inverse, on a net
+# of the same tree. Copies of the synthesized reset inverters had loaded the
+# reset synchronizer's output, which made the clock-to-output arcs of the
+# report and stream ports 20 ps slower at SS (run eco1-2). Each pin that reads
+# such a value joins the nearest net of the tree with its polarity.
+proc database_value {connection} {
     global db_value db_block
     lassign $connection pin kind value register_pin
     switch -- $kind {
         register {
             set iterm [[find_inst $value] findITerm $register_pin]
-            return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                return {}
+            }
+            return [list [$iterm getNet] 0]
         }
         port {
-            return [[$db_block findBTerm $value] getNet]
+            return [list [[$db_block findBTerm $value] getNet] 0]
         }
         net {
-            return [expr {[dict exists $db_value $value] ? [dict get $db_value $value] : "NULL"}]
+            return [expr {[dict exists $db_value $value] ? [dict get $db_value $value] : {}}]
         }
     }
-    return NULL
+    return {}
 }
 
 set db_value {}
@@ -148,23 +154,21 @@ while {$growing} {
         if {[dict exists $reused $name] || ![regexp {^(INV|BUF)} $master_name]} {
             continue
         }
-        set input [lsearch -inline -index 0 $pins A]
-        set output [lsearch -inline -index 0 $pins Y]
-        set source [database_net $input]
-        if {$source eq "NULL"} {
+        set source [database_value [lsearch -inline -index 0 $pins A]]
+        if {$source eq ""} {
             continue
         }
-        set like [like_cell [buffered_nets $source] [string range $master_name 0 2]]
-        if {$like ne "NULL"} {
-            dict set db_value [lindex $output 2] [[$like findITerm Y] getNet]
-            dict set reused $name [$like getName]
+        lassign $source root polarity
+        set polarity [expr {$polarity ^ [string match INV* $master_name]}]
+        set nets [polarity_nets $root $polarity]
+        if {[llength $nets] > 0} {
+            dict set db_value [lindex [lsearch -inline -index 0 $pins Y] 2] [list $root $polarity]
+            dict set reused $name [[lindex $nets 0] getName]
             set growing 1
         }
     }
 }
-dict for {name like} $reused {
-    note $summary "reused: $name as $like"
-}
+note $summary "reused: [dict size $reused] inverters and buffers of the cone, whose values the database has"
 
 # cone cells, the new register as its scan twin
 foreach {plain scan} $tech(scan_pairs) {
@@ -205,7 +209,7 @@ foreach entry $cone_cells {
     foreach connection $pins {
         lassign $connection pin kind value register_pin
         if {$kind eq "net" && [dict exists $db_value $value]} {
-            set driver [driver_of [dict get $db_value $value]]
+            set driver [driver_of [lindex [dict get $db_value $value] 0]]
             dict lappend anchors $name [center [$driver getInst]]
             continue
         }
@@ -308,7 +312,7 @@ foreach entry $cone_cells {
         }
         switch -- $kind {
             database {
-                set candidates [buffered_nets [dict get $db_value $value]]
+                set candidates [polarity_nets {*}[dict get $db_value $value]]
             }
             register {
                 set iterm [[find_inst $value] findITerm $register_pin]
@@ -409,6 +413,18 @@ proc ungated_clk {net} {
     return 0
 }
 
+# Leaves that clock a port register are left alone, because one more sink
+# moves their arrival and so the port arcs of the timing views. On such a
+# leaf the cor_data setup arcs moved by up to 4.5 ps at SS (run eco1-3).
+lassign [port_register_pins] port_pins gate_pins
+set port_clock_nets {}
+foreach pin [concat $port_pins $gate_pins] {
+    set net [[[find_inst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        dict set port_clock_nets [$net getName] 1
+    }
+}
+
 foreach name $cone_registers {
     set inst [dict get $created $name]
     set leaves {}
@@ -422,7 +438,7 @@ foreach name $cone_registers {
                 incr sinks
             }
         }
-        if {$sinks > 0 && [ungated_clk $net]} {
+        if {$sinks > 0 && ![dict exists $port_clock_nets [$net getName]] && [ungated_clk $net]} {
             lappend leaves $net
         }
     }
@@ -432,7 +448,7 @@ foreach name $cone_registers {
     }
     [$inst findITerm CLK] connect $leaf
     dict set touched [$leaf getName] $leaf
-    note $summary "clock: $name on [$leaf getName], one of [llength $leaves] ungated leaves"
+    note $summary "clock: $name on [$leaf getName], one of [llength $leaves] ungated leaves without a port register"
 }
 
 # scan: the enable from its nearest buffer, the chain whose link passes nearest
