@@ -36,7 +36,7 @@ export SDC := $(abspath $(SDC))
 export NETLIST := $(abspath $(NETLIST))
 export PNR_DIR := $(abspath $(PNR_DIR))
 
-.PHONY: signoff layout-picture all tech synth counts floorplan place cts route global-route eco finish gds views handoff update-views layout-signoff ci-front ci-flow ci-early check-floorplan check-abstract test-check-abstract check-docs test-check-floorplan test-flow-checks picture early clean FORCE
+.PHONY: signoff layout-picture all tech synth counts floorplan place cts route global-route eco finish gds views handoff update-views layout-signoff ci-front ci-flow ci-early check-floorplan check-abstract test-check-abstract check-docs test-check-floorplan test-check-floorplan-wires test-flow-checks picture early clean FORCE
 all: place check-floorplan picture
 
 # A stamp holds the hash of its inputs and is rewritten only when that
@@ -248,6 +248,14 @@ test-check-floorplan: $(PNR_DIR)/2_place.odb
 	! cmp -s $(PNR_DIR)/2_place.def build/tests/rotated_macro.def
 	! CHECK_DEF=$(abspath build/tests/rotated_macro.def) CHECK_STAGE=place $(check_floorplan) > build/tests/rotated_macro.log 2>&1
 	grep '^FAIL  orientation' build/tests/rotated_macro.log
+
+# the check on a routed layout must fail with one signal wire moved to M8
+test-check-floorplan-wires: $(PNR_DIR)/6_finish.odb
+	@mkdir -p build/tests
+	sed -f tests/cases/signal_wire_m8.sed $(FINAL_DEF) > build/tests/signal_wire_m8.def
+	! cmp -s $(FINAL_DEF) build/tests/signal_wire_m8.def
+	! CHECK_DEF=$(abspath build/tests/signal_wire_m8.def) CHECK_STAGE=place $(check_floorplan) > build/tests/signal_wire_m8.log 2>&1
+	grep -E '^FAIL  signal_wires   [1-9][0-9]* signal wire segments above M7' build/tests/signal_wire_m8.log
 
 # each fault planted in the global placement must fail the check with its own line
 LAYOUT_FAULTS := macro_overlap macro_off_grid macro_outside_core open_supply

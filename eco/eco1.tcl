@@ -464,26 +464,36 @@ proc segment_distance {point from to} {
     return [expr {hypot($x - ($x0 + $t * $dx), $y - ($y0 + $t * $dy))}]
 }
 
-proc chain_of {inst} {
-    set net [[$inst findITerm SI] getNet]
-    for {set depth 0} {$depth < 8192} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
-                return $chain
+# chains as stitched, from each scan input through buffers and inverters
+proc chain_flops {index} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    while {$net ne "NULL" && [llength $flops] < 100000} {
+        set next ""
+        set queue [list $net]
+        while {[llength $queue] > 0} {
+            set current [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI"} {
+                    set next $inst
+                } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                    lappend queue [[$inst findITerm Y] getNet]
+                }
             }
         }
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
+        if {$next eq ""} {
             break
         }
-        set inst [$driver getInst]
-        set input [$inst findITerm SI]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm A]
-        }
-        set net [$input getNet]
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
     }
-    stop "no scan input found behind [$inst getName]"
+    return $flops
 }
 
 set block(eco1_hold_cell) HB2xp67_ASAP7_75t_L
@@ -495,11 +505,25 @@ foreach name $cone_registers {
     [$inst findITerm SE] connect $enable
     dict set touched [$enable getName] $enable
 
-    set best_distance 1e18
-    foreach flop [$db_block getInsts] {
-        if {![is_scan_flop $flop] || $flop eq $inst} {
-            continue
+    # The chains of the start differ by one flop at most, and the floorplan
+    # and scan check holds them so, so the flop joins one of the shortest
+    # chains, at the link that passes nearest.
+    set shortest 1e9
+    set core_chains [expr {$block(chains) - 1}]
+    for {set index 0} {$index < $core_chains} {incr index} {
+        set chain_members($index) [chain_flops $index]
+        set shortest [expr {min($shortest, [llength $chain_members($index)])}]
+    }
+    set candidates {}
+    for {set index 0} {$index < $core_chains} {incr index} {
+        if {[llength $chain_members($index)] == $shortest} {
+            foreach flop $chain_members($index) {
+                dict set candidates $flop $index
+            }
         }
+    }
+    set best_distance 1e18
+    foreach flop [dict keys $candidates] {
         set link [[$flop findITerm SI] getNet]
         set driver [driver_of $link]
         set from [expr {$driver eq "NULL" ? [center $flop] : [center [$driver getInst]]}]
@@ -529,7 +553,7 @@ foreach name $cone_registers {
     set position($hold_name) [list [expr {([lindex [center [$driver getInst]] 0] + [lindex $point 0]) / 2}] \
         [expr {([lindex [center [$driver getInst]] 1] + [lindex $point 1]) / 2}]]
     dict set touched [$hold_net getName] $hold_net
-    set chain [chain_of $inst]
+    set chain [dict get $candidates $next]
     set stitched($chain) [list $inst $next]
     note $summary [format "scan: %s in chain %d ahead of %s, %.1f um from the link" $name $chain [$next getName] [microns $best_distance]]
 }

@@ -263,7 +263,7 @@ check layers {
         if {$wire ne "NULL"} {
             set decoder [odb::dbWireDecoder]
             $decoder begin $wire
-            while {[set token [$decoder next]] ne "END_DECODE"} {
+            while {[set token [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
                 set layer [$decoder getLayer]
                 if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
                     incr high
