@@ -324,11 +324,15 @@ layout-picture: $(LAYOUT_PICTURE)
 # for the ECO on the 1.0 database
 sign_off_checks := check-floorplan own-checks check-abstract compare-views check-rc check-margins xcheck
 
+# the ECO's run takes the same arguments unless told otherwise, so that its
+# figures can be recorded while 1.0 is held to its record
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 signoff: handoff $(LAYOUT_PICTURE) eco-handoff
 	status=0; \
 	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(sign_off_checks) || status=1; \
-	$(SIGNOFF) run signoff/$(BLOCK)_$(ECO).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/$(BLOCK)_$(ECO).toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
