@@ -121,7 +121,7 @@ note $summary "start: [array size start] cells"
 # is not copied where the database has that value, or its inverse, on a net
 # of the same tree. Copies of the synthesized reset inverters had loaded the
 # reset synchronizer's output, which made the clock-to-output arcs of the
-# report and stream ports 20 ps slower at SS (run eco1-2). Each pin that reads
+# report and stream ports 20 ps slower at SS (run eco1-3). Each pin that reads
 # such a value joins the nearest net of the tree with its polarity.
 proc database_value {connection} {
     global db_value db_block
@@ -413,9 +413,8 @@ proc ungated_clk {net} {
     return 0
 }
 
-# Leaves that clock a port register are left alone, because one more sink
-# moves their arrival and so the port arcs of the timing views. On such a
-# leaf the cor_data setup arcs moved by up to 4.5 ps at SS (run eco1-3).
+# Leaves that clock a port register are passed over, because one more sink
+# would move their arrival and with it the port arcs of the timing views.
 lassign [port_register_pins] port_pins gate_pins
 set port_clock_nets {}
 foreach pin [concat $port_pins $gate_pins] {
@@ -538,9 +537,8 @@ foreach name $cone_registers {
     [$next findITerm SI] connect [[$inst findITerm QN] getNet]
     dict set touched [$link getName] $link
 
-    # The new flop sits beside its chain neighbour, and the bare link from
-    # that neighbour missed hold at FF by 1.5 ps (run eco1-1), so the link
-    # passes a hold buffer.
+    # A bare link from a chain neighbour a few microns away missed hold at FF
+    # by 1.5 ps (run eco1-1), so the link passes a hold buffer.
     set hold_name "eco1_hold_[llength [dict keys $created]]"
     set hold [odb::dbInst_create $db_block [$db findMaster $block(eco1_hold_cell)] $hold_name]
     set hold_net [odb::dbNet_create $db_block "${hold_name}_net"]

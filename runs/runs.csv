@@ -60,3 +60,10 @@ eco-l4-6,4,eco,,1761,,95.2,0.0,4.2,,0,11904,review_third.rst
 eco-l4-7,4,eco,,1761,,95.1,0.0,11.1,,0,11977,review_third.rst
 signoff-7,4,sign-off,44705,1761,55.63,95.1,0.0,11.1,0,0,11977,signoff.rst
 signoff-8,4,sign-off,44705,1761,55.63,95.1,0.0,11.1,0,0,11977,release.rst
+eco1-1,4,eco,,1761,,95.0,0.0,-1.5,,,,eco1.rst
+eco1-2,4,eco,,1761,,95.0,0.0,11.1,,,,eco1.rst
+eco1-3,4,eco,,1761,,95.0,0.0,11.1,,,,eco1.rst
+eco1-4,4,eco,,1761,,89.8,,11.9,,,,eco1.rst
+eco1-5,4,eco,,1761,,89.8,,11.9,,,,eco1.rst
+eco1-6,4,eco,,1761,,89.8,,11.9,,,,eco1.rst
+eco1-7,4,eco,,1761,,95.0,0.0,11.1,,0,11983,eco1.rst
