@@ -109,7 +109,7 @@ eco1-5     ``cor_data`` setup and hold arcs moved by up to 4.5 ps           none
 eco1-6     the floorplan and scan check did not end on a routed layout      the check's wire loop compares the decoder's
                                                                             end as a number
 eco1-7     the same check: clk chains of 569 to 571 flops, where one        the new flop joins one of the shortest chains
-           flop of spread is allowed                                       (chain 7, 17.6 um from its link)
+           flop of spread is allowed                                        (chain 7, 17.6 um from its link)
 =========  ===============================================================  ==============================================
 
 The ``cor_data`` arcs that moved in ``eco1-5`` belong to lane 3's input
