@@ -1023,6 +1023,40 @@ leaves. A marker that survives
 both rounds stays for the finish stage to count, and the finish stage reports
 it without stopping. The sign-off command judges timing, routing and DRC.
 
+Functional ECO
+--------------
+
+A change asked for after release goes as a functional ECO on the released
+database, so that ``rtl/``, ``constraints/`` and ``flow/`` stay as released and
+make still rebuilds that database. ECO 1 (release 1.1) lives in ``eco/`` and
+``eco.mk``, and builds under ``build/eco1``:
+
+#. ``eco-sources`` copies ``rtl/`` and ``tb/`` and applies ``eco/rtl.patch``
+   and ``eco/tb.patch`` with ``patch -p1``.
+#. ``eco-synth`` synthesizes the patched copy with ``tools/synth.tcl`` and the
+   1.0 settings.
+#. ``eco-cone`` runs ``eco/cone.py`` on the 1.0 netlist and the new one. It
+   lists the changed endpoints, proving with a SAT run of Yosys that an
+   endpoint whose fan-in differs is really changed, and writes the gates of
+   their cones with every pin tied to a cone net, a register's output or a
+   port, and the old gates that only those endpoints read.
+#. ``eco-stage`` runs ``eco/eco1.tcl`` on the 1.0 ``6_finish`` database and
+   saves ``build/eco1/pnr/5_eco``. The script is described in the record "ECO
+   1: STATUS.done".
+#. ``eco-finish``, ``eco-views`` and ``eco-handoff`` run the 1.0 finish, GDS,
+   abstract and timing view scripts with ``PNR_DIR`` set to
+   ``build/eco1/pnr``.
+#. ``eco-checks`` runs the floorplan and scan check, the reset structure,
+   abstract, clock tree, SLVT share and scan shift checks and the four-state
+   run on the ECO database and the patched copy.
+
+Each of these has a stamp of its inputs' content under ``build/stamps``, the
+1.0 final database and scan chain report among them, so a change of the 1.0
+layout redoes the ECO. The ECO's sign-off configuration is
+``signoff/e5acq_eco1.toml``. Its ``[frozen]`` table starts from the 1.0 final
+DEF, and its goals bound the cells moved, added and removed and the nets routed
+again.
+
 Hand-off views
 --------------
 
@@ -1094,6 +1128,16 @@ Make targets
      - the stage and every stage before it that is out of date
    * - ``make global-route``
      - global route alone after the clock tree, with its reports
+   * - ``make eco-sources``, ``eco-synth``, ``eco-cone``, ``eco-stage``,
+       ``eco-finish``, ``eco-views``, ``eco-handoff``
+     - the steps of ECO 1 (see "Functional ECO"), each with the steps before
+       it that are out of date
+   * - ``make eco-bench``, ``eco-xcheck``, ``eco-checks``
+     - the testbench, the four-state run and the project's own checks on ECO 1
+   * - ``make eco-lib-compare``
+     - the ECO's Liberty views against the committed 1.0 views, arc by arc
+   * - ``make eco-update-views``
+     - copies the ECO's abstract and Liberty views to ``views/eco1``
    * - ``make gds``
      - GDS
    * - ``make views``

@@ -443,3 +443,9 @@ states, and a testbench assertion failed before the change (record "Third
 review"). It is frozen again at ``21792a1``, the last commit that changed a file
 under ``rtl/``. A later change of the RTL needs a reason from a report, a
 review or a failing test, and is recorded in the run records.
+
+Release 1.1 adds ``STATUS.done`` as a functional ECO on the routed database of
+release 1.0, for a request of the chip software. The files under ``rtl/`` stay
+as frozen, so that the 1.0 database can still be rebuilt, and the change is the
+patch ``eco/rtl.patch``, which make applies to a copy (record "ECO 1:
+STATUS.done").
