@@ -50,6 +50,21 @@ The top must still do what the views do not carry:
 * route nothing on M8 or M9 over the block, and route over it on M7 only in
   the reserved bands.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is release 1.0 with ECO 1, which adds ``STATUS.done``. Its views
+are committed under ``views/eco1`` and written by ``make eco-views`` with the
+same scripts. The abstract equals the 1.0 abstract line for line, so the top's
+floorplan, pins, blockages and M7 bands do not change. The Liberty views have
+the same pins and arcs. At SS 58 of their 2,218 arcs differ from 1.0 by more
+than 0.5 ps and 1%, all of them setup and hold arcs of inputs, the largest
++4.5 ps on ``cor_data[214]``, and one early clock-to-output arc of
+``apb_prdata[28]`` by -1.8 ps. No late clock-to-output arc and no clock tree
+arc moved beyond that tolerance, and the clock insertion below is unchanged
+(``make eco-lib-compare``, record "ECO 1: STATUS.done"). The top that used the
+1.0 views must time again with the 1.1 views, and its clock balance stands.
+
 Placement at the top
 --------------------
 
@@ -151,6 +166,13 @@ high and delays the next pass by as long as it holds the report. After an abort 
 block with the next pass, and the allocator drops a report that ended without
 its last beat.
 
+From release 1.1 software can read ``STATUS.done`` once ``busy`` is low: 1
+means that the last pass ended with its whole report taken, 0 that it was
+aborted, that the core was reset, or that no pass has ended since the core's
+reset. Software written for 1.0 that finds the engine idle by comparing the
+whole of ``STATUS`` with 0 must test ``busy`` alone, because ``STATUS`` now
+reads 0x8 after a pass that ended with its whole report.
+
 Test
 ----
 
@@ -158,4 +180,6 @@ In shift mode ``scan_en`` is high, both clocks run at 100 MHz and both resets
 are held high. Chains 0 to 14 are on ``clk`` and chain 15 on ``pclk``. The
 four reset synchronizer flops are not on a chain. The ASAP7 scan flop has only
 an inverted output, so the data on a chain is inverted at every scan flop, and
-the pattern generator must account for it.
+the pattern generator must account for it. In release 1.1 chain 7 holds
+570 flops, one more than in 1.0, with the new flop ``u_regs.done`` ahead of
+``u_regs.g_symbol[15].word[7]``.
