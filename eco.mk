@@ -47,3 +47,4 @@ $(ECO_NETLIST): $(STAMPS)/$(ECO)_synth.sha
 	grep -E '^(cells|registers|area|worst slack)' $(ECO_SYN)/results.txt
 
 eco-synth: $(ECO_NETLIST)
+include eco_bench.mk
