@@ -211,3 +211,5 @@ eco-check-scan: $(SCAN_MODELS) $(ECO_PNR)/6_finish.odb
 
 ci-eco-front: $(ECO_SRC)/applied
 	$(SIGNOFF) run signoff/$(BLOCK)_$(ECO).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff_eco_front
+
+include eco_bench.mk
