@@ -170,6 +170,11 @@ drain, from edge n+1 to n+15                            0x1
 report, from edge n+16 until rank 7 is taken            0x5
 ======================================================  ==========
 
+In release 1.1 the state also holds ``done``, so an idle engine reads 0x8
+after a pass that ended with its whole report and 0x0 otherwise. The patched
+testbench (``eco/tb.patch``) and its checks of ``done`` are described in the
+record "ECO 1 testbench: STATUS.done".
+
 A read cannot be taken between a start and the rise of ``cor_ready``, because
 ``cor_ready`` rises before the start's transfer ends, so the value 0x1 of that
 state is checked in the drain only. A read taken at an edge for which the
@@ -407,32 +412,36 @@ Check cases
 Each check of the project's own was seen to fail on a planted fault. The
 cases stand in ``tests/cases/``.
 
-==============================  ==========================================  ======================================
-Target                          Fault                                       Result
-==============================  ==========================================  ======================================
-``make test-flow-checks``       one macro moved onto its neighbour          ``FAIL macros``, overlaps
-``make test-flow-checks``       one macro moved by 1 nm                     ``FAIL macros``, off the placement grid
-``make test-flow-checks``       one macro moved to the die's south edge     ``FAIL macros``, outside the core rows
-``make test-flow-checks``       the ``VDD`` pin of one macro disconnected   ``FAIL supplies``, unconnected
-``make test-equiv``             two bits of ``apb_prdata`` swapped          difference found in under a minute
-``make test-check-floorplan``   one macro turned by 90 degrees              ``FAIL orientation``
-``make test-check-resets``      a clock gate's enable on the core           ``FAIL u_core_reset.released``
-                                synchronizer's output
-``make test-check-resets``      the same enable on the first retiming flop  ``FAIL first stage``
-``make test-check-codes``       test code E5a 44 replaced by a random code  ``FAIL  E5a 44: sidelobes``
-``make test-code-phase``        the testbench's partial correlations taken  key 16000 reported at the right phase
-                                one chip off                                against 480 worked out
-``make test-check-abstract``    every M7 strip of the abstract widened to   ``FAIL  m7_bands_clear``
-                                the west edge
-``make test-check-abstract``    the first M7 strip removed                  ``FAIL  m7_covered``
-``make test-check-abstract``    the strips' design rule width removed       ``FAIL  m7_rule_width``
-``make test-check-abstract``    the M2 obstruction removed                  ``FAIL  other_layers``
-``make test-compare-views``     the TT view read in place of the SS one     ``FAIL`` at five of the six ports
-``make test-lib-compare``       one ``cell_rise`` value of ``apb_pready``   that arc reported, exit status 1
-                                raised by 10 ps in the SS view
-``make test-lib-compare``       the SS view cut off inside a table          the file named, exit status 2
-``make test-bench-faults``      the ten faults listed under Planted faults  each named run fails with its line
-==============================  ==========================================  ======================================
+===================================  ============================================  ========================================
+Target                               Fault                                         Result
+===================================  ============================================  ========================================
+``make test-flow-checks``            one macro moved onto its neighbour            ``FAIL macros``, overlaps
+``make test-flow-checks``            one macro moved by 1 nm                       ``FAIL macros``, off the placement grid
+``make test-flow-checks``            one macro moved to the die's south edge       ``FAIL macros``, outside the core rows
+``make test-flow-checks``            the ``VDD`` pin of one macro disconnected     ``FAIL supplies``, unconnected
+``make test-equiv``                  two bits of ``apb_prdata`` swapped            difference found in under a minute
+``make test-check-floorplan``        one macro turned by 90 degrees                ``FAIL orientation``
+``make test-check-resets``           a clock gate's enable on the core             ``FAIL u_core_reset.released``
+                                     synchronizer's output
+``make test-check-resets``           the same enable on the first retiming flop    ``FAIL first stage``
+``make test-check-codes``            test code E5a 44 replaced by a random code    ``FAIL  E5a 44: sidelobes``
+``make test-code-phase``             the testbench's partial correlations taken    key 16000 reported at the right phase
+                                     one chip off                                  against 480 worked out
+``make test-check-abstract``         every M7 strip of the abstract widened to     ``FAIL  m7_bands_clear``
+                                     the west edge
+``make test-check-abstract``         the first M7 strip removed                    ``FAIL  m7_covered``
+``make test-check-abstract``         the strips' design rule width removed         ``FAIL  m7_rule_width``
+``make test-check-abstract``         the M2 obstruction removed                    ``FAIL  other_layers``
+``make test-compare-views``          the TT view read in place of the SS one       ``FAIL`` at five of the six ports
+``make test-lib-compare``            one ``cell_rise`` value of ``apb_pready``     that arc reported, exit status 1
+                                     raised by 10 ps in the SS view
+``make test-lib-compare``            the SS view cut off inside a table            the file named, exit status 2
+``make test-bench-faults``           the ten faults listed under Planted faults    each named run fails with its line
+``make eco-test-bench-faults``       the 1.0 RTL and six faulty copies of the      each named run of the patched testbench
+                                     ECO's RTL, ``done`` one edge late among them  fails with its line
+``make test-check-floorplan-wires``  one signal wire of the routed layout moved    ``FAIL  signal_wires``
+                                     to M8
+===================================  ============================================  ========================================
 
 A fault deep in the datapath can be harder to refute. With the two inputs of
 one AO21 gate in a lane swapped, the checker ended without an answer after
