@@ -243,3 +243,80 @@ check or a reading of a built view, then fixed at its cause and tried again
        the scan swap, the taps and the macros, and the integration notes give
        both, with the run that measured the insertion.
      - reading of the documents against ``signoff-7``
+
+Release 1.1: STATUS.done
+------------------------
+
+The change of release 1.1, ``STATUS.done`` taken as an ECO, was reviewed on its
+specification, its RTL patch and the plan, by working the edges around the last
+report beat, a start, an abort and both resets through the interface rules and
+the patched RTL. The four outcomes of the requests table held on the patched
+RTL. The review found seven faults (record "ECO 1: STATUS.done").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Item
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - E1
+     - The testbench patch was empty, so the ECO's testbench still expected
+       the 1.0 ``STATUS``. After a whole report, a read taken at n+1 returned
+       0x8 where the testbench expected 0x0, and ``tail``, ``refused`` and
+       ``apb_reset`` failed on the patched RTL. Nothing tested ``done``.
+     - fixed in the testbench
+     - ``eco/tb.patch`` gives the model ``done`` and checks it at every read,
+       after whole reports, aborts, refused starts and both resets, and at
+       each meeting with the last report beat.
+     - the twelve runs of the ECO's sign-off ``bench`` check, and ``make
+       eco-test-bench-faults``, where the 1.0 RTL and six faulty copies,
+       ``done`` one edge late among them, each fail their listed checks
+   * - E2
+     - The new outcomes were keyed to the edge at which a read reaches the
+       core, which the interface document did not tie to any port event. A
+       read whose setup phase is sampled two or three ``clk`` edges before the
+       last beat could return either 0x8 or 0x5 by the document.
+     - fixed
+     - The interface document states that the core takes a request at the
+       third ``clk`` edge after the ``pclk`` edge that issues it, with the
+       synchronizer's tolerance, and that a start or abort executes one edge
+       after the take.
+     - ``tail`` reads ``STATUS`` at n+23 and n+24 and checks that each read
+       was taken at its planned edge
+   * - E3
+     - "An APB reset leaves it as it is" failed for a start whose transfer was
+       in flight when ``presetn`` fell: the core took the start and cleared
+       ``done``, which the APB reset rules allow.
+     - fixed in the document
+     - The rule says that a start in flight that takes effect across an APB
+       reset clears ``done`` as any start does.
+     - ``apb_reset`` checks ``done`` after an APB reset with no start in
+       flight. The in-flight start is not tested.
+   * - E4
+     - "The last beat" could be read as the dwell's last input beat, 23 edges
+       before the report's last beat.
+     - fixed in the document
+     - The text names the report's last beat (rank 7) and the core reset as
+       the reference of "since".
+     - reading of the document
+   * - E5
+     - The meeting cases stood in a second table apart from "Requests that
+       meet", repeating rules given elsewhere.
+     - fixed in the document
+     - The four cases are rows of "Requests that meet".
+     - reading of the document
+   * - E6
+     - The RTL patch carried a comment that restated its code in full
+       sentences.
+     - fixed
+     - The comment is a label.
+     - reading of the patch
+   * - E7
+     - The README and the plan did not name release 1.1 or its patch.
+     - fixed in the documents
+     - The README has a section on release 1.1, and the plan's RTL freeze
+       section names the patch and its record.
+     - reading of the documents
