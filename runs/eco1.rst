@@ -178,3 +178,13 @@ Not checked
 
 The ECO's views were compared with the 1.0 views, not with flat timing.
 ``compare-views`` runs on 1.0 only.
+
+Some edges of ``done`` cannot be seen at the ports. A read during a core reset
+ends with an error, so its fall at the first edge in reset is seen only in the
+first read after the reset, and no read can be taken between a start's take and
+the rise of ``busy``. The testbench checks the value at the reads that can be
+taken (record "ECO 1 testbench: STATUS.done"), and the exact edges rest on the
+reading of the patch. ``report_done`` is the merge's own handshake, which can
+still pulse at the first edge in reset after ``pk_valid`` has fallen at the
+port. ``done`` stays low there because the core reset comes first in its
+``always_ff``, so that order must be kept.
