@@ -122,7 +122,7 @@ Before and after
 ----------------
 
 The 1.0 figures are those of run ``signoff-8``, the ECO's those of run
-``eco1-7`` with ``--only`` on every layout, logic and timing check.
+``signoff-9``, which repeated those of ``eco1-7`` to the last digit printed.
 
 =============================  =============  =============
 Figure                         1.0            ECO 1

@@ -13,3 +13,17 @@ e5acq,setup_slack_ns,0.095069
 e5acq,synth_cells,34672
 e5acq,timed_endpoints,38150
 e5acq,wire_length_um,331364
+e5acq_eco1,bench_beats_per_cycle,1
+e5acq_eco1,cell_area_um2,6313.88
+e5acq_eco1,core_area_um2,21528.3
+e5acq_eco1,die_area_um2,22833.8
+e5acq_eco1,excepted_endpoints,3456
+e5acq_eco1,exceptions,14
+e5acq_eco1,hold_slack_ns,0.011146
+e5acq_eco1,max_delays_ns,1
+e5acq_eco1,period_ns,1
+e5acq_eco1,power_mw,91.7583
+e5acq_eco1,setup_slack_ns,0.095024
+e5acq_eco1,synth_cells,34488
+e5acq_eco1,timed_endpoints,38154
+e5acq_eco1,wire_length_um,332422

@@ -215,3 +215,35 @@ ended ``SIGNOFF PASS`` with 30 checks passed under the release bars, ``lock``,
 check passed. The figures and the own checks' lines are those of ``signoff-7``
 to the last digit printed (``runs/signoff_8_excerpt.txt``). The record
 ``runs/release.rst`` gives the release.
+
+signoff-9
+---------
+
+The first sign-off of release 1.1. A new clone of commit ``1216d3c`` in the
+folder beside the specification's lock, with an empty build folder and an
+empty ``HOME``, ran ``make signoff THREADS=8 ECO_SIGNOFF_ARGS=--record``
+(45 minutes). It rebuilt release 1.0 from synthesis to GDS and its views, then
+ECO 1 from the patched copy's synthesis through the ECO stage to GDS and its
+views. Both configurations ended ``SIGNOFF PASS``:
+
+* ``e5acq``: 30 checks passed, ``record`` among them with all 16 figures of
+  ``signoff-7``, so release 1.0 is rebuilt as recorded.
+* ``e5acq_eco1``: 30 checks passed, ``frozen``, ``equiv``, ``rtl``,
+  ``gatesim``, ``mutants`` and ``goals`` among them, and its 14 figures were
+  recorded in ``runs/signoff.csv`` under its own name.
+
+Every own check passed on both databases. The lines stand in
+``runs/signoff_9_excerpt.txt``, and the ECO's figures against 1.0 in the record
+"ECO 1: STATUS.done".
+
+=============================  ============  ============
+Figure                         1.0           ECO 1
+=============================  ============  ============
+Setup slack, SS                +95.1 ps      +95.0 ps
+Hold slack, FF                 +11.1 ps      +11.1 ps
+Cell area                      6,308.0 um2   6,313.9 um2
+Power at the workload, TT      91.75 mW      91.76 mW
+Wire length                    331,364 um    332,422 um
+Mutants caught, all / control  29/30, 15/20  29/30, 15/20
+Coverage, lines and branches   100%          100%
+=============================  ============  ============
