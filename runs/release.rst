@@ -85,3 +85,48 @@ Commits after the release change documents and records only, and the way the
 layout picture is written: it no longer carries the date of its writing, so a
 rebuild leaves the committed picture as it is. In the release run the picture
 came out with the same pixels and a new date.
+
+Release 1.1
+===========
+
+Release 1.1 of ``e5acq`` is commit ``39e9086``. It is release 1.0 with ECO 1,
+which adds ``STATUS.done`` (Interface, "Registers") on the routed 1.0
+database. The 1.0 sources, constraints and flow are kept as released, the
+RTL and testbench changes are patches in ``eco/``, and the ECO's views for
+integration are under ``views/eco1`` (``doc/integration.rst``, "Release 1.1").
+The change, its cone and the ECO stage are in the record "ECO 1: STATUS.done".
+
+A new clone of ``39e9086`` with an empty build folder and an empty ``HOME``
+ran the README's commands in order (run ``signoff-10``, 2026-12-20).
+``bash .ci/run`` passed its 9 steps in 15 minutes, the ECO's lock, design,
+bench, mutants and coverage among them. ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` then rebuilt release 1.0 to GDS and its views, and
+ECO 1 on the 1.0 database to GDS and its views, in 47 minutes. The command
+ended::
+
+    SIGNOFF PASS e5acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS e5acq_eco1: 31 passed; not applicable: antenna, levels, faults
+
+with nothing open on either. The 1.0 configuration's ``record`` check found
+its 16 figures as recorded by ``signoff-7``, and the ECO's found its 16 as
+recorded by ``signoff-9``. Every own check passed on both databases.
+
+======================  ========================================  ==========================================
+Target                  Bound                                     ``signoff-10``
+======================  ========================================  ==========================================
+ECO cells moved         0                                         0
+ECO cells added         230                                       100
+ECO cells removed       46                                        23
+ECO nets routed again   494                                       230
+Frozen                  ports, pins, pin order, outline,          unchanged but the 23 swept gates and the
+                        placement, clock tree, M8, M9, V7, V8     new sink
+Setup, SS               the block's limits                        +95.0 ps (``func``), +217.1 ps (``shift``)
+Hold, FF                the block's limits                        +11.1 ps in both modes
+Outline                 die at most 22,840 um2                    22,834 um2, as 1.0
+Scan                    16 chains, all flushed                    8,629 scan flops, all flushed
+Mutants, coverage       26 of 30, 14 of 20, 90%                   29 of 30, 15 of 20, 100%
+======================  ========================================  ==========================================
+
+Every estimate and caveat of release 1.0 holds for 1.1 too. The ECO's views
+were compared with the 1.0 views and not with flat timing, and the cause of
+the moves of the ``cor_data`` input arcs in them was not traced.

@@ -68,3 +68,4 @@ eco1-5,4,eco,,1761,,89.8,,11.9,,,,eco1.rst
 eco1-6,4,eco,,1761,,89.8,,11.9,,,,eco1.rst
 eco1-7,4,eco,,1761,,95.0,0.0,11.1,,0,11983,eco1.rst
 signoff-9,4,sign-off,44782,1761,55.66,95.0,0.0,11.1,0,0,11983,signoff.rst
+signoff-10,4,sign-off,44782,1761,55.66,95.0,0.0,11.1,0,0,11983,release.rst

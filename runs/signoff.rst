@@ -247,3 +247,17 @@ Wire length                    331,364 um    332,422 um
 Mutants caught, all / control  29/30, 15/20  29/30, 15/20
 Coverage, lines and branches   100%          100%
 =============================  ============  ============
+
+signoff-10
+----------
+
+The release run of release 1.1. A new clone of commit ``39e9086`` in the folder
+beside the specification's lock, with an empty build folder and an empty
+``HOME``, ran ``bash .ci/run`` (9 steps passed, 15 minutes) and then
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` (47 minutes). Under the
+release bars the command ended ``SIGNOFF PASS`` on ``e5acq`` with 30 checks and
+on ``e5acq_eco1`` with 31, ``lock``, ``rebuilt``, ``goals`` and ``record``
+among them on both and ``frozen`` on the ECO, with nothing open. Every own
+check passed on both databases. The figures of both configurations are those
+of ``signoff-9`` to the last digit printed, and the clone's files were
+unchanged after the run (``runs/signoff_10_excerpt.txt``).
