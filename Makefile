@@ -11,7 +11,6 @@ KLAYOUT ?= klayout
 LAYOUT_CHECKS ?= slack,electrical,clocks
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_FILES := flow/common.tcl $(wildcard flow/$(BLOCK)/*.tcl)
 
 # A LANES value builds a variant from a copy of the package under build/.
 ifdef LANES
@@ -25,13 +24,28 @@ else
 SYN_RTL := $(RTL_FILES)
 endif
 
+# A GRADE value builds a speed grade of the block: release 1.1's patched copy
+# of the RTL (made by eco.mk), its own functional constraints and its own
+# settings folder, which falls back to the block's files.
+FLOW_SETTINGS := $(BLOCK)
+ifdef GRADE
+VARIANT := _$(GRADE)
+SDC := constraints/$(BLOCK)_$(GRADE)_func.sdc
+FLOW_SETTINGS := $(BLOCK)_$(GRADE)
+SYN_DIR := build/syn$(VARIANT)
+PNR_DIR := build/pnr$(VARIANT)
+SYN_RTL := $(addprefix build/eco1/src/,$(RTL_FILES))
+endif
+SIGNOFF_CONFIG := $(BLOCK)$(VARIANT)
+FLOW_FILES := flow/common.tcl $(wildcard flow/$(BLOCK)/*.tcl flow/$(FLOW_SETTINGS)/*.tcl)
+
 TECH := build/tech/asap7.tcl
 NETLIST := $(SYN_DIR)/$(BLOCK).v
 STAMPS := build/stamps$(VARIANT)
 
 export TECH_SETUP := $(abspath $(TECH))
 export FLOW_DIR := $(abspath flow)
-export BLOCK THREADS
+export BLOCK THREADS FLOW_SETTINGS
 export SDC := $(abspath $(SDC))
 export NETLIST := $(abspath $(NETLIST))
 export PNR_DIR := $(abspath $(PNR_DIR))
@@ -67,7 +81,7 @@ $(SYN_DIR)/acq_pkg.sv: rtl/acq_pkg.sv
 	grep -q 'LANES = $(LANES);' $@
 
 $(STAMPS)/synth.sha: $(TECH) FORCE
-	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(TECH) $(STAMPS)/tech.sha,$(LANES) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(SYN_RTL) $(SDC) tools/synth.tcl tools/tools.mk $(TECH) $(STAMPS)/tech.sha,$(LANES) $(THREADS))
 
 $(NETLIST): $(STAMPS)/synth.sha $(TECH) $(filter build/%,$(SYN_RTL))
 	@mkdir -p $(SYN_DIR)
@@ -202,10 +216,12 @@ handoff: views $(HANDOFF)/$(BLOCK).gds
 # The abstract and the Liberty views are committed under views/, and the
 # sign-off run compares them with the ones that it has just rebuilt.
 COMMITTED_VIEWS := $(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib)
+COMMITTED_VIEW_DIR := views$(if $(GRADE),/$(BLOCK)_$(GRADE))
 
 update-views: views
-	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
-	git status --short views
+	@mkdir -p $(COMMITTED_VIEW_DIR)
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEW_DIR)/
+	git status --short $(COMMITTED_VIEW_DIR)
 
 # layout checks of the sign-off command
 layout-signoff: $(GDS)
@@ -276,12 +292,12 @@ ci-flow: $(PNR_DIR)/1_floorplan.odb
 	CHECK_DEF=$(PNR_DIR)/2_1_global.def CHECK_STAGE=global $(check_floorplan)
 
 early: $(PNR_DIR)/2_place.odb
-	$(SIGNOFF) run signoff/$(BLOCK).toml --early $(PNR_DIR)/2_place.def
+	$(SIGNOFF) run signoff/$(SIGNOFF_CONFIG).toml --early $(PNR_DIR)/2_place.def
 
 SIGNOFF_JOBS := 4
 
 ci-early:
-	$(SIGNOFF) run signoff/$(BLOCK).toml --early $(PNR_DIR)/2_1_global.def -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(SIGNOFF_CONFIG).toml --early $(PNR_DIR)/2_1_global.def -j $(SIGNOFF_JOBS)
 
 # front end, with mutants from the first landing whose testbench passes and
 # coverage from the RTL freeze on
@@ -309,7 +325,7 @@ $(PNR_DIR)/$(BLOCK).png: $(PNR_DIR)/2_place.odb flow/picture.tcl
 
 # the README's picture of the finished layout, reduced to a small palette and
 # written without a date, so that a rebuild leaves the committed file as it is
-LAYOUT_PICTURE := runs/$(BLOCK)_layout.png
+LAYOUT_PICTURE := runs/$(BLOCK)$(VARIANT)_layout.png
 CONVERT ?= /usr/bin/convert
 
 $(LAYOUT_PICTURE): $(PNR_DIR)/6_finish.odb flow/picture.tcl
@@ -341,3 +357,4 @@ clean:
 include checks.mk
 include eco.mk
 include corr.mk
+include grade.mk

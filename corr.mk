@@ -1,7 +1,7 @@
 CORR_DIR := build/corr$(VARIANT)
 CORR_THREADS ?= 4
 RC_TABLE ?= flow/asap7_rc.tcl
-MARGINS ?= flow/$(BLOCK)/margins.tcl
+MARGINS ?= flow/$(FLOW_SETTINGS)/margins.tcl
 CORR_TESTS := $(CORR_DIR)/tests
 
 # every stage estimates with the table, so a new one redoes them

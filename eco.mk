@@ -11,15 +11,17 @@ ECO_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(o
 
 .PHONY: eco-sources eco-bench eco-xcheck eco-synth eco-cone eco-stage eco-finish eco-views eco-handoff eco-update-views eco-checks
 
-# patched copy of the RTL and the testbench
-$(STAMPS)/$(ECO)_src.sha: FORCE
+# patched copy of the RTL and the testbench, which the speed grades share
+build/stamps/$(ECO)_src.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES),)
 
-$(ECO_SRC)/applied: $(STAMPS)/$(ECO)_src.sha
+$(ECO_SRC)/applied: build/stamps/$(ECO)_src.sha
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
 	cp $< $@
+
+$(ECO_RTL): $(ECO_SRC)/applied ;
 
 eco-sources: $(ECO_SRC)/applied
 

@@ -1,5 +1,20 @@
 source $::env(TECH_SETUP)
-source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
+
+# A configuration's settings folder holds the files in which it differs from
+# the block's own folder, so a speed grade reuses the rest unchanged.
+if {![info exists ::env(FLOW_SETTINGS)]} {
+    set ::env(FLOW_SETTINGS) $::env(BLOCK)
+}
+
+proc settings_file {name} {
+    set own $::env(FLOW_DIR)/$::env(FLOW_SETTINGS)/$name
+    if {[file exists $own]} {
+        return $own
+    }
+    return $::env(FLOW_DIR)/$::env(BLOCK)/$name
+}
+
+source [settings_file setup.tcl]
 set_thread_count $::env(THREADS)
 
 proc um {value} {

@@ -1,5 +1,5 @@
 source $::env(TECH_SETUP)
-source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
+source $::env(FLOW_DIR)/$::env(FLOW_SETTINGS)/setup.tcl
 
 proc fail {message} {
     puts "FAIL  scan chains: $message"

@@ -56,7 +56,7 @@ if {[catch {
     source $::env(MARGINS)
     array set table [array get block]
     array unset block
-    source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
+    source $::env(FLOW_DIR)/$::env(FLOW_SETTINGS)/setup.tcl
 } message]} {
     result input 0 "margins: $message"
     finish

@@ -6,7 +6,7 @@ run_hook cts
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 detailed_placement
 
-source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
+source [settings_file clock.tcl]
 estimate_parasitics -placement
 set macro_offset [clock_report cts_tree]
 if {abs($macro_offset) > $block(macro_clock_offset)} {

@@ -20,7 +20,7 @@ proc extracted_report {name} {
 }
 
 extracted_report eco_before
-source $::env(FLOW_DIR)/$::env(BLOCK)/eco.tcl
+source [settings_file eco.tcl]
 if {$eco_edits > 0} {
     save_stage 5_eco
     read_extracted $::env(PNR_DIR)/eco_after.spef

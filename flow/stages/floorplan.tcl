@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/$::env(BLOCK)/scan.tcl
+source [settings_file scan.tcl]
 
 read_views
 read_corner $tech(corner,setup)
@@ -8,11 +8,11 @@ link_design $block(top)
 timing_setup
 run_hook floorplan
 
-source $::env(FLOW_DIR)/$::env(BLOCK)/floorplan.tcl
+source [settings_file floorplan.tcl]
 layer_setup
 scan_swap
-source $::env(FLOW_DIR)/$::env(BLOCK)/pins.tcl
-source $::env(FLOW_DIR)/$::env(BLOCK)/pdn.tcl
+source [settings_file pins.tcl]
+source [settings_file pdn.tcl]
 
 # supplies
 supply_check

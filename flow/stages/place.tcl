@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/$::env(BLOCK)/scan.tcl
+source [settings_file scan.tcl]
 load_stage 1_floorplan
 run_hook place
 
