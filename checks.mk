@@ -200,3 +200,13 @@ $(BENCH_FAULTS:%=build/tests/bench_%/result.txt): build/tests/bench_%/result.txt
 	        echo "$*: $$args caught"; grep -m 1 -E -- "$$pattern" $$log | sed 's/^.*Assertion failed in [^:]*: /    /'; \
 	    fi; \
 	done < tests/cases/bench_$*.expect > $@; cat $@; test $$failed -eq 0
+
+# worst setup paths by class at a stage, timed on the stage's own estimate, or
+# on the extraction for the finished layout
+.PHONY: path-classes-%
+
+path-classes-%:
+	@mkdir -p $(PNR_DIR)/reports
+	CLASS_STAGE=$* CLASS_OUT=$(PNR_DIR)/reports/classes_$*.txt $(if $(filter 6_finish,$*),CLASS_SPEF=$(abspath $(FINAL_SPEF))) \
+	    $(corr_run) scripts/path_classes.tcl > $(PNR_DIR)/logs/classes_$*.log 2>&1 || { tail -5 $(PNR_DIR)/logs/classes_$*.log; exit 1; }
+	sed -n '1,/^$$/d; 1,/^$$/p' $(PNR_DIR)/reports/classes_$*.txt

@@ -449,3 +449,292 @@ release 1.0, for a request of the chip software. The files under ``rtl/`` stay
 as frozen, so that the 1.0 database can still be rebuilt, and the change is the
 patch ``eco/rtl.patch``, which make applies to a copy (record "ECO 1:
 STATUS.done").
+
+Speed grade at 1.2 GHz
+----------------------
+
+The 1.2 GHz grade is the same block with ``clk`` at 833 ps in the ``func``
+mode, timed at SS (0.63 V, 100 C) with 5% on-chip variation, 30 ps setup and
+8 ps hold uncertainty. It is implemented afresh from synthesis with the RTL of
+release 1.1, inside the outline, pins and M7 reservation of release 1.0, and is
+judged by ``signoff/e5acq_1200.limits.toml``.
+
+The budgets are derived from the finished database of release 1.0, rebuilt as
+recorded. Recorded figures come from the release run ``signoff-10``, which
+signed off release 1.0 again beside 1.1. Figures marked (read) were read from
+the 1.0 final database and its extracted parasitics, timed as the finish stage
+times them, the slack of every class and port with
+``scripts/path_classes.tcl``. The timing at 833 ps uses a copy of the
+functional constraints whose only change is the ``clk`` period. Figures marked
+(estimate) are derived from these and were not measured on a layout of the
+grade.
+
+Constraints
+~~~~~~~~~~~
+
+The grade's functional constraints (``constraints/e5acq_1200_func.sdc``) are
+the block's with ``clk`` at 833 ps. The three ``set_max_delay`` bounds that
+equal one core period, on the APB request and acknowledge crossings and on the
+asynchronous resets, become 833 ps with it, because the request is taken and
+the reset synchronizers release on ``clk`` edges. Every other line is the
+block's, which ``make check-grade-sdc`` holds in CI. The shift mode keeps the
+block's constraints.
+
+Setup budget
+~~~~~~~~~~~~
+
+A register-to-register path must fit its clock-to-output delay, logic and
+wire, each 5% late, into the period less the uncertainty, the setup time and
+the clock. The clock costs the difference in arrival between the two registers
+and 5% on each end of the latency that they do not share. On the worst path of
+1.0, from ``first_block[3]`` to ``u_coh.sums[95]`` of lane 2, the launch clock
+arrives at 236.5 ps late and the capture clock at 202.6 ps early, and 7.8 ps
+of shared latency are credited back (read).
+
+==========================================  ========  ========
+Worst 1.0 path, ps (read)                   1000 ps   833 ps
+==========================================  ========  ========
+Period                                      1000.0    833.0
+Setup uncertainty                           -30.0     -30.0
+Setup time of the capture register          -24.2     -24.2
+Capture clock earlier than launch           -12.0     -12.0
+5% on the unshared latency                  -14.1     -14.1
+Left for clock-to-output, logic and wire    919.7     752.7
+The same without the 5% derate              875.9     716.9
+1.0 path, clock-to-output, logic and wire   829.9     829.9
+Slack                                       +89.8     -77.2
+==========================================  ========  ========
+
+Release 1.0 has +95.1 ps in ``signoff-10``, so its netlist gives -71.9 ps at
+833 ps in the sign-off command's timing (estimate). The sign-off command
+extracts its own parasitics and reads 5.3 ps more than the flow's extraction,
+which gives -77.2 ps with 589 failing endpoints of 18,872 and a total of
+-19,735.5 ps (read). The worst path must lose 77 ps, 9.3% of its derated delay.
+
+Path classes
+~~~~~~~~~~~~
+
+``scripts/path_classes.tcl`` puts every ``clk`` endpoint at SS into exactly
+one class by its worst setup path, trying the rules in the order of the table,
+so a port or memory path never counts to the unit of its register. It stops
+with an error line when a file cannot be read, when a routed stage is given no
+parasitics or when a class stays empty. Without ``CLASS_SPEF`` it times a
+stage on the stage's own estimate. Slack is the worst of the class in ps, and
+failing endpoints are counted at 833 ps (read).
+
+========  ============================================  =========  ========  ========  =======
+Class     Rule                                          Endpoints  1000 ps   833 ps    Failing
+========  ============================================  =========  ========  ========  =======
+ports     from an input or to an output port            462        +98.8     -68.2     97
+ram_read  from a register file's read clock             1,280      +665.1    +498.1    0
+stream    to a macro pin or a lane's input or slice     2,656      +537.2    +370.2    0
+          register
+acq_diff  to ``u_diff_path`` (``acq_diff``)             4,428      +93.1     -73.9     353
+acq_coh   to ``u_coh`` (``acq_coh``)                    2,184      +89.8     -77.2     57
+peak      to ``u_peak`` or ``u_merge``                  4,354      +125.0    -42.0     82
+rest      every other endpoint                          3,508      +234.4    +67.4     0
+========  ============================================  =========  ========  ========  =======
+
+The worst path of each class splits as below, in ps (read). Uncertainty is
+30 ps in every row. The port path starts at the clock of the reference
+register, to which the port adds 550 ps, and its input buffer is counted with
+the cells.
+
+========  ======  =========  ======  =====  =======  =====  =====  ======
+Class     Launch  Clock to   Cells   Wire   Capture  CRPR   Setup  Slack
+          clock   output                    clock                  at 833
+========  ======  =========  ======  =====  =======  =====  =====  ======
+acq_coh   236.5   69.1       754.2   6.6    202.6    7.8    24.2   -77.2
+acq_diff  239.0   87.7       734.3   2.3    200.0    13.5   27.1   -73.9
+peak      237.1   76.8       730.0   2.0    205.1    20.0   24.2   -42.0
+ports     239.1   0.0        256.3   7.6    201.9    0.0    18.6   -68.2
+rest      239.4   127.1      562.2   3.5    203.0    13.8   20.2   +67.4
+stream    239.8   87.9       266.8   10.9   208.8    13.8   50.0   +370.2
+ram_read  243.1   239.8      0.0     6.8    200.9    7.8    24.0   +498.1
+========  ======  =========  ======  =====  =======  =====  =====  ======
+
+The three failing classes of the core are ripple carries. The coherent sum
+runs through 14 ``FAx1`` after the first-block tag, whose buffer drives 39
+pins, and a hold buffer adds 28.2 ps before its register. The differential
+class fails on the 8 x 8 products and the peak class on the 17-bit metric sum
+from ``u_diff_path.diff[32]``. Wire is at most 7 ps of any of them, so they are
+closed in the logic, by these means in this order:
+
+* synthesis against the 833 ps clock, which builds every path 5% longer than
+  layout times it and therefore builds these adders faster,
+* SLVT by repair on the failing cones only (section "Threshold voltage"),
+* the stage margins below, so that no stage hands a failing endpoint on,
+* the hold target below, which keeps hold buffers off short setup paths.
+
+A register file read takes 239.8 ps from ``rclk`` (218 ps in the typical view,
+with the 10% derate) and is registered at once, so ``ram_read``, ``stream`` and
+``rest`` keep at least 67 ps at 833 ps and need no means of their own.
+
+Port paths
+~~~~~~~~~~
+
+The port budgets count from the mean clock arrival (Timing constraints, "Port
+budgets"). Inside the block a ``cor_*`` path has 833 - 400 - 30 = 403 ps and a
+``pk_*`` path 833 - 550 - 30 = 253 ps. The delay used is the budget less the
+slack and is the same at both periods (read).
+
+==========================  ========  ======  =====  ======  =======  ======================================
+Ports                       External  Budget  Used   Slack   Failing  Worst path
+==========================  ========  ======  =====  ======  =======  ======================================
+``cor_data``                400       403     346.7  +56.3   0        to ``input_slot[51]`` of lane 3
+``cor_valid``               400       403     423.5  -20.5   6        to ``u_sign_seq.state[0]``
+``cor_ready``               400       403     372.7  +30.3   0        from ``u_core_reset.rst_out_n``
+``pk_ready``                550       253     321.2  -68.2   68       to ``u_merge.report_data[5]``
+``pk_valid``, ``pk_data``   550       253     272.6  -19.6   24       from ``u_core_reset.rst_out_n``
+==========================  ========  ======  =====  ======  =======  ======================================
+
+``pk_ready`` is the hardest path of the grade. It enters the pop decode of the
+merge, whose last OR gate drives 66 pins, and at 1.0 its first four gates are
+already SLVT. Synthesis against 833 ps must build the decode with ``pk_ready``
+late in it, and repair must split the fanout. The ``pk_data`` outputs are gated
+by the core reset through two inverters and a NOR gate, and the port buffer of
+``pk_data[37]`` is an ``HB1xp67`` delay cell of 71.2 ps (read). The budgets stay
+as specified and the RTL stays as released. A path class that three different
+attempts leave short of 833 ps is listed as a miss with its best figure and
+cause, together with the RTL change that would close it.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis and repair may use LVT and SLVT (``tech(vt_used)`` in
+``flow/tech.tcl``), LVT first. SLVT goes only to cells on failing paths, and
+``make check-vt`` holds its share of the standard cells to 35%. Release 1.0 has
+432 SLVT cells of 44,705, 1.0% (``signoff-10``).
+
+The share is predicted from the cells on paths within a given slack at 833 ps
+(read). If every cell within 50 ps turned SLVT, together with the other 111
+SLVT cells of 1.0, the share would be 10,087 cells, 22.6%. A trial on the 1.0
+database, in memory only, turned the 5,180 LVT cells of the failing cones to
+SLVT and left the clock gates and delay cells as they were.
+
+=================================  ======  ======  ========  =======  ===========
+Case (read)                        Cells   Share   WNS, ps   Failing  Hold FF, ps
+=================================  ======  ======  ========  =======  ===========
+1.0 as built, SLVT cells           432     1.0%    -77.2     589      +11.9
+cells on paths below 0 ps          5,500   12.3%
+cells on paths below 20 ps         7,355   16.5%
+cells on paths below 50 ps         9,976   22.3%
+trial, failing cones in SLVT       5,612   12.6%   -30.2     29       +4.7
+=================================  ======  ======  ========  =======  ===========
+
+SLVT alone closes the core classes, and 28 of the 29 endpoints left are port
+paths. The trial takes 7.2 ps of hold at FF, so hold is repaired after the
+last setup repair, as the ECO stage does.
+
+The kit's SS Liberty files give no ``cell_leakage_power`` for these cells, so
+the table gives the mean of their state-dependent leakage, 6.3 to 6.4 times
+higher in SLVT. At TT, in the sign-off power run, an SLVT cell leaked 13.9 nW
+and an LVT cell 1.04 nW (read). The 5,180 cells of the trial add 0.07 mW at TT
+and 0.1 to 0.6 mW at SS (estimate).
+
+=============  =======  ========
+Cell at SS     LVT, nW  SLVT, nW
+=============  =======  ========
+``INVx1``      4.8      30.7
+``NAND2xp5``   4.1      26.4
+``FAx1``       19.6     124.9
+``DFFHQNx1``   21.5     137.4
+=============  =======  ========
+
+Hold target
+~~~~~~~~~~~
+
+Hold is checked at FF on one clock edge, so it does not depend on the period.
+Release 1.0 repaired it to 10 ps in the ECO stage (``block(eco_hold_margin)``)
+and reads +11.9 ps (read), where the sign-off command reads +11.1 ps
+(``signoff-10``). The 1.0 final holds 6,360 hold buffers (3,834 after the clock
+tree stage, 1,265 more from routing, 1,261 from the ECO), and 43 delay cells
+lie on paths that fail at 833 ps (read).
+
+The 8 ps hold uncertainty is already inside every slack, so it is not added
+again. A chip top that times the block flat reads up to 6 ps less hold than
+the block alone, so the block must leave at least 6 ps at sign-off. The flow's
+extraction reads 0.6 ps more hold than the sign-off command (flow manual,
+"Block settings"), so the flow must repair to at least 6.6 ps. The grade
+repairs hold to 7 ps in the clock tree stage and in the ECO stage, and keeps
+the routing stage's 5 ps, which the ECO stage raises again. The 3 ps less than
+1.0 saves hold buffers, which at 833 ps cost setup where they sit on a failing
+path.
+
+Stage margins
+~~~~~~~~~~~~~
+
+The setup margins are the slack that endpoints lose between stages, in ps.
+The losses come from 5% on about 200 ps of clock latency at both ends of a path
+and the port buffers, from the detours of the lane buses under the M7 bands and
+from the global route estimate. None of them scales with the period, and the
+outline, macros, bands and tree limits stay, so the 1.0 margins carry over as
+the grade's first values.
+
+======  =======  ====================  =========
+Margin  1.0, ps  Largest loss at 1.0   Grade, ps
+======  =======  ====================  =========
+place   85       64.4                  85
+cts     40       29.1                  40
+route   10       3.1                   10
+======  =======  ====================  =========
+
+The losses are those of ``signoff-8``. They come from one netlist, so ``make
+check-margins`` measures them again on the grade's first runs, and each margin
+is then set at least 20% above its largest loss. A tree with 10 ps less
+insertion delay lowers the placement loss by about 1 ps (estimate).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The sign-off power run on the 1.0 database gave 91.75 mW at TT (read, as
+recorded in ``signoff-10``), with 1.5 mW added for each macro. At 1.2 GHz the
+workload does the same work per cycle, so dynamic power scales with the
+frequency, leakage stays and each macro counts 1.8 mW.
+
+===================================  ==============  ==================
+Group, mW                            1.0 GHz (read)  1.2 GHz (estimate)
+===================================  ==============  ==================
+Standard cells, dynamic              13.45           16.14
+Standard cells, leakage              0.05            0.05
+Register files, Liberty dynamic      45.68           54.81
+Register files, Liberty leakage      2.58            2.58
+Register files, stated (20 macros)   30.00           36.00
+Total                                91.75           109.58
+===================================  ==============  ==================
+
+The static drop was 1.463% at 91.75 mW (read), worst at ``u_cur0`` of lane 2.
+Scaled with the supply current it is 1.75% at 109.58 mW (estimate), 0.25%
+under the 2% limit.
+
+Floorplan
+~~~~~~~~~
+
+The grade keeps the outline, pins and M7 bands of 1.0, so that its abstract
+equals that of 1.0. The floorplan stage derives the core from the netlist, so
+the grade fixes the 1.0 die of 178.794 x 127.71 um instead, and its starting
+utilization is read, not targeted.
+
+===============  ======================  ==================================================
+Item             Grade                   Reason
+===============  ======================  ==================================================
+Outline, pins    as 1.0                  the abstract must equal that of 1.0
+M7 bands         as 1.0                  the same, 938 of 2,794 M7 tracks reserved
+Macros           may move                both memory classes keep 370 ps at 833 ps (read),
+                                         so no move is planned
+Density          may change, 0.60 first  wire is at most 11 ps of any worst path (read)
+Clock tree       may change              5% on the unshared latency costs 14.1 ps on the
+                                         worst path. The 20 ps and 30 ps skew limits stay.
+Vt               more SLVT               section "Threshold voltage"
+===============  ======================  ==================================================
+
+The block's floorplan script sizes the core from the netlist's area, so the
+grade's settings folder (``flow/e5acq_1200``) has a floorplan script of its own
+that builds the 1.0 core of 174.474 x 123.39 um and places the macros, taps,
+bands and pins by the block's rules. Its other scripts are the block's. The
+abstract written from the grade's layout is compared with the committed 1.0
+abstract byte for byte (``make grade-checks``).
+
+The 1.0 tree has a mean insertion delay of 220.8 ps at SS and 131.9 ps at FF,
+with a skew of 16.2 ps and 11.7 ps (read). ``make check-clock``, which times
+with OpenROAD, records 16.1 ps and 11.8 ps on the same layout (``signoff-8``).
