@@ -337,19 +337,23 @@ layout-picture: $(LAYOUT_PICTURE)
 
 # sign-off: the flow to GDS and the views, the sign-off command, then the
 # project's own checks, which run even when the command fails; then the same
-# for the ECO on the 1.0 database
+# for the ECO on the 1.0 database and for the 1.2 GHz grade
 sign_off_checks := check-floorplan own-checks check-abstract compare-views check-rc check-margins xcheck
 
-# the ECO's run takes the same arguments unless told otherwise, so that its
-# figures can be recorded while 1.0 is held to its record
+# the ECO's and the grade's runs take the same arguments unless told
+# otherwise, so that their figures can be recorded while 1.0 is held to its
+# record
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff: handoff $(LAYOUT_PICTURE) eco-handoff
+signoff: handoff $(LAYOUT_PICTURE) eco-handoff grade-handoff
 	status=0; \
 	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(sign_off_checks) || status=1; \
 	$(SIGNOFF) run signoff/$(BLOCK)_$(ECO).toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(SIGNOFF) run signoff/$(BLOCK)_$(GRADE_NAME).toml -j $(THREADS) $(GRADE_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
 clean:
