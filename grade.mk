@@ -4,7 +4,7 @@ GRADE_NAME := 1200
 GRADE_SDC := constraints/$(BLOCK)_$(GRADE_NAME)_func.sdc
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE_NAME)
 
-.PHONY: grade-handoff grade-checks grade-compare-abstract check-grade-sdc test-check-grade-sdc ci-grade-front ci-grade-flow ci-grade-early
+.PHONY: test-check-floorplan-core grade-handoff grade-checks grade-compare-abstract check-grade-sdc test-check-grade-sdc ci-grade-front ci-grade-flow ci-grade-early
 
 grade-handoff: eco-sources
 	$(GRADE_MAKE) handoff layout-picture
@@ -40,3 +40,12 @@ ci-grade-front: eco-sources
 
 ci-grade-flow: eco-sources
 	$(GRADE_MAKE) ci-flow ci-early
+
+# the grade's floorplan check on a core one row short must fail
+test-check-floorplan-core: $(PNR_DIR)/2_1_global.def
+	@mkdir -p build/tests
+	sed -f tests/cases/core_row_missing.sed $(PNR_DIR)/2_1_global.def > build/tests/core_row_missing.def
+	! cmp -s $(PNR_DIR)/2_1_global.def build/tests/core_row_missing.def
+	! CHECK_DEF=$(abspath build/tests/core_row_missing.def) CHECK_STAGE=global FLOW_SETTINGS=$(BLOCK)_$(GRADE_NAME) \
+	    $(check_floorplan) > build/tests/core_row_missing.log 2>&1
+	grep '^FAIL  core' build/tests/core_row_missing.log

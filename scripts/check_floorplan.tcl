@@ -81,16 +81,26 @@ foreach inst [$db_block getInsts] {
     }
 }
 
+# A speed grade keeps the block's core, so its utilization follows from its
+# netlist and only the core itself is held.
 check utilization {
     set value [expr {100.0 * ($cell_area + $macro_area) / [area $core]}]
-    if {$stage eq "global"} {
+    if {[info exists block(core_width)]} {
+        set width [expr {double([$core xMax] - [$core xMin]) / $dbu}]
+        set height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
+        result core [expr {abs($width - $block(core_width)) < 0.0005 && abs($height - $block(core_height)) < 0.0005}] \
+            [format "%.3f x %.3f um, fixed at %.3f x %.3f" $width $height $block(core_width) $block(core_height)]
+        result utilization 1 [format "%.2f%% of the fixed core" $value]
+    } elseif {$stage eq "global"} {
         result utilization [expr {abs($value - $target_utilization) <= $utilization_tolerance}] \
             [format "%.2f%% of the core, target %.1f +/- %.1f" $value $target_utilization $utilization_tolerance]
     } else {
         result utilization 1 [format "%.2f%% of the core after repair (the target holds at global placement)" $value]
     }
-    result flow_target [expr {abs(100.0 * $block(utilization) - $target_utilization) < 1e-6}] \
-        "flow setting $block(utilization)"
+    if {![info exists block(core_width)]} {
+        result flow_target [expr {abs(100.0 * $block(utilization) - $target_utilization) < 1e-6}] \
+            "flow setting $block(utilization)"
+    }
 }
 
 check aspect {
