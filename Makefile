@@ -207,6 +207,11 @@ $(HANDOFF)/$(BLOCK)_%.sdc: constraints/$(BLOCK)_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# a grade hands off its own functional constraints
+$(HANDOFF)/$(BLOCK)_func.sdc: $(SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
 views: $(HANDOFF)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(BLOCK)_$(corner).lib) \
     $(HANDOFF)/$(BLOCK)_func.sdc $(HANDOFF)/$(BLOCK)_shift.sdc
 

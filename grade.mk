@@ -17,8 +17,9 @@ grade-checks:
 	$(MAKE) --no-print-directory eco-xcheck || status=1; \
 	exit $$status
 
-grade-compare-abstract: $(HANDOFF)/$(BLOCK).lef
+grade-compare-abstract: $(HANDOFF)/$(BLOCK).lef $(HANDOFF)/$(BLOCK)_func.sdc
 	cmp $(HANDOFF)/$(BLOCK).lef views/$(BLOCK).lef && echo "abstract: equal to the 1.0 abstract"
+	cmp $(HANDOFF)/$(BLOCK)_func.sdc $(GRADE_SDC) && echo "constraints: the grade's own"
 
 # the grade's functional constraints differ from the block's only in the period
 check-grade-sdc:

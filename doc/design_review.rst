@@ -320,3 +320,86 @@ RTL. The review found seven faults (record "ECO 1: STATUS.done").
      - The README has a section on release 1.1, and the plan's RTL freeze
        section names the patch and its record.
      - reading of the documents
+
+Release 1.2: the 1.2 GHz grade
+------------------------------
+
+The grade's plan (plan, "Speed grade at 1.2 GHz"), its constraints and its
+settings folder were reviewed before the first run of the grade, by working the
+budgets through the 1.0 database timed with the grade's constraints, by
+building the grade's floorplan from the 1.0 netlist and two altered copies of
+it, and by replaying the hand-off rules of the Makefile. The setup budget, the
+class figures, the port budgets, the leakage figures, the stage margins, the
+outline, pins and macro locations, the synchronizers and the cycle counts held.
+The review found seven faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Item
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - G1
+     - The hand-off rule copied ``constraints/e5acq_func.sdc`` for every
+       configuration, so the grade would hand the top ``clk`` at 1000 ps and
+       the crossing bounds at 1000 ps (``make -n`` printed the copy).
+     - high, fixed
+     - A configuration hands off the functional constraints it was built
+       with.
+     - ``make grade-checks`` compares the handed-off file with
+       ``constraints/e5acq_1200_func.sdc``
+   * - G2
+     - The plan put the drop at 1.75% and called it 0.25% under the limit,
+       but the top had been left 0.54% at the block's pins by 1.0. The same
+       top with the grade reads about 2.3% to 2.4%.
+     - high, fixed in the documents
+     - The plan states that the top's share shrinks to 2% less the grade's
+       measured drop, and the integration notes give the figures and ask for
+       the top's grid to be checked again. The grid cannot change without
+       changing the abstract.
+     - the ``ir`` check of the grade's sign-off run and the integration notes
+   * - G3
+     - The plan let the clock tree change, but the top balances its clock to
+       the block's insertion (220.8 ps at SS, 131.9 ps at FF), so a change
+       comes out of the external port budgets.
+     - medium, fixed
+     - The tree keeps the 1.0 settings and skew limits, and the integration
+       notes give the grade's insertion beside 1.0's and tell the top to
+       balance to the grade's views.
+     - ``make GRADE=1200 check-clock`` in ``make grade-checks`` and the
+       integration notes
+   * - G4
+     - The 833 ps reading kept the crossing bounds at 1000 ps, and the class
+       script read only the ``clk`` group. With the grade's constraints the
+       APB request crossing has +79.0 ps (``u_apb_if.address[2]`` to
+       ``u_regs.read_data[15]``), below the placement margin, on 866
+       endpoints that no class counted.
+     - medium, fixed
+     - The class script adds a ``crossing`` class for the bounded and
+       recovery groups, and the plan gives its figure.
+     - ``make path-classes-STAGE`` on every grade run
+   * - G5
+     - The hold target used a 0.6 ps difference between the flow and
+       sign-off, where the 1.0 figures give 11.9 - 11.1 = 0.8 ps, and a 6 ps
+       loss at a flat top that no document of the project gives.
+     - low, fixed
+     - The plan derives the target from 0.8 ps, giving 6.8 ps, and states
+       that the 6 ps for a flat top was not measured on this block. The 7 ps
+       setting stands.
+     - the hold figure of the grade's sign-off run
+   * - G6
+     - The split of the worst port path did not add up: 239.1 + 550 + 256.3 +
+       7.6 ps leaves out the 1.5 ps at the ``pk_ready`` pin.
+     - low, fixed
+     - The port pin is counted with the wire.
+     - the plan's table
+   * - G7
+     - The power table kept the leakage at 0.05 mW, although the plan's own
+       SLVT trial adds 0.07 mW at TT.
+     - low, fixed
+     - The estimate includes it, and notes that the netlist built for 833 ps
+       can use more dynamic power than the scaling gives.
+     - the ``power`` check of the grade's sign-off run

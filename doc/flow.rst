@@ -40,6 +40,36 @@ functional constraints), ``NETLIST`` and ``PNR_DIR`` (``build/pnr``). A
 ``build/syn_lanesN`` and ``build/pnr_lanesN`` with stamps of its own, as the
 record "Choice of LANES" did for 3 and 4.
 
+Configurations
+--------------
+
+A configuration other than the block's own takes its settings from a folder
+named by ``FLOW_SETTINGS``. ``settings_file`` in ``flow/common.tcl`` returns a
+file from that folder where it holds one and the block's file otherwise, so a
+configuration carries only the files in which it differs. Its ``setup.tcl``
+sources the block's and then changes single settings. The checks source the
+configuration's ``setup.tcl`` in the same way. Without ``FLOW_SETTINGS`` every
+file is the block's, and release 1.0 and ECO 1 rebuild to the same netlists,
+DEFs and views as before the library took the folder in.
+
+``GRADE=1200`` on the command line builds the 1.2 GHz speed grade (plan, "Speed
+grade at 1.2 GHz"). It synthesizes the patched copy of release 1.1 under
+``build/eco1/src`` with ``constraints/e5acq_1200_func.sdc``, takes its settings
+from ``flow/e5acq_1200`` and keeps its netlist, database, checks, views and
+stamps in ``build/syn_1200``, ``build/pnr_1200``, ``build/checks_1200``,
+``build/handoff_1200`` and ``build/stamps_1200``. The targets are the block's
+(``make GRADE=1200 handoff``), and ``grade.mk`` adds those of the grade alone.
+
+======================================  ===============================================
+File in ``flow/e5acq_1200``             Difference from the block
+======================================  ===============================================
+``setup.tcl``                           the fixed core, hold repaired to 7 ps in the
+                                        clock tree and ECO stages
+``margins.tcl``                         the grade's stage margins
+``floorplan.tcl``                       builds the fixed 1.0 core of 174.474 x 123.39 um
+                                        in place of sizing the core from the netlist
+======================================  ===============================================
+
 Stages
 ------
 

@@ -533,12 +533,21 @@ acq_diff  to ``u_diff_path`` (``acq_diff``)             4,428      +93.1     -73
 acq_coh   to ``u_coh`` (``acq_coh``)                    2,184      +89.8     -77.2     57
 peak      to ``u_peak`` or ``u_merge``                  4,354      +125.0    -42.0     82
 rest      every other endpoint                          3,508      +234.4    +67.4     0
+crossing  under a ``set_max_delay`` bound, or a reset   866                  +79.0     0
+          recovery check
 ========  ============================================  =========  ========  ========  =======
+
+The ``crossing`` row is timed with the grade's constraints, whose bounds are
+833 ps. Its worst path runs from the held APB address ``u_apb_if.address[2]``
+through the register decode to ``u_regs.read_data[15]`` and takes 727.7 ps of
+the 806.7 ps that the bound leaves after the setup time. It had +246 ps under
+the 1.0 bound, and at +79 ps it lies inside the placement margin, so the
+placement repair already works on it.
 
 The worst path of each class splits as below, in ps (read). Uncertainty is
 30 ps in every row. The port path starts at the clock of the reference
-register, to which the port adds 550 ps, and its input buffer is counted with
-the cells.
+register, to which the port adds 550 ps, its input buffer is counted with the
+cells and the 1.5 ps of the port pin with the wire.
 
 ========  ======  =========  ======  =====  =======  =====  =====  ======
 Class     Launch  Clock to   Cells   Wire   Capture  CRPR   Setup  Slack
@@ -547,7 +556,7 @@ Class     Launch  Clock to   Cells   Wire   Capture  CRPR   Setup  Slack
 acq_coh   236.5   69.1       754.2   6.6    202.6    7.8    24.2   -77.2
 acq_diff  239.0   87.7       734.3   2.3    200.0    13.5   27.1   -73.9
 peak      237.1   76.8       730.0   2.0    205.1    20.0   24.2   -42.0
-ports     239.1   0.0        256.3   7.6    201.9    0.0    18.6   -68.2
+ports     239.1   0.0        256.3   9.1    201.9    0.0    18.6   -68.2
 rest      239.4   127.1      562.2   3.5    203.0    13.8   20.2   +67.4
 stream    239.8   87.9       266.8   10.9   208.8    13.8   50.0   +370.2
 ram_read  243.1   239.8      0.0     6.8    200.9    7.8    24.0   +498.1
@@ -652,11 +661,13 @@ tree stage, 1,265 more from routing, 1,261 from the ECO), and 43 delay cells
 lie on paths that fail at 833 ps (read).
 
 The 8 ps hold uncertainty is already inside every slack, so it is not added
-again. A chip top that times the block flat reads up to 6 ps less hold than
-the block alone, so the block must leave at least 6 ps at sign-off. The flow's
-extraction reads 0.6 ps more hold than the sign-off command (flow manual,
-"Block settings"), so the flow must repair to at least 6.6 ps. The grade
-repairs hold to 7 ps in the clock tree stage and in the ECO stage, and keeps
+again. On the 1.0 final the flow's extraction reads +11.9 ps and the sign-off
+command +11.1 ps, so the flow must repair 0.8 ps above what sign-off is to
+show. The block leaves 6 ps of hold at sign-off for a chip top that times it
+flat, where cell and wire loads at the boundary differ from the views. That
+figure is the loss seen on this kit in flat timing of other blocks, and it has
+not been measured on this one. The flow must therefore repair to 6.8 ps, and
+the grade repairs hold to 7 ps in the clock tree stage and in the ECO stage, and keeps
 the routing stage's 5 ps, which the ECO stage raises again. The 3 ps less than
 1.0 saves hold buffers, which at 833 ps cost setup where they sit on a failing
 path.
@@ -696,16 +707,25 @@ frequency, leakage stays and each macro counts 1.8 mW.
 Group, mW                            1.0 GHz (read)  1.2 GHz (estimate)
 ===================================  ==============  ==================
 Standard cells, dynamic              13.45           16.14
-Standard cells, leakage              0.05            0.05
+Standard cells, leakage              0.05            0.12
 Register files, Liberty dynamic      45.68           54.81
 Register files, Liberty leakage      2.58            2.58
 Register files, stated (20 macros)   30.00           36.00
-Total                                91.75           109.58
+Total                                91.75           109.65
 ===================================  ==============  ==================
 
-The static drop was 1.463% at 91.75 mW (read), worst at ``u_cur0`` of lane 2.
-Scaled with the supply current it is 1.75% at 109.58 mW (estimate), 0.25%
-under the 2% limit.
+The leakage at 1.2 GHz includes the 0.07 mW at TT of the SLVT trial. The
+netlist synthesized for 833 ps has faster and larger adders, so the dynamic
+power of the standard cells can exceed the scaled figure. The static drop was
+1.463% at 91.75 mW (read), worst at ``u_cur0`` of lane 2. Scaled with the
+supply current it is 1.75% at 109.65 mW (estimate), 0.25% under the 2% limit.
+
+The limit is shared with the chip top, whose own drop adds to the block's.
+The grade keeps the 1.0 grid, because its straps are part of the abstract, so
+the top's share at the block's pins falls from the 0.54% that 1.0 left to
+2% less the grade's measured drop, and its own drop rises with the block's
+current. The integration notes give the measured figures, and the top's grid
+must be checked again against them.
 
 Floorplan
 ~~~~~~~~~
@@ -723,8 +743,9 @@ M7 bands         as 1.0                  the same, 938 of 2,794 M7 tracks reserv
 Macros           may move                both memory classes keep 370 ps at 833 ps (read),
                                          so no move is planned
 Density          may change, 0.60 first  wire is at most 11 ps of any worst path (read)
-Clock tree       may change              5% on the unshared latency costs 14.1 ps on the
-                                         worst path. The 20 ps and 30 ps skew limits stay.
+Clock tree       1.0 settings            the top balances its clock to the block's insertion
+                                         delay, so the tree keeps the 1.0 settings and the
+                                         20 ps and 30 ps skew limits
 Vt               more SLVT               section "Threshold voltage"
 ===============  ======================  ==================================================
 
@@ -738,3 +759,8 @@ abstract byte for byte (``make grade-checks``).
 The 1.0 tree has a mean insertion delay of 220.8 ps at SS and 131.9 ps at FF,
 with a skew of 16.2 ps and 11.7 ps (read). ``make check-clock``, which times
 with OpenROAD, records 16.1 ps and 11.8 ps on the same layout (``signoff-8``).
+A change of the grade's mean insertion shifts the block's port registers
+against the top's by the same amount, which comes out of the 400 ps and 550 ps
+external budgets. The integration notes give the grade's insertion at SS and FF
+beside 1.0's, and a top that takes the grade must balance its clock to the
+grade's timing views, not to 1.0's.

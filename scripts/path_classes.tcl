@@ -82,6 +82,20 @@ if {[llength $paths] >= $limit} {
     stop "more than $limit clk endpoints, the list is cut short"
 }
 
+# the bounded crossings and the reset recovery checks time in groups of their own
+set crossing_paths {}
+foreach group {{path delay} asynchronous} {
+    set found [find_timing_paths -path_delay max -path_group [list $group] {*}$scene_option \
+        -group_path_count $limit -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $found] == 0} {
+        stop "no setup path in the group $group"
+    }
+    lappend crossing_paths {*}$found
+}
+set crossing_paths [lsort -command {apply {{a b} {
+    expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
+}}} $crossing_paths]
+
 proc cell_of {pin} {
     return [get_cells -of_objects $pin]
 }
@@ -117,23 +131,24 @@ proc path_class {path} {
     return rest
 }
 
-set classes {acq_diff acq_coh peak stream ram_read ports rest}
+set classes {acq_diff acq_coh peak stream ram_read ports rest crossing}
 foreach class $classes {
     set count($class) 0
     set failing($class) 0
     set worst($class) ""
 }
 set seen [dict create]
-foreach path $paths {
+foreach path [concat $paths $crossing_paths] {
     set end [get_full_name [get_property $path endpoint]]
     if {$end eq ""} {
         stop "a clk path without an endpoint name"
     }
-    if {[dict exists $seen $end]} {
+    set class [expr {$path in $crossing_paths ? "crossing" : [path_class $path]}]
+    set key [expr {$class eq "crossing" ? "crossing $end" : $end}]
+    if {[dict exists $seen $key]} {
         stop "$end is counted twice"
     }
-    dict set seen $end 1
-    set class [path_class $path]
+    dict set seen $key 1
     incr count($class)
     if {[get_property $path slack] < 0} {
         incr failing($class)
