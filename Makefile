@@ -35,6 +35,7 @@ FLOW_SETTINGS := $(BLOCK)_$(GRADE)
 SYN_DIR := build/syn$(VARIANT)
 PNR_DIR := build/pnr$(VARIANT)
 SYN_RTL := $(addprefix build/eco1/src/,$(RTL_FILES))
+FLOORPLAN_INPUTS := views/$(BLOCK).lef
 endif
 SIGNOFF_CONFIG := $(BLOCK)$(VARIANT)
 FLOW_FILES := flow/common.tcl $(wildcard flow/$(BLOCK)/*.tcl flow/$(FLOW_SETTINGS)/*.tcl)
@@ -98,7 +99,7 @@ counts:
 
 # layout
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC) $(TECH) $(STAMPS)/tech.sha $(FLOW_FILES) flow/stages/floorplan.tcl tools/tools.mk $(wildcard tools/hooks/floorplan.tcl),$(THREADS))
+	$(call stamp,$(NETLIST) $(SDC) $(TECH) $(STAMPS)/tech.sha $(FLOW_FILES) $(FLOORPLAN_INPUTS) flow/stages/floorplan.tcl tools/tools.mk $(wildcard tools/hooks/floorplan.tcl),$(THREADS))
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha $(NETLIST)
 	@mkdir -p $(PNR_DIR)/logs

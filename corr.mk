@@ -1,6 +1,7 @@
 CORR_DIR := build/corr$(VARIANT)
 CORR_THREADS ?= 4
-RC_TABLE ?= flow/asap7_rc.tcl
+RC_TABLE_OUT := flow/$(if $(GRADE),$(FLOW_SETTINGS)/)asap7_rc.tcl
+RC_TABLE ?= $(firstword $(wildcard flow/$(FLOW_SETTINGS)/asap7_rc.tcl) flow/asap7_rc.tcl)
 MARGINS ?= flow/$(FLOW_SETTINGS)/margins.tcl
 CORR_TESTS := $(CORR_DIR)/tests
 
@@ -31,7 +32,7 @@ rcx_rules = $$(echo 'source $(TECH); puts $$tech(rcx_rules)' | tclsh)
 rc-table:
 	$(call rc_extract,$(CORR_DIR)/rc_table)
 	$(PYTHON) scripts/rc_calibrate.py --def $(CORR_DIR)/rc_table/routed.def --spef $(CORR_DIR)/rc_table/extracted.spef \
-	    --layer-report $(CORR_DIR)/rc_table/extraction_rc.txt --rules $(rcx_rules) --out flow/asap7_rc.tcl
+	    --layer-report $(CORR_DIR)/rc_table/extraction_rc.txt --rules $(rcx_rules) --out $(RC_TABLE_OUT)
 
 check-rc:
 	$(call rc_extract,$(CORR_DIR)/rc)

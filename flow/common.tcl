@@ -61,7 +61,13 @@ proc timing_setup {} {
     if {$unmatched ne ""} {
         stop "constraints that match nothing:\n[join $unmatched \n]"
     }
-    source $::env(FLOW_DIR)/asap7_rc.tcl
+
+    # a configuration may carry a table fitted to its own routed layout
+    set rc_table $::env(FLOW_DIR)/$::env(FLOW_SETTINGS)/asap7_rc.tcl
+    if {![file exists $rc_table]} {
+        set rc_table $::env(FLOW_DIR)/asap7_rc.tcl
+    }
+    source $rc_table
 
     # the kit gives M8 and M9 no resistance, which stops the grid analysis
     set_layer_rc -layer M8 -resistance $tech(rc,M8)
@@ -92,6 +98,16 @@ proc load_stage {name} {
 proc save_stage {name} {
     write_db $::env(PNR_DIR)/$name.odb
     write_def $::env(PNR_DIR)/$name.def
+}
+
+# options of repair_design that a configuration may set
+proc design_repair_options {} {
+    global block
+    set options {}
+    if {[info exists block(max_wire_length)]} {
+        lappend options -max_wire_length $block(max_wire_length)
+    }
+    return $options
 }
 
 proc stop {message} {
@@ -163,6 +179,22 @@ proc load_corners {name} {
     read_db $::env(PNR_DIR)/$name.odb
     timing_setup
     layer_setup
+}
+
+# With block(report_on_parasitics), a stage's report and a view that repeats
+# it read the constraints again on the parasitics that they time, as sign-off
+# does, so that both take the port budgets' reference register from the same
+# clock arrivals.
+proc report_on_parasitics {} {
+    global block
+    return [expr {[info exists block(report_on_parasitics)] && $block(report_on_parasitics)}]
+}
+
+proc constraints_on_parasitics {} {
+    if {[report_on_parasitics]} {
+        read_sdc $::env(SDC)
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # The port budgets' reference register is chosen on the clock arrivals known

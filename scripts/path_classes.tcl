@@ -21,7 +21,7 @@ foreach file [concat $database $::env(SDC) $spef] {
 set stages {
     2_1_global {placement 0} 2_place {placement 0}
     3_1_tree {placement 1} 3_cts {placement 1}
-    4_1_global {global_routing 1} 4_route {global_routing 1}
+    4_1_global {global_routing 1} 4_2_repaired {global_routing 1} 4_route {global_routing 1}
     5_eco {extracted 1} 6_finish {extracted 1}
 }
 if {![dict exists $stages $stage]} {

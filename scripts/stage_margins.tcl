@@ -62,14 +62,16 @@ if {[catch {
     finish
 }
 
-# views of stage ends must repeat the slack that their stage reported
+# Views of stage ends must repeat the slack that their stage reported. A
+# database reloaded after global routing reads up to 1.2 ps off the stage's
+# own session (run g1200-7), so 2 ps are allowed.
 set views {place place tree {} cts cts global_start {} global global extracted eco_before}
 if {[catch {
     foreach {view report} $views {
         lassign [read_slacks $view] worst slacks($view)
         if {$report ne ""} {
             set flow_worst [reported_worst $report]
-            if {abs($worst - $flow_worst) > 1.0} {
+            if {abs($worst - $flow_worst) > 2.0} {
                 error "the $view view gives $worst ps, the stage reported $flow_worst ps"
             }
         }

@@ -16,12 +16,15 @@ switch $stage {
         set_wire_rc -clock -layer M5
         set_propagated_clock [all_clocks]
         estimate_parasitics -placement
+        constraints_on_parasitics
     }
     global_start - global {
         set ::clock_tree_built 1
-        load_corners [dict get {global_start 4_1_global global 4_route} $stage]
+        set global [expr {[report_on_parasitics] ? "4_2_repaired" : "4_route"}]
+        load_corners [dict get [list global_start 4_1_global global $global] $stage]
         set_propagated_clock [all_clocks]
         estimate_parasitics -global_routing
+        constraints_on_parasitics
     }
     extracted {
         set ::clock_tree_built 1
@@ -30,6 +33,7 @@ switch $stage {
         foreach corner [list $tech(corner,setup) $tech(corner,hold)] {
             read_spef -corner $corner $::env(PNR_DIR)/eco_before.spef
         }
+        constraints_on_parasitics
     }
     default {
         stop "unknown stage $stage"

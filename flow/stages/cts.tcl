@@ -25,6 +25,7 @@ global_connect
 supply_check
 
 estimate_parasitics -placement
+constraints_on_parasitics
 report_stage cts
 report_worst_slack -min -digits 1 >> $::env(PNR_DIR)/reports/cts.summary.txt
 report_tns -min -digits 1 >> $::env(PNR_DIR)/reports/cts.summary.txt

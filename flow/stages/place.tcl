@@ -15,7 +15,7 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "global"} {
 
 # repair and legalize
 estimate_parasitics -placement
-repair_design
+repair_design {*}[design_repair_options]
 repair_timing -setup -setup_margin $block(place_setup_margin)
 detailed_placement
 check_placement -verbose

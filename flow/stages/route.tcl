@@ -11,6 +11,7 @@ global_route -congestion_report_file $::env(PNR_DIR)/reports/congestion.rpt -con
 save_stage 4_1_global
 if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "global"} {
     estimate_parasitics -global_routing
+    constraints_on_parasitics
     report_stage global
     report_worst_slack -min -digits 1 >> $::env(PNR_DIR)/reports/global.summary.txt
     exit
@@ -20,7 +21,7 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "global"} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 release_scan_enable
-repair_design
+repair_design {*}[design_repair_options]
 repair_timing -setup -setup_margin $block(route_setup_margin)
 repair_timing -hold -hold_margin $block(route_hold_margin)
 hold_scan_enable
@@ -29,9 +30,16 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/congestion_repaired.rpt
 
 estimate_parasitics -global_routing
+constraints_on_parasitics
 report_stage global
 report_worst_slack -min -digits 1 >> $::env(PNR_DIR)/reports/global.summary.txt
 report_tns -min -digits 1 >> $::env(PNR_DIR)/reports/global.summary.txt
+
+# The repaired global routes are saved for the stage margin check to time
+# them as reported.
+if {[report_on_parasitics]} {
+    save_stage 4_2_repaired
+}
 
 # The kit's technology LEF has no antenna rules, so this only records that
 # nothing is checked.
