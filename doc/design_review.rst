@@ -360,7 +360,8 @@ The review found seven faults.
        measured drop, and the integration notes give the figures and ask for
        the top's grid to be checked again. The grid cannot change without
        changing the abstract.
-     - the ``ir`` check of the grade's sign-off run and the integration notes
+     - the ``ir`` check of ``signoff-11`` (1.748%) and the integration notes,
+       which leave the top 0.25%
    * - G3
      - The plan let the clock tree change, but the top balances its clock to
        the block's insertion (220.8 ps at SS, 131.9 ps at FF), so a change
@@ -369,8 +370,8 @@ The review found seven faults.
      - The tree keeps the 1.0 settings and skew limits, and the integration
        notes give the grade's insertion beside 1.0's and tell the top to
        balance to the grade's views.
-     - ``make GRADE=1200 check-clock`` in ``make grade-checks`` and the
-       integration notes
+     - ``make GRADE=1200 check-clock`` in ``make grade-checks`` (204.2 ps at
+       SS and 125.2 ps at FF on run g1200-8) and the integration notes
    * - G4
      - The 833 ps reading kept the crossing bounds at 1000 ps, and the class
        script read only the ``clk`` group. With the grade's constraints the
@@ -389,7 +390,7 @@ The review found seven faults.
      - The plan derives the target from 0.8 ps, giving 6.8 ps, and states
        that the 6 ps for a flat top was not measured on this block. The 7 ps
        setting stands.
-     - the hold figure of the grade's sign-off run
+     - the hold slack of ``signoff-11``, +8.2 ps at FF
    * - G6
      - The split of the worst port path did not add up: 239.1 + 550 + 256.3 +
        7.6 ps leaves out the 1.5 ps at the ``pk_ready`` pin.
@@ -402,4 +403,4 @@ The review found seven faults.
      - low, fixed
      - The estimate includes it, and notes that the netlist built for 833 ps
        can use more dynamic power than the scaling gives.
-     - the ``power`` check of the grade's sign-off run
+     - the ``power`` check of ``signoff-11``, 109.59 mW

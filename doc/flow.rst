@@ -63,12 +63,41 @@ stamps in ``build/syn_1200``, ``build/pnr_1200``, ``build/checks_1200``,
 ======================================  ===============================================
 File in ``flow/e5acq_1200``             Difference from the block
 ======================================  ===============================================
-``setup.tcl``                           the fixed core, hold repaired to 7 ps in the
-                                        clock tree and ECO stages
+``setup.tcl``                           the settings below
 ``margins.tcl``                         the grade's stage margins
 ``floorplan.tcl``                       builds the fixed 1.0 core of 174.474 x 123.39 um
                                         in place of sizing the core from the netlist
+``pins.tcl``                            draws every signal pin as the committed 1.0
+                                        abstract ``views/e5acq.lef`` has it
+``asap7_rc.tcl``                        layer RC table fitted to the grade's own routed
+                                        layout by ``make GRADE=1200 rc-table``
 ======================================  ===============================================
+
+The library takes the table of the settings folder in place of
+``flow/asap7_rc.tcl`` where the folder holds one. Two settings switch on
+behaviour that the block does not use. ``block(max_wire_length)`` is passed to
+``repair_design`` in the placement and routing stages. With
+``block(report_on_parasitics)`` the clock tree and routing stages read the
+constraints again on their parasitics before their reports, the routing stage
+saves its repaired global routes as ``4_2_repaired``, and the stage margin
+check's views do the same (record "Speed grade at 1.2 GHz").
+
+===============================  ==========  ==========================================================
+Grade setting                    Value       Reason
+===============================  ==========  ==========================================================
+``core_width``, ``core_height``  1.0 core    174.474 x 123.39 um, so that the abstract equals 1.0's
+``pin_abstract``                 1.0 LEF     the pins of the slot at the top
+``max_wire_length``              40 um       correlator wires of 126 um driven by ``INVx1`` lost up
+                                             to 45 ps from the global route estimate to extraction
+``report_on_parasitics``         1           the grade's worst paths are port paths, whose budgets
+                                             take their reference register when the constraints are
+                                             read
+``cts_hold_margin``,             7 ps        0.8 ps between the flow's and sign-off's extraction and
+``eco_hold_margin``                          6 ps for a top that times the block flat (plan)
+``place_setup_margin``           85 ps       as 1.0, largest loss 65.9 ps in run g1200-8
+``cts_setup_margin``             40 ps       as 1.0, largest loss 31.3 ps
+``route_setup_margin``           32 ps       20% above the largest loss of 26.1 ps in run g1200-5
+===============================  ==========  ==========================================================
 
 Stages
 ------

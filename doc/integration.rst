@@ -65,6 +65,40 @@ arc moved beyond that tolerance, and the clock insertion below is unchanged
 (``make eco-lib-compare``, record "ECO 1: STATUS.done"). The top that used the
 1.0 views must time again with the 1.1 views, and its clock balance stands.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is the 1.2 GHz speed grade of release 1.1, the same function with
+``clk`` at 833 ps, laid out afresh (plan, "Speed grade at 1.2 GHz"). It drops
+into the same slot. Its abstract equals the 1.0 abstract byte for byte, so the
+top's floorplan, pins, blockages, M7 bands and supply pins do not change. The
+port budgets keep their absolute values, so the correlator stream and the peak
+report now leave the top 400 ps and 550 ps of an 833 ps cycle, and the APB
+crossings inside the block are bounded to 833 ps. The grade's views are
+committed under ``views/e5acq_1200`` and its hand-off constraints are
+``constraints/e5acq_1200_func.sdc`` with the block's shift constraints.
+
+A top that takes the grade must time again with its views and balance its
+clock to the grade's insertion, which is shorter than 1.0's:
+
+=========  ===================  ===================  ===================
+Clock      Corner               Release 1.0 and 1.1  1.2 GHz grade
+=========  ===================  ===================  ===================
+``clk``    SS                   220.9 ps             204.2 ps (195.5 to 212.3)
+``clk``    FF                   131.9 ps             125.2 ps (115.8 to 132.9)
+``pclk``   SS                   52.5 ps              53.7 ps
+``pclk``   FF                   31.8 ps              32.5 ps
+=========  ===================  ===================  ===================
+
+The grade's figures come from ``make GRADE=1200 check-clock`` on the layout of
+run g1200-8. The block draws 109.6 mW at the workload at TT, with 1.8 mW for
+each macro (``signoff-11``), against 91.8 mW for release 1.1, and its own
+static drop is 1.75% of the supply, against 1.46%. The top's drop to the
+block's pins must therefore stay within 0.25% per rail, where 1.0 and 1.1 left
+it 0.54%, and the top's own drop grows with the block's higher current, so the
+chip grid must be checked again against these figures. Both rest on the
+register file's typical view and are estimates.
+
 Placement at the top
 --------------------
 

@@ -692,7 +692,8 @@ route   10       3.1                   10
 
 The losses are those of ``signoff-8``. They come from one netlist, so ``make
 check-margins`` measures them again on the grade's first runs, and each margin
-is then set at least 20% above its largest loss. A tree with 10 ps less
+is then set at least 20% above its largest loss. The grade's routing margin
+became 32 ps so (record "Speed grade at 1.2 GHz"). A tree with 10 ps less
 insertion delay lowers the placement loss by about 1 ps (estimate).
 
 Power and IR drop
@@ -751,10 +752,12 @@ Vt               more SLVT               section "Threshold voltage"
 
 The block's floorplan script sizes the core from the netlist's area, so the
 grade's settings folder (``flow/e5acq_1200``) has a floorplan script of its own
-that builds the 1.0 core of 174.474 x 123.39 um and places the macros, taps,
-bands and pins by the block's rules. Its other scripts are the block's. The
-abstract written from the grade's layout is compared with the committed 1.0
-abstract byte for byte (``make grade-checks``).
+that builds the 1.0 core of 174.474 x 123.39 um and places the macros, taps
+and bands by the block's rules. The block's pin script lets the pin placer
+order three edges by the netlist, so the grade's pin script draws every pin as
+the committed 1.0 abstract has it. Its grid and clock scripts are the block's.
+The abstract written from the grade's layout is compared with the committed
+1.0 abstract byte for byte (``make grade-checks``).
 
 The 1.0 tree has a mean insertion delay of 220.8 ps at SS and 131.9 ps at FF,
 with a skew of 16.2 ps and 11.7 ps (read). ``make check-clock``, which times

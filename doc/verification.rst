@@ -441,7 +441,19 @@ Target                               Fault                                      
                                      ECO's RTL, ``done`` one edge late among them  fails with its line
 ``make test-check-floorplan-wires``  one signal wire of the routed layout moved    ``FAIL  signal_wires``
                                      to M8
+``make test-check-grade-sdc``        the grade's ``clk`` setup uncertainty         ``FAIL  line 4 differs beyond the
+                                     lowered to 25 ps                              period``
+``make test-check-floorplan-core``   the top row of the grade's fixed core         ``FAIL  core``
+                                     removed
 ===================================  ============================================  ========================================
+
+The 1.2 GHz grade shares the RTL and testbench of release 1.1, so its
+sign-off configuration runs the same twelve testbench runs with the same
+arguments on the same patched copy, and CI does not run them a third time. CI
+runs the grade's ``lock`` and ``design`` checks, ``make check-grade-sdc``,
+which allows the grade's functional constraints to differ from the block's
+only in the ``clk`` period and the three bounds equal to it, and the grade's
+flow through global placement with the early constraint check.
 
 A fault deep in the datapath can be harder to refute. With the two inputs of
 one AO21 gate in a lane swapped, the checker ended without an answer after

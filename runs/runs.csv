@@ -69,3 +69,12 @@ eco1-6,4,eco,,1761,,89.8,,11.9,,,,eco1.rst
 eco1-7,4,eco,,1761,,95.0,0.0,11.1,,0,11983,eco1.rst
 signoff-9,4,sign-off,44782,1761,55.66,95.0,0.0,11.1,0,0,11983,signoff.rst
 signoff-10,4,sign-off,44782,1761,55.66,95.0,0.0,11.1,0,0,11983,release.rst
+g1200-1,4,finish,,1761,,31.6,0.0,9.3,,0,,grade_1200.rst
+g1200-2,4,finish,,1761,,32.4,0.0,8.4,,0,,grade_1200.rst
+g1200-3,4,finish,,1761,,34.0,0.0,8.6,,0,,grade_1200.rst
+g1200-4,4,finish,,1761,,29.2,0.0,8.3,,0,,grade_1200.rst
+g1200-5,4,finish,,1761,,29.3,0.0,8.4,,0,,grade_1200.rst
+g1200-6,4,finish,,1761,,38.4,0.0,8.3,,0,,grade_1200.rst
+g1200-7,4,finish,,1761,,38.4,0.0,8.3,,0,,grade_1200.rst
+g1200-8,4,finish,46754,1761,,38.4,0.0,8.3,,0,12090,grade_1200.rst
+signoff-11,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,signoff.rst

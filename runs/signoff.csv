@@ -13,6 +13,20 @@ e5acq,setup_slack_ns,0.095069
 e5acq,synth_cells,34672
 e5acq,timed_endpoints,38150
 e5acq,wire_length_um,331364
+e5acq_1200,bench_beats_per_cycle,1
+e5acq_1200,cell_area_um2,6420.57
+e5acq_1200,core_area_um2,21528.3
+e5acq_1200,die_area_um2,22833.8
+e5acq_1200,excepted_endpoints,3456
+e5acq_1200,exceptions,14
+e5acq_1200,hold_slack_ns,0.008201
+e5acq_1200,max_delays_ns,1.833
+e5acq_1200,period_ns,0.833
+e5acq_1200,power_mw,109.588
+e5acq_1200,setup_slack_ns,0.042594
+e5acq_1200,synth_cells,35066
+e5acq_1200,timed_endpoints,38154
+e5acq_1200,wire_length_um,346439
 e5acq_eco1,bench_beats_per_cycle,1
 e5acq_eco1,cell_area_um2,6313.88
 e5acq_eco1,core_area_um2,21528.3

@@ -261,3 +261,43 @@ among them on both and ``frozen`` on the ECO, with nothing open. Every own
 check passed on both databases. The figures of both configurations are those
 of ``signoff-9`` to the last digit printed, and the clone's files were
 unchanged after the run (``runs/signoff_10_excerpt.txt``).
+
+signoff-11
+----------
+
+The first sign-off run of the 1.2 GHz grade, on the layout of run g1200-8
+(record "Speed grade at 1.2 GHz"), with ``--record``, which wrote the grade's
+figures under ``e5acq_1200`` in ``runs/signoff.csv``. The layout checks,
+timing in both modes at SS and FF, the crossings, equivalence, power and the
+IR drop passed. ``rebuilt`` failed because the grade's views were committed
+only after the run, and passed on them afterwards.
+
+Four of the twelve testbench runs failed on the RTL, and the same four on
+both netlists at the same edges, so ``coverage`` and ``mutants``, which need
+every run to pass, stopped on the first of them. The testbench makes ``clk``
+from half periods of 0.4165 ns at its 1 ps precision. The clock therefore
+runs at 0.834 ns, as the ``power`` check reports, while the testbench counts
+edges at 0.833 ns, and after some thousand cycles its edge count no longer
+matches the design. ``core_reset`` and ``tail`` pass at 0.832 and 0.834 ns,
+whose half periods are whole picoseconds. ``refused`` and ``reset_sweep``
+still fail there, on an abort that takes 15 edges in the report and 16 in the
+dwell and on reset offsets that the sweep does not reach, because they expect
+the fixed phase between ``pclk`` and ``clk`` that the 10:1 ratio of 1.0 GHz
+gives. All twelve runs pass on the same RTL at 1.0 ns in the ECO 1
+configuration, and the testbench stays as released, so the ten items stand in
+``tb/pending``.
+
+=============================  ============  ============
+Figure                         ECO 1         1.2 GHz
+=============================  ============  ============
+Clock period                   1000 ps       833 ps
+Setup slack, SS                +95.0 ps      +42.6 ps
+Hold slack, FF                 +11.1 ps      +8.2 ps
+Cell area                      6,313.9 um2   6,420.6 um2
+Power at the workload, TT      91.76 mW      109.59 mW
+Static drop, worst rail        1.463%        1.748%
+Wire length                    332,422 um    346,439 um
+=============================  ============  ============
+
+The drop of ECO 1 comes from a run of the ``power`` and ``ir`` checks alone on
+its database. The lines stand in ``runs/signoff_11_excerpt.txt``.
