@@ -300,7 +300,7 @@ ci-flow: $(PNR_DIR)/1_floorplan.odb
 early: $(PNR_DIR)/2_place.odb
 	$(SIGNOFF) run signoff/$(SIGNOFF_CONFIG).toml --early $(PNR_DIR)/2_place.def
 
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS := 8
 
 ci-early:
 	$(SIGNOFF) run signoff/$(SIGNOFF_CONFIG).toml --early $(PNR_DIR)/2_1_global.def -j $(SIGNOFF_JOBS)

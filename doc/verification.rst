@@ -355,11 +355,15 @@ documents                  ``make check-docs``       a document that docutils re
 =========================  ========================  ==========================================================
 
 ``ci-front`` runs the sign-off command with ``--only
-lock,design,bench,mutants,coverage`` and four jobs, and writes to
-``build/signoff_front``. Mutants are judged from the first landing whose
-testbench passes, and coverage from the RTL freeze on. Without coverage the
-whole of ``.ci/run`` took about 11 minutes with four threads, of which the
-mutants took 6.
+lock,design,bench,mutants,coverage`` and eight jobs (``SIGNOFF_JOBS``), and
+writes to ``build/signoff_front``. Mutants are judged from the first landing
+whose testbench passes, and coverage from the RTL freeze on. Without coverage
+the whole of ``.ci/run`` took about 11 minutes with four jobs, of which the
+mutants took 6. In the release run of release 1.2 (``signoff-12``), with four
+jobs, ``ci-front`` took 524 s, its mutants 521 s of them, and the whole of
+``.ci/run`` 26.7 minutes. With eight jobs, on the same machine and unloaded,
+``ci-front`` took 273 s, its mutants 269 s of them, and eight jobs became the
+default.
 
 ``ci-flow`` synthesizes, builds the floorplan and stops after global placement
 and the scan stitch. The stage stops on a constraint that matches nothing and
