@@ -91,9 +91,9 @@ Clock      Corner               Release 1.0 and 1.1  1.2 GHz grade
 =========  ===================  ===================  ===================
 
 The grade's figures come from ``make GRADE=1200 check-clock`` on the layout of
-run g1200-8. The block draws 109.6 mW at the workload at TT, with 1.8 mW for
-each macro (``signoff-11``), against 91.8 mW for release 1.1, and its own
-static drop is 1.75% of the supply, against 1.46%. The top's drop to the
+run g1200-8. The block draws 109.7 mW at the workload at TT, with 1.8 mW for
+each macro (release run ``signoff-12``), against 91.8 mW for release 1.1, and
+its own static drop is 1.75% of the supply, against 1.46%. The top's drop to the
 block's pins must therefore stay within 0.25% per rail, where 1.0 and 1.1 left
 it 0.54%, and the top's own drop grows with the block's higher current, so the
 chip grid must be checked again against these figures. Both rest on the

@@ -130,3 +130,75 @@ Mutants, coverage       26 of 30, 14 of 20, 90%                   29 of 30, 15 o
 Every estimate and caveat of release 1.0 holds for 1.1 too. The ECO's views
 were compared with the 1.0 views and not with flat timing, and the cause of
 the moves of the ``cor_data`` input arcs in them was not traced.
+
+Release 1.2
+===========
+
+Release 1.2 of ``e5acq`` is commit ``ab201a3``. It is the 1.2 GHz speed grade:
+release 1.1's function, with ``clk`` at 833 ps at SS, laid out afresh from
+synthesis in 1.0's outline, pins and M7 bands (record "Speed grade at 1.2
+GHz", ``runs/grade_1200.rst``). Release 1.0 and 1.1 stand beside it as they
+were released. The grade's views for integration are under
+``views/e5acq_1200`` (``doc/integration.rst``, "Release 1.2").
+
+A new clone of ``ab201a3`` with an empty build folder and an empty ``HOME``
+ran the README's commands in order (run ``signoff-12``, 2026-12-20).
+``bash .ci/run`` passed its 12 steps in 26.7 minutes. Among them were the
+grade's lock and design checks, its constraint check and its flow through
+global placement with the early check. ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` then took 81 minutes. It rebuilt release 1.0 and
+ECO 1 on the 1.0 database, and the grade from synthesis, each to GDS and its
+views. The command ended::
+
+    SIGNOFF PASS e5acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS e5acq_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF FAIL e5acq_1200 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+
+Releases 1.0 and 1.1 passed their ``record`` and ``rebuilt`` checks. Their
+figures were unchanged from ``signoff-7`` and ``signoff-9``, and their views
+were unchanged from the committed ones. The library's changes for the grade
+therefore left both builds as they were.
+
+The grade is not signed off. Its four failed checks are the six rows of
+``tb/pending``, which the release bars count as failed, and nothing else. Two
+of the twelve testbench runs fail at 833 ps: ``refused`` (seed 5, ``pclk``
+phase 1.29) and ``reset_sweep`` (seed 11). They fail on the RTL, and on the
+synthesized and final netlists too. Coverage and mutants need every run to
+pass, so both stop at the first of them. The cause is in the testbench. Its
+abort cases plan the edge of a request as ``2 * PCLK_PERIOD / period_ns``
+whole edges ahead. They also reuse an abort latency measured once at another
+``pclk`` phase. The reset sweep steps its offsets for the 10:1 ratio. All of
+this holds only at the fixed ``pclk`` to ``clk`` phase of 1.0 GHz. Both runs
+pass on the same RTL at 1.0 ns in the ECO 1 configuration of this run. The
+testbench is locked as released, so the items stay listed. No path class fell
+short of 833 ps, so the grade lists no timing miss.
+
+Every own check passed on the grade's database. These are the floorplan and
+scan, the reset structure, the M7 bands, and the abstract, which is equal to
+1.0's byte for byte. They also cover skew and insertion, the SLVT share, the
+scan shift of all 16 chains and the four-state run. Both correlation figures
+held: layer RC within 10% on 22 of 22 values, and pre-route delay +1.03% by
+median. The stage losses stayed within the grade's margins.
+
+======================  ========================================  ==========================================
+Target                  Bound                                     ``signoff-12``, 1.2 GHz grade
+======================  ========================================  ==========================================
+Setup, SS               833 ps, 30 ps uncertainty, 5% OCV         +42.6 ps (``func``), +348.1 ps (``shift``)
+Hold, FF                8 ps uncertainty                          +8.2 ps
+Outline, pins, M7       as 1.0                                    abstract equal to 1.0's
+Die area                at most 22,840 um2                        22,834 um2
+Throughput              one beat per cycle                        1.0
+Vt mix                  SLVT at most 35% of cells                 11.2% (5,217 cells)
+Power, TT workload      1.8 mW a macro                            109.7 mW (estimate)
+Static IR drop          2% per rail                               1.750% (estimate)
+Clock skew              30 ps (project limit)                     16.8 ps at SS, 17.1 ps at FF
+Layer RC, path delay    within 10%, median within 5%              22 of 22, +1.03%
+Stage margins           85, 40 and 32 ps                          65.9, 31.3 and 15.1 ps lost
+Scan                    16 chains, all flushed                    8,629 flops, all flushed
+Testbench               every run of release 1.1                  10 of 12 (``tb/pending``)
+======================  ========================================  ==========================================
+
+Power and the drop differ slightly from ``signoff-11`` (109.59 mW, 1.748%),
+because the workload now runs ``clk`` at exactly 0.833 ns. Every estimate and
+caveat of release 1.0 holds for the grade too. The lines stand in
+``runs/signoff_12_excerpt.txt``.

@@ -301,3 +301,47 @@ Wire length                    332,422 um    346,439 um
 
 The drop of ECO 1 comes from a run of the ``power`` and ``ir`` checks alone on
 its database. The lines stand in ``runs/signoff_11_excerpt.txt``.
+
+signoff-12
+----------
+
+The release run of release 1.2, on 2026-12-20. A new clone of commit
+``ab201a3`` in the folder beside the specification's lock, with an empty build
+folder and an empty ``HOME``, ran ``bash .ci/run`` (12 steps passed, 26.7
+minutes) and then ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+(81 minutes), which rebuilt release 1.0, ECO 1 on the 1.0 database and the
+1.2 GHz grade from synthesis, each to GDS and its views, and ran the sign-off
+command and the own checks on each.
+
+* ``e5acq``: ``SIGNOFF PASS`` with 30 checks passed and nothing open;
+  ``lock``, ``rebuilt``, ``goals`` and ``record`` (16 of 16 figures as
+  recorded by ``signoff-7``) among them.
+* ``e5acq_eco1``: ``SIGNOFF PASS`` with 31 checks passed and nothing open;
+  ``frozen`` and ``record`` (16 of 16 as recorded by ``signoff-9``) among
+  them.
+* ``e5acq_1200``: ``SIGNOFF FAIL`` with 26 checks passed and four failed:
+  ``bench``, ``gatesim``, ``coverage`` and ``mutants``. Under the release bars
+  a listed item counts as failed. Each failed item is one of the six rows of
+  ``tb/pending``. ``bench`` failed on the runs ``refused`` (seed 5,
+  ``pclk`` phase 1.29) and ``reset_sweep`` (seed 11), and ``gatesim`` failed
+  on the same two runs on both netlists. ``coverage`` and ``mutants`` stopped
+  at the ``refused`` run. The other 26 checks passed. Among them were
+  ``rebuilt`` (the views under ``views/e5acq_1200``), ``record`` (16 of 16
+  figures as recorded by ``signoff-11``), ``goals``, ``slack``, ``corners``,
+  ``drc``, ``lvs``, ``power`` and ``ir``.
+
+Every own check passed on all three databases, among them ``make
+grade-checks``: the floorplan and scan, the reset structure, the M7 bands, the
+abstract (equal to 1.0's byte for byte), skew and insertion, the SLVT share,
+the scan shift of all 16 chains, the four-state run, both correlation figures
+and the stage margins. The grade's figures are those of ``signoff-11``, with
+two exceptions. Power is 109.69 mW in place of 109.59 mW, and the drop is
+1.750% in place of 1.748%. The workload now runs ``clk`` at 0.833 ns, where
+``signoff-11`` ran it at 0.834 ns. ``make signoff`` ended with status 2, which
+comes from the grade's verdict. The lines stand in
+``runs/signoff_12_excerpt.txt``.
+
+CI took 26.7 minutes. The same steps on the same commit had taken 16 minutes
+on the machine that ran ``signoff-11``. The two testbench steps took 524 and
+488 s, and their mutation checks 521 and 485 s, at four jobs. CI runs them at
+eight jobs from commit ``0470ddf`` on (``doc/verification.rst``).
