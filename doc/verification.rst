@@ -363,7 +363,8 @@ mutants took 6. In the release run of release 1.2 (``signoff-12``), with four
 jobs, ``ci-front`` took 524 s, its mutants 521 s of them, and the whole of
 ``.ci/run`` 26.7 minutes. With eight jobs, on the same machine and unloaded,
 ``ci-front`` took 273 s, its mutants 269 s of them, and eight jobs became the
-default.
+default. A new clone of commit ``0470ddf``, with an empty ``HOME``, then
+passed all 12 steps of ``.ci/run`` in 14 minutes (838 s).
 
 ``ci-flow`` synthesizes, builds the floorplan and stops after global placement
 and the scan stitch. The stage stops on a constraint that matches nothing and
