@@ -1,0 +1,134 @@
+Crossing edges at any clock ratio
+=================================
+
+At ``clk`` = 833 ps the release 1.2 run ``signoff-12`` failed two testbench
+runs on the RTL and on both netlists: ``refused`` (seed 5, ``pclk`` phase
+1.29 ns) and ``reset_sweep`` (seed 11). Both pass on the same RTL at 1.0 ns.
+This record traces both failures against the interface rules (Interface,
+"Registers" and "Resets") before the testbench was changed.
+
+The trace ran release 1.1's patched copy at ``+period_ns=0.833`` with a
+timescale of 1 ns / 100 fs. A copy of the testbench printed, at every ``clk``
+edge in a window, the request synchronizer (``u_regs.u_request_sync``), the
+responder's ``serve``, the ``abort`` and ``start`` pulses, and the ports, and
+at every ``pclk`` edge the request that the APB side issues. The patch that
+adds these prints is ``tests/cases/crossing_trace.patch``, and it applies to
+the testbench of the release 1.2 commit. Edge numbers are the testbench's
+``edge_count``, so they match its messages.
+
+The abort at n-6 in ``refused``
+-------------------------------
+
+The run fails in its ``abort_last`` part::
+
+  [abort_last] an abort at n-6: cor_ready low from edge 129688 and last beat
+  at 129687, expected 129689 and 129688
+
+The testbench measures the latency from the abort's setup phase to the fall of
+``cor_ready`` once, on an abort at beat 100 of the last block, and plans every
+later abort with it. It also plans the setup phase
+``longint'(4.0 * PCLK_PERIOD / period_ns)`` edges after a ``pclk`` edge.
+
+The reference abort::
+
+  setup phase at 90367.290 ns, edge_count 108484
+  TRACE 90376.290 ns pclk edge 9037: issues the request (write 000 data 00000002)
+  TRACE 90376.751 ns clk edge_count 108496: request meta 0 q 0 serve 0 | abort 0
+  TRACE 90377.584 ns clk edge_count 108497: request meta 1 q 0 serve 0 | abort 0
+  TRACE 90378.417 ns clk edge_count 108498: request meta 1 q 1 serve 1 | abort 0
+  TRACE 90379.250 ns clk edge_count 108499: request meta 1 q 1 serve 0 | abort 1 ... cor_ready 1
+  TRACE 90380.083 ns clk edge_count 108500: request meta 1 q 1 serve 0 | abort 0 ... cor_ready 0
+  abort_latency 16
+
+The failing abort::
+
+  marker at edge_count 129625 (107977.290 ns), planned setup 129673,
+  abort executes 129688, last beat 129694
+  setup phase at 108017.290 ns, edge_count 129673
+  TRACE 108026.290 ns pclk edge 10802: issues the request (write 000 data 00000002)
+  TRACE 108026.356 ns clk edge_count 129684: request meta 0 q 0 serve 0 | abort 0
+  TRACE 108027.189 ns clk edge_count 129685: request meta 1 q 0 serve 0 | abort 0
+  TRACE 108028.022 ns clk edge_count 129686: request meta 1 q 1 serve 1 | abort 0
+  TRACE 108028.855 ns clk edge_count 129687: request meta 1 q 1 serve 0 | abort 1 ... cor_valid 1 cor_ready 1
+  TRACE 108029.688 ns clk edge_count 129688: request meta 1 q 1 serve 0 | abort 0 ... cor_valid 1 cor_ready 0
+
+==========================================  ==================  ==================
+Edge                                        Reference abort     Abort at n-6
+==========================================  ==================  ==================
+setup phase begins                          after 108484        after 129673
+``clk`` edges before the issuing ``pclk``   11                  10
+issuing ``pclk`` edge                       90376.290 ns        108026.290 ns
+first ``clk`` edge after it                 108496, +461 ps     129684, +66 ps
+third, the core takes the request           108498              129686
+abort executes                              108499              129687
+``cor_ready`` sampled low                   108500              129688
+testbench's plan: abort executes            (measured)          129688
+==========================================  ==================  ==================
+
+The design keeps the interface rules in both aborts. The first ``clk`` edge
+after the issuing ``pclk`` edge comes 66 ps later, outside the 50 ps window,
+so it counts, and the core takes the request at the third edge, 129686. The
+abort executes one edge later, at 129687, and ``cor_ready`` is low from 129688.
+The beat accepted at 129687 is the one accepted at the edge at which the abort
+executes, which is dropped with the pipeline (Interface, "Requests that
+meet").
+
+The testbench is wrong. A ``pclk`` period is 12.005 ``clk`` periods at 833 ps,
+so the number of ``clk`` edges between the setup phase and the issuing
+``pclk`` edge is 10 or 11 depending on the phase, and a latency measured once
+holds only where the phase is the same. At 1.0 ns the ratio is exactly 10 and
+the phase never moves. The same assumption sits in the two aborts of
+``refused`` that plan the setup phase ``2 * PCLK_PERIOD / period_ns`` edges
+ahead (the abort at n+6 and the abort sweep), which passed at 833 ps and
+failed at 0.9 and 1.07 ns (table below).
+
+The reset sweep
+---------------
+
+No outcome check failed. The run stops at the sweep's own check that every
+position around the reset was reached::
+
+  [reset_sweep] sweep 0 missed edges around the reset: release 1111111011,
+  entry 1101111
+
+The take edge minus the release edge never reached -2, and minus the entry
+edge never reached +1. Each step places the fall of ``rst_n`` at
+``(offset + 0.3)`` ``clk`` periods after the setup phase, which begins at a
+``pclk`` edge. The ``pclk`` edges drift against ``clk`` by 4 ps per ``pclk``
+period at 833 ps, and a sweep step takes 16 to 22 ``pclk`` periods, so the
+fall moves 64 to 90 ps later inside the ``clk`` cycle at every step and wraps
+about every 12 steps. Where it wraps, a position is skipped and the next one
+is taken twice. The steps of sweep 0 around the missed release position::
+
+  offset  rst_n falls  after clk edge  entry  release  take   take-entry  take-release  pslverr  effect
+  -30     6743.397     0.679           8096   8138     8139   43          1             0        1
+  -29     6964.230     0.767           8361   8403     8403   42          0             1        0
+  -28     7125.063     0.830           8554   8596     8595   41          -1            1        0
+  -27     7285.896     0.062           8748   8790     8787   39          -3            1        0
+  -26     7446.729     0.125           8941   8983     8979   38          -4            1        0
+
+In all 106 steps of sweep 0 the design answered as the rules say for its take
+edge: served before entry, refused in reset, served after release, with the
+effect kept only after release. The table write sweep (sweep 1) did not run,
+because the run stopped at the first failure. The testbench is wrong here too:
+it steps the reset in whole ``clk`` periods from a ``pclk`` edge, which reaches
+every position only at a whole clock ratio.
+
+Before the testbench change
+---------------------------
+
+The four runs that cross the clock domains, at four ``clk`` periods and three
+``pclk`` phases each (``make crossing-matrix`` on the release 1.2 testbench),
+show the same two faults wherever the ratio of 10 ns to the period is not
+whole. Every failure is one of the two above, and all runs at 1.0 ns passed.
+
+===========  ===============  ==============  ==========  ===========
+Run          0.833 ns         0.9 ns          1.0 ns      1.07 ns
+===========  ===============  ==============  ==========  ===========
+core_reset   3 pass           3 pass          3 pass      3 pass
+apb_reset    3 pass           3 pass          3 pass      3 pass
+refused      3 fail (n-6)     3 fail (sweep)  3 pass      3 fail
+reset_sweep  3 fail           3 fail          3 pass      3 fail
+===========  ===============  ==============  ==========  ===========
+
+30 of 48 runs passed.
