@@ -50,3 +50,74 @@ test-check-floorplan-core: $(PNR_DIR)/2_1_global.def
 	! CHECK_DEF=$(abspath build/tests/core_row_missing.def) CHECK_STAGE=global FLOW_SETTINGS=$(BLOCK)_$(GRADE_NAME) \
 	    $(check_floorplan) > build/tests/core_row_missing.log 2>&1
 	grep '^FAIL  core' build/tests/core_row_missing.log
+
+# the grade's testbench outside the sign-off command, on release 1.1's patched
+# copy at the grade's clock
+grade_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("design_$(GRADE_NAME).json")); print($(1))')
+GRADE_PERIOD := $(call grade_field,d["clocks"][0]["period_ns"])
+GRADE_TIMESCALE := $(call grade_field,d["bench"]["timescale"])
+GRADE_BENCH_DIR := build/bench_$(GRADE_NAME)
+GRADE_SIM_BENCH = SIM_BENCH="$(ECO_BENCH_FILES)" SIM_CHECKS="$(patsubst tb/%,$(ECO_SRC)/tb/%,$(SIM_CHECKS))" \
+    SIM_PERIOD=$(GRADE_PERIOD) SIM_TIMESCALE=$(GRADE_TIMESCALE)
+GRADE_SIM = $(GRADE_SIM_BENCH) BENCH_DIR=$(GRADE_BENCH_DIR) SIM_RTL="$(ECO_RTL)"
+
+.PHONY: grade-bench crossing-matrix grade-test-bench-faults
+
+grade-bench: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory bench $(GRADE_SIM)
+
+# the four runs that cross the clock domains, at clk periods around the two
+# grades and at three pclk phases each: the run's own, and the two that put the
+# first pclk edge 20 ps after and 20 ps before a clk edge
+CROSSING_RUNS := core_reset apb_reset refused reset_sweep
+CROSSING_PERIODS := 0.833 0.9 1.0 1.07
+CROSSING_DIR := build/crossing
+CROSSING_JOBS ?= $(THREADS)
+
+crossing-matrix: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory $(GRADE_BENCH_DIR)/obj_dir/$(SIM_TOP) $(GRADE_SIM)
+	@rm -rf $(CROSSING_DIR) && mkdir -p $(CROSSING_DIR)
+	$(PYTHON) scripts/crossing_runs.py --design design_$(GRADE_NAME).json --runs $(CROSSING_RUNS) \
+	    --periods $(CROSSING_PERIODS) > $(CROSSING_DIR)/runs.txt
+	@sed 's/^+//; s/ +/,/g' $(CROSSING_DIR)/runs.txt | paste -d ' ' - $(CROSSING_DIR)/runs.txt \
+	    | xargs -P $(CROSSING_JOBS) -L 1 sh -c 'start=$$(date +%s.%N); \
+	        name=$$0; $(GRADE_BENCH_DIR)/obj_dir/$(SIM_TOP) "$$@" > $(CROSSING_DIR)/$$name.log 2>&1 < /dev/null; \
+	        echo "$$(date +%s.%N) - $$start" | bc > $(CROSSING_DIR)/$$name.seconds'
+	@failed=0; while read -r args; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); log=$(CROSSING_DIR)/$$name.log; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then result=pass; \
+	    else result="FAIL: $$(grep -m 1 -E 'Assertion failed|BENCH FAIL|%Error' $$log | sed 's/^.*Assertion failed in [^:]*: //')"; \
+	        failed=$$((failed + 1)); fi; \
+	    printf '%-60s %7.2f s  %s\n' "$$args" "$$(cat $(CROSSING_DIR)/$$name.seconds)" "$$result"; \
+	done < $(CROSSING_DIR)/runs.txt > $(CROSSING_DIR)/matrix.txt; \
+	cat $(CROSSING_DIR)/matrix.txt; \
+	echo "$$(grep -c ' pass$$' $(CROSSING_DIR)/matrix.txt) of $$(wc -l < $(CROSSING_DIR)/matrix.txt) runs passed"; \
+	test $$failed -eq 0 && test -s $(CROSSING_DIR)/matrix.txt
+
+# Faults planted in the patched copy at the grade's clock. Each line of
+# tests/cases/grade_bench_NAME.expect names a run and a line that it must print,
+# and the run must fail.
+GRADE_FAULTS := $(patsubst tests/cases/grade_bench_%.expect,%,$(wildcard tests/cases/grade_bench_*.expect))
+GRADE_FAULT_DIR := build/tests/grade
+
+grade-test-bench-faults: $(GRADE_FAULTS:%=$(GRADE_FAULT_DIR)/%/result.txt)
+
+$(GRADE_FAULTS:%=$(GRADE_FAULT_DIR)/%/result.txt): $(GRADE_FAULT_DIR)/%/result.txt: $(ECO_SRC)/applied FORCE
+	rm -rf $(GRADE_FAULT_DIR)/$* && mkdir -p $(GRADE_FAULT_DIR)/$*
+	cp -r $(ECO_SRC)/rtl $(GRADE_FAULT_DIR)/$*/rtl
+	patch -s -d $(GRADE_FAULT_DIR)/$* -p1 --fuzz=0 < tests/cases/grade_bench_$*.patch
+	$(MAKE) --no-print-directory $(GRADE_SIM_BENCH) BENCH_DIR=$(GRADE_FAULT_DIR)/$* \
+	    SIM_RTL="$(addprefix $(GRADE_FAULT_DIR)/$*/,$(RTL_FILES))" $(GRADE_FAULT_DIR)/$*/obj_dir/$(SIM_TOP)
+	@failed=0; while IFS= read -r entry; do \
+	    args=$${entry%% :: *}; pattern=$${entry#* :: }; \
+	    log=$(GRADE_FAULT_DIR)/$*/$$(echo "$$args" | sed 's/^+//; s/ +/,/g').log; \
+	    $(GRADE_FAULT_DIR)/$*/obj_dir/$(SIM_TOP) $(FAULT_RUN_ARGS) $$args +period_ns=$(GRADE_PERIOD) > $$log 2>&1 < /dev/null; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	        echo "$*: $$args passed"; failed=1; \
+	    elif ! grep -qE -- "$$pattern" $$log; then \
+	        echo "$*: $$args failed without the line $$pattern"; failed=1; \
+	    else \
+	        echo "$*: $$args caught"; grep -m 1 -E -- "$$pattern" $$log | sed 's/^.*Assertion failed in [^:]*: /    /'; \
+	    fi; \
+	done < tests/cases/grade_bench_$*.expect > $@; cat $@; test $$failed -eq 0
