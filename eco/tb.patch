@@ -68,7 +68,7 @@
    bit sweep_error = 0;
    int passes_done = 0;
    int beats_checked = 0;
-@@ -386,6 +387,7 @@
+@@ -423,6 +424,7 @@
    function automatic void take_core_reset();
      shadow = new();
      rank = 0;
@@ -76,7 +76,7 @@
      if (state != ARMED) begin
        state = IDLE;
        model.drop();
-@@ -414,10 +416,10 @@
+@@ -451,10 +453,10 @@
        return -1;
      end
      case (state)
@@ -91,7 +91,7 @@
        default: return -1;
      endcase
    endfunction
-@@ -524,7 +526,7 @@
+@@ -561,7 +563,7 @@
          if (model.beats_taken == 1) begin
            first_beat_edge = edge_count;
          end
@@ -100,7 +100,7 @@
            real ratio = real'(model.beats_taken) / real'(edge_count - first_beat_edge + 1);
            if (ratio < min_beats_per_cycle) begin
              min_beats_per_cycle = ratio;
-@@ -549,7 +551,9 @@
+@@ -586,7 +588,9 @@
        rank++;
        if (rank == LIST_DEPTH) begin
          last_report = expected_report;
@@ -110,7 +110,7 @@
          state = IDLE;
        end
      end
-@@ -823,7 +827,7 @@
+@@ -860,7 +864,7 @@
      end
    endtask
  
@@ -119,7 +119,7 @@
      logic [31:0] data;
      logic error;
      bit dropped;
-@@ -838,15 +842,20 @@
+@@ -875,15 +879,20 @@
        expect_data = '0;
        known = 1;
      end
@@ -145,7 +145,7 @@
        end
      end else if (known && data !== expect_data) begin
        fail($sformatf("read %03h in state %s: %08h, expected %08h", address, state.name(), data, expect_data));
-@@ -1145,6 +1154,11 @@
+@@ -1182,6 +1191,11 @@
        ready_percent = 100;
        if (step % 2 == 0 || step == 5) begin
          restart_after_reset(after);
@@ -157,7 +157,7 @@
        end else begin
          stream_from_rise(after);
          wait_setup_edge();
-@@ -1155,6 +1169,7 @@
+@@ -1192,6 +1206,7 @@
        end
      end
      wait_idle(6000, "pass after a core reset");
@@ -165,7 +165,7 @@
  
      // apb answers during a long core reset
      @(negedge clk);
-@@ -1167,8 +1182,8 @@
+@@ -1204,8 +1219,8 @@
      repeat (3) @(posedge pclk);
      drive_reset(CORE, 1);
      repeat (3) @(posedge pclk);
@@ -175,7 +175,7 @@
  
      sweep_release();
      sweep_release_edge();
-@@ -1432,6 +1447,16 @@
+@@ -1474,6 +1489,16 @@
      read_register(ADDR_STATUS);
      wait_idle(10000, "pass across APB resets");
  
@@ -192,7 +192,7 @@
      // a configuration write cut by the APB reset may land or not
      for (int step = 0; step < 3; step++) begin
        bit [31:0] old_value = shadow.config_word();
-@@ -1591,6 +1616,10 @@
+@@ -1633,6 +1658,10 @@
      read_register(ADDR_STATUS);
      hold_report = 0;
      wait_idle(2000, "held report");
@@ -203,16 +203,16 @@
      read_all_registers();
  
      // abort with the stream paused at beat 57 of block 7 of interval 1
-@@ -1603,7 +1632,7 @@
-     repeat (20) @(negedge clk);
-     abort_pass();
-     abort_latency = int'(ready_fell_edge - request_edge);
+@@ -1647,7 +1676,7 @@
+     $display("PLAN refused reference: setup %0d abort %0d", setup_count(issue_index(request_time)),
+              core_take_edge(edge_time(APB, issue_index(request_time))) + 1);
+     void'(abort_fell_at(ready_fell_edge, issue_index(request_time), "cor_ready after an abort in the dwell"));
 -    read_register(ADDR_STATUS);
 +    read_register(ADDR_STATUS, -1, "after an abort in the dwell");
      repeat (30) @(negedge clk);
  
      cfg = satellite_config(4, 19, 2, 4, 2, seed + 2);
-@@ -1617,7 +1646,7 @@
+@@ -1661,7 +1690,7 @@
      start_pass(source);
      wait_beats(BEATS + 20);
      abort_pass(32'h3);
@@ -221,7 +221,7 @@
      repeat (30) @(negedge clk);
  
      // abort at edge n+6 after the dwell's last beat, with the last block still in the pipeline
-@@ -1657,7 +1686,7 @@
+@@ -1704,7 +1733,7 @@
        if (cor_ready || state != IDLE) begin
          fail($sformatf("abort at n+6: cor_ready %b, state %s after it", cor_ready, state.name()));
        end
@@ -230,7 +230,7 @@
        repeat (30) @(negedge clk);
      end
  
-@@ -1706,7 +1735,7 @@
+@@ -1758,7 +1787,7 @@
      repeat (3) @(negedge clk);
      abort_pass();
      hold_report = 0;
@@ -239,7 +239,7 @@
      write_register(ADDR_CTRL, 32'h2);
      repeat (40) @(negedge clk);
  
-@@ -1884,15 +1913,20 @@
+@@ -1936,15 +1965,20 @@
    // STATUS read at the edges around the dwell's end where it changes: the last beat (n) and the edge after, the
    // last edge of the drain and the first of the report, the last report beat taken and the edge after
    localparam int STATUS_OFFSETS[6] = '{0, 1, 15, 16, 23, 24};
@@ -262,7 +262,7 @@
      if (report_complete("tail") && (!report_holds(500) || !report_holds(511))) begin
        fail("bins 500 and 511 missing from the report");
      end
-@@ -1934,7 +1968,7 @@
+@@ -1986,7 +2020,7 @@
          begin
            repeat (3) @(posedge pclk);
            #1.0;
@@ -271,7 +271,7 @@
          end
          release_beats(last_at - 15, 16);
        join
-@@ -1948,6 +1982,55 @@
+@@ -2000,6 +2034,55 @@
        end
        wait_idle(2000, "pass with a STATUS read at its end");
      end
@@ -327,37 +327,47 @@
    endtask
  
    // back-to-back passes
-@@ -2438,11 +2521,13 @@
+@@ -2526,7 +2609,8 @@
  
      // abort at edge n + offset, n the edge at which the last beat is or would be accepted
      // the last 16 beats are held and let go together, so that they run up to n without a gap
 -    for (int offset = -6; offset <= 22; offset++) begin
 +    // At n+23 the abort meets the report's last beat, which is taken, so that report is whole.
 +    for (int offset = -6; offset <= 23; offset++) begin
+       longint issue;
        longint request_at;
        longint abort_at;
-       longint last_at;
-       int expected_beats = offset < 16 ? 0 : offset - 15;
-+      bit whole = offset == 23;
-       string where = offset < 0 ? $sformatf("an abort at n%0d", offset) : $sformatf("an abort at n+%0d", offset);
-       last_beats = last_beats_taken;
-       report_beats = report_beats_checked;
-@@ -2473,10 +2558,15 @@
-       if (offset >= 0 && accept_edge != last_at) begin
-         fail($sformatf("%s: last beat at edge %0d, planned %0d", where, accept_edge, last_at));
-       end
--      if (last_beats_taken != last_beats || report_beats_checked - report_beats != expected_beats) begin
--        fail($sformatf("%s: %0d report beats came out, expected %0d without the last", where,
--                       report_beats_checked - report_beats, expected_beats));
-+      if (last_beats_taken - last_beats != int'(whole) || report_beats_checked - report_beats != expected_beats) begin
-+        fail($sformatf("%s: %0d report beats came out and the last %0d times, expected %0d and %0d", where,
-+                       report_beats_checked - report_beats, last_beats_taken - last_beats, expected_beats, whole));
-+      end
-+      if (whole && last_beat_edge != abort_at) begin
-+        fail($sformatf("%s: last report beat taken at edge %0d, the abort executes at %0d", where, last_beat_edge,
-+                       abort_at));
+@@ -2573,6 +2657,7 @@
+       foreach (problems[index]) begin
+         fail(problems[index]);
        end
 +      read_register(ADDR_STATUS, -1, {"after ", where});
        weak_pass(cfg, offset + 10, where);
      end
    endtask
+@@ -2581,6 +2666,7 @@
+   function automatic void abort_last_check(string where, int offset, longint abort_at, longint last_at,
+                                            int last_beats, int report_beats, output string problems[$]);
+     int expected_beats = offset < 16 ? 0 : offset - 15;
++    bit whole = offset == 23;
+     if (offset < 0 && (ready_fell_edge != abort_at + 1 || accept_edge != abort_at)) begin
+       problems.push_back($sformatf("%s: cor_ready low from edge %0d and last beat at %0d, expected %0d and %0d",
+                                    where, ready_fell_edge, accept_edge, abort_at + 1, abort_at));
+@@ -2588,9 +2674,14 @@
+     if (offset >= 0 && accept_edge != last_at) begin
+       problems.push_back($sformatf("%s: last beat at edge %0d, planned %0d", where, accept_edge, last_at));
+     end
+-    if (last_beats_taken != last_beats || report_beats_checked - report_beats != expected_beats) begin
+-      problems.push_back($sformatf("%s: %0d report beats came out, expected %0d without the last", where,
+-                                   report_beats_checked - report_beats, expected_beats));
++    if (last_beats_taken - last_beats != int'(whole) || report_beats_checked - report_beats != expected_beats) begin
++      problems.push_back($sformatf("%s: %0d report beats came out and the last %0d times, expected %0d and %0d",
++                                   where, report_beats_checked - report_beats, last_beats_taken - last_beats,
++                                   expected_beats, whole));
++    end
++    if (whole && last_beat_edge != abort_at) begin
++      problems.push_back($sformatf("%s: last report beat taken at edge %0d, the abort executes at %0d", where,
++                                   last_beat_edge, abort_at));
+     end
+   endfunction
+ 

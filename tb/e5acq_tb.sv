@@ -243,8 +243,42 @@ module e5acq_tb;
 
   // edge_count of the clk edge at which the core takes a request registered at the pclk edge at issue_time,
   // the third after it behind the two-flop synchronizer
+  // A clk edge a single time step after the pclk edge counts, and one at the same time does not, so the
+  // margin is half of the finest step (100 fs) and not the 1 ps of edge_index.
   function automatic longint core_take_edge(real issue_time);
-    return edge_index(CORE, issue_time + 0.002) + 3;
+    return edge_index(CORE, issue_time + 0.00105) + 3;
+  endfunction
+
+  // The take that the core may make instead of core_take_edge, one edge off where a clk edge lies within
+  // RESET_WINDOW of the pclk edge, and equal to it elsewhere. The simulator counts a clk edge that follows the
+  // pclk edge, however close, but a netlist with delays may not.
+  function automatic longint other_take_edge(real issue_time);
+    longint take = core_take_edge(issue_time);
+    longint early = edge_index(CORE, issue_time - RESET_WINDOW + 0.0005) + 3;
+    longint late = edge_index(CORE, issue_time + RESET_WINDOW + 0.002) + 3;
+    return take == early ? late : early;
+  endfunction
+
+  // clk edges counted up to the setup phase of a transfer whose request is issued at pclk edge issue_index
+  function automatic longint setup_count(longint issue_index);
+    return edge_index(CORE, edge_time(APB, issue_index - 1) + 1.0 + 0.00105);
+  endfunction
+
+  // the pclk edge that issues the request of a transfer whose setup phase began at request_time
+  function automatic longint issue_index(real request_time);
+    return edge_index(APB, request_time + 0.002);
+  endfunction
+
+  // an abort executes one edge after the take, and cor_ready or pk_valid is seen low at the edge after that
+  function automatic bit abort_fell_at(longint fell_edge, longint issue, string what);
+    longint planned = core_take_edge(edge_time(APB, issue)) + 1;
+    longint other = other_take_edge(edge_time(APB, issue)) + 1;
+    if (fell_edge - 1 != planned && fell_edge - 1 != other) begin
+      fail($sformatf("%s: low from clk edge %0d, the abort issued at pclk edge %0d executes at %0d%s", what,
+                     fell_edge, issue, planned, other != planned ? $sformatf(" or %0d", other) : ""));
+      return 0;
+    end
+    return 1;
   endfunction
 
   // 0 served, 1 refused, -1 either, for a request that the core takes at edge_count take_edge
@@ -289,6 +323,9 @@ module e5acq_tb;
         presetn_rise_time = now;
       end
     end
+    $display("PLAN %s %s: edge %0d, %s %0d to %0d", reset_name(domain), value ? "rise" : "fall", first,
+             value ? "release" : "entry", value ? release_edge[domain] : entry_edge[domain],
+             value ? release_edge_late[domain] : entry_edge_late[domain]);
     -> reset_changed;
   endtask
 
@@ -1217,6 +1254,7 @@ module e5acq_tb;
         model.start(shadow);
         state = ARMED;
         apb_access(1, ADDR_CTRL, 32'h1, 1, data, error, dropped);
+        $display("PLAN release sweep %0d: take %0d", step, response_core_edge);
         check_release_answer("start raised as rst_n rose", error, where);
         if (error) begin
           refused++;
@@ -1237,6 +1275,7 @@ module e5acq_tb;
         read_register(ADDR_STATUS);
       end else if (kind == 1) begin
         apb_access(1, ADDR_TAG, tag_value, 1, data, error, dropped);
+        $display("PLAN release sweep %0d: take %0d", step, response_core_edge);
         check_release_answer("TAG write raised as rst_n rose", error, where);
         if (error) begin
           refused++;
@@ -1266,9 +1305,11 @@ module e5acq_tb;
     $display("transfers raised as rst_n rose: %0d served, %0d refused", served, refused);
   endtask
 
+  // a take one edge off, near the pclk edge, may give the other answer
   function automatic void check_release_answer(string what, bit error, string where);
     int answer = core_answer(response_core_edge);
-    if (answer >= 0 && error != answer[0]) begin
+    int other = core_answer(other_take_edge(response_time - ANSWER_EDGES * PCLK_PERIOD));
+    if (answer >= 0 && error != answer[0] && other >= 0 && error != other[0]) begin
       fail($sformatf("%s, taken at %s: pslverr %b, expected %b, %s", what, reset_text(CORE, response_core_edge - 1),
                      error, answer[0], where));
     end
@@ -1315,6 +1356,7 @@ module e5acq_tb;
         issue_time = $realtime + 3.0 * PCLK_PERIOD;
         take_at = core_take_edge(issue_time);
         rise_time = edge_time(CORE, take_at - 1 - position - 3) - 0.5 * period_ns;
+        $display("PLAN release edge %0d %0d: take %0d release %0d", position, kind, take_at, take_at - position);
         #(edge_time(CORE, edge_index(CORE, $realtime + 0.002)) + 0.5 * period_ns - $realtime);
         drive_reset(CORE, 0);
         repeat (4) @(posedge clk);
@@ -1487,6 +1529,7 @@ module e5acq_tb;
         drive_reset(APB, 1);
         setup_index = release_edge[APB] + position;
         served_index = position > 0 ? setup_index : release_edge[APB] + 1;
+        $display("PLAN apb release %0d %0d: setup %0d served %0d", position, kind, setup_index, served_index);
         if (position > -3) begin
           #(edge_time(APB, setup_index - 1) + 1.0 - $realtime);
         end
@@ -1517,7 +1560,6 @@ module e5acq_tb;
 
   // refused requests and aborts
   task automatic test_refused();
-    int abort_latency;
     acq_config cfg;
     acq_stimulus source;
     set_watchdog(110000);
@@ -1602,7 +1644,9 @@ module e5acq_tb;
     wait_beats(BEATS_PER_INTERVAL + 7 * BEATS + 57);
     repeat (20) @(negedge clk);
     abort_pass();
-    abort_latency = int'(ready_fell_edge - request_edge);
+    $display("PLAN refused reference: setup %0d abort %0d", setup_count(issue_index(request_time)),
+             core_take_edge(edge_time(APB, issue_index(request_time))) + 1);
+    void'(abort_fell_at(ready_fell_edge, issue_index(request_time), "cor_ready after an abort in the dwell"));
     read_register(ADDR_STATUS);
     repeat (30) @(negedge clk);
 
@@ -1623,6 +1667,7 @@ module e5acq_tb;
     // abort at edge n+6 after the dwell's last beat, with the last block still in the pipeline
     // the last beat is held and let go so that it is accepted six edges before the abort executes
     begin
+      longint issue;
       longint request_at;
       longint abort_at;
       int report_beats = report_beats_checked;
@@ -1635,8 +1680,10 @@ module e5acq_tb;
       valid_before = valid_edges;
       @(posedge pclk);
       #1.0;
-      request_at = edge_count + longint'(2.0 * PCLK_PERIOD / period_ns);
-      abort_at = request_at + abort_latency - 1;
+      issue = edge_index(APB, $realtime) + 2;
+      request_at = setup_count(issue);
+      abort_at = core_take_edge(edge_time(APB, issue)) + 1;
+      $display("PLAN refused n+6: setup %0d abort %0d last %0d", request_at, abort_at, abort_at - 6);
       fork
         begin
           @(posedge pclk);
@@ -1665,7 +1712,9 @@ module e5acq_tb;
     // the abort is written two pclk cycles ahead, because the held last beat must be let go before the
     // setup phase to be accepted 11 or more edges ahead of the flush
     for (int offset = 8; offset <= 14; offset++) begin
+      longint issue;
       longint request_at;
+      longint abort_at;
       longint accept_at;
       int report_beats = report_beats_checked;
       int valid_before = valid_edges;
@@ -1675,8 +1724,11 @@ module e5acq_tb;
       wait_beats(BEATS_PER_INTERVAL * cfg.intervals - 1);
       @(posedge pclk);
       #1.0;
-      request_at = edge_count + longint'(2.0 * PCLK_PERIOD / period_ns);
-      accept_at = request_at + abort_latency - 1 - offset;
+      issue = edge_index(APB, $realtime) + 2;
+      request_at = setup_count(issue);
+      abort_at = core_take_edge(edge_time(APB, issue)) + 1;
+      accept_at = abort_at - offset;
+      $display("PLAN refused sweep %0d: setup %0d abort %0d last %0d", offset, request_at, abort_at, accept_at);
       fork
         begin
           @(posedge pclk);
@@ -1979,6 +2031,8 @@ module e5acq_tb;
   // apb transfers across a core reset
   task automatic test_reset_sweep();
     bit [31:0] table_value = 32'h5A3C_96E1;
+    longint lead = NEVER;
+    real fall_delay;
     set_watchdog(120000);
     for (int kind = 0; kind < 2; kind++) begin
       for (int offset = -60; offset <= SWEEP_RESET_CYCLES + 5; offset++) begin
@@ -1987,6 +2041,8 @@ module e5acq_tb;
         real release_time;
         real complete_time;
         longint take_at;
+        longint planned_take;
+        longint assert_index;
         bit [31:0] data;
         bit error;
         bit dropped;
@@ -1994,9 +2050,23 @@ module e5acq_tb;
         bit ready_at_completion;
         string where;
 
+        // rst_n falls offset clk cycles on from a fixed lead on the take, at a fixed point of the cycle, so that
+        // each step moves the take by exactly one edge against the entry and the release at any clock ratio.
+        // Lead and point are those of a fall 0.3 clk cycles after the pclk edge before the first setup phase. A
+        // point within the reset window of a clk edge would leave the entry edge open, so it moves to mid-cycle.
         @(posedge pclk);
         setup_time = $realtime + 10.0 * PCLK_PERIOD;
-        assert_time = setup_time + (offset + 0.3) * period_ns;
+        planned_take = core_take_edge(setup_time + PCLK_PERIOD);
+        if (lead == NEVER) begin
+          longint edge_before = edge_index(CORE, setup_time + 0.3 * period_ns + 0.001) - 1;
+          lead = planned_take - edge_before;
+          fall_delay = setup_time + 0.3 * period_ns - edge_time(CORE, edge_before);
+          if (fall_delay < RESET_WINDOW + 0.01 || period_ns - fall_delay < RESET_WINDOW + 0.01) begin
+            fall_delay = 0.5 * period_ns;
+          end
+        end
+        assert_index = planned_take - lead + offset;
+        assert_time = edge_time(CORE, assert_index) + fall_delay;
         release_time = assert_time + SWEEP_RESET_CYCLES * period_ns;
         if (kind == 0) begin
           state = ARMED;
@@ -2021,6 +2091,11 @@ module e5acq_tb;
             sweep_error = error;
           end
         join
+        $display("PLAN reset_sweep %0d %0d: take %0d entry %0d release %0d", kind, offset, planned_take,
+                 assert_index + 3, assert_index + SWEEP_RESET_CYCLES + 5);
+        if (take_at >= 0 && take_at != planned_take) begin
+          fail($sformatf("offset %0d: request taken at clk edge %0d, planned %0d", offset, take_at, planned_take));
+        end
         repeat (8) @(negedge clk);
 
         if (kind == 0) begin
@@ -2057,14 +2132,19 @@ module e5acq_tb;
   // The edge at which the core takes the request decides the outcome. Up to the entry edge the request is
   // served and the reset then clears its effect, up to the release edge it is refused, and after that it is
   // served and its effect stays.
+  function automatic bit sweep_outcome(longint take_at, bit effect);
+    int answer = core_answer(take_at);
+    return (answer < 0 || sweep_error == answer[0]) && effect == (take_at - 1 > release_edge[CORE] && !sweep_error);
+  endfunction
+
   task automatic check_sweep_step(int kind, string where, longint take_at, real assert_time, real complete_time,
                                   bit effect, bit ready_at_completion);
     string what = "table write";
-    longint index = take_at - 1;
-    int answer = core_answer(take_at);
-    bit lasting = index > release_edge[CORE] && !sweep_error;
-    string edge_text = $sformatf("taken at clk edge %0d, entry %0d, release %0d", index, entry_edge[CORE],
-                                 release_edge[CORE]);
+    longint other_take = other_take_edge(complete_time - ANSWER_EDGES * PCLK_PERIOD);
+    longint index;
+    int answer;
+    bit lasting;
+    string edge_text;
     if (kind == 0) begin
       what = "CTRL.start";
     end
@@ -2072,6 +2152,16 @@ module e5acq_tb;
       fail($sformatf("%s at %s was dropped", what, where));
       return;
     end
+
+    // the take one edge off, near the pclk edge, stands where only its outcome matches
+    if (other_take != take_at && !sweep_outcome(take_at, effect) && sweep_outcome(other_take, effect)) begin
+      take_at = other_take;
+    end
+    index = take_at - 1;
+    answer = core_answer(take_at);
+    lasting = index > release_edge[CORE] && !sweep_error;
+    edge_text = $sformatf("taken at clk edge %0d, entry %0d, release %0d", index, entry_edge[CORE],
+                          release_edge[CORE]);
     if (answer >= 0 && sweep_error != answer[0]) begin
       fail($sformatf("%s %s at %s: pslverr %b, expected %b", what, edge_text, where, sweep_error, answer[0]));
     end
@@ -2383,7 +2473,6 @@ module e5acq_tb;
 
   task automatic test_abort_last();
     int total = 2 * BEATS_PER_INTERVAL;
-    int abort_latency;
     int last_beats;
     int report_beats;
     bit [63:0] strong_report[LIST_DEPTH];
@@ -2408,7 +2497,9 @@ module e5acq_tb;
     wait_beats(total - 28);
     repeat (20) @(negedge clk);
     abort_pass();
-    abort_latency = int'(ready_fell_edge - request_edge);
+    $display("PLAN abort_last reference: setup %0d abort %0d", setup_count(issue_index(request_time)),
+             core_take_edge(edge_time(APB, issue_index(request_time))) + 1);
+    void'(abort_fell_at(ready_fell_edge, issue_index(request_time), "cor_ready after an abort at beat 100"));
     repeat (40) @(negedge clk);
     if (last_beats_taken != last_beats || report_beats_checked != report_beats) begin
       fail("report beats from a pass aborted at beat 100 of its last block");
@@ -2416,8 +2507,6 @@ module e5acq_tb;
     weak_pass(cfg, 1, "an abort at beat 100 of the last block");
 
     // abort with the report held after rank 3
-    // the write keeps the pclk phase of the abort at beat 100, so pk_valid must fall as many edges after
-    // its setup phase as cor_ready did there
     last_beats = last_beats_taken;
     write_register(ADDR_TAG, ~cfg.tag);
     start_pass(abort_source(cfg, 0, 1));
@@ -2425,24 +2514,25 @@ module e5acq_tb;
     hold_report = 1;
     repeat (3) @(negedge clk);
     abort_pass();
+    $display("PLAN abort_last report: setup %0d abort %0d", setup_count(issue_index(request_time)),
+             core_take_edge(edge_time(APB, issue_index(request_time))) + 1);
     hold_report = 0;
     repeat (40) @(negedge clk);
     if (last_beats_taken != last_beats) begin
       fail("a report aborted after rank 3 ended with its last beat");
     end
-    if (valid_fell_edge - request_edge != abort_latency) begin
-      fail($sformatf("pk_valid low %0d edges after the setup phase of an abort in the report, cor_ready %0d %s",
-                     valid_fell_edge - request_edge, abort_latency, "after one in the dwell"));
-    end
+    void'(abort_fell_at(valid_fell_edge, issue_index(request_time), "pk_valid after an abort in the report"));
     weak_pass(cfg, 2, "an abort in mid-report");
 
     // abort at edge n + offset, n the edge at which the last beat is or would be accepted
     // the last 16 beats are held and let go together, so that they run up to n without a gap
     for (int offset = -6; offset <= 22; offset++) begin
+      longint issue;
       longint request_at;
       longint abort_at;
+      longint other_at;
       longint last_at;
-      int expected_beats = offset < 16 ? 0 : offset - 15;
+      string problems[$];
       string where = offset < 0 ? $sformatf("an abort at n%0d", offset) : $sformatf("an abort at n+%0d", offset);
       last_beats = last_beats_taken;
       report_beats = report_beats_checked;
@@ -2451,9 +2541,12 @@ module e5acq_tb;
       wait_beats(total - 16);
       @(posedge pclk);
       #1.0;
-      request_at = edge_count + longint'(4.0 * PCLK_PERIOD / period_ns);
-      abort_at = request_at + abort_latency - 1;
+      issue = edge_index(APB, $realtime) + 4;
+      request_at = setup_count(issue);
+      abort_at = core_take_edge(edge_time(APB, issue)) + 1;
+      other_at = other_take_edge(edge_time(APB, issue)) + 1;
       last_at = abort_at - offset;
+      $display("PLAN abort_last %0d: setup %0d abort %0d last %0d", offset, request_at, abort_at, last_at);
       fork
         begin
           repeat (3) @(posedge pclk);
@@ -2466,20 +2559,40 @@ module e5acq_tb;
       if (request_edge != request_at) begin
         fail($sformatf("%s: setup at edge %0d, planned %0d", where, request_edge, request_at));
       end
-      if (offset < 0 && (ready_fell_edge != abort_at + 1 || accept_edge != abort_at)) begin
-        fail($sformatf("%s: cor_ready low from edge %0d and last beat at %0d, expected %0d and %0d", where,
-                       ready_fell_edge, accept_edge, abort_at + 1, abort_at));
+
+      // an abort taken one edge off the plan, near the pclk edge, is checked at the offset it met
+      abort_last_check(where, offset, abort_at, last_at, last_beats, report_beats, problems);
+      if (problems.size() > 0 && other_at != abort_at) begin
+        string other_problems[$];
+        abort_last_check(where, offset + int'(other_at - abort_at), other_at, last_at, last_beats, report_beats,
+                         other_problems);
+        if (other_problems.size() == 0) begin
+          problems.delete();
+        end
       end
-      if (offset >= 0 && accept_edge != last_at) begin
-        fail($sformatf("%s: last beat at edge %0d, planned %0d", where, accept_edge, last_at));
-      end
-      if (last_beats_taken != last_beats || report_beats_checked - report_beats != expected_beats) begin
-        fail($sformatf("%s: %0d report beats came out, expected %0d without the last", where,
-                       report_beats_checked - report_beats, expected_beats));
+      foreach (problems[index]) begin
+        fail(problems[index]);
       end
       weak_pass(cfg, offset + 10, where);
     end
   endtask
+
+  // the outcome of an abort that executes at abort_at, offset edges after the last beat's edge last_at
+  function automatic void abort_last_check(string where, int offset, longint abort_at, longint last_at,
+                                           int last_beats, int report_beats, output string problems[$]);
+    int expected_beats = offset < 16 ? 0 : offset - 15;
+    if (offset < 0 && (ready_fell_edge != abort_at + 1 || accept_edge != abort_at)) begin
+      problems.push_back($sformatf("%s: cor_ready low from edge %0d and last beat at %0d, expected %0d and %0d",
+                                   where, ready_fell_edge, accept_edge, abort_at + 1, abort_at));
+    end
+    if (offset >= 0 && accept_edge != last_at) begin
+      problems.push_back($sformatf("%s: last beat at edge %0d, planned %0d", where, accept_edge, last_at));
+    end
+    if (last_beats_taken != last_beats || report_beats_checked - report_beats != expected_beats) begin
+      problems.push_back($sformatf("%s: %0d report beats came out, expected %0d without the last", where,
+                                   report_beats_checked - report_beats, expected_beats));
+    end
+  endfunction
 
   // second test of a run
   // the engine is idle and the drivers at rest when it starts, and it programs every register it uses
