@@ -337,7 +337,7 @@
        longint issue;
        longint request_at;
        longint abort_at;
-@@ -2573,6 +2657,7 @@
+@@ -2574,6 +2658,7 @@
        foreach (problems[index]) begin
          fail(problems[index]);
        end
@@ -345,7 +345,7 @@
        weak_pass(cfg, offset + 10, where);
      end
    endtask
-@@ -2581,6 +2666,7 @@
+@@ -2582,6 +2667,7 @@
    function automatic void abort_last_check(string where, int offset, longint abort_at, longint last_at,
                                             int last_beats, int report_beats, output string problems[$]);
      int expected_beats = offset < 16 ? 0 : offset - 15;
@@ -353,7 +353,7 @@
      if (offset < 0 && (ready_fell_edge != abort_at + 1 || accept_edge != abort_at)) begin
        problems.push_back($sformatf("%s: cor_ready low from edge %0d and last beat at %0d, expected %0d and %0d",
                                     where, ready_fell_edge, accept_edge, abort_at + 1, abort_at));
-@@ -2588,9 +2674,14 @@
+@@ -2589,9 +2675,14 @@
      if (offset >= 0 && accept_edge != last_at) begin
        problems.push_back($sformatf("%s: last beat at edge %0d, planned %0d", where, accept_edge, last_at));
      end

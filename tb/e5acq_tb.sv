@@ -1693,9 +1693,9 @@ module e5acq_tb;
         release_beats(abort_at - 6, 1);
       join
       repeat (40) @(negedge clk);
-      if (request_edge != request_at || accept_edge != abort_at - 6) begin
-        fail($sformatf("abort at n+6: setup at edge %0d and last beat at %0d, planned %0d and %0d", request_edge,
-                       accept_edge, request_at, abort_at - 6));
+      if (issue_index(request_time) != issue || accept_edge != abort_at - 6) begin
+        fail($sformatf("abort at n+6: issued at pclk edge %0d and last beat at %0d, planned %0d and %0d",
+                       issue_index(request_time), accept_edge, issue, abort_at - 6));
       end
       if (valid_edges != valid_before || report_beats_checked != report_beats || last_beats_taken != last_beats) begin
         fail($sformatf("abort at n+6: pk_valid high at %0d edges, %0d report beats taken, expected none",
@@ -1737,9 +1737,9 @@ module e5acq_tb;
         end
         release_beats(accept_at, 1);
       join
-      if (request_edge != request_at || accept_edge != accept_at) begin
-        fail($sformatf("abort sweep %0d: setup at edge %0d and last beat at %0d, planned %0d and %0d", offset,
-                       request_edge, accept_edge, request_at, accept_at));
+      if (issue_index(request_time) != issue || accept_edge != accept_at) begin
+        fail($sformatf("abort sweep %0d: issued at pclk edge %0d and last beat at %0d, planned %0d and %0d", offset,
+                       issue_index(request_time), accept_edge, issue, accept_at));
       end
       repeat (30) @(negedge clk);
       if (valid_edges != valid_before || report_beats_checked != report_beats) begin
@@ -2556,8 +2556,9 @@ module e5acq_tb;
         release_beats(last_at - 15, 16);
       join
       repeat (40) @(negedge clk);
-      if (request_edge != request_at) begin
-        fail($sformatf("%s: setup at edge %0d, planned %0d", where, request_edge, request_at));
+      // the setup phase is checked by its pclk edge, because a clk edge at the same time may count either way
+      if (issue_index(request_time) != issue) begin
+        fail($sformatf("%s: issued at pclk edge %0d, planned %0d", where, issue_index(request_time), issue));
       end
 
       // an abort taken one edge off the plan, near the pclk edge, is checked at the offset it met
