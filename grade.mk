@@ -121,3 +121,74 @@ $(GRADE_FAULTS:%=$(GRADE_FAULT_DIR)/%/result.txt): $(GRADE_FAULT_DIR)/%/result.t
 	        echo "$*: $$args caught"; grep -m 1 -E -- "$$pattern" $$log | sed 's/^.*Assertion failed in [^:]*: /    /'; \
 	    fi; \
 	done < tests/cases/grade_bench_$*.expect > $@; cat $@; test $$failed -eq 0
+
+# The edges that the testbench plans at clk 1.0 ns, compared with those of the
+# testbench before it derived them from the clock edges (release 1.2). The
+# PLAN lines are patched into the earlier testbench, for releases 1.0 and 1.1.
+PLAN_BASE := ab201a3
+PLAN_DIR := build/plan_compare
+PLAN_BENCH_FILES = models/fakeregfile_128x64.sv $(addprefix $(PLAN_DIR)/$(1)/tb/,acq_test_codes_pkg.sv acq_model_pkg.sv e5acq_tb.sv)
+plan_sim = BENCH_DIR=$(PLAN_DIR)/$(1)/bench SIM_RTL="$(addprefix $(PLAN_DIR)/$(1)/,$(RTL_FILES))" \
+    SIM_BENCH="$(call PLAN_BENCH_FILES,$(1))" SIM_CHECKS="$(PLAN_DIR)/$(1)/tb/apb_hold_check.sv"
+
+.PHONY: bench-plan-compare
+
+bench-plan-compare: $(ECO_SRC)/applied
+	rm -rf $(PLAN_DIR) && mkdir -p $(PLAN_DIR)/old10 $(PLAN_DIR)/old11
+	git archive $(PLAN_BASE) rtl tb eco | tar -x -C $(PLAN_DIR)/old10
+	git archive $(PLAN_BASE) rtl tb eco | tar -x -C $(PLAN_DIR)/old11
+	for patch in $(ECO_PATCHES); do patch -s -d $(PLAN_DIR)/old11 -p1 --fuzz=0 < $(PLAN_DIR)/old11/$$patch || exit 1; done
+	for release in old10 old11; do patch -s -d $(PLAN_DIR)/$$release -p1 --fuzz=0 < tests/cases/old_bench_plan.patch || exit 1; done
+	$(MAKE) --no-print-directory $(call plan_sim,old10) $(PLAN_DIR)/old10/bench/obj_dir/$(SIM_TOP)
+	$(MAKE) --no-print-directory $(call plan_sim,old11) $(PLAN_DIR)/old11/bench/obj_dir/$(SIM_TOP)
+	$(MAKE) --no-print-directory $(BENCH_BIN)
+	$(MAKE) --no-print-directory $(ECO_SIM) $(ECO_DIR)/bench/obj_dir/$(SIM_TOP)
+	$(PYTHON) scripts/crossing_runs.py --design design.json --runs $(CROSSING_RUNS) --periods 1.0 > $(PLAN_DIR)/runs.txt
+	@status=0; for release in 10 11; do \
+	    new=$(BENCH_DIR); test $$release = 11 && new=$(ECO_DIR)/bench; \
+	    while read -r args; do \
+	        name=$$release.$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	        $(PLAN_DIR)/old$$release/bench/obj_dir/$(SIM_TOP) $$args > $(PLAN_DIR)/old.$$name.log 2>&1 < /dev/null; \
+	        $$new/obj_dir/$(SIM_TOP) $$args > $(PLAN_DIR)/new.$$name.log 2>&1 < /dev/null; \
+	        grep '^PLAN' $(PLAN_DIR)/old.$$name.log > $(PLAN_DIR)/old.$$name.plan; \
+	        grep '^PLAN' $(PLAN_DIR)/new.$$name.log > $(PLAN_DIR)/new.$$name.plan; \
+	        if test -s $(PLAN_DIR)/old.$$name.plan && cmp -s $(PLAN_DIR)/old.$$name.plan $(PLAN_DIR)/new.$$name.plan; then \
+	            result=equal; else result=DIFFERENT; status=1; fi; \
+	        printf '1.%s  %-58s %5d PLAN lines  %s  old %s, new %s\n' $$release "$$args" \
+	            $$(wc -l < $(PLAN_DIR)/new.$$name.plan) $$result \
+	            "$$(grep -v '^- ' $(PLAN_DIR)/old.$$name.log | tail -n 1)" "$$(grep -v '^- ' $(PLAN_DIR)/new.$$name.log | tail -n 1)"; \
+	    done < $(PLAN_DIR)/runs.txt; \
+	done | tee $(PLAN_DIR)/compare.txt; \
+	! grep -q DIFFERENT $(PLAN_DIR)/compare.txt && test -s $(PLAN_DIR)/compare.txt
+
+# Copies that keep the interface rules but see the request, or both resets,
+# 49 ps late, so that a clk edge up to 49 ps after the pclk edge or the reset
+# change does not count. Every crossing run and the tail run must pass on them,
+# at the matrix's periods and phases and at those of tests/cases/grade_legal_runs.txt.
+GRADE_LEGAL := $(patsubst tests/cases/grade_legal_%.patch,%,$(wildcard tests/cases/grade_legal_*.patch))
+GRADE_LEGAL_DIR := build/tests/grade_legal
+
+.PHONY: grade-test-bench-legal
+
+grade-test-bench-legal: $(GRADE_LEGAL:%=$(GRADE_LEGAL_DIR)/%/result.txt)
+
+$(GRADE_LEGAL:%=$(GRADE_LEGAL_DIR)/%/result.txt): $(GRADE_LEGAL_DIR)/%/result.txt: $(ECO_SRC)/applied FORCE
+	rm -rf $(GRADE_LEGAL_DIR)/$* && mkdir -p $(GRADE_LEGAL_DIR)/$*
+	cp -r $(ECO_SRC)/rtl $(GRADE_LEGAL_DIR)/$*/rtl
+	patch -s -d $(GRADE_LEGAL_DIR)/$* -p1 --fuzz=0 < tests/cases/grade_legal_$*.patch
+	$(MAKE) --no-print-directory $(GRADE_SIM_BENCH) BENCH_DIR=$(GRADE_LEGAL_DIR)/$* \
+	    SIM_RTL="$(addprefix $(GRADE_LEGAL_DIR)/$*/,$(RTL_FILES))" $(GRADE_LEGAL_DIR)/$*/obj_dir/$(SIM_TOP)
+	{ $(PYTHON) scripts/crossing_runs.py --design design_$(GRADE_NAME).json --runs $(CROSSING_RUNS) tail \
+	    --periods $(CROSSING_PERIODS) 0.95; cat tests/cases/grade_legal_runs.txt; } > $(GRADE_LEGAL_DIR)/$*/runs.txt
+	@sed 's/^+//; s/ +/,/g' $(GRADE_LEGAL_DIR)/$*/runs.txt | paste -d ' ' - $(GRADE_LEGAL_DIR)/$*/runs.txt \
+	    | xargs -P $(CROSSING_JOBS) -L 1 sh -c 'name=$$0; \
+	        $(GRADE_LEGAL_DIR)/$*/obj_dir/$(SIM_TOP) $(FAULT_RUN_ARGS) "$$@" > $(GRADE_LEGAL_DIR)/$*/$$name.log 2>&1 < /dev/null'
+	@failed=0; while read -r args; do \
+	    log=$(GRADE_LEGAL_DIR)/$*/$$(echo "$$args" | sed 's/^+//; s/ +/,/g').log; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	        echo "$*: $$args passed"; \
+	    else \
+	        echo "$*: $$args FAILED: $$(grep -m 1 -E 'Assertion failed|BENCH FAIL|%Error' $$log | sed 's/^.*Assertion failed in [^:]*: //')"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done < $(GRADE_LEGAL_DIR)/$*/runs.txt > $@; grep -c ' passed$$' $@ | sed 's/$$/ runs passed/'; grep FAILED $@; test $$failed -eq 0
