@@ -154,7 +154,7 @@ bench-plan-compare: $(ECO_SRC)/applied
 	        grep '^PLAN' $(PLAN_DIR)/new.$$name.log > $(PLAN_DIR)/new.$$name.plan; \
 	        if test -s $(PLAN_DIR)/old.$$name.plan && cmp -s $(PLAN_DIR)/old.$$name.plan $(PLAN_DIR)/new.$$name.plan; then \
 	            result=equal; else result=DIFFERENT; status=1; fi; \
-	        printf '1.%s  %-58s %5d PLAN lines  %s  old %s, new %s\n' $$release "$$args" \
+	        printf '%s  %-58s %5d PLAN lines  %s  old %s, new %s\n' "$${release%?}.$${release#?}" "$$args" \
 	            $$(wc -l < $(PLAN_DIR)/new.$$name.plan) $$result \
 	            "$$(grep -v '^- ' $(PLAN_DIR)/old.$$name.log | tail -n 1)" "$$(grep -v '^- ' $(PLAN_DIR)/new.$$name.log | tail -n 1)"; \
 	    done < $(PLAN_DIR)/runs.txt; \
