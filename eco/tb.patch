@@ -68,7 +68,7 @@
    bit sweep_error = 0;
    int passes_done = 0;
    int beats_checked = 0;
-@@ -423,6 +424,7 @@
+@@ -493,6 +494,7 @@
    function automatic void take_core_reset();
      shadow = new();
      rank = 0;
@@ -76,7 +76,7 @@
      if (state != ARMED) begin
        state = IDLE;
        model.drop();
-@@ -451,10 +453,10 @@
+@@ -521,10 +523,10 @@
        return -1;
      end
      case (state)
@@ -91,7 +91,7 @@
        default: return -1;
      endcase
    endfunction
-@@ -561,7 +563,7 @@
+@@ -631,7 +633,7 @@
          if (model.beats_taken == 1) begin
            first_beat_edge = edge_count;
          end
@@ -100,7 +100,7 @@
            real ratio = real'(model.beats_taken) / real'(edge_count - first_beat_edge + 1);
            if (ratio < min_beats_per_cycle) begin
              min_beats_per_cycle = ratio;
-@@ -586,7 +588,9 @@
+@@ -656,7 +658,9 @@
        rank++;
        if (rank == LIST_DEPTH) begin
          last_report = expected_report;
@@ -110,7 +110,7 @@
          state = IDLE;
        end
      end
-@@ -860,7 +864,7 @@
+@@ -933,7 +937,7 @@
      end
    endtask
  
@@ -119,7 +119,7 @@
      logic [31:0] data;
      logic error;
      bit dropped;
-@@ -875,15 +879,20 @@
+@@ -948,9 +952,13 @@
        expect_data = '0;
        known = 1;
      end
@@ -133,6 +133,11 @@
 +      fail($sformatf("read %03h in state %s: pslverr %b, expected %b%s", address, state.name(), error, expect_error,
 +                     what));
      end else if (!error && address[11:2] == ADDR_STATUS[11:2]) begin
+       bit [31:0] other_data;
+       bit planned_fits = status_at(response_core_edge, expect_data) && data === expect_data;
+@@ -961,10 +969,11 @@
+         take_known();
+       end
        if (!status_at(response_core_edge, expect_data)) begin
 -        fail($sformatf("STATUS taken at clk edge %0d, where the testbench has no exact value (state %s)",
 -                       response_core_edge, state.name()));
@@ -145,7 +150,7 @@
        end
      end else if (known && data !== expect_data) begin
        fail($sformatf("read %03h in state %s: %08h, expected %08h", address, state.name(), data, expect_data));
-@@ -1182,6 +1191,11 @@
+@@ -1269,6 +1278,11 @@
        ready_percent = 100;
        if (step % 2 == 0 || step == 5) begin
          restart_after_reset(after);
@@ -157,7 +162,7 @@
        end else begin
          stream_from_rise(after);
          wait_setup_edge();
-@@ -1192,6 +1206,7 @@
+@@ -1279,6 +1293,7 @@
        end
      end
      wait_idle(6000, "pass after a core reset");
@@ -165,7 +170,7 @@
  
      // apb answers during a long core reset
      @(negedge clk);
-@@ -1204,8 +1219,8 @@
+@@ -1291,8 +1306,8 @@
      repeat (3) @(posedge pclk);
      drive_reset(CORE, 1);
      repeat (3) @(posedge pclk);
@@ -175,7 +180,7 @@
  
      sweep_release();
      sweep_release_edge();
-@@ -1474,6 +1489,16 @@
+@@ -1647,6 +1662,16 @@
      read_register(ADDR_STATUS);
      wait_idle(10000, "pass across APB resets");
  
@@ -192,7 +197,7 @@
      // a configuration write cut by the APB reset may land or not
      for (int step = 0; step < 3; step++) begin
        bit [31:0] old_value = shadow.config_word();
-@@ -1633,6 +1658,10 @@
+@@ -1806,6 +1831,10 @@
      read_register(ADDR_STATUS);
      hold_report = 0;
      wait_idle(2000, "held report");
@@ -203,7 +208,7 @@
      read_all_registers();
  
      // abort with the stream paused at beat 57 of block 7 of interval 1
-@@ -1647,7 +1676,7 @@
+@@ -1820,7 +1849,7 @@
      $display("PLAN refused reference: setup %0d abort %0d", setup_count(issue_index(request_time)),
               core_take_edge(edge_time(APB, issue_index(request_time))) + 1);
      void'(abort_fell_at(ready_fell_edge, issue_index(request_time), "cor_ready after an abort in the dwell"));
@@ -212,7 +217,7 @@
      repeat (30) @(negedge clk);
  
      cfg = satellite_config(4, 19, 2, 4, 2, seed + 2);
-@@ -1661,7 +1690,7 @@
+@@ -1834,7 +1863,7 @@
      start_pass(source);
      wait_beats(BEATS + 20);
      abort_pass(32'h3);
@@ -221,7 +226,7 @@
      repeat (30) @(negedge clk);
  
      // abort at edge n+6 after the dwell's last beat, with the last block still in the pipeline
-@@ -1704,7 +1733,7 @@
+@@ -1877,7 +1906,7 @@
        if (cor_ready || state != IDLE) begin
          fail($sformatf("abort at n+6: cor_ready %b, state %s after it", cor_ready, state.name()));
        end
@@ -230,7 +235,7 @@
        repeat (30) @(negedge clk);
      end
  
-@@ -1758,7 +1787,7 @@
+@@ -1931,7 +1960,7 @@
      repeat (3) @(negedge clk);
      abort_pass();
      hold_report = 0;
@@ -239,7 +244,7 @@
      write_register(ADDR_CTRL, 32'h2);
      repeat (40) @(negedge clk);
  
-@@ -1936,15 +1965,20 @@
+@@ -2109,15 +2138,20 @@
    // STATUS read at the edges around the dwell's end where it changes: the last beat (n) and the edge after, the
    // last edge of the drain and the first of the report, the last report beat taken and the edge after
    localparam int STATUS_OFFSETS[6] = '{0, 1, 15, 16, 23, 24};
@@ -262,7 +267,7 @@
      if (report_complete("tail") && (!report_holds(500) || !report_holds(511))) begin
        fail("bins 500 and 511 missing from the report");
      end
-@@ -1986,7 +2020,7 @@
+@@ -2168,7 +2202,7 @@
          begin
            repeat (3) @(posedge pclk);
            #1.0;
@@ -271,9 +276,9 @@
          end
          release_beats(last_at - 15, 16);
        join
-@@ -2000,6 +2034,55 @@
-       end
-       wait_idle(2000, "pass with a STATUS read at its end");
+@@ -2188,6 +2222,62 @@
+       step++;
+       attempt = -1;
      end
 +
 +    // the same hold, with the start's request or the core's entry into reset at n + offset
@@ -294,8 +299,12 @@
 +      start_pass(source, total - 16);
 +      wait_beats(total - 16);
 +      @(posedge pclk);
++      repeat (clear_issue_skip($realtime + 5.0 * PCLK_PERIOD)) @(posedge pclk);
 +      #1.0;
 +      event_at = core_take_edge($realtime - 1.0 + 5.0 * PCLK_PERIOD);
++      if (step == 0 && window_take(event_at, other_take_edge($realtime - 1.0 + 5.0 * PCLK_PERIOD)) >= 0) begin
++        event_at = window_take(event_at, other_take_edge($realtime - 1.0 + 5.0 * PCLK_PERIOD));
++      end
 +      last_at = event_at - MEETING_OFFSETS[step];
 +      fork
 +        begin
@@ -314,6 +323,9 @@
 +        end
 +        release_beats(last_at - 15, 16);
 +      join
++      if (step == 0) begin
++        take_known();
++      end
 +      if (accept_edge != last_at || (step == 0 ? response_core_edge : entry_edge[CORE] + 1) != event_at) begin
 +        fail($sformatf("%s: last beat at edge %0d, planned %0d, request taken at %0d and entry at %0d, planned %0d",
 +                       what, accept_edge, last_at, response_core_edge, entry_edge[CORE] + 1, event_at));
@@ -327,7 +339,7 @@
    endtask
  
    // back-to-back passes
-@@ -2526,7 +2609,8 @@
+@@ -2765,7 +2855,8 @@
  
      // abort at edge n + offset, n the edge at which the last beat is or would be accepted
      // the last 16 beats are held and let go together, so that they run up to n without a gap
@@ -337,7 +349,7 @@
        longint issue;
        longint request_at;
        longint abort_at;
-@@ -2574,6 +2658,7 @@
+@@ -2813,6 +2904,7 @@
        foreach (problems[index]) begin
          fail(problems[index]);
        end
@@ -345,7 +357,7 @@
        weak_pass(cfg, offset + 10, where);
      end
    endtask
-@@ -2582,6 +2667,7 @@
+@@ -2821,6 +2913,7 @@
    function automatic void abort_last_check(string where, int offset, longint abort_at, longint last_at,
                                             int last_beats, int report_beats, output string problems[$]);
      int expected_beats = offset < 16 ? 0 : offset - 15;
@@ -353,7 +365,7 @@
      if (offset < 0 && (ready_fell_edge != abort_at + 1 || accept_edge != abort_at)) begin
        problems.push_back($sformatf("%s: cor_ready low from edge %0d and last beat at %0d, expected %0d and %0d",
                                     where, ready_fell_edge, accept_edge, abort_at + 1, abort_at));
-@@ -2589,9 +2675,14 @@
+@@ -2828,9 +2921,14 @@
      if (offset >= 0 && accept_edge != last_at) begin
        problems.push_back($sformatf("%s: last beat at edge %0d, planned %0d", where, accept_edge, last_at));
      end

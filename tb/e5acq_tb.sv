@@ -136,12 +136,16 @@ module e5acq_tb;
   real min_beats_per_cycle = 1.0e9;
   longint ready_rose_edge = 0;
   longint start_ready_edges = -1;
+  longint start_ready_other = -1;
+  bit start_ready_clear = 0;
   int seen_count = 0;
   int valid_edges = 0;
 
   // edges around the entry (-3 to 3) and the release (-4 to 5) at which reset_sweep had a request taken
   bit [6:0] entry_positions[2] = '{0, 0};
   bit [9:0] release_positions[2] = '{0, 0};
+  longint sweep_open_entry[$];
+  longint sweep_open_release[$];
 
   // STATUS as the core shows it at each clk edge, -1 where the testbench has no exact value
   longint status_edge[STATUS_HISTORY] = '{default: -1};
@@ -251,12 +255,78 @@ module e5acq_tb;
 
   // The take that the core may make instead of core_take_edge, one edge off where a clk edge lies within
   // RESET_WINDOW of the pclk edge, and equal to it elsewhere. The simulator counts a clk edge that follows the
-  // pclk edge, however close, but a netlist with delays may not.
+  // pclk edge, however close, but a netlist with delays may not. The margins are below the finest step (100 fs),
+  // so that the window is exactly RESET_WINDOW either side, both ends included.
   function automatic longint other_take_edge(real issue_time);
     longint take = core_take_edge(issue_time);
-    longint early = edge_index(CORE, issue_time - RESET_WINDOW + 0.0005) + 3;
-    longint late = edge_index(CORE, issue_time + RESET_WINDOW + 0.002) + 3;
+    longint early = edge_index(CORE, issue_time - RESET_WINDOW + 0.00095) + 3;
+    longint late = edge_index(CORE, issue_time + RESET_WINDOW + 0.00105) + 3;
     return take == early ? late : early;
+  endfunction
+
+  // pclk edges to skip from the one at issue_time to the first whose request the core takes clear of the
+  // window, none where no edge in reach is clear (at 1.0 ns every pclk edge has the same offset)
+  function automatic int clear_issue_skip(real issue_time);
+    for (int skip = 0; skip < 40; skip++) begin
+      real at = issue_time + real'(skip) * PCLK_PERIOD;
+      if (other_take_edge(at) == core_take_edge(at)) begin
+        return skip;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Where a take lies in the window, the design shows its count only now and then (an answer, a cor_ready rise
+  // or a STATUS value that differs between the two). A run with takes left in the window has every pclk edge at
+  // the same offset from clk, so the count last shown holds for the others.
+  longint window_shift = 0;
+  bit window_known = 0;
+
+  function automatic void count_shown(longint planned, longint shown);
+    if (shown != planned) begin
+      $display("- request planned for clk edge %0d taken at %0d, the other count in the window", planned, shown);
+    end
+    window_shift = shown - planned;
+    window_known = 1;
+  endfunction
+
+  // the last transfer's take, where the design has shown which of the two it made
+  function automatic void take_shown(longint shown);
+    if (response_other_edge != response_core_edge
+        && (shown == response_core_edge || shown == response_other_edge)) begin
+      count_shown(response_core_edge, shown);
+      response_core_edge = shown;
+      response_other_edge = shown;
+    end
+  endfunction
+
+  function automatic bit every_edge_in_window();
+    for (longint index = 0; index < 40; index++) begin
+      if (other_take_edge(edge_time(APB, index)) == core_take_edge(edge_time(APB, index))) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // the last transfer's take, where the count last shown in the window gives it
+  function automatic void take_known();
+    longint known_take = window_take(response_core_edge, response_other_edge);
+    if (known_take >= 0) begin
+      response_core_edge = known_take;
+      response_other_edge = known_take;
+    end
+  endfunction
+
+  // the take that the last shown count gives, or -1 where none has been shown or the offsets differ
+  function automatic longint window_take(longint planned, longint other);
+    if (planned == other) begin
+      return planned;
+    end
+    if (window_known && every_edge_in_window() && (window_shift == 0 || planned + window_shift == other)) begin
+      return planned + window_shift;
+    end
+    return -1;
   endfunction
 
   // clk edges counted up to the setup phase of a transfer whose request is issued at pclk edge issue_index
@@ -687,6 +757,7 @@ module e5acq_tb;
   int response_cycles;
   bit response_cor_ready;
   longint response_core_edge = -1;
+  longint response_other_edge = -1;
 
   // a transfer is lost at an edge where the apb side is in reset, unless it began after presetn rose
   function automatic bit transfer_dropped(real request_time);
@@ -738,8 +809,10 @@ module e5acq_tb;
       response_cycles = cycles;
       response_cor_ready = cor_ready;
       response_core_edge = -1;
+      response_other_edge = -1;
       if (!response_dropped) begin
         response_core_edge = core_take_edge(response_time - ANSWER_EDGES * PCLK_PERIOD);
+        response_other_edge = other_take_edge(response_time - ANSWER_EDGES * PCLK_PERIOD);
         transfers++;
         response_data = apb_prdata;
         response_error = apb_pslverr;
@@ -879,6 +952,14 @@ module e5acq_tb;
     if (error !== expect_error) begin
       fail($sformatf("read %03h in state %s: pslverr %b, expected %b", address, state.name(), error, expect_error));
     end else if (!error && address[11:2] == ADDR_STATUS[11:2]) begin
+      bit [31:0] other_data;
+      bit planned_fits = status_at(response_core_edge, expect_data) && data === expect_data;
+      bit other_fits = status_at(response_other_edge, other_data) && data === other_data;
+      if (planned_fits != other_fits) begin
+        take_shown(other_fits ? response_other_edge : response_core_edge);
+      end else begin
+        take_known();
+      end
       if (!status_at(response_core_edge, expect_data)) begin
         fail($sformatf("STATUS taken at clk edge %0d, where the testbench has no exact value (state %s)",
                        response_core_edge, state.name()));
@@ -939,8 +1020,14 @@ module e5acq_tb;
     if (!cor_ready) begin
       fail("cor_ready low at the end of the start write");
     end
-    if (state != ARMED) begin
-      start_ready_edges = ready_rose_edge - response_core_edge;
+
+    // timed at a take clear of the window where there is one, and else at both takes
+    if (state != ARMED && !start_ready_clear) begin
+      if (response_other_edge == response_core_edge || start_ready_edges < 0) begin
+        start_ready_edges = ready_rose_edge - response_core_edge;
+        start_ready_other = ready_rose_edge - response_other_edge;
+        start_ready_clear = response_other_edge == response_core_edge;
+      end
     end
   endtask
 
@@ -1255,6 +1342,9 @@ module e5acq_tb;
         state = ARMED;
         apb_access(1, ADDR_CTRL, 32'h1, 1, data, error, dropped);
         $display("PLAN release sweep %0d: take %0d", step, response_core_edge);
+        if (!error && cor_ready) begin
+          check_ready_rise("start raised as rst_n rose", where);
+        end
         check_release_answer("start raised as rst_n rose", error, where);
         if (error) begin
           refused++;
@@ -1267,8 +1357,6 @@ module e5acq_tb;
           served++;
           if (!cor_ready) begin
             fail($sformatf("start raised as rst_n rose was served but cor_ready is low at its end, %s", where));
-          end else begin
-            check_ready_rise("start raised as rst_n rose", where);
           end
           abort_pass();
         end
@@ -1305,118 +1393,203 @@ module e5acq_tb;
     $display("transfers raised as rst_n rose: %0d served, %0d refused", served, refused);
   endtask
 
-  // a take one edge off, near the pclk edge, may give the other answer
+  // The answer shows the take where only one of the two allows it. Where both do, the count last shown in the
+  // window decides, and with none shown either take stands.
   function automatic void check_release_answer(string what, bit error, string where);
     int answer = core_answer(response_core_edge);
-    int other = core_answer(other_take_edge(response_time - ANSWER_EDGES * PCLK_PERIOD));
-    if (answer >= 0 && error != answer[0] && other >= 0 && error != other[0]) begin
+    int other = core_answer(response_other_edge);
+    bit planned_fits = answer < 0 || error == answer[0];
+    bit other_fits = other < 0 || error == other[0];
+    if (planned_fits != other_fits) begin
+      take_shown(other_fits ? response_other_edge : response_core_edge);
+    end else begin
+      take_known();
+    end
+    answer = core_answer(response_core_edge);
+    if (response_other_edge != response_core_edge) begin
+      planned_fits = planned_fits || other_fits;
+    end else begin
+      planned_fits = answer < 0 || error == answer[0];
+    end
+    if (!planned_fits) begin
       fail($sformatf("%s, taken at %s: pslverr %b, expected %b, %s", what, reset_text(CORE, response_core_edge - 1),
                      error, answer[0], where));
     end
   endfunction
 
-  // a served start raises cor_ready as many edges after the core takes it as a start in normal operation
+  // A served start raises cor_ready as many edges after the core takes it as a start in normal operation, which
+  // shows the take where the two differ. Where no start had a take clear of the window, either timing stands.
   function automatic void check_ready_rise(string what, string where);
-    if (state == ARMED || ready_rose_edge - response_core_edge != start_ready_edges) begin
-      fail($sformatf("%s: cor_ready rose %0d edges after the core took it, %0d in normal operation, %s", what,
-                     ready_rose_edge - response_core_edge, start_ready_edges, where));
+    longint latency = ready_rose_edge - response_core_edge;
+    longint other_latency = ready_rose_edge - response_other_edge;
+    bit planned_fits = latency == start_ready_edges || latency == start_ready_other;
+    bit other_fits = other_latency == start_ready_edges || other_latency == start_ready_other;
+    if (state != ARMED && planned_fits != other_fits) begin
+      take_shown(other_fits ? response_other_edge : response_core_edge);
     end
+    if (state == ARMED || !(planned_fits || other_fits)) begin
+      fail($sformatf("%s: cor_ready rose %0d edges after the core took it, %0d in normal operation, %s", what,
+                     latency, start_ready_edges, where));
+    end
+  endfunction
+
+  function automatic string release_text(int position);
+    return $sformatf("R%s%0d", position < 0 ? "-" : "+", position < 0 ? -position : position);
   endfunction
 
   // a start and then a TAG write taken at each clk edge from four before the release to five after it
   // rst_n rises in mid-cycle, and beat 0 is offered from then on, so a served start must take it as soon as
   // cor_ready rises
+
   task automatic sweep_release_edge();
     int refused = 0;
+    int requests = 0;
+    bit [9:0] reached[2] = '{'0, '0};
+    int open_kind[$];
+    int open_position[$];
     if (start_ready_edges < 0) begin
       fail("no start was timed before the release sweep");
     end
-    for (int position = -4; position <= 5; position++) begin
-      for (int kind = 0; kind < 2; kind++) begin
-        real issue_time;
-        longint take_at;
-        real rise_time;
-        bit [31:0] data;
-        bit error;
-        bit dropped;
-        bit [31:0] tag_value = random.next() | 32'h1;
-        bit served = position > 0;
-        string what = "TAG write";
-        string where = $sformatf("taken at R+%0d, R the release edge", position);
-        if (position < 0) begin
-          where = $sformatf("taken at R-%0d, R the release edge", -position);
-        end
-        if (kind == 0) begin
-          what = "start";
-        end
 
-        // the request is registered three pclk edges on and taken at the third clk edge after that, and rst_n
-        // rises so that its release edge comes position edges before the take
-        @(posedge pclk);
-        issue_time = $realtime + 3.0 * PCLK_PERIOD;
-        take_at = core_take_edge(issue_time);
-        rise_time = edge_time(CORE, take_at - 1 - position - 3) - 0.5 * period_ns;
-        $display("PLAN release edge %0d %0d: take %0d release %0d", position, kind, take_at, take_at - position);
-        #(edge_time(CORE, edge_index(CORE, $realtime + 0.002)) + 0.5 * period_ns - $realtime);
-        drive_reset(CORE, 0);
-        repeat (4) @(posedge clk);
-        if (kind == 0) begin
-          acq_stimulus after = new(shadow, seed + position, 20);
-          stream_from_rise(after);
-          model.start(shadow);
-          state = ARMED;
-        end
-        fork
-          begin
-            #(rise_time - $realtime);
-            drive_reset(CORE, 1);
+    // A take left in the window counts at the position that the design shows. A position missed by the other
+    // count is planned again one step the other way.
+    for (int round = 0; round < 2; round++) begin
+      for (int target = -4; target <= 5; target++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          real issue_time;
+          longint take_at;
+          real rise_time;
+          bit [31:0] data;
+          bit error;
+          bit dropped;
+          bit [31:0] tag_value = random.next() | 32'h1;
+          int position = target;
+          bit served;
+          string what = "TAG write";
+          string where;
+          if (kind == 0) begin
+            what = "start";
           end
-          begin
-            #(issue_time - PCLK_PERIOD - 5.0 - $realtime);
-            if (kind == 0) begin
-              apb_access(1, ADDR_CTRL, 32'h1, 0, data, error, dropped);
+          if (round == 1) begin
+            if (reached[kind][target + 4]) begin
+              continue;
+            end
+            position = target - (window_known ? int'(window_shift) : 0);
+          end
+
+          // the request is registered three pclk edges on and taken at the third clk edge after that, and rst_n
+          // rises so that its release edge comes position edges before the take
+          @(posedge pclk);
+          repeat (clear_issue_skip($realtime + 3.0 * PCLK_PERIOD)) @(posedge pclk);
+          issue_time = $realtime + 3.0 * PCLK_PERIOD;
+          take_at = core_take_edge(issue_time);
+          rise_time = edge_time(CORE, take_at - 1 - position - 3) - 0.5 * period_ns;
+          $display("PLAN release edge %0d %0d: take %0d release %0d", position, kind, take_at, take_at - position);
+          #(edge_time(CORE, edge_index(CORE, $realtime + 0.002)) + 0.5 * period_ns - $realtime);
+          drive_reset(CORE, 0);
+          repeat (4) @(posedge clk);
+          if (kind == 0) begin
+            acq_stimulus after = new(shadow, seed + position, 20);
+            stream_from_rise(after);
+            model.start(shadow);
+            state = ARMED;
+          end
+          fork
+            begin
+              #(rise_time - $realtime);
+              drive_reset(CORE, 1);
+            end
+            begin
+              #(issue_time - PCLK_PERIOD - 5.0 - $realtime);
+              if (kind == 0) begin
+                apb_access(1, ADDR_CTRL, 32'h1, 0, data, error, dropped);
+              end else begin
+                apb_access(1, ADDR_TAG, tag_value, 0, data, error, dropped);
+              end
+            end
+          join
+          requests++;
+          if (response_core_edge != take_at || release_edge[CORE] + 1 != take_at - position
+              || release_edge_late[CORE] != release_edge[CORE]) begin
+            fail($sformatf("release sweep: taken at edge %0d and released at %0d, planned %0d and %0d",
+                           response_core_edge, release_edge[CORE] + 1, take_at, take_at - position));
+          end
+
+          // the cor_ready rise of a served start, or an answer that only one take allows, shows the take
+          if (response_other_edge != response_core_edge) begin
+            bit planned_served = position > 0;
+            bit other_served = position + int'(response_other_edge - take_at) > 0;
+            if (kind == 0 && !error && state != ARMED) begin
+              check_ready_rise("start", {"planned at ", release_text(position), ", R the release edge"});
+            end
+            if (planned_served != other_served) begin
+              take_shown(error == !other_served ? response_other_edge : response_core_edge);
             end else begin
-              apb_access(1, ADDR_TAG, tag_value, 0, data, error, dropped);
+              take_known();
             end
           end
-        join
-        if (response_core_edge != take_at || release_edge[CORE] + 1 != take_at - position
-            || release_edge_late[CORE] != release_edge[CORE]) begin
-          fail($sformatf("release sweep: taken at edge %0d and released at %0d, planned %0d and %0d",
-                         response_core_edge, release_edge[CORE] + 1, take_at, take_at - position));
-        end
-        if (error == served) begin
-          fail($sformatf("%s %s: pslverr %b, expected %b", what, where, error, !served));
-        end
-        refused += error;
-
-        if (kind == 0) begin
-          if (!error) begin
-            check_ready_rise("start", where);
-            if (model.beats_taken == 0 || first_beat_edge != ready_rose_edge) begin
-              fail($sformatf("start %s: first beat at edge %0d, cor_ready rose at %0d", where, first_beat_edge,
-                             ready_rose_edge));
+          if (response_other_edge == response_core_edge) begin
+            position += int'(response_core_edge - take_at);
+            if (position >= -4 && position <= 5) begin
+              reached[kind][position + 4] = 1'b1;
             end
-            abort_pass();
           end else begin
-            repeat (20) @(negedge clk);
-            if (state != ARMED) begin
-              fail($sformatf("start %s ended with pslverr, yet cor_ready rose", where));
+            open_kind.push_back(kind);
+            open_position.push_back(position);
+          end
+          served = position > 0;
+          where = {"taken at ", release_text(position), ", R the release edge"};
+          if (error == served) begin
+            fail($sformatf("%s %s: pslverr %b, expected %b", what, where, error, !served));
+          end
+          refused += error;
+
+          if (kind == 0) begin
+            if (!error) begin
+              check_ready_rise("start", where);
+              if (model.beats_taken == 0 || first_beat_edge != ready_rose_edge) begin
+                fail($sformatf("start %s: first beat at edge %0d, cor_ready rose at %0d", where, first_beat_edge,
+                               ready_rose_edge));
+              end
+              abort_pass();
+            end else begin
+              repeat (20) @(negedge clk);
+              if (state != ARMED) begin
+                fail($sformatf("start %s ended with pslverr, yet cor_ready rose", where));
+              end
+              state = IDLE;
+              model.drop();
+              stream_on = 0;
             end
-            state = IDLE;
-            model.drop();
-            stream_on = 0;
+            read_register(ADDR_STATUS);
+          end else begin
+            if (!error) begin
+              apply_write(ADDR_TAG, tag_value);
+            end
+            read_register(ADDR_TAG);
           end
-          read_register(ADDR_STATUS);
-        end else begin
-          if (!error) begin
-            apply_write(ADDR_TAG, tag_value);
-          end
-          read_register(ADDR_TAG);
         end
       end
+
+      // takes left in the window count as the design counted where it showed
+      if (window_known && every_edge_in_window()) begin
+        foreach (open_kind[index]) begin
+          int position = open_position[index] + int'(window_shift);
+          if (position >= -4 && position <= 5) begin
+            reached[open_kind[index]][position + 4] = 1'b1;
+          end
+        end
+      end
+      open_kind.delete();
+      open_position.delete();
+      if (&reached[0] && &reached[1]) begin
+        break;
+      end
     end
-    $display("release sweep: %0d of 20 requests refused", refused);
+    if (!(&reached[0]) || !(&reached[1])) begin
+      fail($sformatf("release sweep: missed positions R-4 to R+5, start %b, TAG write %b", reached[0], reached[1]));
+    end
+    $display("release sweep: %0d of %0d requests refused", refused, requests);
   endtask
 
   // apb reset alone
@@ -1969,9 +2142,12 @@ module e5acq_tb;
     // the last 16 beats are held and let go so that the read is taken at n + offset
     cfg = satellite_config(35, 40, 2, 4, 2, seed + 2);
     program_config(cfg);
-    foreach (STATUS_OFFSETS[step]) begin
+
+    // A read left in the window and taken at the other count is read again, planned with that count.
+    for (int step = 0, attempt = 0; step < $size(STATUS_OFFSETS); attempt++) begin
       int total = BEATS_PER_INTERVAL * cfg.intervals;
       longint take_at;
+      longint other_at;
       longint last_at;
       bit [31:0] planned;
       source = new(cfg, seed + 3 + step, 20);
@@ -1979,8 +2155,14 @@ module e5acq_tb;
       start_pass(source, total - 16);
       wait_beats(total - 16);
       @(posedge pclk);
+      repeat (clear_issue_skip($realtime + 5.0 * PCLK_PERIOD)) @(posedge pclk);
       #1.0;
       take_at = core_take_edge($realtime - 1.0 + 5.0 * PCLK_PERIOD);
+      other_at = other_take_edge($realtime - 1.0 + 5.0 * PCLK_PERIOD);
+      if (window_take(take_at, other_at) >= 0) begin
+        take_at = window_take(take_at, other_at);
+        other_at = take_at;
+      end
       last_at = take_at - STATUS_OFFSETS[step];
       fork
         begin
@@ -1990,15 +2172,21 @@ module e5acq_tb;
         end
         release_beats(last_at - 15, 16);
       join
-      if (response_core_edge != take_at || accept_edge != last_at) begin
-        fail($sformatf("STATUS at n+%0d: taken at edge %0d and last beat at %0d, planned %0d and %0d",
-                       STATUS_OFFSETS[step], response_core_edge, accept_edge, take_at, last_at));
-      end
       if (!status_at(take_at, planned) || planned != STATUS_VALUES[step]) begin
         fail($sformatf("STATUS at n+%0d: the testbench expects %08h, the plan %08h", STATUS_OFFSETS[step], planned,
                        STATUS_VALUES[step]));
       end
+      if (accept_edge == last_at && response_core_edge == other_at && other_at != take_at && attempt == 0) begin
+        wait_idle(2000, "pass with a STATUS read at its end");
+        continue;
+      end
+      if (response_core_edge != take_at || accept_edge != last_at) begin
+        fail($sformatf("STATUS at n+%0d: taken at edge %0d and last beat at %0d, planned %0d and %0d",
+                       STATUS_OFFSETS[step], response_core_edge, accept_edge, take_at, last_at));
+      end
       wait_idle(2000, "pass with a STATUS read at its end");
+      step++;
+      attempt = -1;
     end
   endtask
 
@@ -2035,91 +2223,122 @@ module e5acq_tb;
     real fall_delay;
     set_watchdog(120000);
     for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = -60; offset <= SWEEP_RESET_CYCLES + 5; offset++) begin
-        real setup_time;
-        real assert_time;
-        real release_time;
-        real complete_time;
-        longint take_at;
-        longint planned_take;
-        longint assert_index;
-        bit [31:0] data;
-        bit error;
-        bit dropped;
-        bit effect;
-        bit ready_at_completion;
-        string where;
+      sweep_open_entry.delete();
+      sweep_open_release.delete();
 
-        // rst_n falls offset clk cycles on from a fixed lead on the take, at a fixed point of the cycle, so that
-        // each step moves the take by exactly one edge against the entry and the release at any clock ratio.
-        // Lead and point are those of a fall 0.3 clk cycles after the pclk edge before the first setup phase. A
-        // point within the reset window of a clk edge would leave the entry edge open, so it moves to mid-cycle.
-        @(posedge pclk);
-        setup_time = $realtime + 10.0 * PCLK_PERIOD;
-        planned_take = core_take_edge(setup_time + PCLK_PERIOD);
-        if (lead == NEVER) begin
-          longint edge_before = edge_index(CORE, setup_time + 0.3 * period_ns + 0.001) - 1;
-          lead = planned_take - edge_before;
-          fall_delay = setup_time + 0.3 * period_ns - edge_time(CORE, edge_before);
-          if (fall_delay < RESET_WINDOW + 0.01 || period_ns - fall_delay < RESET_WINDOW + 0.01) begin
-            fall_delay = 0.5 * period_ns;
-          end
-        end
-        assert_index = planned_take - lead + offset;
-        assert_time = edge_time(CORE, assert_index) + fall_delay;
-        release_time = assert_time + SWEEP_RESET_CYCLES * period_ns;
-        if (kind == 0) begin
-          state = ARMED;
-        end
-        fork
-          begin
-            #(assert_time - $realtime);
-            drive_reset(CORE, 0);
-            #(release_time - $realtime);
-            drive_reset(CORE, 1);
-          end
-          begin
-            #(setup_time - $realtime - 1.0);
-            if (kind == 0) begin
-              apb_access(1, ADDR_CTRL, 32'h1, 0, data, error, dropped);
-            end else begin
-              apb_access(1, ADDR_PILOT_B + 12'h8, table_value, 0, data, error, dropped);
+      // a second round plans the positions that the other count in the window missed one step the other way
+      for (int round = 0; round < 2; round++) begin
+        for (int offset = -60; offset <= SWEEP_RESET_CYCLES + 5; offset++) begin
+          real setup_time;
+          real assert_time;
+          real release_time;
+          real complete_time;
+          longint take_at;
+          longint planned_take;
+          longint assert_index;
+          bit [31:0] data;
+          bit error;
+          bit dropped;
+          bit effect;
+          bit ready_at_completion;
+          string where;
+
+          if (round == 1) begin
+            longint shift = window_known ? window_shift : 0;
+            longint entry_position = lead - offset - 3 + shift;
+            longint release_position = lead - offset - SWEEP_RESET_CYCLES - 5 + shift;
+            if (!(entry_position >= -3 && entry_position <= 3 && !entry_positions[kind][entry_position + 3])
+                && !(release_position >= -4 && release_position <= 5
+                     && !release_positions[kind][release_position + 4])) begin
+              continue;
             end
-            complete_time = response_time;
-            take_at = response_core_edge;
-            ready_at_completion = response_cor_ready;
-            sweep_error = error;
           end
-        join
-        $display("PLAN reset_sweep %0d %0d: take %0d entry %0d release %0d", kind, offset, planned_take,
-                 assert_index + 3, assert_index + SWEEP_RESET_CYCLES + 5);
-        if (take_at >= 0 && take_at != planned_take) begin
-          fail($sformatf("offset %0d: request taken at clk edge %0d, planned %0d", offset, take_at, planned_take));
-        end
-        repeat (8) @(negedge clk);
 
-        if (kind == 0) begin
-          effect = cor_ready;
-        end else begin
-          apb_access(0, ADDR_PILOT_B + 12'h8, '0, 0, data, error, dropped);
-          effect = data == table_value;
-          if (!effect && data != '0) begin
-            fail($sformatf("offset %0d: PILOT_B word 2 reads %08h after the reset", offset, data));
+          // rst_n falls offset clk cycles on from a fixed lead on the take, at a fixed point of the cycle, so that
+          // each step moves the take by exactly one edge against the entry and the release at any clock ratio.
+          // Lead and point are those of a fall 0.3 clk cycles after the pclk edge before the first setup phase. A
+          // point within the reset window of a clk edge would leave the entry edge open, so it moves to mid-cycle.
+          @(posedge pclk);
+          repeat (clear_issue_skip($realtime + 11.0 * PCLK_PERIOD)) @(posedge pclk);
+          setup_time = $realtime + 10.0 * PCLK_PERIOD;
+          planned_take = core_take_edge(setup_time + PCLK_PERIOD);
+          if (lead == NEVER) begin
+            longint edge_before = edge_index(CORE, setup_time + 0.3 * period_ns + 0.001) - 1;
+            lead = planned_take - edge_before;
+            fall_delay = setup_time + 0.3 * period_ns - edge_time(CORE, edge_before);
+            if (fall_delay < RESET_WINDOW + 0.01 || period_ns - fall_delay < RESET_WINDOW + 0.01) begin
+              fall_delay = 0.5 * period_ns;
+            end
           end
-        end
-        where = $sformatf("offset %0d (setup %0.3f, reset %0.3f to %0.3f, end %0.3f)", offset, setup_time,
-                          assert_time, release_time, complete_time);
-        check_sweep_step(kind, where, take_at, assert_time, complete_time, effect, ready_at_completion);
-        if (kind == 0) begin
-          if (effect) begin
-            abort_pass();
+          assert_index = planned_take - lead + offset;
+          assert_time = edge_time(CORE, assert_index) + fall_delay;
+          release_time = assert_time + SWEEP_RESET_CYCLES * period_ns;
+          if (kind == 0) begin
+            state = ARMED;
+          end
+          fork
+            begin
+              #(assert_time - $realtime);
+              drive_reset(CORE, 0);
+              #(release_time - $realtime);
+              drive_reset(CORE, 1);
+            end
+            begin
+              #(setup_time - $realtime - 1.0);
+              if (kind == 0) begin
+                apb_access(1, ADDR_CTRL, 32'h1, 0, data, error, dropped);
+              end else begin
+                apb_access(1, ADDR_PILOT_B + 12'h8, table_value, 0, data, error, dropped);
+              end
+              complete_time = response_time;
+              take_at = response_core_edge;
+              ready_at_completion = response_cor_ready;
+              sweep_error = error;
+            end
+          join
+          $display("PLAN reset_sweep %0d %0d: take %0d entry %0d release %0d", kind, offset, planned_take,
+                   assert_index + 3, assert_index + SWEEP_RESET_CYCLES + 5);
+          if (take_at >= 0 && take_at != planned_take) begin
+            fail($sformatf("offset %0d: request taken at clk edge %0d, planned %0d", offset, take_at, planned_take));
+          end
+          repeat (8) @(negedge clk);
+
+          if (kind == 0) begin
+            effect = cor_ready;
           end else begin
-            state = IDLE;
+            apb_access(0, ADDR_PILOT_B + 12'h8, '0, 0, data, error, dropped);
+            effect = data == table_value;
+            if (!effect && data != '0) begin
+              fail($sformatf("offset %0d: PILOT_B word 2 reads %08h after the reset", offset, data));
+            end
+          end
+          where = $sformatf("offset %0d (setup %0.3f, reset %0.3f to %0.3f, end %0.3f)", offset, setup_time,
+                            assert_time, release_time, complete_time);
+          check_sweep_step(kind, where, take_at, assert_time, complete_time, effect, ready_at_completion);
+          if (kind == 0) begin
+            if (effect) begin
+              abort_pass();
+            end else begin
+              state = IDLE;
+            end
+          end
+          shadow = new();
+          if (kind == 1 && effect) begin
+            write_register(ADDR_PILOT_B + 12'h8, 32'h0);
           end
         end
-        shadow = new();
-        if (kind == 1 && effect) begin
-          write_register(ADDR_PILOT_B + 12'h8, 32'h0);
+
+        // takes left in the window count as the design counted where it showed
+        if (window_known && every_edge_in_window()) begin
+          foreach (sweep_open_entry[index]) begin
+            mark_sweep_position(kind, sweep_open_entry[index] + window_shift,
+                                sweep_open_release[index] + window_shift);
+          end
+        end
+        sweep_open_entry.delete();
+        sweep_open_release.delete();
+        if (&release_positions[kind] && &entry_positions[kind]) begin
+          break;
         end
       end
       if (!(&release_positions[kind]) || !(&entry_positions[kind])) begin
@@ -2153,9 +2372,20 @@ module e5acq_tb;
       return;
     end
 
-    // the take one edge off, near the pclk edge, stands where only its outcome matches
-    if (other_take != take_at && !sweep_outcome(take_at, effect) && sweep_outcome(other_take, effect)) begin
-      take_at = other_take;
+    // the take one edge off, near the pclk edge, stands where only its outcome matches, or where the design showed
+    // that count before
+    if (other_take != take_at) begin
+      bit planned_fits = sweep_outcome(take_at, effect);
+      bit other_fits = sweep_outcome(other_take, effect);
+      longint known_take = window_take(take_at, other_take);
+      if (planned_fits != other_fits) begin
+        count_shown(take_at, other_fits ? other_take : take_at);
+        take_at = other_fits ? other_take : take_at;
+        other_take = take_at;
+      end else if (known_take >= 0) begin
+        take_at = known_take;
+        other_take = take_at;
+      end
     end
     index = take_at - 1;
     answer = core_answer(take_at);
@@ -2172,13 +2402,22 @@ module e5acq_tb;
     if (complete_time < assert_time && kind == 0 && !ready_at_completion) begin
       fail($sformatf("%s done before the reset at %s with cor_ready low", what, where));
     end
-    if (index - entry_edge[CORE] >= -3 && index - entry_edge[CORE] <= 3) begin
-      entry_positions[kind][index - entry_edge[CORE] + 3] = 1'b1;
-    end
-    if (index - release_edge[CORE] >= -4 && index - release_edge[CORE] <= 5) begin
-      release_positions[kind][index - release_edge[CORE] + 4] = 1'b1;
+    if (other_take != take_at) begin
+      sweep_open_entry.push_back(index - entry_edge[CORE]);
+      sweep_open_release.push_back(index - release_edge[CORE]);
+    end else begin
+      mark_sweep_position(kind, index - entry_edge[CORE], index - release_edge[CORE]);
     end
   endtask
+
+  function automatic void mark_sweep_position(int kind, longint entry_position, longint release_position);
+    if (entry_position >= -3 && entry_position <= 3) begin
+      entry_positions[kind][entry_position + 3] = 1'b1;
+    end
+    if (release_position >= -4 && release_position <= 5) begin
+      release_positions[kind][release_position + 4] = 1'b1;
+    end
+  endfunction
 
   // read-back and code phase
   task automatic test_readback();
