@@ -97,7 +97,7 @@ crossing-matrix: $(ECO_SRC)/applied
 
 # Faults planted in the patched copy at the grade's clock. Each line of
 # tests/cases/grade_bench_NAME.expect names a run and a line that it must print,
-# and the run must fail.
+# and the run must fail. A line that names its own period runs at that period.
 GRADE_FAULTS := $(patsubst tests/cases/grade_bench_%.expect,%,$(wildcard tests/cases/grade_bench_*.expect))
 GRADE_FAULT_DIR := build/tests/grade
 
@@ -112,7 +112,8 @@ $(GRADE_FAULTS:%=$(GRADE_FAULT_DIR)/%/result.txt): $(GRADE_FAULT_DIR)/%/result.t
 	@failed=0; while IFS= read -r entry; do \
 	    args=$${entry%% :: *}; pattern=$${entry#* :: }; \
 	    log=$(GRADE_FAULT_DIR)/$*/$$(echo "$$args" | sed 's/^+//; s/ +/,/g').log; \
-	    $(GRADE_FAULT_DIR)/$*/obj_dir/$(SIM_TOP) $(FAULT_RUN_ARGS) $$args +period_ns=$(GRADE_PERIOD) > $$log 2>&1 < /dev/null; \
+	    period=+period_ns=$(GRADE_PERIOD); case "$$args" in *+period_ns=*) period= ;; esac; \
+	    $(GRADE_FAULT_DIR)/$*/obj_dir/$(SIM_TOP) $(FAULT_RUN_ARGS) $$args $$period > $$log 2>&1 < /dev/null; \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
 	        echo "$*: $$args passed"; failed=1; \
 	    elif ! grep -qE -- "$$pattern" $$log; then \
