@@ -404,3 +404,86 @@ The review found seven faults.
      - The estimate includes it, and notes that the netlist built for 833 ps
        can use more dynamic power than the scaling gives.
      - the ``power`` check of ``signoff-11``, 109.59 mW
+
+Release 1.2.1: crossing edges at any clock ratio
+------------------------------------------------
+
+The testbench change of release 1.2.1, which derives every crossing edge from
+the run's own clock edges (record "Crossing edges at any clock ratio"), was
+reviewed against the Interface document by reading the earlier and the new
+testbench side by side and by running the new one at periods from 0.8 to
+1.1 ns and at phases that put a ``clk`` edge from 0 to 60 ps from a ``pclk``
+edge. Two copies of the RTL were used: one that keeps the rules but sees the
+request 49 ps late, so a ``clk`` edge up to 49 ps after the ``pclk`` edge does
+not count, and one that answers a table write taken at the first edge in reset
+without an error. The planned edges at 1.0 ns, the placement of the reset
+sweep, the reset window of ``drive_reset``, the ``apb_reset`` run and the abort
+checks held, and 364 runs of release 1.1's RTL at seven periods passed. The
+review found four faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Item
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - X1
+     - A take inside the 50 ps window was still planned to one count, so the
+       copy that sees the request 49 ps late failed although it keeps the
+       rules: ``TAG write taken at R+0, R the release edge: pslverr 0,
+       expected 1`` (``core_reset`` at 0.833 ns, phase 0.4145), ``cor_ready
+       rose 7 edges after the core took it, 6 in normal operation`` (0.95 ns,
+       phase 0.2749), ``STATUS taken at clk edge 47416: 00000008, expected
+       00000005, read at n+23`` (``tail`` at 0.833 ns, phase 0.4145), and 1,685
+       errors of the start that meets the last report beat (``tail`` at 1.0 ns,
+       phase 5.4999).
+     - high, fixed
+     - A case that needs an exact take moves to the first ``pclk`` edge whose
+       take is clear of the window. Where none is, the testbench tells the
+       take from the answer, the rise of ``cor_ready`` or the ``STATUS``
+       value, and checks the rest of the case against it.
+     - ``make grade-test-bench-legal``: 85 of 85 runs pass on each of the two
+       rule-keeping copies (request, and both resets, seen 49 ps late)
+   * - X2
+     - ``reset_sweep`` took the other count where only its outcome matched,
+       but then counted the position of that take, so a planned position was
+       never reached and the rule-keeping copy failed: ``sweep 1 missed edges
+       around the reset: release 1111111111, entry 1110111`` (0.95 ns, phase
+       0.2749), and entry 0 and release +1 missed at 1.0 ns, phase 5.4999.
+     - medium, fixed
+     - A step moves to a ``pclk`` edge whose take is clear of the window, a
+       position is counted only once the take is known, and a position that
+       no step reached is planned again one step the other way.
+     - ``make grade-test-bench-legal`` (``reset_sweep`` at 0.95 ns, phase
+       0.2749, and at 1.0 ns, phase 5.4999), and ``make
+       grade-test-bench-faults``, whose core reset released one edge late
+       still fails ``reset_sweep``
+   * - X3
+     - In the listed ``core_reset`` run at 1.0 ns each ``pclk`` edge is
+       exactly 50.0 ps after a ``clk`` edge, so the release answer check
+       passed any answer at six steps that the earlier testbench checked
+       exactly, and an unknown answer at the other take turned the check off.
+       Shown by reading the run's planned edges, not by a failing design.
+     - medium, fixed
+     - The check tells the take from the answer where the two takes give
+       different answers, and otherwise from the count that the design last
+       showed. Only where neither is known is either answer accepted.
+     - ``make test-bench-faults``: both resets released one edge late, the
+       core reset released one edge early and the responder that refuses for
+       eight cycles after the release still fail ``core_reset``
+   * - X4
+     - The window of the other take reached 50.4 ps before and 51.0 ps after
+       the ``pclk`` edge, wider than the 50 ps of the rule. At 0.95 ns, phase
+       0.224, a step of ``reset_sweep`` had its ``clk`` edge 51.0 ps after the
+       ``pclk`` edge and accepted either take. Shown from the testbench's
+       arithmetic, not by a failing design.
+     - low, fixed
+     - The margins are below the finest time step, so the window is exactly
+       50.0 ps either side, both ends included, at steps of 100 fs and 1 ps.
+     - ``make grade-test-bench-faults``: a copy that sees the request 51.5 ps
+       late, so that it misses a ``clk`` edge 50.1 ps after the ``pclk`` edge,
+       fails ``core_reset`` at 0.95 ns, phase 0.2749, and ``tail`` at 833 ps,
+       phase 0.3945, where the earlier window would have accepted it

@@ -133,15 +133,15 @@ that correlation is zero. A negative key is never reported, because the other
 bins hold 0, but each product reaches the report with a positive sign through
 one bin of its pair.
 
-The ``abort_last`` test first aborts a pass in its dwell and counts the core
-edges from the setup phase of the ``CTRL`` write to the fall of ``cor_ready``.
-Every later abort is written at the same phase of ``pclk`` and is placed with
-that count, because it takes the same request path. In the sweep, ``n`` is the
+The ``abort_last`` test places every abort by the edge at which it executes,
+one ``clk`` edge after the take, which comes from the time of the ``pclk``
+edge that issues the ``CTRL`` write. Its first abort, in the dwell, and the
+abort of a held report must take ``cor_ready`` and ``pk_valid`` low at the
+edge after that. In the sweep, ``n`` is the
 edge at which the dwell's last beat is or would be accepted. The last 16 beats
 are held back and then sent without a gap, so an abort placed at ``n + k``
 must let out exactly ``k - 15`` report beats for ``k`` from 16 to 22 and none
-for a smaller ``k``. An abort of a held report must take ``pk_valid`` low after
-the same count. The passes carry a pilot signal only, so their metrics do not depend on
+for a smaller ``k``. The passes carry a pilot signal only, so their metrics do not depend on
 the hypothesis. The aborted passes hold eight bins far stronger than any bin of
 the pass after them, and the run checks with the model first that no bin of the
 later pass would displace them.
@@ -155,9 +155,29 @@ of ``ties``, ``saturation``, ``limits``, ``tail`` and ``ghost``) read the
 beats that the design sent, and they first require all eight of them.
 
 The testbench works out the ``clk`` edge at which the core takes each APB
-request. The slave registers the request at a ``pclk`` edge, the core takes it
-at the third ``clk`` edge after that, behind its two-flop synchronizer, and the
-transfer ends at the fourth ``pclk`` edge after the one that registered it.
+request from the times of the run's own clock edges. The slave registers the
+request at a ``pclk`` edge, the core takes it at the third ``clk`` edge after
+that, behind its two-flop synchronizer, and the transfer ends at the fourth
+``pclk`` edge after the one that registered it. No count of ``clk`` edges in
+a ``pclk`` period and no latency measured across the crossing is reused, so the
+plan holds at any ``clk`` period and ``pclk`` phase.
+
+Where a ``clk`` edge lies within 50 ps of that ``pclk`` edge, both ends
+included, the take may come one edge earlier or later than the count. A case
+that needs an exact take (the steps of both release sweeps, of ``reset_sweep``
+and of the ``tail`` reads, and the start that meets the last report beat) is
+moved to the first ``pclk`` edge whose take lies clear of the window, looking up
+to 40 edges ahead. Where none is clear, as at 1.0 ns at the phases of the
+``core_reset`` run, where every ``pclk`` edge is exactly 50 ps after a ``clk``
+edge, the case keeps its edge, and the testbench tells from what the design
+shows which of the two takes it made: the answer where the two takes give
+different answers, the rise of ``cor_ready`` after a served start, the value of
+a ``STATUS`` read, or the fall of ``cor_ready`` or ``pk_valid`` after an abort.
+The rest of the case is then checked exactly against that take. At a whole
+clock ratio every ``pclk`` edge has the same offset from ``clk``, so the count
+that the design last showed is applied to a take that shows nothing. A sweep
+position reached by the other take is counted there, and a position that no
+step reached is planned again one step the other way.
 ``STATUS`` is compared with the value for the state that the testbench tracks
 at the edge of the take.
 
@@ -260,9 +280,16 @@ at which ``cor_ready`` is first high. The served starts raised together with
 
 The ``reset_sweep`` run moves a core reset of 40 ``clk`` cycles in steps of
 one cycle across a start and then across a table write, from 60 cycles before
-the setup phase to 45 after it. It fails unless its requests were taken at
-each edge from three before to three after the entry edge and from four before
-to five after the release edge.
+the setup phase to 45 after it. Each step first works out the edge at which
+the request will be taken and places the fall of ``rst_n`` a fixed number of
+``clk`` edges before it, plus the step, at a fixed point of the ``clk`` cycle,
+so every step moves the take by exactly one edge against the entry and the
+release at any clock ratio. The number of edges and the point are those of the
+first step, which places the fall 0.3 cycles after a ``pclk`` edge, and a point
+within 60 ps of a ``clk`` edge moves to the middle of the cycle. The request
+must be taken at the planned edge, and the run fails unless its requests were
+taken at each edge from three before to three after the entry edge and from
+four before to five after the release edge.
 
 Of the ten APB resets in the ``apb_reset`` run, four are followed by a
 transfer that starts at the first ``pclk`` edge after ``presetn`` rose, and six
@@ -309,6 +336,40 @@ Patch                   Fault                                               Caug
 ``list_keep``           lane lists not emptied at a start                   ``ghost``
 ``held_load``           held request loaded from the bus in the APB reset   ``apb_reset``
 ======================  ==================================================  ===============================
+
+``make grade-test-bench-faults`` does the same with the patches
+``tests/cases/grade_bench_NAME.patch`` on release 1.1's patched copy, at the
+1.2 GHz grade's ``clk`` period of 833 ps, or at the period that the run names.
+
+=======================  ==============================================  ==============================
+Patch                    Fault                                           Caught by
+=======================  ==============================================  ==============================
+``abort_late``           an abort executes one edge late                 ``refused``
+``core_release_late``    the core reset released one edge late           ``reset_sweep``
+``request_window``       the request seen 51.5 ps late, so that a        ``core_reset`` at 0.95 ns,
+                         ``clk`` edge 50.1 ps after the ``pclk`` edge    ``tail``
+                         does not count
+=======================  ==============================================  ==============================
+
+``make grade-test-bench-legal`` runs the crossing runs and ``tail`` on two
+copies that keep the rules but see the request, or both resets, 49 ps late,
+at the periods of the crossing matrix and 0.95 ns, three phases each, and at
+the phases of ``tests/cases/grade_legal_runs.txt``. Every run must pass, so the
+testbench must accept the other count inside the window.
+
+Clock ratios
+~~~~~~~~~~~~
+
+``make crossing-matrix`` runs the four runs that cross the clock domains
+(``core_reset``, ``apb_reset``, ``refused`` and ``reset_sweep``) on release
+1.1's patched copy at ``clk`` periods of 0.833, 0.9, 1.0 and 1.07 ns. At each
+period every run takes its own ``pclk`` phase and the two phases that put the
+first ``pclk`` edge 20 ps after and 20 ps before a ``clk`` edge
+(``scripts/crossing_runs.py``). Where 10 ns is not a whole number of ``clk``
+periods, the phase of ``pclk`` against ``clk`` moves from one ``pclk`` edge to
+the next, so each run meets many phases, edges within the 50 ps window among
+them. All 48 runs must pass. The record "Crossing edges at any clock ratio"
+gives the matrix and its run times.
 
 Sign-off checks
 ---------------
@@ -454,8 +515,10 @@ Target                               Fault                                      
 
 The 1.2 GHz grade shares the RTL and testbench of release 1.1, so its
 sign-off configuration runs the same twelve testbench runs with the same
-arguments on the same patched copy, and CI does not run them a third time. CI
-runs the grade's ``lock`` and ``design`` checks, ``make check-grade-sdc``,
+arguments on the same patched copy at 833 ps. CI runs them at that period
+outside the sign-off command (``make grade-bench``), together with the crossing
+matrix above, so a testbench that fails only at the grade's clock fails CI. It
+also runs the grade's ``lock`` and ``design`` checks, ``make check-grade-sdc``,
 which allows the grade's functional constraints to differ from the block's
 only in the ``clk`` period and the three bounds equal to it, and the grade's
 flow through global placement with the early constraint check.
@@ -475,12 +538,21 @@ What is not checked
   margins (``runs/own_checks.rst``, ``runs/rc_correlation.rst``,
   ``runs/stage_margins.rst``), and the four-state run ``make xcheck``.
 * The block is flat, so no timing across a hierarchy is needed.
-* The testbench takes the delay of a request through the synchronizers from
-  the plan, which has the core take it at the third ``clk`` edge after the
-  ``pclk`` edge that registers it. The Interface document does not give that
-  delay, so a design with deeper synchronizers would fail the release sweeps
-  and the ``STATUS`` reads although it might meet the interface. A request
-  taken at the entry edge itself counts as taken before the reset.
+* A request taken at the entry edge itself counts as taken before the reset.
+* In zero-delay simulation the design never takes the other count inside the
+  50 ps window. The acceptance of the other count runs on the copies of
+  ``make grade-test-bench-legal`` only, which see the request or the resets
+  49 ps late.
+* Where every ``pclk`` edge lies in the window, a take that shows nothing is
+  given the count that the design last showed, and before any take has shown
+  it, an answer that both takes allow is accepted. A ``STATUS`` read whose
+  value is the same at both takes (n-1 and n, say) cannot show the edge, so
+  that position of the ``tail`` run is taken as reached. The start that meets
+  the last report beat relies on the ``tail`` reads before it to have shown the
+  count.
+* At periods other than 1.0 ns a step can wait up to 40 ``pclk`` edges for a
+  take clear of the window. The comparison of planned edges covers 1.0 ns
+  only.
 * No read of ``STATUS`` can be taken between a start and the rise of
   ``cor_ready``, so the value of that state is checked in the drain only.
 * The checker of the held APB request runs in ``make bench`` and

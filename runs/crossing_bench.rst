@@ -132,3 +132,69 @@ reset_sweep  3 fail           3 fail          3 pass      3 fail
 ===========  ===============  ==============  ==========  ===========
 
 30 of 48 runs passed.
+
+The testbench change
+--------------------
+
+The testbench was changed from the Interface document, and no expectation
+that rests on a crossing reuses a count of ``clk`` edges per ``pclk`` period or
+a latency measured in another case:
+
+* The take of a request is the third ``clk`` edge after the ``pclk`` edge that
+  issues it, from the times of both edges, and an abort executes one edge
+  later. The ``refused`` and ``abort_last`` aborts are planned from the issuing
+  edge, and the dwell's reference abort and the abort of a held report are now
+  checked against that rule, where they were measured before. Their setup
+  phase is checked by its ``pclk`` edge, because a ``clk`` edge at the same
+  instant counts either way.
+* ``reset_sweep`` places the fall of ``rst_n`` a fixed number of ``clk`` edges
+  before the planned take plus the step, at a fixed point of the ``clk``
+  cycle, so that each step moves the take by exactly one edge. The request
+  must be taken at the planned edge.
+* A take within 50 ps of its ``pclk`` edge, both ends included, may be either
+  of two edges. A case that needs an exact take moves to a ``pclk`` edge clear
+  of the window. Where no edge is clear, as at a whole clock ratio, the
+  testbench tells the take from what the design shows and checks the rest of
+  the case against it (verification document, "Report and register checks").
+
+``eco/tb.patch`` was made again on the new testbench. It applies without fuzz,
+and the patched testbench differs from ``tb/e5acq_tb.sv`` in the ``STATUS.done``
+changes only.
+
+Planned edges at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new testbench prints a ``PLAN`` line for every crossing case, and
+``tests/cases/old_bench_plan.patch`` adds the same lines to the testbench of
+release 1.2. ``make bench-plan-compare`` runs both, for release 1.0 and for the
+patched release 1.1, at 1.0 ns and at the three phases of the crossing matrix,
+and compares the lines. All 24 comparisons were equal::
+
+  1.0  +test=core_reset +seed=3 +pclk_phase=5.55 +period_ns=1       244 PLAN lines  equal  old BENCH PASS, new BENCH PASS
+  1.0  +test=apb_reset +seed=4 +pclk_phase=7.91 +period_ns=1         82 PLAN lines  equal  old BENCH PASS, new BENCH PASS
+  1.0  +test=refused +seed=5 +pclk_phase=1.29 +period_ns=1           42 PLAN lines  equal  old BENCH PASS, new BENCH PASS
+  1.0  +test=reset_sweep +seed=11 +period_ns=1                      638 PLAN lines  equal  old BENCH PASS, new BENCH PASS
+  1.1  +test=core_reset +seed=3 +pclk_phase=5.55 +period_ns=1       244 PLAN lines  equal  old BENCH PASS, new BENCH PASS
+  1.1  +test=apb_reset +seed=4 +pclk_phase=7.91 +period_ns=1         84 PLAN lines  equal  old BENCH PASS, new BENCH PASS
+  1.1  +test=refused +seed=5 +pclk_phase=1.29 +period_ns=1           43 PLAN lines  equal  old BENCH PASS, new BENCH PASS
+  1.1  +test=reset_sweep +seed=11 +period_ns=1                      638 PLAN lines  equal  old BENCH PASS, new BENCH PASS
+
+The lines above are the runs at their own phases. At phases 0.48 and 0.52 ns,
+which put each ``pclk`` edge 20 ps before and after a ``clk`` edge, the counts
+are the same and every comparison was equal too.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+At 833 ps on release 1.1's patched copy, ``make grade-test-bench-faults``::
+
+  abort_late: +test=refused +seed=5 +pclk_phase=1.29 caught
+      [refused] cor_ready after an abort in the dwell: low from clk edge 39101,
+      the abort issued at pclk edge 3256 executes at 39099
+  core_release_late: +test=reset_sweep +seed=11 caught
+      [reset_sweep] CTRL.start taken at clk edge 8583, entry 8540, release 8582
+      at offset -30 (...): pslverr 1, expected 0
+
+The planted faults of release 1.0 (``make test-bench-faults``, 10 copies) and
+of ECO 1 (``make eco-test-bench-faults``, 9 copies) were caught by the new
+testbench with the lines of their ``.expect`` files, which did not change.
