@@ -253,14 +253,15 @@ module e5acq_tb;
     return edge_index(CORE, issue_time + 0.00105) + 3;
   endfunction
 
-  // The take that the core may make instead of core_take_edge, one edge off where a clk edge lies within
-  // RESET_WINDOW of the pclk edge, and equal to it elsewhere. The simulator counts a clk edge that follows the
-  // pclk edge, however close, but a netlist with delays may not. The margins are below the finest step (100 fs),
-  // so that the window is exactly RESET_WINDOW either side, both ends included.
+  // the take that the core may make instead of core_take_edge, one edge off where a clk edge lies less than
+  // RESET_WINDOW from the pclk edge, and equal to it elsewhere. The simulator counts a clk edge that follows the
+  // pclk edge, however close, but a netlist with delays may not. Both ends of the window are excluded, so a clk
+  // edge exactly RESET_WINDOW away counts as the simulator counts it. The margins move each end half of the
+  // finest step (100 fs) inwards.
   function automatic longint other_take_edge(real issue_time);
     longint take = core_take_edge(issue_time);
-    longint early = edge_index(CORE, issue_time - RESET_WINDOW + 0.00095) + 3;
-    longint late = edge_index(CORE, issue_time + RESET_WINDOW + 0.00105) + 3;
+    longint early = edge_index(CORE, issue_time - RESET_WINDOW + 0.00105) + 3;
+    longint late = edge_index(CORE, issue_time + RESET_WINDOW + 0.00095) + 3;
     return take == early ? late : early;
   endfunction
 
