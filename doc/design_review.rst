@@ -470,10 +470,14 @@ review found four faults.
      - medium, fixed
      - The check tells the take from the answer where the two takes give
        different answers, and otherwise from the count that the design last
-       showed. Only where neither is known is either answer accepted.
+       showed. After that fix the copy with both resets released one edge late
+       passed ``core_reset``, because the testbench took each late release for
+       the other count. A ``clk`` edge exactly 50 ps from the ``pclk`` edge is
+       now held to the count, as the testbench of release 1.2 held it, so the
+       listed run checks every answer exactly again.
      - ``make test-bench-faults``: both resets released one edge late, the
        core reset released one edge early and the responder that refuses for
-       eight cycles after the release still fail ``core_reset``
+       eight cycles after the release fail ``core_reset``
    * - X4
      - The window of the other take reached 50.4 ps before and 51.0 ps after
        the ``pclk`` edge, wider than the 50 ps of the rule. At 0.95 ns, phase
@@ -481,8 +485,9 @@ review found four faults.
        ``pclk`` edge and accepted either take. Shown from the testbench's
        arithmetic, not by a failing design.
      - low, fixed
-     - The margins are below the finest time step, so the window is exactly
-       50.0 ps either side, both ends included, at steps of 100 fs and 1 ps.
+     - The margins are below the finest time step, so a ``clk`` edge less
+       than 50.0 ps from the ``pclk`` edge is in the window and one 50.0 ps
+       away is not, at steps of 100 fs and 1 ps.
      - ``make grade-test-bench-faults``: a copy that sees the request 51.5 ps
        late, so that it misses a ``clk`` edge 50.1 ps after the ``pclk`` edge,
        fails ``core_reset`` at 0.95 ns, phase 0.2749, and ``tail`` at 833 ps,

@@ -162,15 +162,15 @@ that, behind its two-flop synchronizer, and the transfer ends at the fourth
 a ``pclk`` period and no latency measured across the crossing is reused, so the
 plan holds at any ``clk`` period and ``pclk`` phase.
 
-Where a ``clk`` edge lies within 50 ps of that ``pclk`` edge, both ends
-included, the take may come one edge earlier or later than the count. A case
+Where a ``clk`` edge lies less than 50 ps from that ``pclk`` edge, the take
+may come one edge earlier or later than the count. An edge exactly 50 ps away
+is held to the count, as the testbench of release 1.2 held it. A case
 that needs an exact take (the steps of both release sweeps, of ``reset_sweep``
 and of the ``tail`` reads, and the start that meets the last report beat) is
 moved to the first ``pclk`` edge whose take lies clear of the window, looking up
-to 40 edges ahead. Where none is clear, as at 1.0 ns at the phases of the
-``core_reset`` run, where every ``pclk`` edge is exactly 50 ps after a ``clk``
-edge, the case keeps its edge, and the testbench tells from what the design
-shows which of the two takes it made: the answer where the two takes give
+to 40 edges ahead. Where none is clear, as at 1.0 ns at a phase that puts
+every ``pclk`` edge less than 50 ps from a ``clk`` edge, the case keeps its
+edge, and the testbench tells from what the design shows which of the two takes it made: the answer where the two takes give
 different answers, the rise of ``cor_ready`` after a served start, the value of
 a ``STATUS`` read, or the fall of ``cor_ready`` or ``pk_valid`` after an abort.
 The rest of the case is then checked exactly against that take. At a whole
