@@ -492,3 +492,71 @@ review found four faults.
        late, so that it misses a ``clk`` edge 50.1 ps after the ``pclk`` edge,
        fails ``core_reset`` at 0.95 ns, phase 0.2749, and ``tail`` at 833 ps,
        phase 0.3945, where the earlier window would have accepted it
+
+A second reading of the testbench after these fixes, against the same document
+and with a copy whose core reset is released one edge late, found five more.
+The first of them had also shown in ``make test-bench-faults``, and the window
+was moved as X3 gives before the release run. The others are open, because
+each concerns phases or periods outside the run list and a change to the
+testbench would have needed another release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Item
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - X5
+     - Where every ``pclk`` edge lies in the window, the answer checks take
+       whichever of the two takes fits the answer, and a count that
+       contradicts one shown earlier is not failed. With the window's ends
+       still included (commit ``d7861c1``), the copy with its core reset
+       released one edge late passed ``core_reset`` at 1.0 ns, phase 5.55,
+       with ``request planned for clk edge 42594 taken at 42593, the
+       other count in the window``. At phase 0.52 its ``reset_sweep`` passed
+       every answer check and failed only the position check: ``sweep 0 missed
+       edges around the reset: release 1111011111, entry 1111111``.
+     - high, fixed for the run list, open elsewhere
+     - A ``clk`` edge exactly 50 ps away is held to the count (X3), so no take
+       of the listed runs lies in the window at 1.0 ns. Open: fail a count
+       that differs from one shown before in a run whose ``pclk`` edges all
+       have the same offset.
+     - ``make test-bench-faults`` (the late release fails ``core_reset`` at
+       5.55); nothing at 0.52 or 0.48 beyond the position checks
+   * - X6
+     - Where every ``pclk`` edge lies in the window and no start has been
+       timed clear of it, ``check_ready_rise`` accepts the first start's
+       latency and one edge either way of it, where the earlier testbench
+       required exactly the first. Shown by reading, not by a run.
+     - medium, open
+     - Hold later starts to the first latency, moved by the count shown.
+     - none; the listed runs have no such phase
+   * - X7
+     - The testbench decides that every ``pclk`` edge lies in the window from
+       the first 40 edges. At 0.8334 ns, phase 0.4171, those 40 all lie in it,
+       with the other take early at edge 0 and late from edge 20, and the
+       edges from about 63 on are clear. A count learned on one side would be
+       applied on the other. Worked out with the testbench's arithmetic, not
+       run.
+     - low, open
+     - Test whether 10 ns is a whole number of ``clk`` periods, and keep the
+       learned count apart for each side of the window.
+     - none
+   * - X8
+     - The verification document said that both release sweeps move to a
+       clear ``pclk`` edge and that the fall of ``cor_ready`` after an abort
+       shows the take. Only the sweep by whole ``clk`` periods moves, and an
+       abort is accepted at either take.
+     - low, fixed
+     - The document says what the testbench does.
+     - the verification document, "Report and register checks"
+   * - X9
+     - The reset window of ``drive_reset`` reaches 50.5 ps, and a period or
+       phase that the time step cannot represent is not refused.
+     - low, open
+     - Bring the reset window to 50 ps, and refuse a period or phase that is
+       not a whole number of time steps.
+     - none

@@ -160,26 +160,28 @@ request at a ``pclk`` edge, the core takes it at the third ``clk`` edge after
 that, behind its two-flop synchronizer, and the transfer ends at the fourth
 ``pclk`` edge after the one that registered it. No count of ``clk`` edges in
 a ``pclk`` period and no latency measured across the crossing is reused, so the
-plan holds at any ``clk`` period and ``pclk`` phase.
+plan holds at any ``clk`` period and ``pclk`` phase. ``STATUS`` is compared
+with the value for the state that the testbench tracks at the edge of the
+take.
 
 Where a ``clk`` edge lies less than 50 ps from that ``pclk`` edge, the take
 may come one edge earlier or later than the count. An edge exactly 50 ps away
-is held to the count, as the testbench of release 1.2 held it. A case
-that needs an exact take (the steps of both release sweeps, of ``reset_sweep``
-and of the ``tail`` reads, and the start that meets the last report beat) is
-moved to the first ``pclk`` edge whose take lies clear of the window, looking up
-to 40 edges ahead. Where none is clear, as at 1.0 ns at a phase that puts
-every ``pclk`` edge less than 50 ps from a ``clk`` edge, the case keeps its
-edge, and the testbench tells from what the design shows which of the two takes it made: the answer where the two takes give
-different answers, the rise of ``cor_ready`` after a served start, the value of
-a ``STATUS`` read, or the fall of ``cor_ready`` or ``pk_valid`` after an abort.
-The rest of the case is then checked exactly against that take. At a whole
-clock ratio every ``pclk`` edge has the same offset from ``clk``, so the count
-that the design last showed is applied to a take that shows nothing. A sweep
-position reached by the other take is counted there, and a position that no
-step reached is planned again one step the other way.
-``STATUS`` is compared with the value for the state that the testbench tracks
-at the edge of the take.
+is held to the count, as the testbench of release 1.2 held it. A case that
+needs an exact take (the steps of the ``core_reset`` sweep that moves the rise
+of ``rst_n`` by whole ``clk`` periods, the steps of ``reset_sweep`` and of the
+``tail`` reads, and the start that meets the last report beat) is moved to the
+first ``pclk`` edge whose take lies clear of the window, looking up to 40 edges
+ahead. Where none is clear, as at 1.0 ns at a phase that puts every ``pclk``
+edge less than 50 ps from a ``clk`` edge, the case keeps its edge, and the
+testbench tells from what the design shows which of the two takes it made: the
+answer where the two takes give different answers, the rise of ``cor_ready``
+after a served start, or the value of a ``STATUS`` read. The rest of the case
+is then checked exactly against that take. At a whole clock ratio every
+``pclk`` edge has the same offset from ``clk``, so the count that the design
+last showed is applied to a take that shows nothing. A sweep position reached
+by the other take is counted there, and a position that no step reached is
+planned again one step the other way. An abort is accepted at either take, and
+the ``abort_last`` sweep checks the rest of its case at the take that matches.
 
 ======================================================  ==========
 State at the take                                       ``STATUS``
@@ -543,9 +545,13 @@ What is not checked
   50 ps window. The acceptance of the other count runs on the copies of
   ``make grade-test-bench-legal`` only, which see the request or the resets
   49 ps late.
-* Where every ``pclk`` edge lies in the window, a take that shows nothing is
-  given the count that the design last showed, and before any take has shown
-  it, an answer that both takes allow is accepted. A ``STATUS`` read whose
+* Where every ``pclk`` edge lies in the window, the answer checks take
+  whichever of the two takes fits the answer, and a count that contradicts one
+  shown earlier in the run is not failed. A fault that moves an answer by one
+  edge in the direction of the other take then passes those checks, and only
+  the position checks of the sweeps can catch it (design review, X5). Such
+  phases are not in the run list. The start latency of ``core_reset`` is then
+  accepted one edge either way of the first start's (X6). A ``STATUS`` read whose
   value is the same at both takes (n-1 and n, say) cannot show the edge, so
   that position of the ``tail`` run is taken as reached. The start that meets
   the last report beat relies on the ``tail`` reads before it to have shown the
@@ -553,6 +559,14 @@ What is not checked
 * At periods other than 1.0 ns a step can wait up to 40 ``pclk`` edges for a
   take clear of the window. The comparison of planned edges covers 1.0 ns
   only.
+* The testbench decides that every ``pclk`` edge lies in the window from the
+  first 40 ``pclk`` edges. Near a whole ratio (0.8334 ns, say) those edges can
+  all lie in the window while later ones do not, and the side of the window
+  can change within a run, so a count learned on one side could be applied on
+  the other (X7).
+* A reset change up to 50.5 ps from an edge counts as inside its window, and
+  a period or phase that the time step cannot represent (0.8333 ns at 100 fs)
+  is not refused, so the planned edges would drift from the real ones (X9).
 * No read of ``STATUS`` can be taken between a start and the rise of
   ``cor_ready``, so the value of that state is checked in the drain only.
 * The checker of the held APB request runs in ``make bench`` and
