@@ -151,11 +151,19 @@ a latency measured in another case:
   before the planned take plus the step, at a fixed point of the ``clk``
   cycle, so that each step moves the take by exactly one edge. The request
   must be taken at the planned edge.
-* A take within 50 ps of its ``pclk`` edge, both ends included, may be either
-  of two edges. A case that needs an exact take moves to a ``pclk`` edge clear
-  of the window. Where no edge is clear, as at a whole clock ratio, the
-  testbench tells the take from what the design shows and checks the rest of
-  the case against it (verification document, "Report and register checks").
+* A take less than 50 ps from its ``pclk`` edge may be either of two edges. A
+  case that needs an exact take moves to a ``pclk`` edge clear of the window.
+  Where no edge is clear, as at a whole clock ratio, the testbench tells the
+  take from what the design shows and checks the rest of the case against it
+  (verification document, "Report and register checks"). An edge exactly
+  50 ps away is held to the count, because with both ends in the window every
+  take of the listed ``core_reset`` run at 1.0 ns (phase 5.55) was open, and
+  the copy with both resets released one edge late passed that run.
+
+Two readings of the testbench against the Interface document found nine
+faults, listed in the design review, "Release 1.2.1" (X1 to X9). X1 to X5 and
+X8 are fixed for the run list, and X5 to X7 and X9 stay open at phases and
+periods outside it.
 
 ``eco/tb.patch`` was made again on the new testbench. It applies without fuzz,
 and the patched testbench differs from ``tb/e5acq_tb.sv`` in the ``STATUS.done``
@@ -198,3 +206,46 @@ At 833 ps on release 1.1's patched copy, ``make grade-test-bench-faults``::
 The planted faults of release 1.0 (``make test-bench-faults``, 10 copies) and
 of ECO 1 (``make eco-test-bench-faults``, 9 copies) were caught by the new
 testbench with the lines of their ``.expect`` files, which did not change.
+
+The faults planted at 833 ps (``make grade-test-bench-faults``) were caught on
+the final testbench, commit ``5659f2c``, with the lines above, and the copy
+that sees the request 51.5 ps late failed as its ``.expect`` file gives::
+
+  request_window: +test=core_reset +seed=3 +pclk_phase=0.2749 +period_ns=0.95 caught
+      [core_reset] start raised as rst_n rose: cor_ready rose 7 edges after the
+      core took it, 6 in normal operation, rst_n rose at 36058.705 ns, 3.430 ns
+      after a pclk edge
+  request_window: +test=tail +seed=9 +pclk_phase=0.3945 caught
+      [tail] STATUS taken at clk edge 47416: 00000008, expected 00000005, read at n+23
+
+Its first case has a ``clk`` edge 50.1 ps after the ``pclk`` edge and its
+second one 51.0 ps after, so both takes lie outside the window and must count.
+
+Runs at other ratios
+--------------------
+
+``make crossing-matrix`` on the final testbench, in the CI of the release run
+``signoff-13`` (commit ``5659f2c``), passed 48 of 48 runs. The grade's whole
+testbench at 833 ps passed 12 of 12 in the same step (11.0 s for the runs).
+Seconds per run, for the run's own ``pclk`` phase and the phases that put the
+first ``pclk`` edge 20 ps after and 20 ps before a ``clk`` edge:
+
+===========  ====================  ====================  ====================  ====================
+Run          0.833 ns              0.9 ns                1.0 ns                1.07 ns
+===========  ====================  ====================  ====================  ====================
+core_reset   0.76, 0.59, 0.62      0.45, 0.57, 0.59      0.47, 0.49, 0.55      0.53, 0.53, 0.40
+apb_reset    0.23, 0.24, 0.23      0.24, 0.25, 0.17      0.20, 0.21, 0.19      0.22, 0.16, 0.23
+refused      3.76, 4.56, 4.29      4.11, 4.19, 4.55      4.34, 3.77, 3.49      4.39, 3.86, 4.06
+reset_sweep  0.49, 0.43, 0.41      0.51, 0.31, 0.48      0.42, 0.47, 0.41      0.40, 0.38, 0.30
+===========  ====================  ====================  ====================  ====================
+
+The near phases are 0.4345 and 0.3945 ns at 0.833 ns, 0.87 and 0.83 at 0.9,
+0.52 and 0.48 at 1.0 and 0.905 and 0.865 at 1.07. The whole step, with the
+build of the testbench, took 768 s with planted-fault builds running beside
+it. Before the change the same matrix passed 30 of 48.
+
+The copies that keep the rules but see the request, or both resets, 49 ps late
+(``make grade-test-bench-legal``) passed 85 of 85 runs each on the final
+testbench: the four crossing runs and ``tail`` at 0.833, 0.9, 0.95, 1.0 and
+1.07 ns at three phases each, and the ten cases of
+``tests/cases/grade_legal_runs.txt``.
