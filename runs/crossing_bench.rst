@@ -176,7 +176,8 @@ The new testbench prints a ``PLAN`` line for every crossing case, and
 ``tests/cases/old_bench_plan.patch`` adds the same lines to the testbench of
 release 1.2. ``make bench-plan-compare`` runs both, for release 1.0 and for the
 patched release 1.1, at 1.0 ns and at the three phases of the crossing matrix,
-and compares the lines. All 24 comparisons were equal::
+and compares the lines. On the final testbench (commit ``5659f2c``) all 24
+comparisons were equal::
 
   1.0  +test=core_reset +seed=3 +pclk_phase=5.55 +period_ns=1       244 PLAN lines  equal  old BENCH PASS, new BENCH PASS
   1.0  +test=apb_reset +seed=4 +pclk_phase=7.91 +period_ns=1         82 PLAN lines  equal  old BENCH PASS, new BENCH PASS
