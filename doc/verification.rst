@@ -427,7 +427,11 @@ jobs, ``ci-front`` took 524 s, its mutants 521 s of them, and the whole of
 ``.ci/run`` 26.7 minutes. With eight jobs, on the same machine and unloaded,
 ``ci-front`` took 273 s, its mutants 269 s of them, and eight jobs became the
 default. A new clone of commit ``0470ddf``, with an empty ``HOME``, then
-passed all 12 steps of ``.ci/run`` in 14 minutes (838 s).
+passed all 12 steps of ``.ci/run`` in 14 minutes (838 s). The step
+``grade-bench-crossing`` of release 1.2.1 builds the grade's testbench and runs
+it and the crossing matrix. In the release run ``signoff-13`` it took 768 s and
+the 13 steps 42 minutes, with builds of planted faults running beside them on
+the same machine. An unloaded run with that step was not timed.
 
 ``ci-flow`` synthesizes, builds the floorplan and stops after global placement
 and the scan stitch. The stage stops on a constraint that matches nothing and
