@@ -345,3 +345,28 @@ CI took 26.7 minutes. The same steps on the same commit had taken 16 minutes
 on the machine that ran ``signoff-11``. The two testbench steps took 524 and
 488 s, and their mutation checks 521 and 485 s, at four jobs. CI runs them at
 eight jobs from commit ``0470ddf`` on (``doc/verification.rst``).
+
+signoff-13
+----------
+
+The release run of release 1.2.1, started on 2026-12-20 and ended on
+2026-12-21. A new clone of commit ``5659f2c`` in the folder beside the
+specification's lock, with an empty build folder and an empty ``HOME``, ran
+``bash .ci/run`` (13 steps passed, 42 minutes, with planted-fault builds
+running beside it) and then ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+(133 minutes). It rebuilt the three configurations and ran the sign-off
+command and the own checks on each.
+
+* ``e5acq``: ``SIGNOFF PASS`` with 30 checks passed and nothing open;
+  ``record`` found the 16 figures of ``signoff-7``.
+* ``e5acq_eco1``: ``SIGNOFF PASS`` with 31 checks passed and nothing open;
+  ``record`` found the 16 figures of ``signoff-9``.
+* ``e5acq_1200``: ``SIGNOFF PASS`` with 30 checks passed and nothing open,
+  ``bench``, ``gatesim``, ``coverage`` and ``mutants`` among them at 833 ps;
+  ``record`` found the 16 figures of ``signoff-12`` (109.69 mW, 1.750%).
+
+The own checks passed on all three databases but one, the four-state run
+(``make xcheck``, ``make eco-xcheck``), which printed ``BENCH PASS`` and then a
+warning of the simulator on the testbench's declaration order, so ``make
+signoff`` ended with status 2 (``runs/release.rst``, "Release 1.2.1"). The
+lines stand in ``runs/signoff_13_excerpt.txt``.
