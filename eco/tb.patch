@@ -68,7 +68,7 @@
    bit sweep_error = 0;
    int passes_done = 0;
    int beats_checked = 0;
-@@ -494,6 +495,7 @@
+@@ -498,6 +499,7 @@
    function automatic void take_core_reset();
      shadow = new();
      rank = 0;
@@ -76,7 +76,7 @@
      if (state != ARMED) begin
        state = IDLE;
        model.drop();
-@@ -522,10 +524,10 @@
+@@ -526,10 +528,10 @@
        return -1;
      end
      case (state)
@@ -91,7 +91,7 @@
        default: return -1;
      endcase
    endfunction
-@@ -632,7 +634,7 @@
+@@ -636,7 +638,7 @@
          if (model.beats_taken == 1) begin
            first_beat_edge = edge_count;
          end
@@ -100,7 +100,7 @@
            real ratio = real'(model.beats_taken) / real'(edge_count - first_beat_edge + 1);
            if (ratio < min_beats_per_cycle) begin
              min_beats_per_cycle = ratio;
-@@ -657,7 +659,9 @@
+@@ -661,7 +663,9 @@
        rank++;
        if (rank == LIST_DEPTH) begin
          last_report = expected_report;
@@ -110,7 +110,7 @@
          state = IDLE;
        end
      end
-@@ -934,7 +938,7 @@
+@@ -936,7 +940,7 @@
      end
    endtask
  
@@ -119,7 +119,7 @@
      logic [31:0] data;
      logic error;
      bit dropped;
-@@ -949,9 +953,13 @@
+@@ -951,9 +955,13 @@
        expect_data = '0;
        known = 1;
      end
@@ -135,7 +135,7 @@
      end else if (!error && address[11:2] == ADDR_STATUS[11:2]) begin
        bit [31:0] other_data;
        bit planned_fits = status_at(response_core_edge, expect_data) && data === expect_data;
-@@ -962,10 +970,11 @@
+@@ -964,10 +972,11 @@
          take_known();
        end
        if (!status_at(response_core_edge, expect_data)) begin
@@ -150,7 +150,7 @@
        end
      end else if (known && data !== expect_data) begin
        fail($sformatf("read %03h in state %s: %08h, expected %08h", address, state.name(), data, expect_data));
-@@ -1270,6 +1279,11 @@
+@@ -1272,6 +1281,11 @@
        ready_percent = 100;
        if (step % 2 == 0 || step == 5) begin
          restart_after_reset(after);
@@ -162,7 +162,7 @@
        end else begin
          stream_from_rise(after);
          wait_setup_edge();
-@@ -1280,6 +1294,7 @@
+@@ -1282,6 +1296,7 @@
        end
      end
      wait_idle(6000, "pass after a core reset");
@@ -170,7 +170,7 @@
  
      // apb answers during a long core reset
      @(negedge clk);
-@@ -1292,8 +1307,8 @@
+@@ -1294,8 +1309,8 @@
      repeat (3) @(posedge pclk);
      drive_reset(CORE, 1);
      repeat (3) @(posedge pclk);
@@ -180,7 +180,7 @@
  
      sweep_release();
      sweep_release_edge();
-@@ -1648,6 +1663,16 @@
+@@ -1650,6 +1665,16 @@
      read_register(ADDR_STATUS);
      wait_idle(10000, "pass across APB resets");
  
@@ -197,7 +197,7 @@
      // a configuration write cut by the APB reset may land or not
      for (int step = 0; step < 3; step++) begin
        bit [31:0] old_value = shadow.config_word();
-@@ -1807,6 +1832,10 @@
+@@ -1809,6 +1834,10 @@
      read_register(ADDR_STATUS);
      hold_report = 0;
      wait_idle(2000, "held report");
@@ -208,7 +208,7 @@
      read_all_registers();
  
      // abort with the stream paused at beat 57 of block 7 of interval 1
-@@ -1821,7 +1850,7 @@
+@@ -1823,7 +1852,7 @@
      $display("PLAN refused reference: setup %0d abort %0d", setup_count(issue_index(request_time)),
               core_take_edge(edge_time(APB, issue_index(request_time))) + 1);
      void'(abort_fell_at(ready_fell_edge, issue_index(request_time), "cor_ready after an abort in the dwell"));
@@ -217,7 +217,7 @@
      repeat (30) @(negedge clk);
  
      cfg = satellite_config(4, 19, 2, 4, 2, seed + 2);
-@@ -1835,7 +1864,7 @@
+@@ -1837,7 +1866,7 @@
      start_pass(source);
      wait_beats(BEATS + 20);
      abort_pass(32'h3);
@@ -226,7 +226,7 @@
      repeat (30) @(negedge clk);
  
      // abort at edge n+6 after the dwell's last beat, with the last block still in the pipeline
-@@ -1878,7 +1907,7 @@
+@@ -1880,7 +1909,7 @@
        if (cor_ready || state != IDLE) begin
          fail($sformatf("abort at n+6: cor_ready %b, state %s after it", cor_ready, state.name()));
        end
@@ -235,7 +235,7 @@
        repeat (30) @(negedge clk);
      end
  
-@@ -1932,7 +1961,7 @@
+@@ -1934,7 +1963,7 @@
      repeat (3) @(negedge clk);
      abort_pass();
      hold_report = 0;
@@ -244,7 +244,7 @@
      write_register(ADDR_CTRL, 32'h2);
      repeat (40) @(negedge clk);
  
-@@ -2110,15 +2139,20 @@
+@@ -2112,15 +2141,20 @@
    // STATUS read at the edges around the dwell's end where it changes: the last beat (n) and the edge after, the
    // last edge of the drain and the first of the report, the last report beat taken and the edge after
    localparam int STATUS_OFFSETS[6] = '{0, 1, 15, 16, 23, 24};
@@ -267,7 +267,7 @@
      if (report_complete("tail") && (!report_holds(500) || !report_holds(511))) begin
        fail("bins 500 and 511 missing from the report");
      end
-@@ -2169,7 +2203,7 @@
+@@ -2171,7 +2205,7 @@
          begin
            repeat (3) @(posedge pclk);
            #1.0;
@@ -276,7 +276,7 @@
          end
          release_beats(last_at - 15, 16);
        join
-@@ -2189,6 +2223,62 @@
+@@ -2191,6 +2225,62 @@
        step++;
        attempt = -1;
      end
@@ -339,7 +339,7 @@
    endtask
  
    // back-to-back passes
-@@ -2766,7 +2856,8 @@
+@@ -2768,7 +2858,8 @@
  
      // abort at edge n + offset, n the edge at which the last beat is or would be accepted
      // the last 16 beats are held and let go together, so that they run up to n without a gap
@@ -349,7 +349,7 @@
        longint issue;
        longint request_at;
        longint abort_at;
-@@ -2814,6 +2905,7 @@
+@@ -2816,6 +2907,7 @@
        foreach (problems[index]) begin
          fail(problems[index]);
        end
@@ -357,7 +357,7 @@
        weak_pass(cfg, offset + 10, where);
      end
    endtask
-@@ -2822,6 +2914,7 @@
+@@ -2824,6 +2916,7 @@
    function automatic void abort_last_check(string where, int offset, longint abort_at, longint last_at,
                                             int last_beats, int report_beats, output string problems[$]);
      int expected_beats = offset < 16 ? 0 : offset - 15;
@@ -365,7 +365,7 @@
      if (offset < 0 && (ready_fell_edge != abort_at + 1 || accept_edge != abort_at)) begin
        problems.push_back($sformatf("%s: cor_ready low from edge %0d and last beat at %0d, expected %0d and %0d",
                                     where, ready_fell_edge, accept_edge, abort_at + 1, abort_at));
-@@ -2829,9 +2922,14 @@
+@@ -2831,9 +2924,14 @@
      if (offset >= 0 && accept_edge != last_at) begin
        problems.push_back($sformatf("%s: last beat at edge %0d, planned %0d", where, accept_edge, last_at));
      end

@@ -283,6 +283,10 @@ module e5acq_tb;
   longint window_shift = 0;
   bit window_known = 0;
 
+  // the apb master's take edges for the last transfer, declared ahead of the functions that use them
+  longint response_core_edge = -1;
+  longint response_other_edge = -1;
+
   function automatic void count_shown(longint planned, longint shown);
     if (shown != planned) begin
       $display("- request planned for clk edge %0d taken at %0d, the other count in the window", planned, shown);
@@ -757,8 +761,6 @@ module e5acq_tb;
   real response_time;
   int response_cycles;
   bit response_cor_ready;
-  longint response_core_edge = -1;
-  longint response_other_edge = -1;
 
   // a transfer is lost at an edge where the apb side is in reset, unless it began after presetn rose
   function automatic bit transfer_dropped(real request_time);
