@@ -250,3 +250,17 @@ The copies that keep the rules but see the request, or both resets, 49 ps late
 testbench: the four crossing runs and ``tail`` at 0.833, 0.9, 0.95, 1.0 and
 1.07 ns at three phases each, and the ten cases of
 ``tests/cases/grade_legal_runs.txt``.
+
+Sign-off
+--------
+
+The release run ``signoff-13`` of commit ``5659f2c`` ended ``SIGNOFF PASS`` on
+all three configurations with nothing open. The grade passed ``bench``,
+``gatesim``, ``coverage`` and ``mutants`` at 833 ps, and 1.0 and 1.1 kept
+their recorded figures. The four-state run of the own checks failed on a
+warning of its simulator about the testbench's order of declarations, which
+commit ``ddfedb3`` removes (``runs/release.rst``, "Release 1.2.1").
+
+Not checked: the run list's phases at periods other than 1.0 ns in the
+comparison of planned edges, netlists with delays, and the open items X5 to X7
+and X9 of the design review.

@@ -202,3 +202,63 @@ Power and the drop differ slightly from ``signoff-11`` (109.59 mW, 1.748%),
 because the workload now runs ``clk`` at exactly 0.833 ns. Every estimate and
 caveat of release 1.0 holds for the grade too. The lines stand in
 ``runs/signoff_12_excerpt.txt``.
+
+Release 1.2.1
+=============
+
+Release 1.2.1 of ``e5acq`` is commit ``5659f2c``. It signs off the 1.2 GHz
+grade of release 1.2 with a testbench that derives every crossing edge from the
+run's own clock edges, so that it holds at any ``clk`` period and ``pclk``
+phase (record "Crossing edges at any clock ratio", ``runs/crossing_bench.rst``).
+The RTL, ``eco/rtl.patch``, the model, the constraints, the flow and the three
+layouts are those of release 1.2. Only ``tb/e5acq_tb.sv`` and ``eco/tb.patch``
+changed, and ``tb/pending`` is empty.
+
+A new clone of ``5659f2c`` with an empty build folder and an empty ``HOME`` ran
+the README's commands in order (run ``signoff-13``, started 2026-12-20 and
+ended 2026-12-21). ``bash .ci/run`` passed its 13 steps in 42 minutes, among
+them the grade's whole testbench at 833 ps and the crossing matrix
+(``grade-bench-crossing``, 768 s). Planted-fault builds ran beside it on the
+same machine, so its times are longer than an unloaded run's. ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` then
+took 133 minutes, with its own checks, and the command ended::
+
+    SIGNOFF PASS e5acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS e5acq_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS e5acq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Releases 1.0 and 1.1 passed their ``record`` and ``rebuilt`` checks, with
+their figures unchanged from ``signoff-7`` and ``signoff-9``. The new testbench
+runs in both at 1.0 ns, where it plans the same edges as the testbench of
+release 1.2, and no bench figure moved.
+
+The grade passed every check with nothing open. ``bench`` passed all twelve
+runs at 833 ps, ``gatesim`` repeated them on the synthesized and the final
+netlists, ``coverage`` reached every line and branch, and ``mutants`` passed
+both draws. Its layout is that of release 1.2, and ``record`` found the 16
+figures of ``signoff-11``. The grade's figures are those of release 1.2
+(section above). The lines stand in ``runs/signoff_13_excerpt.txt``.
+
+One own check failed, on all three databases: the four-state run (``make
+xcheck`` and ``make eco-xcheck``), so ``make signoff`` ended with an error.
+The run itself printed ``BENCH PASS``, but the four-state simulator then
+warned that the new testbench uses ``response_core_edge`` and
+``response_other_edge`` ahead of their declaration. Its warning became the last
+line of the log, and the check requires ``BENCH PASS`` there. The log lines
+stand in ``tools/logs/xcheck_signoff_13.txt``.
+
+Every other own check passed on the three databases. The declarations were
+moved ahead of their first use after the release run (section "After the
+release" below). The sign-off command's own runs of the testbench, in
+Verilator, were not affected.
+
+After the release
+-----------------
+
+Commit ``ddfedb3`` moves the declarations of ``response_core_edge`` and
+``response_other_edge`` ahead of the functions that use them, with the same
+initial values, and makes ``eco/tb.patch`` again, whose hunks moved only in
+their offsets. ``make xcheck`` and ``make eco-xcheck`` pass on it, with
+``BENCH PASS`` as the last line and no warning on the testbench, and ``make
+bench`` passes 12 of 12. The release run was not repeated on that commit, so
+release 1.2.1 stays ``5659f2c`` with this own check listed as failed in
+``signoff-13``.
