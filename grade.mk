@@ -74,11 +74,18 @@ CROSSING_PERIODS := 0.833 0.9 1.0 1.07
 CROSSING_DIR := build/crossing
 CROSSING_JOBS ?= $(THREADS)
 
+# At 0.8334 ns and phase 0.4171 the first pclk edge falls on a clk edge and each
+# later one moves 0.8 ps earlier against clk. The take of pclk edge 0 lies on the
+# early side of the window, those of edges 1 to 62 on the late side, and those of
+# edges 980 to 1041 on the early side again.
+CROSSING_POINTS := 0.8334:0.4171
+crossing_list = $(PYTHON) scripts/crossing_runs.py --design design_$(GRADE_NAME).json --runs $(CROSSING_RUNS) \
+    --periods $(CROSSING_PERIODS) --points $(CROSSING_POINTS)
+
 crossing-matrix: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory $(GRADE_BENCH_DIR)/obj_dir/$(SIM_TOP) $(GRADE_SIM)
 	@rm -rf $(CROSSING_DIR) && mkdir -p $(CROSSING_DIR)
-	$(PYTHON) scripts/crossing_runs.py --design design_$(GRADE_NAME).json --runs $(CROSSING_RUNS) \
-	    --periods $(CROSSING_PERIODS) > $(CROSSING_DIR)/runs.txt
+	$(crossing_list) > $(CROSSING_DIR)/runs.txt
 	@sed 's/^+//; s/ +/,/g' $(CROSSING_DIR)/runs.txt | paste -d ' ' - $(CROSSING_DIR)/runs.txt \
 	    | xargs -P $(CROSSING_JOBS) -L 1 sh -c 'start=$$(date +%s.%N); \
 	        name=$$0; $(GRADE_BENCH_DIR)/obj_dir/$(SIM_TOP) "$$@" > $(CROSSING_DIR)/$$name.log 2>&1 < /dev/null; \
@@ -123,9 +130,52 @@ $(GRADE_FAULTS:%=$(GRADE_FAULT_DIR)/%/result.txt): $(GRADE_FAULT_DIR)/%/result.t
 	    fi; \
 	done < tests/cases/grade_bench_$*.expect > $@; cat $@; test $$failed -eq 0
 
+# Every planted fault of the grade on every cell of the crossing matrix, next to
+# the ECO-patched RTL itself. A copy that acts only at some edges prints FAULT
+# ACTED where it departs from the rules, so that a pass tells whether it acted.
+MATRIX_FAULTS := $(patsubst tests/cases/grade_bench_%.patch,%,$(wildcard tests/cases/grade_bench_*.patch))
+MATRIX_MARKED := $(patsubst tests/cases/grade_bench_%.patch,%,$(shell grep -l 'FAULT ACTED' tests/cases/grade_bench_*.patch))
+MATRIX_DIR := build/tests/grade_fault_matrix
+MATRIX_TIMEOUT := 600
+
+.PHONY: grade-fault-matrix
+
+grade-fault-matrix: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory $(GRADE_BENCH_DIR)/obj_dir/$(SIM_TOP) $(GRADE_SIM)
+	$(MAKE) --no-print-directory -j $(CROSSING_JOBS) $(MATRIX_FAULTS:%=$(MATRIX_DIR)/%/built)
+	rm -rf $(MATRIX_DIR)/none $(MATRIX_DIR)/*/*.log $(MATRIX_DIR)/*/*.status && mkdir -p $(MATRIX_DIR)/none
+	$(crossing_list) > $(MATRIX_DIR)/runs.txt
+	@for fault in none $(MATRIX_FAULTS); do \
+	    binary=$(MATRIX_DIR)/$$fault/obj_dir/$(SIM_TOP); test $$fault = none && binary=$(GRADE_BENCH_DIR)/obj_dir/$(SIM_TOP); \
+	    sed "s|^|$$fault $$binary |" $(MATRIX_DIR)/runs.txt; \
+	done | xargs -P $(CROSSING_JOBS) -L 1 sh -c 'fault=$$0; binary=$$1; shift; \
+	    log=$(MATRIX_DIR)/$$fault/$$(echo "$$*" | sed "s/^+//; s/ +/,/g").log; \
+	    timeout $(MATRIX_TIMEOUT) $$binary $(FAULT_RUN_ARGS) "$$@" +port_digest > $$log 2>&1 < /dev/null; \
+	    echo $$? > $${log%.log}.status'
+	$(PYTHON) scripts/crossing_runs.py table $(MATRIX_DIR) --list $(MATRIX_DIR)/runs.txt \
+	    --faults $(MATRIX_FAULTS) --marked $(MATRIX_MARKED) > $(MATRIX_DIR)/table.txt; \
+	status=$$?; cat $(MATRIX_DIR)/table.txt; exit $$status
+
+# A copy is made again when its patch or the patched sources change. The copies
+# are built side by side with one thread each, because most of a build is spent
+# on one large C++ file.
+$(MATRIX_FAULTS:%=$(MATRIX_DIR)/%/applied): $(MATRIX_DIR)/%/applied: tests/cases/grade_bench_%.patch $(ECO_SRC)/applied
+	rm -rf $(MATRIX_DIR)/$* && mkdir -p $(MATRIX_DIR)/$*
+	cp -r $(ECO_SRC)/rtl $(MATRIX_DIR)/$*/rtl
+	patch -s -d $(MATRIX_DIR)/$* -p1 --fuzz=0 < $<
+	touch $@
+
+$(MATRIX_FAULTS:%=$(MATRIX_DIR)/%/built): $(MATRIX_DIR)/%/built: $(MATRIX_DIR)/%/applied
+	$(MAKE) --no-print-directory $(GRADE_SIM_BENCH) SIM_THREADS=1 BENCH_DIR=$(MATRIX_DIR)/$* \
+	    SIM_RTL="$(addprefix $(MATRIX_DIR)/$*/,$(RTL_FILES))" $(MATRIX_DIR)/$*/obj_dir/$(SIM_TOP)
+	touch $@
+
 # The edges that the testbench plans at clk 1.0 ns, compared with those of the
 # testbench before it derived them from the clock edges (release 1.2). The
 # PLAN lines are patched into the earlier testbench, for releases 1.0 and 1.1.
+# A reset's accepted range may narrow to one edge only where the new run's
+# WINDOW line puts the change exactly 50.0 ps from a clk edge, which release
+# 1.2 still took as the window, so the comparison also reads the new log.
 PLAN_BASE := ab201a3
 PLAN_DIR := build/plan_compare
 PLAN_BENCH_FILES = models/fakeregfile_128x64.sv $(addprefix $(PLAN_DIR)/$(1)/tb/,acq_test_codes_pkg.sv acq_model_pkg.sv e5acq_tb.sv)
@@ -153,14 +203,47 @@ bench-plan-compare: $(ECO_SRC)/applied
 	        $$new/obj_dir/$(SIM_TOP) $$args > $(PLAN_DIR)/new.$$name.log 2>&1 < /dev/null; \
 	        grep '^PLAN' $(PLAN_DIR)/old.$$name.log > $(PLAN_DIR)/old.$$name.plan; \
 	        grep '^PLAN' $(PLAN_DIR)/new.$$name.log > $(PLAN_DIR)/new.$$name.plan; \
-	        if test -s $(PLAN_DIR)/old.$$name.plan && cmp -s $(PLAN_DIR)/old.$$name.plan $(PLAN_DIR)/new.$$name.plan; then \
-	            result=equal; else result=DIFFERENT; status=1; fi; \
+	        result=$$($(PYTHON) scripts/plan_compare.py $(PLAN_DIR)/old.$$name.plan $(PLAN_DIR)/new.$$name.plan \
+	            $(PLAN_DIR)/new.$$name.log 2>&1) \
+	            || result="DIFFERENT $$result"; \
 	        printf '%s  %-58s %5d PLAN lines  %s  old %s, new %s\n' "$${release%?}.$${release#?}" "$$args" \
-	            $$(wc -l < $(PLAN_DIR)/new.$$name.plan) $$result \
+	            $$(wc -l < $(PLAN_DIR)/new.$$name.plan) "$$result" \
 	            "$$(grep -v '^- ' $(PLAN_DIR)/old.$$name.log | tail -n 1)" "$$(grep -v '^- ' $(PLAN_DIR)/new.$$name.log | tail -n 1)"; \
 	    done < $(PLAN_DIR)/runs.txt; \
 	done | tee $(PLAN_DIR)/compare.txt; \
+	echo "$$(grep -c ' equal' $(PLAN_DIR)/compare.txt) of $$(wc -l < $(PLAN_DIR)/compare.txt) plans equal"; \
 	! grep -q DIFFERENT $(PLAN_DIR)/compare.txt && test -s $(PLAN_DIR)/compare.txt
+
+# A planned edge moved, an accepted range widened, and a range narrowed at a
+# reset change 40 ps from the edge or with no WINDOW line must each fail the
+# comparison. The narrowing at exactly 50.0 ps must pass.
+PLAN_TEST_DIR := build/tests/plan_compare
+
+.PHONY: test-plan-compare
+
+test-plan-compare:
+	@rm -rf $(PLAN_TEST_DIR) && mkdir -p $(PLAN_TEST_DIR)
+	printf '%s\n' 'PLAN rst_n rise: edge 34061, release 34063 to 34064' 'PLAN release sweep 3: take 2710' > $(PLAN_TEST_DIR)/old.plan
+	sed 's/34063 to 34064/34064 to 34064/' $(PLAN_TEST_DIR)/old.plan > $(PLAN_TEST_DIR)/narrowed.plan
+	printf '%s\n' 'PLAN rst_n rise: edge 34061, release 34064 to 34064' \
+	    'WINDOW rst_n rise: edge 34061, 50.000 ps from clk edge 34060' 'PLAN release sweep 3: take 2710' > $(PLAN_TEST_DIR)/narrowed.log
+	$(PYTHON) scripts/plan_compare.py $(PLAN_TEST_DIR)/old.plan $(PLAN_TEST_DIR)/narrowed.plan $(PLAN_TEST_DIR)/narrowed.log \
+	    | tee $(PLAN_TEST_DIR)/narrowed.result
+	grep -qx 'equal, 1 reset ranges narrowed at exactly 50.0 ps' $(PLAN_TEST_DIR)/narrowed.result
+	for fault in edge_moved range_widened; do \
+	    sed -f tests/cases/plan_$$fault.sed $(PLAN_TEST_DIR)/old.plan > $(PLAN_TEST_DIR)/$$fault.plan; \
+	    ! cmp -s $(PLAN_TEST_DIR)/old.plan $(PLAN_TEST_DIR)/$$fault.plan || exit 1; \
+	    ! $(PYTHON) scripts/plan_compare.py $(PLAN_TEST_DIR)/old.plan $(PLAN_TEST_DIR)/$$fault.plan $(PLAN_TEST_DIR)/narrowed.log \
+	        > $(PLAN_TEST_DIR)/$$fault.result 2>&1 || exit 1; \
+	    grep '^DIFFERENT' $(PLAN_TEST_DIR)/$$fault.result || exit 1; \
+	done
+	for fault in window_40ps window_missing; do \
+	    sed -f tests/cases/plan_$$fault.sed $(PLAN_TEST_DIR)/narrowed.log > $(PLAN_TEST_DIR)/$$fault.log; \
+	    ! cmp -s $(PLAN_TEST_DIR)/narrowed.log $(PLAN_TEST_DIR)/$$fault.log || exit 1; \
+	    ! $(PYTHON) scripts/plan_compare.py $(PLAN_TEST_DIR)/old.plan $(PLAN_TEST_DIR)/narrowed.plan $(PLAN_TEST_DIR)/$$fault.log \
+	        > $(PLAN_TEST_DIR)/$$fault.result 2>&1 || exit 1; \
+	    grep -A1 '^DIFFERENT' $(PLAN_TEST_DIR)/$$fault.result || exit 1; \
+	done
 
 # Copies that keep the interface rules but see the request, or both resets,
 # 49 ps late, so that a clk edge up to 49 ps after the pclk edge or the reset

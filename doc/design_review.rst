@@ -560,3 +560,196 @@ testbench would have needed another release run.
      - Bring the reset window to 50 ps, and refuse a period or phase that is
        not a whole number of time steps.
      - none
+
+Release 1.2.2: the window findings closed
+-----------------------------------------
+
+Release 1.2.2 changes the testbench alone. It closes X5, X6, X7 and X9 as the
+first table gives. The change was then read against the Interface document
+("Registers", "Resets") by an engineer who had not written it, with planted
+copies of the testbench and of the RTL, and the planted faults of releases
+1.2.1 and 1.2.2 were run over the whole crossing matrix with a digest of the
+outputs at every clock edge (record "Crossing edges at any clock ratio",
+section "Planted faults over the matrix"). Both found faults of the testbench,
+which the second table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Item
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - X5
+     - Where every ``pclk`` edge lies in the window, a count that contradicts
+       one shown earlier was not failed.
+     - fixed, narrowed
+     - The testbench decides by arithmetic whether 10 ns is a whole number of
+       ``clk`` periods. At a whole ratio with every ``pclk`` edge in the
+       window, the first count that the design shows holds for the rest of
+       the run, kept apart for each side of the window, and a take that shows
+       the other count fails. The cases that no testbench can separate under
+       the 50 ps rule are argued in the verification document ("Takes the
+       window cannot separate").
+     - ``make grade-test-bench-faults``: ``sync_alternate`` (the other count
+       at every second request in the window) fails ``core_reset`` at 1.0 ns,
+       phase 0.52, and ``refused`` at phase 0.48; the late core release fails
+       ``reset_sweep`` at phase 0.52 on the count check
+   * - X6
+     - Where no start had been timed clear of the window, a start was accepted
+       one edge either way of the first start's latency.
+     - fixed
+     - Where every ``pclk`` edge lies in the window, each later start must
+       raise ``cor_ready`` exactly as many edges after its planned take as the
+       first start did.
+     - ``make grade-test-bench-faults``: ``start_late_second`` (every start
+       after the first one edge late) fails ``refused`` at 833 ps and at
+       1.0 ns, phase 0.52
+   * - X7
+     - The ratio was judged from the first 40 ``pclk`` edges, and one learned
+       count served both sides of the window.
+     - fixed
+     - Whole ratios are found by arithmetic on the time step, and the count is
+       kept for each side. The point 0.8334 ns, phase 0.4171, joins the
+       crossing matrix.
+     - ``make crossing-matrix`` (52 cells); ``early_side_late`` fails
+       ``core_reset`` at that point
+   * - X9
+     - The reset window reached 50.5 ps, and a period or phase off the time
+       step was not refused.
+     - fixed
+     - A reset change less than 50.0 ps from an edge is in the window and one
+       exactly 50.0 ps away is held to the count. A half period or a phase
+       that is not a whole number of time steps ends the run before power-up
+       with ``BENCH FAIL``.
+     - the refusal of ``+period_ns=0.83345`` at the 1 ps step (verification
+       document, "Clock ratios"); ``make bench-plan-compare``, whose narrowed
+       reset ranges must lie exactly 50.0 ps from their edge
+
+The reading of the change and the fault-by-cell table found these faults of
+the testbench. R1 to R4 come from the reading, R5 to R8 from the table and the
+trace of its passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Item
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - R1
+     - The comparison of planned edges accepted any reset range narrowed from
+       two edges to one, whatever the change's distance from the edge. A
+       testbench copy with a 35 ps reset window passed it (``equal, 4 reset
+       ranges narrowed``), its changes 40 ps from their edge.
+     - medium, fixed
+     - The testbench prints a ``WINDOW`` line with the distance of every reset
+       change from its nearest ``clk`` edge, and the comparison accepts a
+       narrowed range only where that line gives exactly 50.0 ps.
+     - ``make test-plan-compare`` (a narrowing at 40 ps and a missing
+       ``WINDOW`` line fail); ``make bench-plan-compare``, 24 of 24 equal,
+       with 1 and 30 ranges narrowed at exactly 50.0 ps
+   * - R2
+     - The count rule of X5 was not applied to aborts. A copy that executes
+       every other abort one edge late passed ``refused`` at 1.0 ns, phase
+       0.48, where every ``pclk`` edge lies in the window.
+     - medium, fixed
+     - An abort that only one take fits shows the count, and later aborts are
+       held to it, in the ``abort_last`` sweep too.
+     - ``make grade-test-bench-faults``: ``abort_alternate`` fails ``refused``
+       at 833 ps and at 1.0 ns, phases 1.29, 1.0, 0.52 and 0.48
+   * - R3
+     - Moving the reset changes of ``core_reset`` from 0.05 and 0.95 to 0.04
+       and 0.96 of a cycle left no fall of ``rst_n`` exactly 50.0 ps from an
+       edge, so the rule that holds such a change to the count is not
+       exercised for the entry.
+     - low, open
+     - Adding steps would change the planned edges of release 1.2, which this
+       release keeps. The gap is listed in the verification document ("What
+       is not checked"), and the comment's bound is corrected to 1.24875 ns.
+     - the rises of ``rst_n`` exactly 50.0 ps before an edge (1 at phase
+       5.55, 30 at phase 0.52) cover the release
+   * - R4
+     - The rule that one offset gives one count is the project's reading of
+       the Interface document, which lets each take count either way, and the
+       verification document did not say so.
+     - note, fixed
+     - The verification document says that the rule rests on the
+       deterministic simulation and on the design's level four-phase request.
+     - the verification document, "Crossing takes"
+   * - R5
+     - Only the first start of a run was timed. Every later start of
+       ``start_pass`` went unchecked, so a copy whose starts after the first
+       are one edge late passed every cell of the matrix in which it acted
+       (26), ``refused`` at phase 1.29 among them, where every take is clear
+       of the window.
+     - high, fixed
+     - Every start after the first is held to the latency timed so far.
+     - ``make grade-fault-matrix``: ``start_late_second`` fails all 26 cells
+       in which it acts
+   * - R6
+     - Aborts were timed only in ``refused`` and ``abort_last``. The copy
+       whose aborts execute one edge late passed all 26 ``core_reset`` and
+       ``reset_sweep`` cells, with outputs that differ from the design's.
+     - high, fixed
+     - Every abort that cuts a running dwell or report is timed from the fall
+       of ``cor_ready`` or ``pk_valid``, by the rules of ``refused``.
+     - ``make grade-fault-matrix``: ``abort_late`` fails all 26 cells
+   * - R7
+     - The count was kept only where every ``pclk`` edge has one offset. At
+       0.9 ns the offsets recur every nine ``pclk`` edges, and the copy that
+       takes the other count at every second request in the window showed
+       both counts at one offset in ``core_reset`` and ``refused`` and
+       passed.
+     - medium, fixed
+     - The count shown is kept for each offset, in time steps, at any ratio.
+     - ``make grade-fault-matrix``, ``sync_alternate`` at 0.9 ns
+   * - R8
+     - The verification document argued that the late core release cannot be
+       told from the early count in ``core_reset`` at 1.0 ns, phase 0.52,
+       because nothing else in that run shows the count. The aborts of its
+       served starts, which the late release does not move, show the planned
+       count.
+     - low, fixed
+     - With the aborts timed (R6) the run fails on the count check, and the
+       document no longer lists the case.
+     - ``make grade-fault-matrix``, ``core_release_late`` at 1.0 ns, phase
+       0.52
+   * - R9
+     - The three aborts that ``refused`` and ``abort_last`` checked on their
+       own are now checked in ``abort_pass``, which skips an abort whose fall
+       it never sees while the pass is in its dwell or report. Before, such
+       an abort failed on a stale edge. Shown by reading.
+     - low, open
+     - The check at the end of the write that ``cor_ready`` and ``pk_valid``
+       are low still fails an abort that never takes effect. An abort whose
+       fall comes outside the dwell and the report is left to the sweeps'
+       own checks.
+     - none beyond that check
+   * - R10
+     - The copy that sees the request 51.5 ps late acted (missed a ``clk``
+       edge 50.0 to 51.5 ps after the ``pclk`` edge) two to ten times in six
+       cells and passed them with outputs that differ from the design's:
+       ``core_reset`` and ``refused`` at 833 ps (phases 5.55 and 1.29),
+       ``reset_sweep`` at 1.07 ns (phases 0.905 and 0.865), and ``refused``
+       and ``reset_sweep`` at 0.8334 ns. Which of its requests moved an output
+       unchecked was not traced.
+     - medium, open
+     - To be traced take by take, as R6 was. It fails eight other cells and
+       both lines of its ``.expect`` file.
+     - none in those six cells
+   * - R11
+     - The ``reset_window`` copy prints ``FAULT ACTED`` for falls of
+       ``rst_n`` exactly on a ``clk`` edge and measures from the change before,
+       so its marks in ``core_reset`` at 0.9 ns (phase 5.55) and 1.07 ns
+       (phase 0.865) do not show a departure. No change in those runs lies
+       50.0 ps from an edge, and their outputs equal those of the rule-keeping
+       copy that sees the resets 49 ps late.
+     - low, open
+     - The planted copy's marker is to be mended. The testbench is not at
+       fault in those two cells.
+     - the digests of the two copies, equal in both cells

@@ -171,17 +171,57 @@ needs an exact take (the steps of the ``core_reset`` sweep that moves the rise
 of ``rst_n`` by whole ``clk`` periods, the steps of ``reset_sweep`` and of the
 ``tail`` reads, and the start that meets the last report beat) is moved to the
 first ``pclk`` edge whose take lies clear of the window, looking up to 40 edges
-ahead. Where none is clear, as at 1.0 ns at a phase that puts every ``pclk``
-edge less than 50 ps from a ``clk`` edge, the case keeps its edge, and the
-testbench tells from what the design shows which of the two takes it made: the
-answer where the two takes give different answers, the rise of ``cor_ready``
-after a served start, or the value of a ``STATUS`` read. The rest of the case
-is then checked exactly against that take. At a whole clock ratio every
-``pclk`` edge has the same offset from ``clk``, so the count that the design
-last showed is applied to a take that shows nothing. A sweep position reached
-by the other take is counted there, and a position that no step reached is
-planned again one step the other way. An abort is accepted at either take, and
-the ``abort_last`` sweep checks the rest of its case at the take that matches.
+ahead. Where none is clear, the case keeps its edge, and the testbench tells
+from what the design shows which of the two takes it made: the answer where
+the two takes give different answers, the rise of ``cor_ready`` after a served
+start, or the value of a ``STATUS`` read. The rest of the case is then checked
+exactly against that take.
+
+Before power-up the testbench works out whether 10 ns is a whole number of
+``clk`` periods. The period and the phase are whole numbers of time steps
+(see Clock ratios), so the test is exact arithmetic on steps and not a look at
+the first edges. At a whole ratio every ``pclk`` edge has the offset of the
+first, and if that offset lies in the window, so does every edge. Only such a
+run has takes that no look-ahead can move out of the window. The simulation is
+deterministic, so at one offset the design makes the same count at every
+take. The first count that it shows therefore holds for the rest of the run.
+This is the project's reading and not the Interface document's, which lets
+each take count either way. It rests on the deterministic simulation and on
+the design's level four-phase request, which every take crosses in the same
+way. A take that shows nothing is checked at that count, and a take that shows
+the other count fails with ``request planned for clk edge ... taken at ...,
+yet every pclk edge has the same offset``.
+
+The count shown is kept for each offset, in time steps from the ``clk`` edge
+before the issuing ``pclk`` edge, so the same rule holds at other ratios
+wherever an offset recurs: at 0.9 ns every ninth ``pclk`` edge has the same
+offset, at 1.07 ns every 107th and at 0.833 ns every 833rd. A take at an
+offset whose count has been shown is checked at that count, and one that
+shows the other count fails with ``... yet its pclk edge lies ... ps after a
+clk edge, as before``. Where the whole run has one offset, the count is also
+kept for each side of the window, the ``clk`` edge at or just before the
+``pclk`` edge (the other take one edge early) and just after it (one edge
+late), and the sweeps place their steps by it.
+
+A sweep position reached by the other take is counted there, and a position
+that no step reached is planned again one step the other way.
+
+An abort is a request too and follows the same rule. Every abort that cuts a
+running dwell or report is timed, in every run. ``cor_ready`` in the dwell, or
+``pk_valid`` in a report, must be low from the second ``clk`` edge after the
+take. Where the take is clear of the window it is exact, and where it lies in
+the window at a ratio that is not whole, either take passes. An abort that
+lands after the dwell's last beat shows only a report that never starts, and
+the sweeps around the last beat check it against their own plan. The edge at
+which the output falls shows the abort's take, and where
+only one take fits, that count is the one shown for the run. A later abort is
+then checked at that count alone, and one that executes at the other take
+fails with ``the count shown before, as every pclk edge has the same offset``.
+A step of the ``abort_last`` sweep with a known count has its last beat placed
+by that count, so that the abort meets the step's own offset, and it is
+checked at that take alone. Where no count is known, a step is checked at both
+takes and passes if either matches. Such a step shows no count, because the
+offset one past either end of the sweep is not modelled.
 
 ======================================================  ==========
 State at the take                                       ``STATUS``
@@ -216,13 +256,30 @@ Resets
 Every change of ``rst_n`` and ``presetn`` goes through one task of the
 testbench, which works out from the clock's period and phase the edge at which
 the domain enters reset (the second after the fall) and the edge at which it is
-released (the fourth after the rise). When a reset input changes within 50 ps
-of an edge, that edge may or may not be counted, so the entry or release may
-come one edge later than the count if the edge follows the change and one edge
-earlier if it precedes it. At every edge at which a domain is in reset its
-outputs must be low, so no handshake can complete there. Up to the entry edge a running pass is tracked as usual, which
-fails an output that falls early, and from the entry edge on the pass, the lane
-lists and the registers are taken as cleared.
+released (the fourth after the rise). When a reset input changes less than
+50 ps from an edge, that edge may or may not be counted, so the entry or release
+may come one edge later than the count if the edge follows the change and one
+edge earlier if it precedes it. A change exactly 50 ps from an edge is held to
+the count, as a request is. After the ``PLAN`` line of every reset change the
+testbench prints the distance from the change to the nearest edge of its
+clock::
+
+  WINDOW rst_n rise: edge 34181, 50.000 ps from clk edge 34180
+
+Release 1.2 let a change exactly 50 ps away count either way, so the
+comparison of planned edges with it (``make bench-plan-compare``) allows an
+accepted range to narrow from two edges to one only where the ``WINDOW`` line
+gives 50.0 ps (to within 0.01 ps) from the edge whose count the narrowing
+dropped. The comparison at 1.0 ns differs at these changes and nowhere else:
+one rise of ``rst_n`` in ``core_reset`` at its listed phase, and 30 at phase
+0.52 ns, whose release is now one edge where it was two. A range narrowed at
+any other distance, a missing ``WINDOW`` line, a moved edge and a widened range
+each fail ``make test-plan-compare``.
+
+At every edge at which a domain is in reset its outputs must be low, so no
+handshake can complete there. Up to the entry edge a running pass is tracked
+as usual, which fails an output that falls early, and from the entry edge on
+the pass, the lane lists and the registers are taken as cleared.
 
 At power-up the testbench holds ``presetn`` low for four ``pclk`` edges and
 ``rst_n`` until after that, and it counts the edges of its own sequence, so a
@@ -279,6 +336,16 @@ start must raise ``cor_ready`` as many edges after its take as the starts of
 the run's earlier passes did, and the first beat must be accepted at the edge
 at which ``cor_ready`` is first high. The served starts raised together with
 ``rst_n`` are held to the same count.
+
+The latency of a start is measured on the first start of the run whose take is
+clear of the window or given by a count that the design has shown, and it is
+then exact. Where no such start came before and every ``pclk`` edge lies in
+the window, the first start's take is open, but every later start makes the
+same count at the same offset. A later start must then raise ``cor_ready``
+exactly as many edges after its planned take as the first start did after its
+own, as in release 1.2. At other ratios the first start with a clear take
+sets the latency, and until one is timed either latency of the first start
+stands.
 
 The ``reset_sweep`` run moves a core reset of 40 ``clk`` cycles in steps of
 one cycle across a start and then across a table write, from 60 cycles before
@@ -347,6 +414,9 @@ Patch                   Fault                                               Caug
 Patch                    Fault                                           Caught by
 =======================  ==============================================  ==============================
 ``abort_late``           an abort executes one edge late                 ``refused``
+``abort_alternate``      every other abort executes one edge late        ``refused`` at 833 ps, and at
+                                                                         1.0 ns with phases 0.48, 0.52,
+                                                                         1.0 and 1.29 ns
 ``core_release_late``    the core reset released one edge late           ``reset_sweep``
 ``request_window``       the request seen 51.5 ps late, so that a        ``core_reset`` at 0.95 ns,
                          ``clk`` edge 50.1 ps after the ``pclk`` edge    ``tail``
@@ -362,6 +432,28 @@ testbench must accept the other count inside the window.
 Clock ratios
 ~~~~~~~~~~~~
 
+The testbench plans every edge from ``+period_ns`` and ``+pclk_phase``, so
+both must fall on the simulator's time step. The ``clk`` generator toggles
+every half period, so half the period must be a whole number of steps, and so
+must the phase. A run with any other value ends at once, before power-up, with
+a line such as this one (``+period_ns=0.83345`` at the 1 ps step of
+``design.json``)::
+
+  BENCH FAIL +period_ns=0.83345 refused: half a period, 416.725 ps, is not a whole number of 1 ps time steps
+
+0.833 ns is refused at 1 ps for the same reason, and runs at the grade's
+100 fs step. Every run prints the time step and the ratio in a line that
+begins with ``clocks``, which also names the side of the window where every
+``pclk`` edge lies in it.
+
+Near a whole ratio the first edges can all lie in the window while later ones
+do not. At 0.8334 ns and phase 0.4171 ns (100 fs step) the ``pclk`` edges move
+0.8 ps against ``clk`` per period. Edge 0 has a ``clk`` edge at the same
+instant, edges 1 to 62 have one less than 50 ps after them, edge 63 is the
+first clear one, and edges 980 to 1104 lie in the window again. That run is
+not whole, so no count is carried from one take to another, and the four
+crossing runs of the grade's list pass there.
+
 ``make crossing-matrix`` runs the four runs that cross the clock domains
 (``core_reset``, ``apb_reset``, ``refused`` and ``reset_sweep``) on release
 1.1's patched copy at ``clk`` periods of 0.833, 0.9, 1.0 and 1.07 ns. At each
@@ -370,8 +462,132 @@ first ``pclk`` edge 20 ps after and 20 ps before a ``clk`` edge
 (``scripts/crossing_runs.py``). Where 10 ns is not a whole number of ``clk``
 periods, the phase of ``pclk`` against ``clk`` moves from one ``pclk`` edge to
 the next, so each run meets many phases, edges within the 50 ps window among
-them. All 48 runs must pass. The record "Crossing edges at any clock ratio"
-gives the matrix and its run times.
+them. The four runs also run at 0.8334 ns, phase 0.4171 ns, where the takes
+lie on both sides of the window and then clear of it. All 52 runs must pass.
+The record "Crossing edges at any clock ratio" gives the matrix and its run
+times.
+
+``make grade-fault-matrix`` runs every planted fault of the grade
+(``tests/cases/grade_bench_*.patch``) on every cell of the matrix, beside the
+unpatched copy, with ``+port_digest``. With that plusarg a run ends with a
+digest of the functional outputs at every ``clk`` and ``pclk`` edge, so a
+pass of a planted copy is classed as one where the fault did not act (for
+copies that print ``FAULT ACTED`` where they depart from the rules), one with
+the outputs of the unpatched design at every edge, which no testbench could
+tell apart, or one whose outputs differ. The last kind must be argued under
+"Takes the window cannot separate" or is a fault of the testbench. The record
+gives the table.
+
+Takes the window cannot separate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where every ``pclk`` edge lies in the window, the Interface document allows
+either count at every take, and a few faults then give exactly the outputs of
+a design that keeps the rules. No testbench can tell them apart at such a
+phase, because every observation agrees with the legal design:
+
+* With a ``clk`` edge less than 50 ps after every ``pclk`` edge, a design that
+  takes every request one edge late (a third synchronizer flop, say) behaves
+  as one that never counts that edge. With the ``clk`` edge at or less than
+  50 ps before every ``pclk`` edge, a design that takes every request one edge
+  early behaves as one that always counts it.
+* A core reset released one edge late moves every outcome that depends on the
+  release as a take one edge earlier would. With the ``clk`` edge before the
+  ``pclk`` edge, the answers around the release then agree with the early
+  count, and a run that sees the count only through the release cannot tell
+  the two apart. A release one edge early pairs with the late count in the
+  same way, and an entry one edge late or early does the same.
+* The latency of a start and its count trade against each other. A start
+  whose ``cor_ready`` rises one edge later under the early count rises at the
+  same edge as one with the usual latency under the planned count. Where no
+  start is clear of the window, a start can only be held to the first start's
+  latency.
+* An abort that always executes one edge late behaves, with a ``clk`` edge
+  less than 50 ps after every ``pclk`` edge, as a design that never counts
+  that edge. The copy ``grade_bench_abort_late`` therefore passes ``refused``
+  at 1.0 ns and phase 0.48 ns, because every abort of the run shows the late
+  count and nothing else in the run shows the count at all. At the same
+  phase ``core_reset`` and ``reset_sweep`` fail it, because their requests
+  around the resets show the planned count after an abort has shown the late
+  one. It fails every other ``core_reset``, ``refused`` and ``reset_sweep``
+  cell of the crossing matrix on the abort's timing. ``apb_reset`` writes
+  no abort, so the copy passes it with the outputs of the design. The copy
+  ``grade_bench_abort_alternate``, whose aborts alternate between on time and
+  one edge late, fails there, because its later aborts do not keep the count
+  that the first one showed.
+
+Such a fault is caught at a phase clear of the window, where every take is
+exact, or by a run in which something that the fault does not move shows the
+count. The late release of the copies ``bench_release_late`` (both resets,
+release 1.0) and ``grade_bench_core_release_late`` (core reset, release 1.1)
+gave the following at 1.0 ns:
+
+===============  =====================================  ===================================  ==================================
+Run              Phase 5.55 ns, clear                   Phase 0.52 ns, other take early      Phase 0.48 ns, other take late
+===============  =====================================  ===================================  ==================================
+``core_reset``   fails, answer checks, both copies      fails, count check (release 1.1),    fails, answer checks, both copies
+                                                        release 1.0 not run
+``reset_sweep``  fails, answer checks, both copies      fails, count and position checks,    fails, answer checks, both copies
+                                                        both copies
+``apb_reset``    fails at 7.91 ns, its listed phase     fails (``bench_release_late``)       not run
+                 (``bench_release_late``)
+===============  =====================================  ===================================  ==================================
+
+At phase 0.52 every ``pclk`` edge comes 20 ps after a ``clk`` edge, so the
+other take is one edge early. Every request near the release shows the
+early count there, but the aborts of the served starts, which the late release
+does not move, show the planned count, so ``core_reset`` fails
+``grade_bench_core_release_late`` on the count check since every abort is
+timed (design review, R8). The copy of release 1.0 was not run there again.
+``reset_sweep`` at the same phase fails on both,
+because its steps around the entry, which the fault does not move, show the
+planned count and its steps around the release show the early one::
+
+  [reset_sweep] request planned for clk edge 13059 taken at 13059, yet every pclk edge has the same offset
+  and the request planned for 6339 was taken at 6338
+  [reset_sweep] sweep 0 missed edges around the reset: release 1111111111, entry 1110111
+
+At phase 0.48 the other take is one edge late, which a late release cannot
+imitate, and both runs fail on their answer checks. The copy
+``bench_core_release_early``, whose core reset is released one edge early,
+shows the same on the other side of the window: at phase 0.48 ``core_reset``
+passes and ``reset_sweep`` fails on the same count check. ``apb_reset`` sweeps
+the APB release by ``pclk`` edges alone, so it catches the late APB release of
+``bench_release_late`` at any phase. The listed phase of ``core_reset``
+(5.55 ns) puts every ``pclk`` edge exactly 50 ps after a ``clk`` edge, which
+is clear of the window, and both copies fail there. They fail the listed
+``reset_sweep`` run too, with the lines of their ``.expect`` files.
+
+Phases of the run lists
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every listed run crosses the domains through its APB transfers, and the
+sign-off command runs three lists: ``design.json`` at 1.0 ns with a 1 ps step,
+``design_1200.json`` at 833 ps with a 100 fs step, and
+``eco/e5acq_eco1.json``, the list of ECO 1, which equals that of
+``design.json``. A run without ``+pclk_phase`` takes 3.137 ns.
+
+=========================  ======  ================  ========  ========================================
+List                       Period  Run               Phase     Offset of every ``pclk`` edge
+=========================  ======  ================  ========  ========================================
+``design.json``, ECO 1     1.0 ns  ``core_reset``    5.55 ns   50.0 ps after a ``clk`` edge, clear
+``design.json``, ECO 1     1.0 ns  ``apb_reset``     7.91 ns   410 ps after, clear
+``design.json``, ECO 1     1.0 ns  ``refused``       1.29 ns   210 ps before, clear
+``design.json``, ECO 1     1.0 ns  the nine others   3.137 ns  363 ps before, clear
+``design_1200.json``       833 ps  every run         as above  moves by 4.0 ps from one edge to the
+                                                               next, at most 25 edges in a row in the
+                                                               window
+=========================  ======  ================  ========  ========================================
+
+At 1.0 ns every ``pclk`` edge of a listed run has the same offset and none lies
+in the window, so every take of the two 1.0 ns lists is exact. For
+``core_reset`` that holds only because an edge exactly 50 ps away is held to
+the count. At 833 ps a case that needs an exact take always finds a clear
+edge within its look-ahead of 40 edges, so every sweep step, ``tail`` read
+and release step is exact there too. The other takes at 833 ps can lie in the
+window and are then accepted at either count. No list has a run at a whole
+ratio with every edge in the window, so none depends on a count learned at
+the window.
 
 Sign-off checks
 ---------------
@@ -431,7 +647,17 @@ passed all 12 steps of ``.ci/run`` in 14 minutes (838 s). The step
 ``grade-bench-crossing`` of release 1.2.1 builds the grade's testbench and runs
 it and the crossing matrix. In the release run ``signoff-13`` it took 768 s and
 the 13 steps 42 minutes, with builds of planted faults running beside them on
-the same machine. An unloaded run with that step was not timed.
+the same machine.
+
+With the testbench of release 1.2.2 an unloaded new clone took 378 s for
+``ci-front`` and 426 s for ``ci-eco-front``, and the grade's testbench, built
+with the usual C++ optimization, spent more than 13 minutes on its largest
+file, so the run was stopped at 33 minutes. Since then the two front steps run
+side by side at seven jobs each, the grade's testbench is built without C++
+optimization (``OPT_FAST=-O0 OPT_GLOBAL=-O0``, the same runs), and its runs and
+the crossing matrix go side by side with ``grade-flow-early``. Each step keeps
+its own log under ``build/ci``, and ``.ci/run`` prints each pair's time. The
+record of release 1.2.2 gives the time of the release run.
 
 ``ci-flow`` synthesizes, builds the floorplan and stops after global placement
 and the scan stitch. The stage stops on a constraint that matches nothing and
@@ -549,28 +775,30 @@ What is not checked
   50 ps window. The acceptance of the other count runs on the copies of
   ``make grade-test-bench-legal`` only, which see the request or the resets
   49 ps late.
-* Where every ``pclk`` edge lies in the window, the answer checks take
-  whichever of the two takes fits the answer, and a count that contradicts one
-  shown earlier in the run is not failed. A fault that moves an answer by one
-  edge in the direction of the other take then passes those checks, and only
-  the position checks of the sweeps can catch it (design review, X5). Such
-  phases are not in the run list. The start latency of ``core_reset`` is then
-  accepted one edge either way of the first start's (X6). A ``STATUS`` read whose
-  value is the same at both takes (n-1 and n, say) cannot show the edge, so
-  that position of the ``tail`` run is taken as reached. The start that meets
-  the last report beat relies on the ``tail`` reads before it to have shown the
-  count.
+* Where every ``pclk`` edge lies in the window, a fault that moves every take
+  by one edge, or moves a reset's entry or release against the side of the
+  window, passes a run that sees the count only through it (see "Takes the
+  window cannot separate"). Such phases are not in the run lists. A ``STATUS``
+  read whose value is the same at both takes (n-1 and n, say) cannot show the
+  edge, so that position of the ``tail`` run is taken as reached. The start
+  that meets the last report beat relies on the ``tail`` reads before it to
+  have shown the count.
+* No listed run has a fall of a reset input exactly 50.0 ps from an edge, so
+  the rule that holds such a change to the count is never exercised at a
+  reset entry. In the lists it is reached by one rise of ``rst_n`` in
+  ``core_reset`` at 1.0 ns and by none at 833 ps. ``core_reset`` places some
+  of its reset changes 0.04 and 0.96 of a cycle after a ``clk`` edge, which
+  keeps them less than 50 ps from an edge at every period below 1.24875 ns.
+  Steps at exactly 50 ps were not added, because they would change the
+  planned edges that are compared with release 1.2.
 * At periods other than 1.0 ns a step can wait up to 40 ``pclk`` edges for a
   take clear of the window. The comparison of planned edges covers 1.0 ns
   only.
-* The testbench decides that every ``pclk`` edge lies in the window from the
-  first 40 ``pclk`` edges. Near a whole ratio (0.8334 ns, say) those edges can
-  all lie in the window while later ones do not, and the side of the window
-  can change within a run, so a count learned on one side could be applied on
-  the other (X7).
-* A reset change up to 50.5 ps from an edge counts as inside its window, and
-  a period or phase that the time step cannot represent (0.8333 ns at 100 fs)
-  is not refused, so the planned edges would drift from the real ones (X9).
+* Where the ratio is not whole, a take left in the window at an offset whose
+  count the design has not yet shown (an ordinary register access, an abort,
+  or a case whose look-ahead found no clear edge) is accepted at either count.
+  Until a start has been timed clear of the window or at a known offset, a
+  start is accepted at either latency of the first.
 * No read of ``STATUS`` can be taken between a start and the rise of
   ``cor_ready``, so the value of that state is checked in the drain only.
 * The checker of the held APB request runs in ``make bench`` and

@@ -60,15 +60,15 @@
        end
 --- a/tb/e5acq_tb.sv
 +++ b/tb/e5acq_tb.sv
-@@ -126,6 +126,7 @@
-   longint valid_fell_edge = 0;
+@@ -154,6 +154,7 @@
+   longint abort_fell_edge = -1;
    longint request_edge = 0;
    longint accept_edge = 0;
 +  longint last_beat_edge = 0;
    bit sweep_error = 0;
    int passes_done = 0;
    int beats_checked = 0;
-@@ -498,6 +499,7 @@
+@@ -638,6 +639,7 @@
    function automatic void take_core_reset();
      shadow = new();
      rank = 0;
@@ -76,7 +76,7 @@
      if (state != ARMED) begin
        state = IDLE;
        model.drop();
-@@ -526,10 +528,10 @@
+@@ -666,10 +668,10 @@
        return -1;
      end
      case (state)
@@ -91,7 +91,7 @@
        default: return -1;
      endcase
    endfunction
-@@ -636,7 +638,7 @@
+@@ -779,7 +781,7 @@
          if (model.beats_taken == 1) begin
            first_beat_edge = edge_count;
          end
@@ -100,7 +100,7 @@
            real ratio = real'(model.beats_taken) / real'(edge_count - first_beat_edge + 1);
            if (ratio < min_beats_per_cycle) begin
              min_beats_per_cycle = ratio;
-@@ -661,7 +663,9 @@
+@@ -804,7 +806,9 @@
        rank++;
        if (rank == LIST_DEPTH) begin
          last_report = expected_report;
@@ -110,7 +110,7 @@
          state = IDLE;
        end
      end
-@@ -936,7 +940,7 @@
+@@ -1081,7 +1085,7 @@
      end
    endtask
  
@@ -119,7 +119,7 @@
      logic [31:0] data;
      logic error;
      bit dropped;
-@@ -951,9 +955,13 @@
+@@ -1096,9 +1100,13 @@
        expect_data = '0;
        known = 1;
      end
@@ -135,7 +135,7 @@
      end else if (!error && address[11:2] == ADDR_STATUS[11:2]) begin
        bit [31:0] other_data;
        bit planned_fits = status_at(response_core_edge, expect_data) && data === expect_data;
-@@ -964,10 +972,11 @@
+@@ -1109,10 +1117,11 @@
          take_known();
        end
        if (!status_at(response_core_edge, expect_data)) begin
@@ -150,7 +150,7 @@
        end
      end else if (known && data !== expect_data) begin
        fail($sformatf("read %03h in state %s: %08h, expected %08h", address, state.name(), data, expect_data));
-@@ -1272,6 +1281,11 @@
+@@ -1433,6 +1442,11 @@
        ready_percent = 100;
        if (step % 2 == 0 || step == 5) begin
          restart_after_reset(after);
@@ -162,7 +162,7 @@
        end else begin
          stream_from_rise(after);
          wait_setup_edge();
-@@ -1282,6 +1296,7 @@
+@@ -1443,6 +1457,7 @@
        end
      end
      wait_idle(6000, "pass after a core reset");
@@ -170,7 +170,7 @@
  
      // apb answers during a long core reset
      @(negedge clk);
-@@ -1294,8 +1309,8 @@
+@@ -1455,8 +1470,8 @@
      repeat (3) @(posedge pclk);
      drive_reset(CORE, 1);
      repeat (3) @(posedge pclk);
@@ -180,7 +180,7 @@
  
      sweep_release();
      sweep_release_edge();
-@@ -1650,6 +1665,16 @@
+@@ -1821,6 +1836,16 @@
      read_register(ADDR_STATUS);
      wait_idle(10000, "pass across APB resets");
  
@@ -197,7 +197,7 @@
      // a configuration write cut by the APB reset may land or not
      for (int step = 0; step < 3; step++) begin
        bit [31:0] old_value = shadow.config_word();
-@@ -1809,6 +1834,10 @@
+@@ -1980,6 +2005,10 @@
      read_register(ADDR_STATUS);
      hold_report = 0;
      wait_idle(2000, "held report");
@@ -208,16 +208,16 @@
      read_all_registers();
  
      // abort with the stream paused at beat 57 of block 7 of interval 1
-@@ -1823,7 +1852,7 @@
+@@ -1993,7 +2022,7 @@
+     abort_pass(32'h2, "cor_ready after an abort in the dwell");
      $display("PLAN refused reference: setup %0d abort %0d", setup_count(issue_index(request_time)),
               core_take_edge(edge_time(APB, issue_index(request_time))) + 1);
-     void'(abort_fell_at(ready_fell_edge, issue_index(request_time), "cor_ready after an abort in the dwell"));
 -    read_register(ADDR_STATUS);
 +    read_register(ADDR_STATUS, -1, "after an abort in the dwell");
      repeat (30) @(negedge clk);
  
      cfg = satellite_config(4, 19, 2, 4, 2, seed + 2);
-@@ -1837,7 +1866,7 @@
+@@ -2007,7 +2036,7 @@
      start_pass(source);
      wait_beats(BEATS + 20);
      abort_pass(32'h3);
@@ -226,7 +226,7 @@
      repeat (30) @(negedge clk);
  
      // abort at edge n+6 after the dwell's last beat, with the last block still in the pipeline
-@@ -1880,7 +1909,7 @@
+@@ -2050,7 +2079,7 @@
        if (cor_ready || state != IDLE) begin
          fail($sformatf("abort at n+6: cor_ready %b, state %s after it", cor_ready, state.name()));
        end
@@ -235,7 +235,7 @@
        repeat (30) @(negedge clk);
      end
  
-@@ -1934,7 +1963,7 @@
+@@ -2104,7 +2133,7 @@
      repeat (3) @(negedge clk);
      abort_pass();
      hold_report = 0;
@@ -244,7 +244,7 @@
      write_register(ADDR_CTRL, 32'h2);
      repeat (40) @(negedge clk);
  
-@@ -2112,15 +2141,20 @@
+@@ -2282,15 +2311,20 @@
    // STATUS read at the edges around the dwell's end where it changes: the last beat (n) and the edge after, the
    // last edge of the drain and the first of the report, the last report beat taken and the edge after
    localparam int STATUS_OFFSETS[6] = '{0, 1, 15, 16, 23, 24};
@@ -267,7 +267,7 @@
      if (report_complete("tail") && (!report_holds(500) || !report_holds(511))) begin
        fail("bins 500 and 511 missing from the report");
      end
-@@ -2171,7 +2205,7 @@
+@@ -2341,7 +2375,7 @@
          begin
            repeat (3) @(posedge pclk);
            #1.0;
@@ -276,7 +276,7 @@
          end
          release_beats(last_at - 15, 16);
        join
-@@ -2191,6 +2225,62 @@
+@@ -2361,6 +2395,62 @@
        step++;
        attempt = -1;
      end
@@ -339,7 +339,7 @@
    endtask
  
    // back-to-back passes
-@@ -2768,7 +2858,8 @@
+@@ -2936,7 +3026,8 @@
  
      // abort at edge n + offset, n the edge at which the last beat is or would be accepted
      // the last 16 beats are held and let go together, so that they run up to n without a gap
@@ -349,7 +349,7 @@
        longint issue;
        longint request_at;
        longint abort_at;
-@@ -2816,6 +2907,7 @@
+@@ -2992,6 +3083,7 @@
        foreach (problems[index]) begin
          fail(problems[index]);
        end
@@ -357,7 +357,7 @@
        weak_pass(cfg, offset + 10, where);
      end
    endtask
-@@ -2824,6 +2916,7 @@
+@@ -3000,6 +3092,7 @@
    function automatic void abort_last_check(string where, int offset, longint abort_at, longint last_at,
                                             int last_beats, int report_beats, output string problems[$]);
      int expected_beats = offset < 16 ? 0 : offset - 15;
@@ -365,7 +365,7 @@
      if (offset < 0 && (ready_fell_edge != abort_at + 1 || accept_edge != abort_at)) begin
        problems.push_back($sformatf("%s: cor_ready low from edge %0d and last beat at %0d, expected %0d and %0d",
                                     where, ready_fell_edge, accept_edge, abort_at + 1, abort_at));
-@@ -2831,9 +2924,14 @@
+@@ -3007,9 +3100,14 @@
      if (offset >= 0 && accept_edge != last_at) begin
        problems.push_back($sformatf("%s: last beat at edge %0d, planned %0d", where, accept_edge, last_at));
      end

@@ -251,6 +251,61 @@ testbench: the four crossing runs and ``tail`` at 0.833, 0.9, 0.95, 1.0 and
 1.07 ns at three phases each, and the ten cases of
 ``tests/cases/grade_legal_runs.txt``.
 
+Planted faults over the matrix
+------------------------------
+
+Release 1.2.2 ran every planted fault of the grade over the 52 cells of the
+matrix with ``make grade-fault-matrix`` (on the testbench of release 1.2.2,
+simulator builds at ``-O0``, 12 minutes at six runs side by side). The unpatched copy passed all
+52 cells. A pass is classed by the digest of the outputs at every clock edge
+against the unpatched copy in the same cell. The whole table, with the
+``FAULT ACTED`` counts, is ``runs/fault_matrix_table.txt``.
+
+=====================  ====  ===================  ================  ===============
+Fault                  Fail  Pass, did not act    Pass, same        Pass, outputs
+                                                  outputs           differ
+=====================  ====  ===================  ================  ===============
+``abort_late``         38    (not marked)         13                1
+``abort_alternate``    13    (not marked)         39                0
+``core_release_late``  26    (not marked)         26                0
+``early_side_late``    25    17                   9                 1
+``request_window``     8     31                   7                 6
+``reset_window``       1     36                   13                2
+``start_late_second``  26    26                   0                 0
+``sync_alternate``     14    6                    16                16
+=====================  ====  ===================  ================  ===============
+
+The passes with the outputs of the unpatched design are mostly ``apb_reset``,
+which writes no abort and starts no second pass, and ``refused``, which
+makes no request near the core release that the late copy moves. The passes whose outputs differ are these:
+
+=============================================  ================================================
+Fault and cells                                Class
+=============================================  ================================================
+``abort_late``, ``refused`` at 1.0 ns, 0.48    cannot be separated: every abort shows the late
+                                               count and nothing else shows the count
+                                               (verification document)
+``early_side_late``, ``apb_reset`` at 1.0 ns,  cannot be separated: every request is one edge
+0.52                                           late, and with no abort, core reset or changing
+                                               ``STATUS`` read only the first start shows it,
+                                               where count and latency trade
+``sync_alternate``, 16 cells at 0.833, 1.07    cannot be separated under the project's
+and 0.8334 ns                                  reading: no offset showed both counts, because
+                                               an offset recurs only every 833, 107 or 4,167
+                                               ``pclk`` edges
+``reset_window``, ``core_reset`` at 0.9 ns,    not a departure: the copy's marks are stale
+5.55, and 1.07 ns, 0.865                       (design review, R11), and the outputs equal the
+                                               rule-keeping copy's
+``request_window``, six cells                  not traced (design review, R10)
+=============================================  ================================================
+
+Before the fixes of R6 to R8 the same table, on a state of the testbench
+that the history does not keep, had 83
+passes with different outputs, among them ``abort_late`` in every
+``core_reset`` and ``reset_sweep`` cell and ``sync_alternate`` in every
+``core_reset`` and ``refused`` cell at 0.9 ns. Before R5, in a table without
+digests, ``start_late_second`` passed all 26 cells in which it acted.
+
 Sign-off
 --------
 

@@ -85,6 +85,33 @@ module e5acq_tb;
     .scan_out    (scan_out)
   );
 
+  // With +port_digest the run ends with a digest of the functional outputs at every clock edge, so that two
+  // copies of the design can be compared run for run. The scan outputs are left out, because they show internal
+  // state.
+  bit port_digest = 0;
+  longint unsigned digest = 64'hcbf29ce484222325;
+  longint digest_edges = 0;
+
+  function automatic void fold_ports(bit domain);
+    bit [103:0] value = {3'b0, domain, cor_ready, pk_valid, pk_data, apb_prdata, apb_pready, apb_pslverr};
+    for (int index = 0; index < 13; index++) begin
+      digest = (digest ^ longint'(value[index * 8 +: 8])) * 64'h100000001b3;
+    end
+    digest_edges++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (port_digest) begin
+      fold_ports(0);
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (port_digest) begin
+      fold_ports(1);
+    end
+  end
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -124,6 +151,7 @@ module e5acq_tb;
   bit abort_seen = 0;
   longint ready_fell_edge = 0;
   longint valid_fell_edge = 0;
+  longint abort_fell_edge = -1;
   longint request_edge = 0;
   longint accept_edge = 0;
   bit sweep_error = 0;
@@ -277,44 +305,100 @@ module e5acq_tb;
     return 0;
   endfunction
 
+  // time step and clock ratio, set before power-up
+  real time_step = 0.001;
+  bit whole_ratio = 0;
+  bit all_in_window = 0;
+  int run_side = 0;
+
   // Where a take lies in the window, the design shows its count only now and then (an answer, a cor_ready rise
-  // or a STATUS value that differs between the two). A run with takes left in the window has every pclk edge at
-  // the same offset from clk, so the count last shown holds for the others.
-  longint window_shift = 0;
-  bit window_known = 0;
+  // or a STATUS value that differs between the two). Where every pclk edge has the same offset from clk, the
+  // simulation makes the same count at each of them, so the count first shown holds for every other take and a
+  // different one fails. The count is kept apart for the two sides of the window, the other take one edge early
+  // (side 0) and one edge late (side 1).
+  longint window_shift[2] = '{0, 0};
+  bit window_known[2] = '{0, 0};
+
+  // The same holds for any two takes whose pclk edges have the same offset from clk, which recurs at other
+  // ratios too (every 9 pclk edges at 0.9 ns), so the count shown is also kept for each offset.
+  longint offset_shift[longint];
+  longint offset_shown_edge[longint];
 
   // the apb master's take edges for the last transfer, declared ahead of the functions that use them
   longint response_core_edge = -1;
   longint response_other_edge = -1;
+  longint response_planned_edge = -1;
 
-  function automatic void count_shown(longint planned, longint shown);
+  function automatic int window_side(longint planned, longint other);
+    return other < planned ? 0 : 1;
+  endfunction
+
+  function automatic bit every_edge_in_window();
+    return all_in_window;
+  endfunction
+
+  // time steps from the clk edge before the issuing pclk edge to that pclk edge, for a take planned at clk edge
+  // planned (the first clk edge after the pclk edge is planned - 3)
+  function automatic longint window_offset(longint planned);
+    real clk_before = edge_time(CORE, planned - 4);
+    real issue_time = edge_time(APB, edge_index(APB, clk_before));
+    return longint'((issue_time - clk_before) / time_step);
+  endfunction
+
+  function automatic string offset_text(longint planned);
+    if (every_edge_in_window()) begin
+      return "every pclk edge has the same offset";
+    end
+    return $sformatf("its pclk edge lies %0.1f ps after a clk edge, as before", 1000.0 * time_step * window_offset(planned));
+  endfunction
+
+  // the take that the count shown before gives, or -1 where none has been shown at this offset
+  function automatic longint window_take(longint planned, longint other);
+    longint offset;
+    if (planned == other) begin
+      return planned;
+    end
+    offset = window_offset(planned);
+    if (offset_shift.exists(offset)) begin
+      return planned + offset_shift[offset];
+    end
+    return -1;
+  endfunction
+
+  function automatic void count_shown(longint planned, longint other, longint shown);
+    int side = window_side(planned, other);
+    longint offset = window_offset(planned);
+    longint known_take = window_take(planned, other);
+    if (known_take >= 0 && shown != known_take) begin
+      fail({$sformatf("request planned for clk edge %0d taken at %0d, yet %s", planned, shown, offset_text(planned)),
+            $sformatf(" and the request planned for %0d was taken at %0d", offset_shown_edge[offset],
+                      offset_shown_edge[offset] + offset_shift[offset])});
+      return;
+    end
     if (shown != planned) begin
       $display("- request planned for clk edge %0d taken at %0d, the other count in the window", planned, shown);
     end
-    window_shift = shown - planned;
-    window_known = 1;
+    if (!offset_shift.exists(offset)) begin
+      offset_shift[offset] = shown - planned;
+      offset_shown_edge[offset] = planned;
+    end
+    if (!window_known[side]) begin
+      window_shift[side] = shown - planned;
+      window_known[side] = 1;
+    end
   endfunction
 
   // the last transfer's take, where the design has shown which of the two it made
   function automatic void take_shown(longint shown);
     if (response_other_edge != response_core_edge
         && (shown == response_core_edge || shown == response_other_edge)) begin
-      count_shown(response_core_edge, shown);
+      count_shown(response_core_edge, response_other_edge, shown);
       response_core_edge = shown;
       response_other_edge = shown;
     end
   endfunction
 
-  function automatic bit every_edge_in_window();
-    for (longint index = 0; index < 40; index++) begin
-      if (other_take_edge(edge_time(APB, index)) == core_take_edge(edge_time(APB, index))) begin
-        return 0;
-      end
-    end
-    return 1;
-  endfunction
-
-  // the last transfer's take, where the count last shown in the window gives it
+  // the last transfer's take, where the count shown before gives it
   function automatic void take_known();
     longint known_take = window_take(response_core_edge, response_other_edge);
     if (known_take >= 0) begin
@@ -323,15 +407,52 @@ module e5acq_tb;
     end
   endfunction
 
-  // the take that the last shown count gives, or -1 where none has been shown or the offsets differ
-  function automatic longint window_take(longint planned, longint other);
-    if (planned == other) begin
-      return planned;
+  // the count shown for the run's takes where every pclk edge lies in the window, and 0 elsewhere
+  function automatic bit count_learned();
+    return every_edge_in_window() && window_known[run_side];
+  endfunction
+
+  function automatic longint learned_shift();
+    return count_learned() ? window_shift[run_side] : 0;
+  endfunction
+
+  // Every clock edge must fall on a time step, or the edges worked out here drift from the simulated ones. The
+  // clock toggles every half period, so the half period is what must be whole. The ratio is then whole when
+  // the pclk period is a whole number of clk periods in steps, and at a whole ratio every pclk edge has the
+  // offset of the first.
+  function automatic bit whole_steps(real value);
+    real steps = value / time_step;
+    return steps - real'(longint'(steps)) < 1.0e-6 && real'(longint'(steps)) - steps < 1.0e-6;
+  endfunction
+
+  function automatic string check_clocks();
+    longint period_steps;
+    longint first_take;
+    longint first_other;
+    string side_text = "";
+    time_step = 10.0 ** ($timeprecision + 9);
+    if (!whole_steps(period_ns / 2.0)) begin
+      return $sformatf("+period_ns=%0g refused: half a period, %0g ps, is not a whole number of %0g ps time steps",
+                       period_ns, 500.0 * period_ns, 1000.0 * time_step);
     end
-    if (window_known && every_edge_in_window() && (window_shift == 0 || planned + window_shift == other)) begin
-      return planned + window_shift;
+    if (!whole_steps(pclk_phase)) begin
+      return $sformatf("+pclk_phase=%0g refused: it is not a whole number of %0g ps time steps", pclk_phase,
+                       1000.0 * time_step);
     end
-    return -1;
+    period_steps = 2 * longint'(period_ns / 2.0 / time_step);
+    whole_ratio = longint'(PCLK_PERIOD / time_step) % period_steps == 0;
+    first_take = core_take_edge(edge_time(APB, 0));
+    first_other = other_take_edge(edge_time(APB, 0));
+    all_in_window = whole_ratio && first_other != first_take;
+    run_side = window_side(first_take, first_other);
+    if (all_in_window && run_side == 0) begin
+      side_text = ", every pclk edge in the window, other take early";
+    end else if (all_in_window) begin
+      side_text = ", every pclk edge in the window, other take late";
+    end
+    $display("clocks: time step %0g ps, %0.4f clk periods in a pclk period%s", 1000.0 * time_step,
+             PCLK_PERIOD / period_ns, side_text);
+    return "";
   endfunction
 
   // clk edges counted up to the setup phase of a transfer whose request is issued at pclk edge issue_index
@@ -344,14 +465,24 @@ module e5acq_tb;
     return edge_index(APB, request_time + 0.002);
   endfunction
 
-  // an abort executes one edge after the take, and cor_ready or pk_valid is seen low at the edge after that
+  // An abort executes one edge after the take, and cor_ready or pk_valid is seen low at the edge after that. An
+  // abort in the window is held to the count already shown, and else it shows the count for later takes.
   function automatic bit abort_fell_at(longint fell_edge, longint issue, string what);
     longint planned = core_take_edge(edge_time(APB, issue)) + 1;
     longint other = other_take_edge(edge_time(APB, issue)) + 1;
+    longint known_take = window_take(planned - 1, other - 1);
+    if (other != planned && known_take >= 0 && fell_edge - 2 != known_take) begin
+      fail($sformatf("%s: low from clk edge %0d, the abort issued at pclk edge %0d executes at %0d, %s", what,
+                     fell_edge, issue, known_take + 1, {"the count shown before, as ", offset_text(planned - 1)}));
+      return 0;
+    end
     if (fell_edge - 1 != planned && fell_edge - 1 != other) begin
       fail($sformatf("%s: low from clk edge %0d, the abort issued at pclk edge %0d executes at %0d%s", what,
                      fell_edge, issue, planned, other != planned ? $sformatf(" or %0d", other) : ""));
       return 0;
+    end
+    if (other != planned) begin
+      count_shown(planned - 1, other - 1, fell_edge - 2);
     end
     return 1;
   endfunction
@@ -365,17 +496,23 @@ module e5acq_tb;
     endcase
   endfunction
 
-  // half a picosecond of slack, because the difference of two $realtime values is not exact
+  // A change less than RESET_WINDOW from an edge is in the window and one exactly RESET_WINDOW away is not, as for
+  // a request. The margin is half of the finest step (100 fs), far above the error of a difference of two
+  // $realtime values.
   function automatic bit near_edge(real distance);
-    return distance <= RESET_WINDOW + 0.0005;
+    return distance < RESET_WINDOW - 0.00005;
   endfunction
 
   // every change of a reset input goes through here
   task automatic drive_reset(int domain, bit value);
     real now = $realtime;
     longint first = edge_index(domain, now);
-    longint earliest = near_edge(now - edge_time(domain, first - 1)) ? first - 1 : first;
-    longint latest = near_edge(edge_time(domain, first) - now) ? first + 1 : first;
+    real since_edge = now - edge_time(domain, first - 1);
+    real to_edge = edge_time(domain, first) - now;
+    longint earliest = near_edge(since_edge) ? first - 1 : first;
+    longint latest = near_edge(to_edge) ? first + 1 : first;
+    real nearest = to_edge < since_edge ? to_edge : since_edge;
+    string clock = "clk";
     outputs_before = {cor_ready, pk_valid, pk_data, apb_pready};
     reset_change_time = now;
     reset_change_text = $sformatf("%s %s at %0.3f ns", reset_name(domain), value ? "rose" : "fell", now);
@@ -383,6 +520,7 @@ module e5acq_tb;
       rst_n = value;
     end else begin
       presetn = value;
+      clock = "pclk";
     end
     if (!value) begin
       fall_edge[domain] = first;
@@ -401,6 +539,8 @@ module e5acq_tb;
     $display("PLAN %s %s: edge %0d, %s %0d to %0d", reset_name(domain), value ? "rise" : "fall", first,
              value ? "release" : "entry", value ? release_edge[domain] : entry_edge[domain],
              value ? release_edge_late[domain] : entry_edge_late[domain]);
+    $display("WINDOW %s %s: edge %0d, %0.3f ps from %s edge %0d", reset_name(domain), value ? "rise" : "fall",
+             first, 1000.0 * (nearest < 0.0 ? -nearest : nearest), clock, to_edge < since_edge ? first : first - 1);
     -> reset_changed;
   endtask
 
@@ -563,6 +703,9 @@ module e5acq_tb;
           ready_fell_edge = edge_count;
         end else begin
           valid_fell_edge = edge_count;
+        end
+        if (state == RUN || state == REPORT) begin
+          abort_fell_edge = edge_count;
         end
         state = IDLE;
       end
@@ -813,9 +956,11 @@ module e5acq_tb;
       response_cor_ready = cor_ready;
       response_core_edge = -1;
       response_other_edge = -1;
+      response_planned_edge = -1;
       if (!response_dropped) begin
         response_core_edge = core_take_edge(response_time - ANSWER_EDGES * PCLK_PERIOD);
         response_other_edge = other_take_edge(response_time - ANSWER_EDGES * PCLK_PERIOD);
+        response_planned_edge = response_core_edge;
         transfers++;
         response_data = apb_prdata;
         response_error = apb_pslverr;
@@ -1013,6 +1158,7 @@ module e5acq_tb;
     bit [31:0] data;
     bit error;
     bit dropped;
+    bit timed_before = start_ready_edges >= 0;
     begin_stream(source, stop_at);
     model.start(shadow);
     state = ARMED;
@@ -1024,12 +1170,18 @@ module e5acq_tb;
       fail("cor_ready low at the end of the start write");
     end
 
-    // timed at a take clear of the window where there is one, and else at both takes
+    // every start after the first is held to the latency timed so far
+    if (timed_before && state != ARMED) begin
+      check_ready_rise("start", $sformatf("start write planned for clk edge %0d", response_core_edge));
+    end
+
+    // timed at a take clear of the window or given by the count shown, and else at both takes of the first start
     if (state != ARMED && !start_ready_clear) begin
-      if (response_other_edge == response_core_edge || start_ready_edges < 0) begin
-        start_ready_edges = ready_rose_edge - response_core_edge;
-        start_ready_other = ready_rose_edge - response_other_edge;
-        start_ready_clear = response_other_edge == response_core_edge;
+      longint known_take = window_take(response_core_edge, response_other_edge);
+      if (known_take >= 0 || start_ready_edges < 0) begin
+        start_ready_edges = ready_rose_edge - (known_take >= 0 ? known_take : response_core_edge);
+        start_ready_other = ready_rose_edge - (known_take >= 0 ? known_take : response_other_edge);
+        start_ready_clear = known_take >= 0;
       end
     end
   endtask
@@ -1079,18 +1231,26 @@ module e5acq_tb;
     end
   endtask
 
-  task automatic abort_pass(bit [31:0] ctrl_value = 32'h2);
+  // An abort that cuts a running dwell or report is timed from the output that falls. One that lands after the
+  // last beat shows only a report that never starts, and the sweeps around the last beat time that on their own.
+  task automatic abort_pass(bit [31:0] ctrl_value = 32'h2, string what = "");
     bit [31:0] data;
     bit error;
     bit dropped;
+    string output_name = state == REPORT ? "pk_valid" : "cor_ready";
     abort_pending = 1;
     abort_seen = 0;
+    abort_fell_edge = -1;
     apb_access(1, ADDR_CTRL, ctrl_value, 0, data, error, dropped);
     if (error) begin
       fail($sformatf("abort %08h refused", ctrl_value));
     end
     if (cor_ready || pk_valid) begin
       fail($sformatf("cor_ready %b pk_valid %b at the end of the abort write", cor_ready, pk_valid));
+    end
+    if (abort_fell_edge >= 0) begin
+      void'(abort_fell_at(abort_fell_edge, issue_index(request_time),
+                          what != "" ? what : $sformatf("%s after an abort", output_name)));
     end
     abort_pending = 0;
     state = IDLE;
@@ -1244,7 +1404,8 @@ module e5acq_tb;
 
   // core reset alone
   task automatic test_core_reset();
-    real phases[6] = '{0.05, 0.3, 0.5, 0.7, 0.95, 0.5};
+    // 0.04 and 0.96 keep the change inside the reset window at every period below 1.24875 ns
+    real phases[6] = '{0.04, 0.3, 0.5, 0.7, 0.96, 0.5};
     bit [31:0] tags[3] = '{32'hFFFF_FFFF, 32'h0000_4000, 32'h0};
     acq_config cfg;
     acq_stimulus source;
@@ -1421,12 +1582,22 @@ module e5acq_tb;
   endfunction
 
   // A served start raises cor_ready as many edges after the core takes it as a start in normal operation, which
-  // shows the take where the two differ. Where no start had a take clear of the window, either timing stands.
+  // shows the take where the two differ. Where no start had a take clear of the window and every pclk edge lies
+  // in it, each start makes the count of the first, so the latency from the planned take must equal the first
+  // start's. At other ratios, until a start is timed clear of the window, either latency of the first stands.
   function automatic void check_ready_rise(string what, string where);
     longint latency = ready_rose_edge - response_core_edge;
     longint other_latency = ready_rose_edge - response_other_edge;
     bit planned_fits = latency == start_ready_edges || latency == start_ready_other;
     bit other_fits = other_latency == start_ready_edges || other_latency == start_ready_other;
+    if (!start_ready_clear && every_edge_in_window()) begin
+      latency = ready_rose_edge - response_planned_edge;
+      if (state == ARMED || latency != start_ready_edges) begin
+        fail($sformatf("%s: cor_ready rose %0d edges after the planned take, %0d after the first start's, %s", what,
+                       latency, start_ready_edges, where));
+      end
+      return;
+    end
     if (state != ARMED && planned_fits != other_fits) begin
       take_shown(other_fits ? response_other_edge : response_core_edge);
     end
@@ -1477,7 +1648,7 @@ module e5acq_tb;
             if (reached[kind][target + 4]) begin
               continue;
             end
-            position = target - (window_known ? int'(window_shift) : 0);
+            position = target - int'(learned_shift());
           end
 
           // the request is registered three pclk edges on and taken at the third clk edge after that, and rst_n
@@ -1575,9 +1746,9 @@ module e5acq_tb;
       end
 
       // takes left in the window count as the design counted where it showed
-      if (window_known && every_edge_in_window()) begin
+      if (count_learned()) begin
         foreach (open_kind[index]) begin
-          int position = open_position[index] + int'(window_shift);
+          int position = open_position[index] + int'(learned_shift());
           if (position >= -4 && position <= 5) begin
             reached[open_kind[index]][position + 4] = 1'b1;
           end
@@ -1819,10 +1990,9 @@ module e5acq_tb;
     start_pass(source, BEATS_PER_INTERVAL + 7 * BEATS + 57);
     wait_beats(BEATS_PER_INTERVAL + 7 * BEATS + 57);
     repeat (20) @(negedge clk);
-    abort_pass();
+    abort_pass(32'h2, "cor_ready after an abort in the dwell");
     $display("PLAN refused reference: setup %0d abort %0d", setup_count(issue_index(request_time)),
              core_take_edge(edge_time(APB, issue_index(request_time))) + 1);
-    void'(abort_fell_at(ready_fell_edge, issue_index(request_time), "cor_ready after an abort in the dwell"));
     read_register(ADDR_STATUS);
     repeat (30) @(negedge clk);
 
@@ -2247,7 +2417,7 @@ module e5acq_tb;
           string where;
 
           if (round == 1) begin
-            longint shift = window_known ? window_shift : 0;
+            longint shift = learned_shift();
             longint entry_position = lead - offset - 3 + shift;
             longint release_position = lead - offset - SWEEP_RESET_CYCLES - 5 + shift;
             if (!(entry_position >= -3 && entry_position <= 3 && !entry_positions[kind][entry_position + 3])
@@ -2332,10 +2502,10 @@ module e5acq_tb;
         end
 
         // takes left in the window count as the design counted where it showed
-        if (window_known && every_edge_in_window()) begin
+        if (count_learned()) begin
           foreach (sweep_open_entry[index]) begin
-            mark_sweep_position(kind, sweep_open_entry[index] + window_shift,
-                                sweep_open_release[index] + window_shift);
+            mark_sweep_position(kind, sweep_open_entry[index] + learned_shift(),
+                                sweep_open_release[index] + learned_shift());
           end
         end
         sweep_open_entry.delete();
@@ -2382,7 +2552,7 @@ module e5acq_tb;
       bit other_fits = sweep_outcome(other_take, effect);
       longint known_take = window_take(take_at, other_take);
       if (planned_fits != other_fits) begin
-        count_shown(take_at, other_fits ? other_take : take_at);
+        count_shown(take_at, other_take, other_fits ? other_take : take_at);
         take_at = other_fits ? other_take : take_at;
         other_take = take_at;
       end else if (known_take >= 0) begin
@@ -2738,10 +2908,9 @@ module e5acq_tb;
     start_pass(abort_source(cfg, 0, 1), total - 28);
     wait_beats(total - 28);
     repeat (20) @(negedge clk);
-    abort_pass();
+    abort_pass(32'h2, "cor_ready after an abort at beat 100");
     $display("PLAN abort_last reference: setup %0d abort %0d", setup_count(issue_index(request_time)),
              core_take_edge(edge_time(APB, issue_index(request_time))) + 1);
-    void'(abort_fell_at(ready_fell_edge, issue_index(request_time), "cor_ready after an abort at beat 100"));
     repeat (40) @(negedge clk);
     if (last_beats_taken != last_beats || report_beats_checked != report_beats) begin
       fail("report beats from a pass aborted at beat 100 of its last block");
@@ -2755,7 +2924,7 @@ module e5acq_tb;
     wait_report_rank(3);
     hold_report = 1;
     repeat (3) @(negedge clk);
-    abort_pass();
+    abort_pass(32'h2, "pk_valid after an abort in the report");
     $display("PLAN abort_last report: setup %0d abort %0d", setup_count(issue_index(request_time)),
              core_take_edge(edge_time(APB, issue_index(request_time))) + 1);
     hold_report = 0;
@@ -2763,7 +2932,6 @@ module e5acq_tb;
     if (last_beats_taken != last_beats) begin
       fail("a report aborted after rank 3 ended with its last beat");
     end
-    void'(abort_fell_at(valid_fell_edge, issue_index(request_time), "pk_valid after an abort in the report"));
     weak_pass(cfg, 2, "an abort in mid-report");
 
     // abort at edge n + offset, n the edge at which the last beat is or would be accepted
@@ -2774,6 +2942,7 @@ module e5acq_tb;
       longint abort_at;
       longint other_at;
       longint last_at;
+      longint known_take;
       string problems[$];
       string where = offset < 0 ? $sformatf("an abort at n%0d", offset) : $sformatf("an abort at n+%0d", offset);
       last_beats = last_beats_taken;
@@ -2787,7 +2956,8 @@ module e5acq_tb;
       request_at = setup_count(issue);
       abort_at = core_take_edge(edge_time(APB, issue)) + 1;
       other_at = other_take_edge(edge_time(APB, issue)) + 1;
-      last_at = abort_at - offset;
+      known_take = window_take(abort_at - 1, other_at - 1);
+      last_at = (known_take >= 0 ? known_take + 1 : abort_at) - offset;
       $display("PLAN abort_last %0d: setup %0d abort %0d last %0d", offset, request_at, abort_at, last_at);
       fork
         begin
@@ -2803,14 +2973,20 @@ module e5acq_tb;
         fail($sformatf("%s: issued at pclk edge %0d, planned %0d", where, issue_index(request_time), issue));
       end
 
-      // an abort taken one edge off the plan, near the pclk edge, is checked at the offset it met
-      abort_last_check(where, offset, abort_at, last_at, last_beats, report_beats, problems);
-      if (problems.size() > 0 && other_at != abort_at) begin
+      // Where the count is known, the last beat was placed by it and the abort is checked at that take alone.
+      // Otherwise an abort taken one edge off the plan, near the pclk edge, is checked at the offset it met.
+      // The offset one past either end of the sweep is not modelled, so no count is learned here.
+      if (known_take >= 0) begin
+        abort_last_check(where, offset, known_take + 1, last_at, last_beats, report_beats, problems);
+      end else begin
         string other_problems[$];
-        abort_last_check(where, offset + int'(other_at - abort_at), other_at, last_at, last_beats, report_beats,
-                         other_problems);
-        if (other_problems.size() == 0) begin
-          problems.delete();
+        abort_last_check(where, offset, abort_at, last_at, last_beats, report_beats, problems);
+        if (problems.size() > 0 && other_at != abort_at) begin
+          abort_last_check(where, offset + int'(other_at - abort_at), other_at, last_at, last_beats, report_beats,
+                           other_problems);
+          if (other_problems.size() == 0) begin
+            problems.delete();
+          end
         end
       end
       foreach (problems[index]) begin
@@ -2857,11 +3033,20 @@ module e5acq_tb;
 
   initial begin
     longint power_up_edges;
+    string refusal;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     short_run = $test$plusargs("short");
+    port_digest = $test$plusargs("port_digest");
     random = new(32'(seed));
     current_test = test;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("pclk_phase=%f", pclk_phase));
+    refusal = check_clocks();
+    if (refusal != "") begin
+      $display("BENCH FAIL %s", refusal);
+      $finish;
+    end
     power_up();
     power_up_edges = edge_count;
 
@@ -2897,6 +3082,9 @@ module e5acq_tb;
     end
     $display("%s: %0d reports, %0d beats, %0d report beats, %0d APB transfers, %0d clk cycles", test, passes_done,
              beats_checked, report_beats_checked, transfers, edge_count);
+    if (port_digest) begin
+      $display("PORT DIGEST %016x over %0d clock edges", digest, digest_edges);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
