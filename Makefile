@@ -368,3 +368,4 @@ include checks.mk
 include eco.mk
 include corr.mk
 include grade.mk
+include hold.mk
