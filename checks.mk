@@ -137,6 +137,50 @@ test-compare-views: $(HANDOFF)/$(BLOCK)_TT.lib
 	! $(MAKE) --no-print-directory compare-views VIEW_LIB=$(HANDOFF)/$(BLOCK)_TT.lib > build/tests/compare_views_tt.log 2>&1
 	grep -E '^views: [1-9][0-9]* failed' build/tests/compare_views_tt.log
 
+# pk_ready's view arcs against each register that the port reaches, in the
+# flat timer and in the router's own timing, with and without the inputs of a
+# gate that carry one signal switching together. Only finished databases and
+# views are read, so the inputs are checked here and are no prerequisites.
+PK_READY_DIR := build/pkready/$(BLOCK)$(VARIANT)
+PK_READY_LIB ?= $(HANDOFF)/$(BLOCK)_SS.lib
+pk_ready_inputs = TRACE_PORT=pk_ready TRACE_DEF=$(FINAL_DEF) TRACE_SPEF=$(abspath $(HANDOFF)/$(BLOCK)_SS.spef) TRACE_LIB=$(abspath $(PK_READY_LIB))
+
+.PHONY: pk-ready-trace test-pk-ready-trace pk-ready-trial-views
+
+pk-ready-trace:
+	@mkdir -p $(PK_READY_DIR)
+	@for file in $(FINAL_DEF) $(HANDOFF)/$(BLOCK)_SS.spef $(PK_READY_LIB); do \
+	    test -s $$file || { echo "FAIL  $$file is missing"; exit 1; }; done
+	$(pk_ready_inputs) TRACE_SIDE=flat $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/pk_ready_trace.tcl \
+	    > $(PK_READY_DIR)/flat.log 2>&1 || { tail -5 $(PK_READY_DIR)/flat.log; exit 1; }
+	$(pk_ready_inputs) TRACE_SIDE=router $(pnr_run) scripts/pk_ready_trace.tcl \
+	    > $(PK_READY_DIR)/router.log 2>&1 || { tail -5 $(PK_READY_DIR)/router.log; exit 1; }
+	$(pk_ready_inputs) TRACE_SIDE=single TRACE_HOOK=single_inputs $(pnr_run) scripts/pk_ready_trace.tcl \
+	    > $(PK_READY_DIR)/single.log 2>&1 || { tail -5 $(PK_READY_DIR)/single.log; exit 1; }
+	tclsh scripts/pk_ready_table.tcl $(addprefix $(PK_READY_DIR)/,flat.log router.log single.log) > $(PK_READY_DIR)/table.txt; \
+	    status=$$?; sed -n '1,/^$$/p' $(PK_READY_DIR)/table.txt; sed -n '/^\(PASS\|FAIL\) /p; $$p' $(PK_READY_DIR)/table.txt; exit $$status
+
+# the typical view in place of the slow one must fail, because no reading at SS gives its figures
+test-pk-ready-trace:
+	@mkdir -p build/pkready
+	! $(MAKE) --no-print-directory pk-ready-trace PK_READY_LIB=$(HANDOFF)/$(BLOCK)_TT.lib PK_READY_DIR=build/pkready/tests$(VARIANT) \
+	    > build/pkready/tests$(VARIANT).log 2>&1
+	grep -E '^pk_ready trace: [1-9][0-9]* failed' build/pkready/tests$(VARIANT).log
+
+# Trial SS views in the view stage's own session, on the hand-off parasitics,
+# as written now and with the inputs that carry one signal timed one at a
+# time, each compared arc by arc with the hand-off view.
+pk-ready-trial-views:
+	@mkdir -p $(PK_READY_DIR)
+	@for file in $(PNR_DIR)/6_finish.odb $(HANDOFF)/$(BLOCK)_SS.spef $(VIEW_SDC) $(PK_READY_LIB); do \
+	    test -s $$file || { echo "FAIL  $$file is missing"; exit 1; }; done
+	SDC=$(abspath $(VIEW_SDC)) TRACE_SPEF=$(abspath $(HANDOFF)/$(BLOCK)_SS.spef) TRIAL_VIEW=$(abspath $(PK_READY_DIR)/trial_SS.lib) \
+	    $(pnr_run) scripts/trial_view.tcl > $(PK_READY_DIR)/trial.log 2>&1 || { tail -5 $(PK_READY_DIR)/trial.log; exit 1; }
+	SDC=$(abspath $(VIEW_SDC)) TRACE_SPEF=$(abspath $(HANDOFF)/$(BLOCK)_SS.spef) TRIAL_VIEW=$(abspath $(PK_READY_DIR)/trial_single_SS.lib) \
+	    TRACE_HOOK=single_inputs $(pnr_run) scripts/trial_view.tcl > $(PK_READY_DIR)/trial_single.log 2>&1 || { tail -5 $(PK_READY_DIR)/trial_single.log; exit 1; }
+	$(PYTHON) scripts/view_arcs.py $(PK_READY_LIB) $(PK_READY_DIR)/trial_SS.lib
+	$(PYTHON) scripts/view_arcs.py $(PK_READY_LIB) $(PK_READY_DIR)/trial_single_SS.lib
+
 # testbench pilot codes, regenerated and compared with the committed table
 TEST_CODES := tb/acq_test_codes_pkg.sv
 test_codes = $(PYTHON) scripts/test_codes.py

@@ -200,12 +200,132 @@ configuration. The testbench stays as released, so the two runs, their
 netlist runs, coverage and mutants, which stop at the first failing run, stand
 in ``tb/pending``.
 
+The pk_ready view difference
+----------------------------
+
+Each constraint arc of an input in the SS view is the worst, over the
+registers that the input reaches, of one register's data arrival, its own
+capture clock arrival and its check. A setup figure is the data arrival less
+the clock arrival plus the setup time, and a hold figure the clock arrival
+plus the hold time less the data arrival. The first entry of each table has
+both slews at 0, as the view comparison times them. ``make GRADE=1200
+pk-ready-trace`` and ``make pk-ready-trace`` time ``pk_ready`` register by
+register on the finished layouts of g1200-8 and of 1.0, whose hand-off SS
+views equal the committed ones, with the comparison's constraints, three
+times: in OpenROAD, as the comparison's flat side does, in the router, as the
+view stage does, and in the router with the inputs of a gate that carry one
+signal timed one at a time (``tools/hooks/single_inputs.tcl``). ``pk_ready``
+reaches 71 registers in the grade and 70 in 1.0: the 64 bits of
+``report_data``, ``rank``, ``report_valid``, ``u_sign_seq.state`` and, in the
+grade only, ``u_regs.done``.
+
+The router's reading gives all eight arcs of the two views to the view's
+0.01 ps, each from one register paired with its own clock, so the model pairs
+no data path with another register's clock. The latest data arrival on a
+falling ``pk_ready`` (``report_data[4]``, 154.01 ps) against the earliest
+capture clock (``report_data[39]``, 170.32 ps) would give -3.5 ps with the
+setup time of ``report_data[4]``, not the view's -0.07 ps. The two timers
+differ in the data arrival instead. The router times the inputs of a gate that
+carry one signal as switching together, and OpenSTA times each input alone.
+The grade's ``pk_ready`` cone holds eight such gates: seven ``OA332x1`` of the
+report multiplexers with ``A2`` and ``A3`` on the ``OR2x6`` ``remap10633`` or
+on its copy ``remap10991``, which has the same inputs, and one ``AOI221xp5``.
+When ``pk_ready`` falls, both inputs fall together, and the router reads
+``_40886_`` from ``A2`` to ``Y`` at 43.57 ps where OpenROAD reads 38.79 ps.
+``report_data[0]``, behind ``_40886_``, then becomes the worst register at
+-0.07 ps, where OpenROAD's worst is ``report_data[22]`` at -1.61 ps, whose
+path passes no such gate. With the inputs timed one at a time, the router's
+worst is ``report_data[22]`` at -1.66 ps. On a rising ``pk_ready`` the
+``OA332x1`` gates read no slower in the router. The ``AOI221xp5`` (``_41040_``)
+raises ``report_data[31]`` by 3.4 ps, to -11.78 ps, far below the worst
+register, so the other three arcs agree within 0.03 ps.
+
+In 1.0 the cone holds one such gate, the ``AOI221xp5`` ``_40728_`` on the path
+to ``report_data[31]``. It raises that register's hold figure on a falling
+``pk_ready`` by 12.6 ps, to 108.40 ps, which stays below the worst register
+(``rank[1]``, 110.92 ps), so 1.0's view agrees with flat timing. Of the
+0.20 ps by which that arc reads above flat timing, 0.18 ps go when the inputs
+are timed one at a time, although the trace finds no gate with two inputs on
+one signal on the path of ``rank[1]``.
+
+=========  ===========  ========  =========================  ========================  ===========
+Release    Arc, edge    View      Flat, worst register       Router, worst register    One at a
+                                                                                       time
+=========  ===========  ========  =========================  ========================  ===========
+1.2 GHz    setup, rise  -3.73     -3.70 ``report_data[3]``   -3.73 ``report_data[3]``  -3.73
+1.2 GHz    setup, fall  -0.07     -1.61 ``report_data[22]``  -0.07 ``report_data[0]``  -1.66
+1.2 GHz    hold, rise   131.23    131.21                     131.23                    131.23
+1.2 GHz    hold, fall   129.19    129.16                     129.19                    129.19
+1.0        setup, rise  97.79     97.80 ``report_data[8]``   97.79 ``report_data[5]``  97.79
+1.0        setup, fall  96.76     96.80 ``report_data[8]``   96.76 ``report_data[8]``  96.76
+1.0        hold, rise   114.76    114.76                     114.76                    114.76
+1.0        hold, fall   110.92    110.72 ``rank[1]``         110.92 ``rank[1]``        110.74
+=========  ===========  ========  =========================  ========================  ===========
+
+All figures are in ps. The hold arcs of the grade come from ``report_data[54]``
+(rise) and ``report_data[15]`` (fall) in every reading, and 1.0's rising hold
+arc from ``report_valid``. The worst registers of the grade's setup on a
+falling ``pk_ready``, by the router's reading:
+
+========================  ========  ========  ===========  ===============
+Register                  Flat      Router    One at a     Gate with two
+                                              time         inputs on one
+                                                           signal
+========================  ========  ========  ===========  ===============
+``report_data[0]``        -4.81     -0.07     -4.85        ``_40886_``
+``report_data[1]``        -5.09     -0.27     -5.14        ``_40891_``
+``report_data[2]``        -5.32     -0.50     -5.36        ``_40897_``
+``report_data[5]``        -5.37     -0.55     -5.43        ``_40915_``
+``report_data[7]``        -5.91     -1.11     -5.96        ``_40925_``
+``report_data[22]``       -1.61     -1.45     -1.66        none
+``report_data[12]``       -6.86     -2.07     -6.92        ``_40949_``
+``report_data[8]``        -2.60     -2.42     -2.64        none
+========================  ========  ========  ===========  ===============
+
+``report_data[0]`` reads a data arrival of 147.20 ps flat and 151.99 ps in the
+router, against a clock arrival of 173.33 and 173.37 ps and a setup time of
+21.32 ps in both. The target writes every register of the four arcs to
+``build/pkready/e5acq_1200/table.txt`` (``build/pkready/e5acq`` for 1.0) and
+fails when the router's worst register does not give the view's figure within
+0.05 ps. From the grade's run::
+
+    PASS  setup fall view    -0.07  flat    -1.61 u_merge.report_data[22]  router    -0.07 u_merge.report_data[0]  single    -1.66 u_merge.report_data[22]  view - flat  +1.54
+    setup fall register                           flat   router   single  router-flat such gates on the router's path
+               u_merge.report_data[0]           -4.81    -0.07*   -4.85     +4.74  _40886_
+    pk_ready trace: 0 failed
+
+``make GRADE=1200 test-pk-ready-trace`` and ``make test-pk-ready-trace`` give
+the trace the TT view in place of the SS one, and all four arcs fail in both,
+as they must. These targets and ``make pk-ready-trial-views`` below ran with
+``THREADS=2 CHECK_THREADS=2``.
+
+The view writer reproduces the router's own timing of ``pk_ready``, so the
+difference comes from the router's treatment of such gates and not from the
+model. OpenSTA, which both sides of the view comparison and the sign-off
+command use, times every input alone. For the views to agree with it, the view
+stage must time the inputs one at a time, which means the line of
+``tools/hooks/single_inputs.tcl`` in the view stage's own hook.
+``make pk-ready-trial-views`` writes trial SS views in the view stage's
+session, on the hand-off parasitics, without and with that line, and compares
+each with the hand-off view arc by arc. Without it, 1.0's trial equals the
+committed view in every arc, and the grade's in every arc but the rising delay
+of ``pk_data[12]`` (up to 6.7 ps at one load), which was not traced. With it,
+the grade's setup of ``pk_ready`` on a falling edge reads -1.66 ps, 0.05 ps
+below flat timing, and a further 60 arcs of the grade's view and 95 of 1.0's
+move by more than 0.05 ps. These are hold, setup and minimum period arcs, and
+every one of them falls, by up to 14.3 ps (the hold of ``apb_psel`` in 1.0),
+so the views as written are the more pessimistic. The ports of those arcs were
+not timed flat. The change is left to the job that rebuilds the views of every
+release, because the view stage's hook is hashed into the view stamps and 1.0's
+rebuilt views would no longer equal its committed ones.
+
 What was not done
 -----------------
 
-The setup view of ``pk_ready`` read 4.9 ps and 2.5 ps above flat timing in
-g1200-1 and g1200-2, and 1.5 ps in g1200-8, within the check's 2 ps. The cause
-of the larger differences was not traced. The view pairing the latest data
-arrival with the earliest capture clock among the 70 report registers would
-explain them, but that was not shown. Synthesis at a higher effort was not
+The 4.9 and 2.5 ps by which the setup view of ``pk_ready`` read above flat
+timing in g1200-1 and g1200-2 were not traced, because those layouts were not
+kept. Their ``pk_ready`` path ran through the same ``OR2x6`` of fanout 35 into
+the report multiplexers, which fits the cause found on g1200-8 but does not
+show it. The views were not rebuilt with the inputs timed one at a time, and
+the TT and FF views were not traced. Synthesis at a higher effort was not
 tried, because the default met the clock after layout.
