@@ -131,9 +131,14 @@ $(GRADE_FAULTS:%=$(GRADE_FAULT_DIR)/%/result.txt): $(GRADE_FAULT_DIR)/%/result.t
 	done < tests/cases/grade_bench_$*.expect > $@; cat $@; test $$failed -eq 0
 
 # Every planted fault of the grade on every cell of the crossing matrix, next to
-# the ECO-patched RTL itself. A copy that acts only at some edges prints FAULT
-# ACTED where it departs from the rules, so that a pass tells whether it acted.
+# the ECO-patched RTL itself and the rule-keeping copies that see the request or
+# the resets 49 ps late. A copy that acts only at some edges prints FAULT ACTED
+# where it departs from the rules, so that a pass tells whether it acted. A
+# fault's pass with the outputs of a rule-keeping copy is one that the rules
+# allow in that cell.
 MATRIX_FAULTS := $(patsubst tests/cases/grade_bench_%.patch,%,$(wildcard tests/cases/grade_bench_*.patch))
+MATRIX_LEGAL := $(patsubst tests/cases/grade_%.patch,%,$(wildcard tests/cases/grade_legal_*.patch))
+MATRIX_COPIES := $(MATRIX_LEGAL) $(MATRIX_FAULTS)
 MATRIX_MARKED := $(patsubst tests/cases/grade_bench_%.patch,%,$(shell grep -l 'FAULT ACTED' tests/cases/grade_bench_*.patch))
 MATRIX_DIR := build/tests/grade_fault_matrix
 MATRIX_TIMEOUT := 600
@@ -142,10 +147,10 @@ MATRIX_TIMEOUT := 600
 
 grade-fault-matrix: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory $(GRADE_BENCH_DIR)/obj_dir/$(SIM_TOP) $(GRADE_SIM)
-	$(MAKE) --no-print-directory -j $(CROSSING_JOBS) $(MATRIX_FAULTS:%=$(MATRIX_DIR)/%/built)
+	$(MAKE) --no-print-directory -j $(CROSSING_JOBS) $(MATRIX_COPIES:%=$(MATRIX_DIR)/%/built)
 	rm -rf $(MATRIX_DIR)/none $(MATRIX_DIR)/*/*.log $(MATRIX_DIR)/*/*.status && mkdir -p $(MATRIX_DIR)/none
 	$(crossing_list) > $(MATRIX_DIR)/runs.txt
-	@for fault in none $(MATRIX_FAULTS); do \
+	@for fault in none $(MATRIX_COPIES); do \
 	    binary=$(MATRIX_DIR)/$$fault/obj_dir/$(SIM_TOP); test $$fault = none && binary=$(GRADE_BENCH_DIR)/obj_dir/$(SIM_TOP); \
 	    sed "s|^|$$fault $$binary |" $(MATRIX_DIR)/runs.txt; \
 	done | xargs -P $(CROSSING_JOBS) -L 1 sh -c 'fault=$$0; binary=$$1; shift; \
@@ -153,7 +158,7 @@ grade-fault-matrix: $(ECO_SRC)/applied
 	    timeout $(MATRIX_TIMEOUT) $$binary $(FAULT_RUN_ARGS) "$$@" +port_digest > $$log 2>&1 < /dev/null; \
 	    echo $$? > $${log%.log}.status'
 	$(PYTHON) scripts/crossing_runs.py table $(MATRIX_DIR) --list $(MATRIX_DIR)/runs.txt \
-	    --faults $(MATRIX_FAULTS) --marked $(MATRIX_MARKED) > $(MATRIX_DIR)/table.txt; \
+	    --faults $(MATRIX_FAULTS) --marked $(MATRIX_MARKED) --legal $(MATRIX_LEGAL) > $(MATRIX_DIR)/table.txt; \
 	status=$$?; cat $(MATRIX_DIR)/table.txt; exit $$status
 
 # A copy is made again when its patch or the patched sources change. The copies
@@ -165,7 +170,13 @@ $(MATRIX_FAULTS:%=$(MATRIX_DIR)/%/applied): $(MATRIX_DIR)/%/applied: tests/cases
 	patch -s -d $(MATRIX_DIR)/$* -p1 --fuzz=0 < $<
 	touch $@
 
-$(MATRIX_FAULTS:%=$(MATRIX_DIR)/%/built): $(MATRIX_DIR)/%/built: $(MATRIX_DIR)/%/applied
+$(MATRIX_LEGAL:%=$(MATRIX_DIR)/%/applied): $(MATRIX_DIR)/%/applied: tests/cases/grade_%.patch $(ECO_SRC)/applied
+	rm -rf $(MATRIX_DIR)/$* && mkdir -p $(MATRIX_DIR)/$*
+	cp -r $(ECO_SRC)/rtl $(MATRIX_DIR)/$*/rtl
+	patch -s -d $(MATRIX_DIR)/$* -p1 --fuzz=0 < $<
+	touch $@
+
+$(MATRIX_COPIES:%=$(MATRIX_DIR)/%/built): $(MATRIX_DIR)/%/built: $(MATRIX_DIR)/%/applied
 	$(MAKE) --no-print-directory $(GRADE_SIM_BENCH) SIM_THREADS=1 BENCH_DIR=$(MATRIX_DIR)/$* \
 	    SIM_RTL="$(addprefix $(MATRIX_DIR)/$*/,$(RTL_FILES))" $(MATRIX_DIR)/$*/obj_dir/$(SIM_TOP)
 	touch $@
@@ -276,3 +287,41 @@ $(GRADE_LEGAL:%=$(GRADE_LEGAL_DIR)/%/result.txt): $(GRADE_LEGAL_DIR)/%/result.tx
 	        failed=$$((failed + 1)); \
 	    fi; \
 	done < $(GRADE_LEGAL_DIR)/$*/runs.txt > $@; grep -c ' passed$$' $@ | sed 's/$$/ runs passed/'; grep FAILED $@; test $$failed -eq 0
+
+# A copy of the ECO-patched RTL, with a planted fault or a rule-keeping change
+# or neither (none), that prints every change of the functional outputs and of
+# the request and its acknowledge. The run TRACE_RUN is made on each copy of
+# TRACE_COPIES, and the first output change in which each copy departs from the
+# first copy is printed. Used to trace a pass whose outputs differ.
+TRACE_DIR := build/tests/grade_trace
+TRACE_COPIES ?= none request_window legal_request_late
+TRACE_RUN ?= +test=reset_sweep +seed=11 +pclk_phase=0.905 +period_ns=1.07
+trace_patch = $(if $(filter legal_%,$(1)),tests/cases/grade_$(1).patch,tests/cases/grade_bench_$(1).patch)
+trace_outputs = grep '^PORTS' $(1) | sed 's/ request=.*//' | awk '{time = $$2; $$2 = ""; if ($$0 != last) print time, $$0; last = $$0}'
+
+.PHONY: grade-trace-ports
+
+grade-trace-ports: $(TRACE_COPIES:%=$(TRACE_DIR)/%/built)
+	@name=$$(echo "$(TRACE_RUN)" | sed 's/^+//; s/ +/,/g'); first=$(firstword $(TRACE_COPIES)); \
+	for copy in $(TRACE_COPIES); do \
+	    timeout $(MATRIX_TIMEOUT) $(TRACE_DIR)/$$copy/obj_dir/$(SIM_TOP) $(FAULT_RUN_ARGS) $(TRACE_RUN) +port_digest \
+	        > $(TRACE_DIR)/$$copy/$$name.log 2>&1 < /dev/null; \
+	    echo "$$copy: $$(grep -v '^- ' $(TRACE_DIR)/$$copy/$$name.log | grep -v '^PORTS' | tail -n 1), $$(grep -c 'FAULT ACTED' $(TRACE_DIR)/$$copy/$$name.log) FAULT ACTED lines, $$(grep 'PORT DIGEST' $(TRACE_DIR)/$$copy/$$name.log)"; \
+	done; \
+	for copy in $(TRACE_COPIES); do $(call trace_outputs,$(TRACE_DIR)/$$copy/$$name.log) > $(TRACE_DIR)/$$copy/$$name.outputs; done; \
+	for copy in $(wordlist 2,99,$(TRACE_COPIES)); do \
+	    echo "first output change where $$copy departs from $$first:"; \
+	    diff $(TRACE_DIR)/$$first/$$name.outputs $(TRACE_DIR)/$$copy/$$name.outputs | head -n 4; \
+	done
+
+# every planted and rule-keeping patch is a prerequisite, so that a changed one
+# builds its copy again
+$(TRACE_COPIES:%=$(TRACE_DIR)/%/built): $(TRACE_DIR)/%/built: $(ECO_SRC)/applied tests/cases/trace_ports.patch \
+    $(wildcard tests/cases/grade_bench_*.patch tests/cases/grade_legal_*.patch)
+	rm -rf $(TRACE_DIR)/$* && mkdir -p $(TRACE_DIR)/$*
+	cp -r $(ECO_SRC)/rtl $(TRACE_DIR)/$*/rtl
+	test $* = none || patch -s -d $(TRACE_DIR)/$* -p1 --fuzz=0 < $(call trace_patch,$*)
+	patch -s -d $(TRACE_DIR)/$* -p1 --fuzz=0 < tests/cases/trace_ports.patch
+	$(MAKE) --no-print-directory $(GRADE_SIM_BENCH) SIM_THREADS=1 BENCH_DIR=$(TRACE_DIR)/$* \
+	    SIM_RTL="$(addprefix $(TRACE_DIR)/$*/,$(RTL_FILES))" $(TRACE_DIR)/$*/obj_dir/$(SIM_TOP)
+	touch $@

@@ -571,7 +571,9 @@ copies of the testbench and of the RTL, and the planted faults of releases
 1.2.1 and 1.2.2 were run over the whole crossing matrix with a digest of the
 outputs at every clock edge (record "Crossing edges at any clock ratio",
 section "Planted faults over the matrix"). Both found faults of the testbench,
-which the second table gives.
+which the second table gives. R12 to R15 come from a second reading, by
+another engineer, of the fix of R10 and of the fault matrix's rule-keeping
+copies.
 
 .. list-table::
    :header-rows: 1
@@ -736,12 +738,24 @@ trace of its passes.
        cells and passed them with outputs that differ from the design's:
        ``core_reset`` and ``refused`` at 833 ps (phases 5.55 and 1.29),
        ``reset_sweep`` at 1.07 ns (phases 0.905 and 0.865), and ``refused``
-       and ``reset_sweep`` at 0.8334 ns. Which of its requests moved an output
-       unchecked was not traced.
-     - medium, open
-     - To be traced take by take, as R6 was. It fails eight other cells and
-       both lines of its ``.expect`` file.
-     - none in those six cells
+       and ``reset_sweep`` at 0.8334 ns.
+     - medium, fixed
+     - Traced with ``make grade-trace-ports`` against the rule-keeping copy
+       that sees the request 49 ps late. In ``core_reset`` and ``refused`` at
+       833 ps and ``refused`` at 0.8334 ns the copy's outputs equal that
+       copy's at every clock edge: each late take moved only the acknowledge
+       by one ``clk`` edge, which the ``pclk`` side does not see, and the
+       differences from the design come from takes inside the window. In the
+       three ``reset_sweep`` cells a start taken one edge late raised
+       ``cor_ready`` one edge late (5,044.5 ns for 5,043.4 ns at 1.07 ns,
+       phase 0.905), and the sweep judged its starts only by their outcome.
+       The sweep now times every start that is served and stays. The fault
+       matrix also runs both rule-keeping copies and classes a pass with one
+       of their outputs apart.
+     - ``make grade-fault-matrix``: ``request_window`` fails the three
+       ``reset_sweep`` cells and passes the other three with a rule-keeping
+       copy's outputs; ``make grade-test-bench-faults``: its new line,
+       ``reset_sweep`` at 1.07 ns, phase 0.905
    * - R11
      - The ``reset_window`` copy prints ``FAULT ACTED`` for falls of
        ``rst_n`` exactly on a ``clk`` edge and measures from the change before,
@@ -751,5 +765,45 @@ trace of its passes.
        copy that sees the resets 49 ps late.
      - low, open
      - The planted copy's marker is to be mended. The testbench is not at
-       fault in those two cells.
-     - the digests of the two copies, equal in both cells
+       fault in those two cells, which the fault matrix now classes as passes
+       with a rule-keeping copy's outputs.
+     - the digests of the two copies, equal in both cells (``make
+       grade-fault-matrix``)
+   * - R12
+     - After the fix of R10 the sweep times only starts that are served and
+       stay. A start taken well before the entry edge raises ``cor_ready``
+       before the reset clears it, and a take one edge late there keeps the
+       planned outcome. The only check on it is that ``cor_ready`` is high at
+       the end of the write, which takes any latency (for example offset 40
+       at 1.07 ns, about 30 edges before the entry).
+     - low, open
+     - Such a start is to be timed from its rise once the rise is told apart
+       from the reset's cut. The fix of R10 covers the steps after the
+       release, where the copy of R10 acted. The verification document says
+       which starts the sweep times.
+     - none for starts that the reset clears
+   * - R13
+     - The list of fault-free cells whose outputs differ named cells whose
+       outputs equal a rule-keeping copy's, such as ``request_window`` in
+       ``reset_sweep`` at 1.0 ns, phase 0.48.
+     - low, fixed
+     - The list leaves out cells with the outputs of any fault-free copy. It
+       reported too much and never set the exit status.
+     - ``runs/fault_matrix_table.txt``
+   * - R14
+     - The class "pass with a rule-keeping copy's outputs" no longer asks
+       whether other stimulus in that cell would show the fault, as an
+       argued pass did before.
+     - note
+     - The class is sound for the cell, since the rules allow those outputs
+       there. The table still prints the ``FAULT ACTED`` count of each such
+       pass, and each fault must still fail somewhere.
+     - ``make grade-fault-matrix``
+   * - R15
+     - The copies of ``make grade-trace-ports`` were not built again when a
+       planted patch changed, and a run stopped at its first error without a
+       digest.
+     - low, fixed
+     - Every planted and rule-keeping patch is a prerequisite of the copies,
+       and the runs take the planted faults' error limit and time-out.
+     - ``make grade-trace-ports`` on ``reset_sweep`` at 1.07 ns, phase 0.905

@@ -358,7 +358,11 @@ first step, which places the fall 0.3 cycles after a ``pclk`` edge, and a point
 within 60 ps of a ``clk`` edge moves to the middle of the cycle. The request
 must be taken at the planned edge, and the run fails unless its requests were
 taken at each edge from three before to three after the entry edge and from
-four before to five after the release edge.
+four before to five after the release edge. A start that is served and stays
+is timed as every other start: its ``cor_ready`` must rise the latency of the
+run's starts after its take. Without that, a start taken one edge late after
+the release gave the planned outcome and went unseen. A start that the reset
+clears is judged by its outcome alone (design review, R12).
 
 Of the ten APB resets in the ``apb_reset`` run, four are followed by a
 transfer that starts at the first ``pclk`` edge after ``presetn`` rose, and six
@@ -419,8 +423,8 @@ Patch                    Fault                                           Caught 
                                                                          1.0 and 1.29 ns
 ``core_release_late``    the core reset released one edge late           ``reset_sweep``
 ``request_window``       the request seen 51.5 ps late, so that a        ``core_reset`` at 0.95 ns,
-                         ``clk`` edge 50.1 ps after the ``pclk`` edge    ``tail``
-                         does not count
+                         ``clk`` edge 50.1 ps after the ``pclk`` edge    ``tail``, ``reset_sweep`` at
+                         does not count                                  1.07 ns, phase 0.905
 =======================  ==============================================  ==============================
 
 ``make grade-test-bench-legal`` runs the crossing runs and ``tail`` on two
@@ -474,9 +478,16 @@ digest of the functional outputs at every ``clk`` and ``pclk`` edge, so a
 pass of a planted copy is classed as one where the fault did not act (for
 copies that print ``FAULT ACTED`` where they depart from the rules), one with
 the outputs of the unpatched design at every edge, which no testbench could
-tell apart, or one whose outputs differ. The last kind must be argued under
-"Takes the window cannot separate" or is a fault of the testbench. The record
-gives the table.
+tell apart, or one whose outputs differ. The two rule-keeping copies, which
+see the request or the resets 49 ps late (``tests/cases/grade_legal_*.patch``),
+run on every cell too and must pass all of them. A fault's pass whose outputs
+equal one of theirs in the same cell is classed apart: the rules allow those
+outputs there, so no testbench may fail them. A pass whose outputs differ from
+all of these must be argued under "Takes the window cannot separate" or is a
+fault of the testbench. The record gives the table. ``make grade-trace-ports``
+traces such a pass: it builds copies that print every change of the outputs,
+makes one run on each, and prints the first output change in which each copy
+departs from the first.
 
 Takes the window cannot separate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

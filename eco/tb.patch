@@ -150,7 +150,7 @@
        end
      end else if (known && data !== expect_data) begin
        fail($sformatf("read %03h in state %s: %08h, expected %08h", address, state.name(), data, expect_data));
-@@ -1433,6 +1442,11 @@
+@@ -1437,6 +1446,11 @@
        ready_percent = 100;
        if (step % 2 == 0 || step == 5) begin
          restart_after_reset(after);
@@ -162,7 +162,7 @@
        end else begin
          stream_from_rise(after);
          wait_setup_edge();
-@@ -1443,6 +1457,7 @@
+@@ -1447,6 +1461,7 @@
        end
      end
      wait_idle(6000, "pass after a core reset");
@@ -170,7 +170,7 @@
  
      // apb answers during a long core reset
      @(negedge clk);
-@@ -1455,8 +1470,8 @@
+@@ -1459,8 +1474,8 @@
      repeat (3) @(posedge pclk);
      drive_reset(CORE, 1);
      repeat (3) @(posedge pclk);
@@ -180,7 +180,7 @@
  
      sweep_release();
      sweep_release_edge();
-@@ -1821,6 +1836,16 @@
+@@ -1825,6 +1840,16 @@
      read_register(ADDR_STATUS);
      wait_idle(10000, "pass across APB resets");
  
@@ -197,7 +197,7 @@
      // a configuration write cut by the APB reset may land or not
      for (int step = 0; step < 3; step++) begin
        bit [31:0] old_value = shadow.config_word();
-@@ -1980,6 +2005,10 @@
+@@ -1984,6 +2009,10 @@
      read_register(ADDR_STATUS);
      hold_report = 0;
      wait_idle(2000, "held report");
@@ -208,7 +208,7 @@
      read_all_registers();
  
      // abort with the stream paused at beat 57 of block 7 of interval 1
-@@ -1993,7 +2022,7 @@
+@@ -1997,7 +2026,7 @@
      abort_pass(32'h2, "cor_ready after an abort in the dwell");
      $display("PLAN refused reference: setup %0d abort %0d", setup_count(issue_index(request_time)),
               core_take_edge(edge_time(APB, issue_index(request_time))) + 1);
@@ -217,7 +217,7 @@
      repeat (30) @(negedge clk);
  
      cfg = satellite_config(4, 19, 2, 4, 2, seed + 2);
-@@ -2007,7 +2036,7 @@
+@@ -2011,7 +2040,7 @@
      start_pass(source);
      wait_beats(BEATS + 20);
      abort_pass(32'h3);
@@ -226,7 +226,7 @@
      repeat (30) @(negedge clk);
  
      // abort at edge n+6 after the dwell's last beat, with the last block still in the pipeline
-@@ -2050,7 +2079,7 @@
+@@ -2054,7 +2083,7 @@
        if (cor_ready || state != IDLE) begin
          fail($sformatf("abort at n+6: cor_ready %b, state %s after it", cor_ready, state.name()));
        end
@@ -235,7 +235,7 @@
        repeat (30) @(negedge clk);
      end
  
-@@ -2104,7 +2133,7 @@
+@@ -2108,7 +2137,7 @@
      repeat (3) @(negedge clk);
      abort_pass();
      hold_report = 0;
@@ -244,7 +244,7 @@
      write_register(ADDR_CTRL, 32'h2);
      repeat (40) @(negedge clk);
  
-@@ -2282,15 +2311,20 @@
+@@ -2286,15 +2315,20 @@
    // STATUS read at the edges around the dwell's end where it changes: the last beat (n) and the edge after, the
    // last edge of the drain and the first of the report, the last report beat taken and the edge after
    localparam int STATUS_OFFSETS[6] = '{0, 1, 15, 16, 23, 24};
@@ -267,7 +267,7 @@
      if (report_complete("tail") && (!report_holds(500) || !report_holds(511))) begin
        fail("bins 500 and 511 missing from the report");
      end
-@@ -2341,7 +2375,7 @@
+@@ -2345,7 +2379,7 @@
          begin
            repeat (3) @(posedge pclk);
            #1.0;
@@ -276,7 +276,7 @@
          end
          release_beats(last_at - 15, 16);
        join
-@@ -2361,6 +2395,62 @@
+@@ -2365,6 +2399,62 @@
        step++;
        attempt = -1;
      end
@@ -339,7 +339,7 @@
    endtask
  
    // back-to-back passes
-@@ -2936,7 +3026,8 @@
+@@ -2947,7 +3037,8 @@
  
      // abort at edge n + offset, n the edge at which the last beat is or would be accepted
      // the last 16 beats are held and let go together, so that they run up to n without a gap
@@ -349,7 +349,7 @@
        longint issue;
        longint request_at;
        longint abort_at;
-@@ -2992,6 +3083,7 @@
+@@ -3003,6 +3094,7 @@
        foreach (problems[index]) begin
          fail(problems[index]);
        end
@@ -357,7 +357,7 @@
        weak_pass(cfg, offset + 10, where);
      end
    endtask
-@@ -3000,6 +3092,7 @@
+@@ -3011,6 +3103,7 @@
    function automatic void abort_last_check(string where, int offset, longint abort_at, longint last_at,
                                             int last_beats, int report_beats, output string problems[$]);
      int expected_beats = offset < 16 ? 0 : offset - 15;
@@ -365,7 +365,7 @@
      if (offset < 0 && (ready_fell_edge != abort_at + 1 || accept_edge != abort_at)) begin
        problems.push_back($sformatf("%s: cor_ready low from edge %0d and last beat at %0d, expected %0d and %0d",
                                     where, ready_fell_edge, accept_edge, abort_at + 1, abort_at));
-@@ -3007,9 +3100,14 @@
+@@ -3018,9 +3111,14 @@
      if (offset >= 0 && accept_edge != last_at) begin
        problems.push_back($sformatf("%s: last beat at edge %0d, planned %0d", where, accept_edge, last_at));
      end

@@ -256,28 +256,40 @@ Planted faults over the matrix
 
 Release 1.2.2 ran every planted fault of the grade over the 52 cells of the
 matrix with ``make grade-fault-matrix`` (on the testbench of release 1.2.2,
-simulator builds at ``-O0``, 12 minutes at six runs side by side). The unpatched copy passed all
-52 cells. A pass is classed by the digest of the outputs at every clock edge
-against the unpatched copy in the same cell. The whole table, with the
-``FAULT ACTED`` counts, is ``runs/fault_matrix_table.txt``.
+simulator builds at ``-O0``, five runs side by side). The unpatched copy and
+the two rule-keeping copies, which see the request or the resets 49 ps late,
+passed all 52 cells. A pass is classed by the digest of the outputs at every
+clock edge against the unpatched copy and the rule-keeping copies in the same
+cell. The whole table, with the ``FAULT ACTED`` counts, is
+``runs/fault_matrix_table.txt``.
 
-=====================  ====  ===================  ================  ===============
-Fault                  Fail  Pass, did not act    Pass, same        Pass, outputs
-                                                  outputs           differ
-=====================  ====  ===================  ================  ===============
-``abort_late``         38    (not marked)         13                1
-``abort_alternate``    13    (not marked)         39                0
-``core_release_late``  26    (not marked)         26                0
-``early_side_late``    25    17                   9                 1
-``request_window``     8     31                   7                 6
-``reset_window``       1     36                   13                2
-``start_late_second``  26    26                   0                 0
-``sync_alternate``     14    6                    16                16
-=====================  ====  ===================  ================  ===============
+=====================  ====  =========  =========  ===========  =========
+Fault                  Fail  Pass, did  Pass,      Pass,        Pass,
+                             not act    same       rule-keeping outputs
+                                        outputs    outputs      differ
+=====================  ====  =========  =========  ===========  =========
+``abort_late``         38    (not       13         0            1
+                             marked)
+``abort_alternate``    13    (not       39         0            0
+                             marked)
+``core_release_late``  26    (not       26         0            0
+                             marked)
+``early_side_late``    25    17         9          0            1
+``request_window``     11    31         7          3            0
+``reset_window``       1     36         13         2            0
+``start_late_second``  26    26         0          0            0
+``sync_alternate``     14    6          16         0            16
+=====================  ====  =========  =========  ===========  =========
 
 The passes with the outputs of the unpatched design are mostly ``apb_reset``,
-which writes no abort and starts no second pass, and ``refused``, which
-makes no request near the core release that the late copy moves. The passes whose outputs differ are these:
+which writes no abort and starts no second pass, and ``refused``, which makes
+no request near the core release that the late copy moves. A pass with the
+outputs of a rule-keeping copy is one that the rules allow in that cell:
+``request_window`` in ``core_reset`` and ``refused`` at 833 ps and ``refused``
+at 0.8334 ns, where each late take moved only the acknowledge by one ``clk``
+edge (design review, R10), and ``reset_window`` in ``core_reset`` at 0.9 ns
+and 1.07 ns, whose marks are stale (R11). The passes whose outputs differ from
+all three copies are these:
 
 =============================================  ================================================
 Fault and cells                                Class
@@ -293,18 +305,29 @@ Fault and cells                                Class
 and 0.8334 ns                                  reading: no offset showed both counts, because
                                                an offset recurs only every 833, 107 or 4,167
                                                ``pclk`` edges
-``reset_window``, ``core_reset`` at 0.9 ns,    not a departure: the copy's marks are stale
-5.55, and 1.07 ns, 0.865                       (design review, R11), and the outputs equal the
-                                               rule-keeping copy's
-``request_window``, six cells                  not traced (design review, R10)
 =============================================  ================================================
 
+Before the sweep timed its starts, ``request_window`` passed the three
+``reset_sweep`` cells at 1.07 ns (phases 0.905 and 0.865) and 0.8334 ns with
+outputs that differ. ``make grade-trace-ports`` showed a start taken one edge
+late there, which the sweep judged only by its outcome::
+
+  first output change where request_window departs from legal_request_late:
+  134c134
+  < 5043.4450 PORTS  cor_ready=1 ...
+  > 5044.5150 PORTS  cor_ready=1 ...
+
+With the check the three cells fail::
+
+  [reset_sweep] start: cor_ready rose 7 edges after the core took it, 6 in normal operation,
+  CTRL.start at offset -38 (setup 5025.905, reset 4985.506 to 5028.306, end 5075.905)
+
 Before the fixes of R6 to R8 the same table, on a state of the testbench
-that the history does not keep, had 83
-passes with different outputs, among them ``abort_late`` in every
-``core_reset`` and ``reset_sweep`` cell and ``sync_alternate`` in every
-``core_reset`` and ``refused`` cell at 0.9 ns. Before R5, in a table without
-digests, ``start_late_second`` passed all 26 cells in which it acted.
+that the history does not keep, had 83 passes with different outputs, among
+them ``abort_late`` in every ``core_reset`` and ``reset_sweep`` cell and
+``sync_alternate`` in every ``core_reset`` and ``refused`` cell at 0.9 ns.
+Before R5, in a table without digests, ``start_late_second`` passed all 26
+cells in which it acted.
 
 Sign-off
 --------
@@ -317,5 +340,5 @@ warning of its simulator about the testbench's order of declarations, which
 commit ``ddfedb3`` removes (``runs/release.rst``, "Release 1.2.1").
 
 Not checked: the run list's phases at periods other than 1.0 ns in the
-comparison of planned edges, netlists with delays, and the open items X5 to X7
-and X9 of the design review.
+comparison of planned edges, netlists with delays, and the open items R3, R9
+and R11 of the design review.

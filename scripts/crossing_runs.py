@@ -7,7 +7,10 @@ at half its period and pclk at the phase plus half of its 10 ns period. Each
 --points entry PERIOD:PHASE adds the runs at that one period and phase.
 
 With "table" as the first argument the script reads the logs of planted faults
-run on those cells and prints the fault-by-cell table instead.
+run on those cells and prints the fault-by-cell table instead. Copies named by
+--legal keep the interface rules in another way (a request or a reset seen
+late within the window): each must pass every cell, and a fault's pass whose
+outputs equal one of theirs in that cell is one that the rules allow.
 """
 
 import argparse
@@ -105,6 +108,7 @@ def print_table(arguments):
     parser.add_argument("--list", required=True)
     parser.add_argument("--faults", nargs="*", default=[])
     parser.add_argument("--marked", nargs="*", default=[])
+    parser.add_argument("--legal", nargs="*", default=[])
     options = parser.parse_args(arguments)
 
     # the testbench ignores a plusarg that it does not know, so a misspelt one would run the wrong cell
@@ -115,7 +119,7 @@ def print_table(arguments):
         unknown = [word for word in cell.split() if not re.fullmatch(PLUSARG, word)]
         if unknown:
             raise SystemExit(f"{options.list}: {cell}: unknown plusarg {' '.join(unknown)}")
-    columns = [REFERENCE] + options.faults
+    columns = [REFERENCE] + options.legal + options.faults
     entries = {}
     acted = {}
     first_error = {}
@@ -131,15 +135,18 @@ def print_table(arguments):
             first_error[column, cell] = detail
             entries[column, cell] = result
     # A pass whose outputs equal those of the unpatched copy at every clock edge is one that no testbench could
-    # tell from it in that cell.
+    # tell from it in that cell, and so is one whose outputs equal those of a rule-keeping copy there.
     for column in options.faults:
         for cell in cells:
             if entries[column, cell] != "pass" or entries[REFERENCE, cell] != "pass":
                 continue
+            legal_digests = [first_error[legal, cell] for legal in options.legal if entries[legal, cell] == "pass"]
             if column in options.marked and acted[column, cell] == 0:
                 entries[column, cell] = "pass (fault did not act)"
             elif first_error[column, cell] == first_error[REFERENCE, cell]:
                 entries[column, cell] = "pass (same outputs)"
+            elif first_error[column, cell] in legal_digests:
+                entries[column, cell] = "pass (rule-keeping outputs)"
             else:
                 entries[column, cell] = "PASS, OUTPUTS DIFFER"
 
@@ -151,8 +158,8 @@ def print_table(arguments):
                                                 for column, size in zip(columns, widths)).rstrip())
 
     print()
-    print(f"Column {REFERENCE} is the ECO-patched RTL without a fault. Faults that mark where they act: "
-          f"{' '.join(options.marked) or 'none'}.")
+    print(f"Column {REFERENCE} is the ECO-patched RTL without a fault. Rule-keeping copies: "
+          f"{' '.join(options.legal) or 'none'}. Faults that mark where they act: {' '.join(options.marked) or 'none'}.")
     if options.marked:
         print()
         print("FAULT ACTED lines per cell")
@@ -164,15 +171,25 @@ def print_table(arguments):
     sections = [
         ("Cells that failed on the ECO-patched RTL", [
             f"{cell}: {first_error[REFERENCE, cell]}" for cell in cells if entries[REFERENCE, cell] == "fail"]),
+        ("Cells that failed on a rule-keeping copy", [
+            f"{legal}: {cell}: {first_error[legal, cell]}" for legal in options.legal for cell in cells
+            if entries[legal, cell] == "fail"]),
         ("Passes whose outputs differ from the unpatched copy", [
             f"{column}: {cell}" + (f": {acted[column, cell]} FAULT ACTED lines" if column in options.marked else "")
             for column in options.faults for cell in cells if entries[column, cell] == "PASS, OUTPUTS DIFFER"]),
         ("Passes with the outputs of the unpatched copy", [
             f"{column}: {cell}" + (f": {acted[column, cell]} FAULT ACTED lines" if column in options.marked else "")
             for column in options.faults for cell in cells if entries[column, cell] == "pass (same outputs)"]),
-        ("Faults with a fault-free cell that gave different outputs", [
+        ("Passes with the outputs of a rule-keeping copy", [
+            f"{column}: {cell}: " + " ".join(legal for legal in options.legal
+                                              if entries[legal, cell] == "pass" and first_error[legal, cell] == first_error[column, cell])
+            + (f"; {acted[column, cell]} FAULT ACTED lines" if column in options.marked else "")
+            for column in options.faults for cell in cells if entries[column, cell] == "pass (rule-keeping outputs)"]),
+        ("Faults with a fault-free cell whose outputs differ from every fault-free copy's", [
             f"{column}: {cell}" for column in options.faults if column in options.marked for cell in cells
-            if entries[column, cell] == "pass (fault did not act)" and first_error[column, cell] != first_error[REFERENCE, cell]]),
+            if entries[column, cell] == "pass (fault did not act)"
+            and first_error[column, cell] not in [first_error[REFERENCE, cell]] + [
+                first_error[legal, cell] for legal in options.legal if entries[legal, cell] == "pass"]]),
         ("Failures where the fault did not act", [
             f"{column}: {cell}: {first_error[column, cell]}" for column in options.faults
             if column in options.marked for cell in cells
@@ -185,7 +202,8 @@ def print_table(arguments):
         for line in lines:
             print(f"  {line}")
 
-    if broken or sections[-2][1] or any(entries[REFERENCE, cell] == "fail" for cell in cells):
+    if broken or sections[-2][1] or any(entries[column, cell] == "fail"
+                                        for column in [REFERENCE] + options.legal for cell in cells):
         sys.exit(1)
 
 

@@ -1170,12 +1170,16 @@ module e5acq_tb;
       fail("cor_ready low at the end of the start write");
     end
 
-    // every start after the first is held to the latency timed so far
-    if (timed_before && state != ARMED) begin
-      check_ready_rise("start", $sformatf("start write planned for clk edge %0d", response_core_edge));
-    end
+    time_start(timed_before, $sformatf("start write planned for clk edge %0d", response_core_edge));
+  endtask
 
-    // timed at a take clear of the window or given by the count shown, and else at both takes of the first start
+  // The cor_ready rise of a served start, the last transfer. Every start after the first is held to the latency
+  // timed so far, which is timed at a take clear of the window or given by the count shown, and else at both takes
+  // of the first start.
+  function automatic void time_start(bit timed_before, string where);
+    if (timed_before && state != ARMED) begin
+      check_ready_rise("start", where);
+    end
     if (state != ARMED && !start_ready_clear) begin
       longint known_take = window_take(response_core_edge, response_other_edge);
       if (known_take >= 0 || start_ready_edges < 0) begin
@@ -1184,7 +1188,7 @@ module e5acq_tb;
         start_ready_clear = known_take >= 0;
       end
     end
-  endtask
+  endfunction
 
   task automatic wait_idle(int limit, string what);
     int cycles = 0;
@@ -2415,6 +2419,7 @@ module e5acq_tb;
           bit effect;
           bit ready_at_completion;
           string where;
+          bit timed_before = start_ready_edges >= 0;
 
           if (round == 1) begin
             longint shift = learned_shift();
@@ -2488,6 +2493,12 @@ module e5acq_tb;
           where = $sformatf("offset %0d (setup %0.3f, reset %0.3f to %0.3f, end %0.3f)", offset, setup_time,
                             assert_time, release_time, complete_time);
           check_sweep_step(kind, where, take_at, assert_time, complete_time, effect, ready_at_completion);
+
+          // a start that is served and stays is timed as every other start, so a take one edge off away from the
+          // reset, which leaves the outcome as planned, still shows in cor_ready
+          if (kind == 0 && effect) begin
+            time_start(timed_before, {"CTRL.start at ", where});
+          end
           if (kind == 0) begin
             if (effect) begin
               abort_pass();
