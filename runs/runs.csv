@@ -80,3 +80,4 @@ g1200-8,4,finish,46754,1761,,38.4,0.0,8.3,,0,12090,grade_1200.rst
 signoff-11,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,signoff.rst
 signoff-12,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,release.rst
 signoff-13,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,release.rst
+signoff-14,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,signoff.rst

@@ -370,3 +370,31 @@ The own checks passed on all three databases but one, the four-state run
 warning of the simulator on the testbench's declaration order, so ``make
 signoff`` ended with status 2 (``runs/release.rst``, "Release 1.2.1"). The
 lines stand in ``runs/signoff_13_excerpt.txt``.
+
+signoff-14
+----------
+
+A release run of the testbench that closes X5 to X9, on 2026-12-21. A new
+clone of commit ``02fb5c1`` in the folder beside the specification's lock,
+with an empty build folder and an empty ``HOME``, ran ``bash .ci/run`` (13
+steps passed in 1,253 s, with nothing else on the machine) and then ``make
+signoff THREADS=8 SIGNOFF_ARGS=--release`` (113 minutes, with the fault
+matrix, the comparison of planned edges and the rule-keeping copies running
+beside it). It rebuilt the three configurations and ran the sign-off command
+and the own checks on each.
+
+* ``e5acq``: ``SIGNOFF PASS`` with 30 checks passed and nothing open;
+  ``record`` found the 16 figures of ``signoff-7``.
+* ``e5acq_eco1``: ``SIGNOFF PASS`` with 31 checks passed and nothing open;
+  ``record`` found the 16 figures of ``signoff-9``.
+* ``e5acq_1200``: ``SIGNOFF PASS`` with 30 checks passed and nothing open,
+  ``bench``, ``gatesim``, ``coverage`` and ``mutants`` among them at 833 ps;
+  ``record`` found the 16 figures of ``signoff-12``.
+
+Every own check passed on all three databases, the four-state runs with
+``BENCH PASS`` as their last line, and ``make signoff`` ended with status 0.
+The mutants caught 44 of 50 in each configuration, with the six survivors of
+release 1.0. While it ran, the trace of R10 showed that the reset sweep did
+not time its starts (design review, R10), so the release moved to the commit
+that times them and was run again (``runs/release.rst``, "Release 1.2.2"). The
+lines stand in ``runs/signoff_14_excerpt.txt``.
