@@ -294,7 +294,7 @@ $(GRADE_LEGAL:%=$(GRADE_LEGAL_DIR)/%/result.txt): $(GRADE_LEGAL_DIR)/%/result.tx
 # TRACE_COPIES, and the first output change in which each copy departs from the
 # first copy is printed. Used to trace a pass whose outputs differ.
 TRACE_DIR := build/tests/grade_trace
-TRACE_COPIES ?= none request_window legal_request_late
+TRACE_COPIES ?= legal_request_late request_window
 TRACE_RUN ?= +test=reset_sweep +seed=11 +pclk_phase=0.905 +period_ns=1.07
 trace_patch = $(if $(filter legal_%,$(1)),tests/cases/grade_$(1).patch,tests/cases/grade_bench_$(1).patch)
 trace_outputs = grep '^PORTS' $(1) | sed 's/ request=.*//' | awk '{time = $$2; $$2 = ""; if ($$0 != last) print time, $$0; last = $$0}'
