@@ -566,13 +566,13 @@ Release 1.2.2: the window findings closed
 
 Release 1.2.2 changes the testbench alone. It closes X5, X6, X7 and X9 as the
 first table gives. The change was then read against the Interface document
-("Registers", "Resets") by an engineer who had not written it, with planted
+("Registers", "Resets"), apart from its writing, with planted
 copies of the testbench and of the RTL, and the planted faults of releases
 1.2.1 and 1.2.2 were run over the whole crossing matrix with a digest of the
 outputs at every clock edge (record "Crossing edges at any clock ratio",
 section "Planted faults over the matrix"). Both found faults of the testbench,
-which the second table gives. R12 to R15 come from a second reading, by
-another engineer, of the fix of R10 and of the fault matrix's rule-keeping
+which the second table gives. R12 to R15 come from a second reading, also
+apart from the writing, of the fix of R10 and of the fault matrix's rule-keeping
 copies.
 
 .. list-table::
