@@ -263,23 +263,23 @@ clock edge against the unpatched copy and the rule-keeping copies in the same
 cell. The whole table, with the ``FAULT ACTED`` counts, is
 ``runs/fault_matrix_table.txt``.
 
-=====================  ====  =========  =========  ===========  =========
-Fault                  Fail  Pass, did  Pass,      Pass,        Pass,
-                             not act    same       rule-keeping outputs
-                                        outputs    outputs      differ
-=====================  ====  =========  =========  ===========  =========
-``abort_late``         38    (not       13         0            1
+=====================  ====  =========  =========  ============  =========
+Fault                  Fail  Pass, did  Pass,      Pass,         Pass,
+                             not act    same       rule-keeping  outputs
+                                        outputs    outputs       differ
+=====================  ====  =========  =========  ============  =========
+``abort_late``         38    (not       13         0             1
                              marked)
-``abort_alternate``    13    (not       39         0            0
+``abort_alternate``    13    (not       39         0             0
                              marked)
-``core_release_late``  26    (not       26         0            0
+``core_release_late``  26    (not       26         0             0
                              marked)
-``early_side_late``    25    17         9          0            1
-``request_window``     11    31         7          3            0
-``reset_window``       1     36         13         2            0
-``start_late_second``  26    26         0          0            0
-``sync_alternate``     14    6          16         0            16
-=====================  ====  =========  =========  ===========  =========
+``early_side_late``    25    17         9          0             1
+``request_window``     11    31         7          3             0
+``reset_window``       1     36         13         2             0
+``start_late_second``  26    26         0          0             0
+``sync_alternate``     14    6          16         0             16
+=====================  ====  =========  =========  ============  =========
 
 The passes with the outputs of the unpatched design are mostly ``apb_reset``,
 which writes no abort and starts no second pass, and ``refused``, which makes
