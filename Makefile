@@ -56,10 +56,12 @@ all: place check-floorplan picture
 
 # A stamp holds the hash of its inputs and is rewritten only when that
 # changes, so a stage is redone on a change of content, never of dates.
+# The new digest goes to a file of this shell's own, so that two makes side by
+# side (as in CI) can check the same stamp; the rename is atomic.
 define stamp
 @mkdir -p $(dir $@)
-@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { sha256sum $(sort $(1)); echo '$(2)'; } > $$new && \
+    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # technology setup, redone when the kit's files change as well
