@@ -564,8 +564,11 @@ testbench would have needed another release run.
 Release 1.2.2: the window findings closed
 -----------------------------------------
 
-Release 1.2.2 changes the testbench alone. It closes X5, X6, X7 and X9 as the
-first table gives. The change was then read against the Interface document
+Release 1.2.2 changes the testbench alone. It is commit ``53796ab``, signed
+off by its release run ``signoff-15`` (``runs/release.rst``, "Release 1.2.2"),
+in which all three configurations ended ``SIGNOFF PASS`` with nothing open and
+every own check passed. It closes X5, X6, X7 and X9 as the first table gives;
+R3, R9, R11 and R12 stay open. The change was then read against the Interface document
 ("Registers", "Resets"), apart from its writing, with planted
 copies of the testbench and of the RTL, and the planted faults of releases
 1.2.1 and 1.2.2 were run over the whole crossing matrix with a digest of the

@@ -667,8 +667,14 @@ file, so the run was stopped at 33 minutes. Since then the two front steps run
 side by side at seven jobs each, the grade's testbench is built without C++
 optimization (``OPT_FAST=-O0 OPT_GLOBAL=-O0``, the same runs), and its runs and
 the crossing matrix go side by side with ``grade-flow-early``. Each step keeps
-its own log under ``build/ci``, and ``.ci/run`` prints each pair's time. The
-record of release 1.2.2 gives the time of the release run.
+its own log under ``build/ci``, and ``.ci/run`` prints each pair's time. Two
+makes side by side may check the same stamp, so a stamp's new digest goes to a
+file of its own shell: with one shared file the grade's flow step once failed
+in 0 s while the crossing runs checked the ECO sources' stamp. In the release
+run ``signoff-15`` of release 1.2.2, on a new clone of ``53796ab`` with nothing
+else running, ``.ci/run`` passed its 13 steps in 889 s: 348 s for the two front
+steps together, 313 s for the grade's crossing runs beside its flow, and
+228 s for the rest (``runs/release.rst``, "Release 1.2.2").
 
 ``ci-flow`` synthesizes, builds the floorplan and stops after global placement
 and the scan stitch. The stage stops on a constraint that matches nothing and

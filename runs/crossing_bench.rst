@@ -192,6 +192,22 @@ The lines above are the runs at their own phases. At phases 0.48 and 0.52 ns,
 which put each ``pclk`` edge 20 ps before and after a ``clk`` edge, the counts
 are the same and every comparison was equal too.
 
+On the testbench of release 1.2.2 (commit ``53796ab``, beside its release run
+``signoff-15``) ``make bench-plan-compare`` again found 24 of 24 equal. Its
+reset window ends below 50 ps (X9), so four comparisons of ``core_reset``
+narrow reset ranges, each where the ``WINDOW`` line puts the change exactly
+50.0 ps from its edge::
+
+  1.0  +test=core_reset +seed=3 +pclk_phase=5.55 +period_ns=1       244 PLAN lines  equal, 1 reset ranges narrowed at exactly 50.0 ps  old BENCH PASS, new BENCH PASS
+  1.0  +test=core_reset +seed=3 +pclk_phase=0.52 +period_ns=1       244 PLAN lines  equal, 30 reset ranges narrowed at exactly 50.0 ps  old BENCH PASS, new BENCH PASS
+  1.1  +test=core_reset +seed=3 +pclk_phase=5.55 +period_ns=1       244 PLAN lines  equal, 1 reset ranges narrowed at exactly 50.0 ps  old BENCH PASS, new BENCH PASS
+  1.1  +test=core_reset +seed=3 +pclk_phase=0.52 +period_ns=1       244 PLAN lines  equal, 30 reset ranges narrowed at exactly 50.0 ps  old BENCH PASS, new BENCH PASS
+  24 of 24 plans equal
+
+``make test-plan-compare`` failed the comparison, as it must, on a moved edge,
+a widened range, a narrowing 40 ps from the edge and a missing ``WINDOW``
+line, and passed the narrowing at exactly 50.0 ps.
+
 Planted faults
 ~~~~~~~~~~~~~~
 
@@ -228,7 +244,10 @@ Runs at other ratios
 ``make crossing-matrix`` on the final testbench, in the CI of the release run
 ``signoff-13`` (commit ``5659f2c``), passed 48 of 48 runs. The grade's whole
 testbench at 833 ps passed 12 of 12 in the same step (11.0 s for the runs).
-Seconds per run, for the run's own ``pclk`` phase and the phases that put the
+In the CI of the release run ``signoff-15`` (commit ``53796ab``, release
+1.2.2) the matrix, with its 52 cells and the point 0.8334 ns, passed 52 of 52
+(65.2 s for the runs, 313 s for the step with the build at ``-O0``). The times
+below are those of ``signoff-13``. Seconds per run, for the run's own ``pclk`` phase and the phases that put the
 first ``pclk`` edge 20 ps after and 20 ps before a ``clk`` edge:
 
 ===========  ====================  ====================  ====================  ====================
@@ -247,7 +266,7 @@ it. Before the change the same matrix passed 30 of 48.
 
 The copies that keep the rules but see the request, or both resets, 49 ps late
 (``make grade-test-bench-legal``) passed 85 of 85 runs each on the final
-testbench: the four crossing runs and ``tail`` at 0.833, 0.9, 0.95, 1.0 and
+testbench (again at commit ``53796ab``, beside ``signoff-15``): the four crossing runs and ``tail`` at 0.833, 0.9, 0.95, 1.0 and
 1.07 ns at three phases each, and the ten cases of
 ``tests/cases/grade_legal_runs.txt``.
 
@@ -256,7 +275,8 @@ Planted faults over the matrix
 
 Release 1.2.2 ran every planted fault of the grade over the 52 cells of the
 matrix with ``make grade-fault-matrix`` (on the testbench of release 1.2.2,
-simulator builds at ``-O0``, five runs side by side). The unpatched copy and
+commit ``53796ab``, beside its release run ``signoff-15``, simulator builds at
+``-O0``, five runs side by side, 1,310 s). The unpatched copy and
 the two rule-keeping copies, which see the request or the resets 49 ps late,
 passed all 52 cells. A pass is classed by the digest of the outputs at every
 clock edge against the unpatched copy and the rule-keeping copies in the same
@@ -339,6 +359,13 @@ their recorded figures. The four-state run of the own checks failed on a
 warning of its simulator about the testbench's order of declarations, which
 commit ``ddfedb3`` removes (``runs/release.rst``, "Release 1.2.1").
 
+The release run ``signoff-15`` of release 1.2.2, commit ``53796ab``, ended
+``SIGNOFF PASS`` on all three configurations with nothing open, on the
+testbench described here. The grade passed ``bench``, ``gatesim``,
+``coverage`` and ``mutants`` at 833 ps, 1.0 and 1.1 kept their recorded
+figures, and every own check passed, the four-state runs with ``BENCH PASS``
+as their last line (``runs/release.rst``, "Release 1.2.2").
+
 Not checked: the run list's phases at periods other than 1.0 ns in the
-comparison of planned edges, netlists with delays, and the open items R3, R9
-and R11 of the design review.
+comparison of planned edges, netlists with delays, and the open items R3, R9,
+R11 and R12 of the design review.

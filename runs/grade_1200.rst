@@ -319,6 +319,13 @@ not timed flat. The change is left to the job that rebuilds the views of every
 release, because the view stage's hook is hashed into the view stamps and 1.0's
 rebuilt views would no longer equal its committed ones.
 
+``make pk-ready-trace``, ``make GRADE=1200 pk-ready-trace`` and both
+``test-pk-ready-trace`` targets ran again after the release run
+``signoff-15`` (commit ``53796ab``), on the layouts that it rebuilt from a new
+clone, at the default thread counts. The eight arcs of the table above came out
+to the last digit, with the same worst registers, and the TT view failed all
+four arcs in both.
+
 What was not done
 -----------------
 

@@ -232,3 +232,13 @@ Open points
   branch fails, so the needed counts are an upper bound.
 * The 1.0 database itself was not reported. Its 6,360 buffers are those of
   release 1.1 less the ECO's one, on a layout that differs by the ECO's cone.
+
+Repeated at release 1.2.2
+-------------------------
+
+``make hold-report CONFIG=e5acq_eco1``, ``make hold-report
+CONFIG=e5acq_1200`` and ``make test-hold-report`` ran again after the release
+run ``signoff-15`` (commit ``53796ab``), on the layouts that it rebuilt from a
+new clone (403 s and 399 s). Both reports gave the counts, areas, leakage,
+slacks, skews and slack bins of the tables above to the last digit, and each
+of the three bad inputs stopped with its own line.

@@ -262,3 +262,108 @@ their offsets. ``make xcheck`` and ``make eco-xcheck`` pass on it, with
 bench`` passes 12 of 12. The release run was not repeated on that commit, so
 release 1.2.1 stays ``5659f2c`` with this own check listed as failed in
 ``signoff-13``.
+
+Release 1.2.2
+=============
+
+Release 1.2.2 of ``e5acq`` is commit ``53796ab``. It signs off the 1.2 GHz
+grade with the testbench that closes the window findings X5, X6, X7 and X9 of
+the design review and, of its two readings, R1, R2, R4 to R8, R10, R13 and R15
+(design review, "Release 1.2.2"). The RTL, ``eco/rtl.patch``, the model, the
+constraints, the flow and the three layouts are those of release 1.2. The
+testbench (``tb/e5acq_tb.sv``, ``eco/tb.patch``), the project's own checks and
+their planted copies, and the records changed; ``make hold-report`` and ``make
+pk-ready-trace`` were added, and the build's stamps now write their new digest
+to a file of their own shell, so that two makes side by side can check one
+stamp. ``tb/pending`` is empty, and the lock passed.
+
+A new clone of ``53796ab`` in the folder beside the specification's lock, with
+an empty build folder and an empty ``HOME``, ran the README's commands in order
+(run ``signoff-15``, 2026-12-21). ``bash .ci/run`` passed its 13 steps in
+889 s, with nothing else on the machine:
+
+===========================================  ==========
+Step                                         Seconds
+===========================================  ==========
+``lock-design-bench`` beside                 305
+``eco1-lock-design-bench`` (the pair)        347 (348)
+``test-codes``                               16
+``flow-to-global-placement``                 35
+``equivalence``                              19
+``early-constraints``                        93
+``floorplan-and-scan``                       34
+``reset-structure``                          11
+``grade-lock-design``                        9
+``grade-constraints``                        1
+``grade-bench-crossing`` beside              313
+``grade-flow-early`` (the pair)              109 (313)
+``documents``                                10
+===========================================  ==========
+
+``grade-bench-crossing`` built the grade's testbench at ``-O0``, passed its
+twelve runs at 833 ps and the 52 runs of the crossing matrix (65.2 s for the
+matrix's runs). Two earlier clones of this release were stopped after their
+CI: one, of ``f438a37``, failed ``documents`` on a table of the
+crossing-bench record too narrow for its header, and one, of ``1cc40b3``,
+failed ``grade-flow-early`` in 0 s on the race of the stamp that ``53796ab``
+removes. Neither reached the sign-off command.
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` then took 73
+minutes, with its own checks, and the command ended::
+
+    SIGNOFF PASS e5acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS e5acq_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS e5acq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Releases 1.0 and 1.1 passed their ``record`` and ``rebuilt`` checks, with
+their figures unchanged from ``signoff-7`` and ``signoff-9``, and their views
+equal to the committed ones. The grade passed every check with nothing open:
+``bench`` passed all twelve runs at 833 ps, ``gatesim`` repeated them on the
+synthesized and the final netlists, ``coverage`` reached every line and branch,
+``mutants`` passed both draws, and ``record`` found its 16 recorded figures.
+No bench figure moved: the mutants caught 44 of 50 in each configuration, with
+one equivalent (109) and six survivors (28, 93, 95, 98, 104 and 106), the
+same as in ``signoff-14``; ``runs/mutants.rst`` traces these survivors under
+the numbers of an earlier draw.
+
+Every own check of ``make signoff`` passed on the three databases, and the
+command ended with status 0: the floorplan and scan, the scan shift, Vt,
+clock and reset checks (``own-checks``), the abstract, the views against the
+committed ones, layer RC and path-delay correlation, the stage margins, the
+grade's abstract against 1.0's, ECO 1's floorplan, reset, abstract, clock, Vt
+and scan checks, and the four-state runs (``make xcheck``, and ``make
+eco-xcheck`` for ECO 1 and for the grade), each with ``BENCH PASS`` as its last
+line.
+
+Beside the sign-off command, on the same commit and machine, with the
+simulator builds at ``-O0``:
+
+==========================================  ====================================================
+Check                                       Result
+==========================================  ====================================================
+``make test-plan-compare``                  a moved edge, a widened range, a narrowing at 40 ps
+                                            and a missing ``WINDOW`` line fail; pass
+``make bench-plan-compare``                 24 of 24 plans of release 1.2 equal at 1.0 ns
+``make grade-test-bench-legal``             85 of 85 runs on each rule-keeping copy
+``make grade-fault-matrix``                 the table of ``runs/fault_matrix_table.txt``,
+                                            unchanged; every fault fails somewhere, no
+                                            fault-free cell differs, no cell without a result
+``make test-bench-faults``                  10 planted faults of release 1.0, 21 of 21 runs
+                                            caught
+``make eco-test-bench-faults``              7 planted faults of release 1.1, 28 of 28 runs
+                                            caught
+``make grade-test-bench-faults``            8 planted faults of the grade, 18 of 18 runs
+                                            caught
+==========================================  ====================================================
+
+After the sign-off command, on the clone's routed databases, ``make
+pk-ready-trace`` and ``make GRADE=1200 pk-ready-trace`` gave the eight arcs of
+the ``pk_ready`` table in the record "Speed grade at 1.2 GHz" to the last
+digit, and both ``test-pk-ready-trace`` targets failed all four arcs on the TT
+view, as they must. ``make hold-report`` on ``e5acq_eco1`` and
+``e5acq_1200`` gave the figures of the record "Hold buffers of release 1.1 and
+the 1.2 GHz grade" to the last digit, and ``make test-hold-report`` stopped
+each of its three bad inputs with its own line.
+
+The open testbench findings are R3, R9, R11 and R12 (design review, "Release
+1.2.2"). The lines stand in ``runs/signoff_15_excerpt.txt``.

@@ -81,3 +81,4 @@ signoff-11,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,signoff.rst
 signoff-12,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,release.rst
 signoff-13,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,release.rst
 signoff-14,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,signoff.rst
+signoff-15,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,release.rst

@@ -398,3 +398,31 @@ release 1.0. While it ran, the trace of R10 showed that the reset sweep did
 not time its starts (design review, R10), so the release moved to the commit
 that times them and was run again (``runs/release.rst``, "Release 1.2.2"). The
 lines stand in ``runs/signoff_14_excerpt.txt``.
+
+signoff-15
+----------
+
+The release run of release 1.2.2, on 2026-12-21. A new clone of commit
+``53796ab`` in the folder beside the specification's lock, with an empty build
+folder and an empty ``HOME``, ran ``bash .ci/run`` (13 steps passed in 889 s,
+with nothing else on the machine) and then ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` (73 minutes, with the comparison of planned edges,
+the rule-keeping copies, the fault matrix and the planted faults of the
+testbench running beside it). It rebuilt the three configurations and ran the
+sign-off command and the own checks on each.
+
+* ``e5acq``: ``SIGNOFF PASS`` with 30 checks passed and nothing open;
+  ``record`` found the 16 figures of ``signoff-7``.
+* ``e5acq_eco1``: ``SIGNOFF PASS`` with 31 checks passed and nothing open;
+  ``record`` found the 16 figures of ``signoff-9``.
+* ``e5acq_1200``: ``SIGNOFF PASS`` with 30 checks passed and nothing open,
+  ``bench``, ``gatesim``, ``coverage`` and ``mutants`` among them at 833 ps;
+  ``record`` found the 16 figures of ``signoff-12``.
+
+Every own check passed on all three databases, the four-state runs with
+``BENCH PASS`` as their last line, and ``make signoff`` ended with status 0.
+The mutants caught 44 of 50 in each configuration, with the six survivors of
+release 1.0. Two earlier clones of this release, of ``f438a37`` and
+``1cc40b3``, each failed one CI step and were stopped before the sign-off
+command ran (``runs/release.rst``, "Release 1.2.2"); they are not numbered. The lines stand in
+``runs/signoff_15_excerpt.txt``.
