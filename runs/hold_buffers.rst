@@ -217,13 +217,16 @@ data).
 Open points
 -----------
 
-* In ``shift`` OpenROAD times 755 hold ends and leaves 14,030 endpoints
-  unconstrained. With ``scan_en`` held at 1 the rising ``clk`` edge does not
-  pass the clock gates, and a flop behind one sees only the falling edge
-  (``(clk v) r ---:--- f 5123.74:5145.00``). The chain links are therefore
-  judged in ``func``, where their SI checks are timed with the same 8 ps
-  uncertainty and 0 ps minimum port budgets. Whether the sign-off command
-  times ``shift`` the same way was not checked.
+* In ``shift`` OpenROAD with the kit's Liberty times 755 hold ends and leaves
+  14,030 endpoints unconstrained. With SE held at 1, the kit's clock gate
+  keeps only its conditional falling CLK to GCLK arc, and OpenSTA disables the
+  unconditional arc that carries the rising edge. The sign-off command times
+  ``shift`` with its own copies of the SEQ Liberty, in which that condition is
+  blank. There every chained flop is clocked on the rising edge and every
+  chain link has its setup and hold checked, at SS and FF, in 1.0 and release
+  1.1 (8,629 of 8,629 links in release 1.1, worst SI hold 11.1 ps at FF, as
+  in ``func``). The point is closed (record "Shift clocking at sign-off",
+  sections Counts and Cause).
 * ``func_scan_en`` is ``func`` with ``scan_en`` released, as the repair times
   it. It adds the SE pins, and no buffer needs it alone.
 * The figures without buffers rest on the placement estimate, referred to

@@ -1,0 +1,2 @@
+$a\
+set_disable_timing -from CLK -to GCLK [get_lib_cells */ICGx*]

@@ -1,0 +1,2 @@
+$a\
+set_false_path -hold -to [get_pins -hierarchical */SI]
