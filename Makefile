@@ -371,3 +371,5 @@ include eco.mk
 include corr.mk
 include grade.mk
 include hold.mk
+include shift.mk
+include power.mk

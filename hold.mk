@@ -18,6 +18,12 @@ HOLD_SPEF_DIR ?= build/handoff_$(GRADE_NAME)
 HOLD_SETTINGS := $(BLOCK)_$(GRADE_NAME)
 HOLD_FUNC_SDC := $(GRADE_SDC)
 HOLD_STAGES := $(foreach stage,2_place 3_cts 4_route 5_eco,$(word 2,$(subst _, ,$(stage)))=build/pnr_$(GRADE_NAME)/$(stage).def)
+else ifeq ($(CONFIG),$(BLOCK)_lp)
+HOLD_DEF ?= build/pnr_lp/$(BLOCK)_final.def
+HOLD_SPEF_DIR ?= build/handoff_lp
+HOLD_SETTINGS := $(BLOCK)_lp
+HOLD_FUNC_SDC := constraints/$(BLOCK)_func.sdc
+HOLD_STAGES := $(foreach stage,2_place 3_cts 4_route 5_eco,$(word 2,$(subst _, ,$(stage)))=build/pnr_lp/$(stage).def)
 else
 HOLD_DEF = $(error CONFIG is $(BLOCK)_$(ECO) or $(BLOCK)_$(GRADE_NAME), not $(CONFIG))
 HOLD_SETTINGS := $(BLOCK)
