@@ -26,15 +26,19 @@ endif
 
 # A GRADE value builds a speed grade of the block: release 1.1's patched copy
 # of the RTL (made by eco.mk), its own functional constraints and its own
-# settings folder, which falls back to the block's files.
+# settings folder, which falls back to the block's files. GRADE=lp is the
+# low-power configuration at 1.0 GHz, with a patch of its own on that copy
+# (lp.mk).
 FLOW_SETTINGS := $(BLOCK)
 ifdef GRADE
 VARIANT := _$(GRADE)
-SDC := constraints/$(BLOCK)_$(GRADE)_func.sdc
+# a configuration at the block's own clock keeps the block's functional constraints
+SDC := $(firstword $(wildcard constraints/$(BLOCK)_$(GRADE)_func.sdc) constraints/$(BLOCK)_func.sdc)
 FLOW_SETTINGS := $(BLOCK)_$(GRADE)
 SYN_DIR := build/syn$(VARIANT)
 PNR_DIR := build/pnr$(VARIANT)
-SYN_RTL := $(addprefix build/eco1/src/,$(RTL_FILES))
+GRADE_SRC := $(if $(filter lp,$(GRADE)),build/lp/src,build/eco1/src)
+SYN_RTL := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 FLOORPLAN_INPUTS := views/$(BLOCK).lef
 endif
 SIGNOFF_CONFIG := $(BLOCK)$(VARIANT)
@@ -345,7 +349,8 @@ layout-picture: $(LAYOUT_PICTURE)
 
 # sign-off: the flow to GDS and the views, the sign-off command, then the
 # project's own checks, which run even when the command fails; then the same
-# for the ECO on the 1.0 database and for the 1.2 GHz grade
+# for the ECO on the 1.0 database, the 1.2 GHz grade and the low-power
+# configuration
 sign_off_checks := check-floorplan own-checks check-abstract compare-views check-rc check-margins xcheck
 
 # the ECO's and the grade's runs take the same arguments unless told
@@ -353,8 +358,9 @@ sign_off_checks := check-floorplan own-checks check-abstract compare-views check
 # record
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff: handoff $(LAYOUT_PICTURE) eco-handoff grade-handoff
+signoff: handoff $(LAYOUT_PICTURE) eco-handoff grade-handoff lp-handoff
 	status=0; \
 	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(sign_off_checks) || status=1; \
@@ -362,6 +368,8 @@ signoff: handoff $(LAYOUT_PICTURE) eco-handoff grade-handoff
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(SIGNOFF) run signoff/$(BLOCK)_$(GRADE_NAME).toml -j $(THREADS) $(GRADE_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(SIGNOFF) run signoff/$(BLOCK)_$(LP_NAME).toml -j $(THREADS) $(LP_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
 	exit $$status
 
 clean:
@@ -373,3 +381,4 @@ include grade.mk
 include hold.mk
 include shift.mk
 include power.mk
+include lp.mk

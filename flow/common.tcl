@@ -218,6 +218,13 @@ proc release_scan_enable {} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
+# A configuration may leave hold to the stages that it lists, such as the ECO
+# stage alone, which repairs it on extracted wires.
+proc hold_repair_stage {stage} {
+    global block
+    return [expr {![info exists block(hold_stages)] || $stage in $block(hold_stages)}]
+}
+
 proc hold_scan_enable {} {
     set_case_analysis 0 [get_ports scan_en]
 }

@@ -18,6 +18,14 @@ set limit(skew) 30.0
 set limit(insertion,$tech(corner,setup)) 250.0
 set limit(insertion,$tech(corner,hold)) 150.0
 
+# A configuration that clocks its macros early on purpose gives the furthest
+# that they may lie before the register mean, in ps. The skew limit then holds
+# for the registers alone, and no macro may be clocked after the latest
+# register.
+if {[info exists ::env(CLOCK_MACRO_EARLY)] && $::env(CLOCK_MACRO_EARLY) ne ""} {
+    set limit(macro_early) $::env(CLOCK_MACRO_EARLY)
+}
+
 set failures 0
 
 proc result {name ok detail} {
@@ -77,8 +85,19 @@ foreach corner [list $tech(corner,setup) $tech(corner,hold)] {
         set insertion [format "%s %-4s %5d sinks, min %6.1f  mean %6.1f  max %6.1f" $clock $corner $sinks $low $mean $high]
         result insertion [expr {$high <= $limit(insertion,$corner)}] \
             "$insertion ps, limit $limit(insertion,$corner)"
+        if {![info exists limit(macro_early)] || [lindex $row($clock,$corner,macros) 0] == 0} {
+            result skew [expr {$spread <= $limit(skew)}] \
+                [format "%s %-4s %5.1f ps, limit %.1f" $clock $corner $spread $limit(skew)]
+            continue
+        }
+        lassign $row($clock,$corner,registers) sinks low mean high spread
         result skew [expr {$spread <= $limit(skew)}] \
-            [format "%s %-4s %5.1f ps, limit %.1f" $clock $corner $spread $limit(skew)]
+            [format "%s %-4s %5.1f ps over the registers, limit %.1f" $clock $corner $spread $limit(skew)]
+        lassign $row($clock,$corner,macros) macro_sinks macro_low macro_mean macro_high macro_spread
+        set early [expr {$mean - $macro_low}]
+        result macro_early [expr {$early <= $limit(macro_early) && $macro_high <= $high}] \
+            [format "%s %-4s macros %.1f to %.1f ps, registers mean %.1f and latest %.1f, at most %.1f ps early" \
+                $clock $corner $macro_low $macro_high $mean $high $limit(macro_early)]
     }
 }
 

@@ -1,4 +1,8 @@
 source $::env(TECH_SETUP)
+# a configuration may read more thresholds than the technology setup
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_DIR)/$::env(FLOW_SETTINGS)/setup.tcl
+}
 set side $::env(COMPARE_SIDE)
 set corner SS
 set ports {

@@ -17,7 +17,9 @@ save_stage 3_1_tree
 # repair
 release_scan_enable
 repair_timing -setup -setup_margin $block(cts_setup_margin)
-repair_timing -hold -hold_margin $block(cts_hold_margin)
+if {[hold_repair_stage cts]} {
+    repair_timing -hold -hold_margin $block(cts_hold_margin)
+}
 hold_scan_enable
 detailed_placement
 check_placement -verbose

@@ -23,7 +23,9 @@ global_route -start_incremental
 release_scan_enable
 repair_design {*}[design_repair_options]
 repair_timing -setup -setup_margin $block(route_setup_margin)
-repair_timing -hold -hold_margin $block(route_hold_margin)
+if {[hold_repair_stage route]} {
+    repair_timing -hold -hold_margin $block(route_hold_margin)
+}
 hold_scan_enable
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,118 @@
+# Release 1.3: the low-power configuration at 1.0 GHz, laid out afresh from
+# release 1.1's RTL with one patch of its own, by the block's own targets with
+# GRADE=lp.
+LP_NAME := lp
+LP_DIR := build/$(LP_NAME)
+LP_SRC := $(LP_DIR)/src
+LP_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch
+LP_RTL := $(addprefix $(LP_SRC)/,$(RTL_FILES))
+LP_MAKE = $(MAKE) --no-print-directory GRADE=$(LP_NAME)
+
+# The outline and pin scripts come from the 1.2 GHz grade's folder. The
+# macros are clocked early on purpose (flow/e5acq_lp/clock.tcl), and the clock
+# check bounds how early: their read data leaves 196 ps after their clock at
+# the earliest, so 100 ps keeps over 60 ps for the hold of the registers that
+# take it.
+ifeq ($(GRADE),$(LP_NAME))
+FLOW_FILES += flow/$(BLOCK)_$(GRADE_NAME)/floorplan.tcl flow/$(BLOCK)_$(GRADE_NAME)/pins.tcl
+export CLOCK_MACRO_EARLY := 100
+endif
+
+.PHONY: lp-sources lp-bench lp-xcheck lp-handoff lp-checks lp-compare-abstract ci-lp-front ci-lp-flow test-check-clock-macros
+
+build/stamps/$(LP_NAME)_src.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv) $(LP_PATCHES),)
+
+$(LP_SRC)/applied: build/stamps/$(LP_NAME)_src.sha
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	cp -r rtl tb $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -s -d $(LP_SRC) -p1 --fuzz=0 < $$patch || exit 1; done
+	cp $< $@
+
+$(LP_RTL): $(LP_SRC)/applied ;
+
+lp-sources: $(LP_SRC)/applied
+
+# the testbench and the four-state run on the patched copy
+LP_SIM = BENCH_DIR=$(LP_DIR)/bench XCHECK_DIR=$(LP_DIR)/xcheck SIM_RTL="$(LP_RTL)" \
+    SIM_BENCH="$(patsubst $(ECO_SRC)/%,$(LP_SRC)/%,$(ECO_BENCH_FILES))" SIM_CHECKS="$(patsubst tb/%,$(LP_SRC)/tb/%,$(SIM_CHECKS))"
+
+lp-bench: $(LP_SRC)/applied
+	$(MAKE) --no-print-directory bench $(LP_SIM)
+
+lp-xcheck: $(LP_SRC)/applied
+	$(MAKE) --no-print-directory xcheck $(LP_SIM)
+
+lp-handoff: lp-sources
+	$(LP_MAKE) handoff layout-picture
+
+# the block's own checks on this database, the four-state run of its RTL, and
+# the abstract against the committed 1.0 abstract
+lp-checks:
+	status=0; \
+	$(LP_MAKE) check-floorplan own-checks check-abstract compare-views check-rc check-margins lp-compare-abstract || status=1; \
+	$(MAKE) --no-print-directory lp-xcheck || status=1; \
+	exit $$status
+
+lp-compare-abstract: $(HANDOFF)/$(BLOCK).lef
+	cmp $(HANDOFF)/$(BLOCK).lef views/$(BLOCK).lef && echo "abstract: equal to the 1.0 abstract"
+
+# continuous integration: the front checks of the patched RTL, and the flow
+# through global placement with the early constraint check
+ci-lp-front: lp-sources
+	$(SIGNOFF) run signoff/$(BLOCK)_$(LP_NAME).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff_lp_front
+
+ci-lp-flow: lp-sources
+	$(LP_MAKE) ci-flow ci-early
+
+# a macro clocked after the latest register at FF must fail the clock check
+test-check-clock-macros: $(CLOCK_REPORT)
+	@mkdir -p build/tests
+	sed -f tests/cases/late_macro_clock.sed $(CLOCK_REPORT) > build/tests/late_macro_clock.txt
+	! cmp -s $(CLOCK_REPORT) build/tests/late_macro_clock.txt
+	! CLOCK_REPORT=build/tests/late_macro_clock.txt $(check_clock) > build/tests/late_macro_clock.log 2>&1
+	grep -E '^FAIL  macro_early +clk FF' build/tests/late_macro_clock.log
+
+# Hold at FF of the finished layout as the flow reads it, against the sign-off
+# run's, on the 1,000 worst hold ends of sign-off. The ECO stage's final hold
+# margin must cover the largest amount by which the flow reads more.
+HOLD_CORRELATION_DIR := build/hold_correlation$(VARIANT)
+HOLD_CORRELATION_SIGNOFF ?= build/signoff/$(SIGNOFF_CONFIG)/timing/func/FF/sta.tsv
+hold_correlation = $(PYTHON) scripts/hold_correlation.py --flow $(1) --signoff $(2) --ends 1000
+
+.PHONY: hold-correlation test-hold-correlation
+
+$(HOLD_CORRELATION_DIR)/flow.tsv: $(PNR_DIR)/6_finish.odb scripts/hold_slacks.tcl
+	@mkdir -p $(@D)
+	HOLD_SLACKS=$(abspath $@).new $(pnr_run) scripts/hold_slacks.tcl > $(HOLD_CORRELATION_DIR)/flow.log 2>&1 \
+	    || { tail -20 $(HOLD_CORRELATION_DIR)/flow.log; exit 1; }
+	mv $@.new $@
+
+hold-correlation: $(HOLD_CORRELATION_DIR)/flow.tsv
+	$(call hold_correlation,$<,$(HOLD_CORRELATION_SIGNOFF)) | tee $(HOLD_CORRELATION_DIR)/correlation.txt
+
+# a cut flow file and a sign-off report without hold lines must stop the script
+test-hold-correlation: $(HOLD_CORRELATION_DIR)/flow.tsv
+	@mkdir -p $(HOLD_CORRELATION_DIR)/tests
+	sed -f tests/cases/hold_correlation_cut.sed $< > $(HOLD_CORRELATION_DIR)/tests/cut.tsv
+	! $(call hold_correlation,$(HOLD_CORRELATION_DIR)/tests/cut.tsv,$(HOLD_CORRELATION_SIGNOFF)) > $(HOLD_CORRELATION_DIR)/tests/cut.log
+	grep -E '^ERROR: .*cut.tsv line 10: 1 fields, expected 2$$' $(HOLD_CORRELATION_DIR)/tests/cut.log
+	grep -v -P '^slack\tmin\thold' $(HOLD_CORRELATION_SIGNOFF) > $(HOLD_CORRELATION_DIR)/tests/no_hold.tsv
+	! $(call hold_correlation,$<,$(HOLD_CORRELATION_DIR)/tests/no_hold.tsv) > $(HOLD_CORRELATION_DIR)/tests/no_hold.log
+	grep -E '^ERROR: .*no_hold.tsv holds no hold ends$$' $(HOLD_CORRELATION_DIR)/tests/no_hold.log
+	@echo "hold correlation: 2 bad inputs stopped with their own lines"
+
+# Liberty arcs of this configuration's views against release 1.1's committed
+# views. A difference is reported, not failed; a view that cannot be read
+# stops the target.
+LP_LIB_COMPARE := $(LP_DIR)/lib_compare
+
+.PHONY: lp-lib-compare
+
+lp-lib-compare:
+	@mkdir -p $(LP_LIB_COMPARE)
+	@for corner in $(VIEW_CORNERS); do \
+	    $(lib_compare) views/$(ECO)/$(BLOCK)_$$corner.lib views/$(BLOCK)_$(LP_NAME)/$(BLOCK)_$$corner.lib > $(LP_LIB_COMPARE)/$$corner.txt; \
+	    test $$? -le 1 || exit 1; \
+	    echo "$$corner  $$(grep '^arcs:' $(LP_LIB_COMPARE)/$$corner.txt)"; \
+	done
