@@ -35,7 +35,7 @@ HOLD_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HOLD_SPEF_DIR)/$(BLOCK)_$(corne
 hold_sdc = $(if $(filter func,$(1)),$(HOLD_FUNC_SDC),constraints/$(BLOCK)_$(1).sdc)
 hold_margin = $$(echo 'set ::env(FLOW_DIR) flow; set ::env(BLOCK) $(BLOCK); \
     source flow/$(HOLD_SETTINGS)/setup.tcl; puts $$block(eco_hold_margin)' | tclsh)
-power_libs = $$(echo 'source $(TECH); foreach vt $$tech(vt_used) {puts $$tech(lib,$$vt,$$tech(corner,typical))}' | tclsh)
+power_libs = $$(echo 'source $(TECH); foreach key [lsort [array names tech lib,*,$$tech(corner,typical)]] {puts $$tech($$key)}' | tclsh)
 
 # $(1) mode, $(2) layout, $(3) parasitics folder, $(4) output folder, $(5) technology setup
 hold_run = FLOW_DIR=$(abspath flow) FLOW_SETTINGS=$(HOLD_SETTINGS) THREADS=$(HOLD_THREADS) TECH_SETUP=$(abspath $(5)) \

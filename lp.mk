@@ -115,4 +115,5 @@ lp-lib-compare:
 	    $(lib_compare) views/$(ECO)/$(BLOCK)_$$corner.lib views/$(BLOCK)_$(LP_NAME)/$(BLOCK)_$$corner.lib > $(LP_LIB_COMPARE)/$$corner.txt; \
 	    test $$? -le 1 || exit 1; \
 	    echo "$$corner  $$(grep '^arcs:' $(LP_LIB_COMPARE)/$$corner.txt)"; \
+	    $(PYTHON) scripts/view_arc_summary.py $(LP_LIB_COMPARE)/$$corner.txt > $(LP_LIB_COMPARE)/$$corner.summary.txt || exit 1; \
 	done

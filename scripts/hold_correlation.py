@@ -41,7 +41,8 @@ def read_signoff(path):
             except ValueError:
                 fail(f"{path} line {number}: slack {fields[4]!r} is not a number")
             end = fields[5]
-            slacks[end] = min(slack, slacks.get(end, slack))
+            if end not in slacks or slack < slacks[end][0]:
+                slacks[end] = (slack, fields[6])
     if not slacks:
         fail(f"{path} holds no hold ends")
     return slacks
@@ -55,7 +56,10 @@ def main():
     arguments = parser.parse_args()
 
     flow = read_flow(arguments.flow)
-    signoff = read_signoff(arguments.signoff)
+    paths = read_signoff(arguments.signoff)
+    signoff = {end: slack for end, (slack, _) in paths.items()}
+    # a startpoint without a pin is a port
+    from_port = {end for end, (_, start) in paths.items() if "/" not in start}
     worst = sorted(signoff, key=lambda end: signoff[end])[: arguments.ends]
     missing = [end for end in worst if end not in flow]
     if missing:
@@ -70,6 +74,14 @@ def main():
     print(f"ends {len(values)}, sign-off worst {signoff[worst[0]]:.1f} ps, flow worst {min(flow[end] for end in worst):.1f} ps")
     print(f"flow less sign-off: min {values[0]:+.2f} ps, median {median:+.2f} ps, max {values[-1]:+.2f} ps")
     print(f"largest optimism at {gaps[-1][1]}: flow {flow[gaps[-1][1]]:.2f} ps, sign-off {signoff[gaps[-1][1]]:.2f} ps")
+    for name, ends in (("register", [end for end in worst if end not in from_port]),
+                       ("port", [end for end in worst if end in from_port])):
+        if not ends:
+            print(f"{name} paths: none among the worst")
+            continue
+        part = sorted(flow[end] - signoff[end] for end in ends)
+        print(f"{name} paths: {len(ends)} ends, sign-off worst {min(signoff[end] for end in ends):.1f} ps, "
+              f"flow less sign-off median {part[len(part) // 2]:+.2f} ps, max {part[-1]:+.2f} ps")
     print(f"margin needed {max(values[-1], 0.0):.2f} ps")
 
 
