@@ -224,6 +224,139 @@ foreach iterm $bare {
 puts [format "macro clocks: %d tree cells moved up, %d buffers added, %d kept, target %.1f ps at %s" \
     $moved $added $kept $target $hold_corner]
 
+# Chains were stitched by place before the tree existed, so a link often
+# joins flops on two leaves, whose clocks differ by up to 17 ps at FF, and
+# such a link needs a hold buffer. Each chain keeps its flops, its first and
+# its last, and takes the others leaf by leaf, nearest first.
+proc scan_driver {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return port
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+            return $inst
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc place_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest {from candidates} {
+    lassign $from x0 y0
+    set best ""
+    set best_distance 1e18
+    foreach inst $candidates {
+        lassign [place_of $inst] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $inst
+        }
+    }
+    return [list $best $best_distance]
+}
+
+set successor {}
+set starts {}
+foreach inst [$db_block getInsts] {
+    if {[$inst findITerm SI] eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set before [scan_driver [[$inst findITerm SI] getNet]]
+    if {$before eq "port"} {
+        lappend starts $inst
+    } elseif {$before ne ""} {
+        dict set successor [$before getName] $inst
+    } else {
+        stop "scan input of [$inst getName] comes from no flop or port"
+    }
+}
+
+set relinked 0
+foreach first $starts {
+    set chain [list $first]
+    while {[dict exists $successor [[lindex $chain end] getName]]} {
+        lappend chain [dict get $successor [[lindex $chain end] getName]]
+    }
+    set last [lindex $chain end]
+    set middle [lrange $chain 1 end-1]
+
+    # leaf by leaf, each leaf nearest first
+    set leaves {}
+    foreach inst $middle {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order {}
+    set here [place_of $first]
+    while {[dict size $leaves] > 0} {
+        set best_leaf ""
+        set best_distance 1e18
+        dict for {leaf members} $leaves {
+            lassign [nearest $here $members] inst distance
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best_leaf $leaf
+            }
+        }
+        set members [dict get $leaves $best_leaf]
+        dict unset leaves $best_leaf
+        while {[llength $members] > 0} {
+            set inst [lindex [nearest $here $members] 0]
+            lappend order $inst
+            set members [lsearch -all -inline -not -exact $members $inst]
+            set here [place_of $inst]
+        }
+    }
+    lappend order $last
+
+    set previous $first
+    foreach inst $order {
+        set scan_input [$inst findITerm SI]
+        set output [[$previous findITerm QN] getNet]
+        if {[$scan_input getNet] ne $output} {
+            $scan_input disconnect
+            $scan_input connect $output
+            incr relinked
+        }
+        set previous $inst
+    }
+}
+
+# buffers left with no load after the links moved
+set removed 1
+set unloaded 0
+while {$removed > 0} {
+    set removed 0
+    foreach inst [$db_block getInsts] {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$inst findITerm A] eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            incr unloaded
+        }
+    }
+}
+puts "scan links: [llength $starts] chains, $relinked links moved, $unloaded buffers left without load removed"
+
 # port budgets count from the mean arrival of the built tree
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

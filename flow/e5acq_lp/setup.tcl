@@ -30,8 +30,8 @@ set block(hold_stages) {eco}
 set block(eco_rounds) 3
 
 # The flow read FF hold up to 3.85 ps above sign-off on the 1,000 worst hold
-# ends of a finished layout (record "Power and area recovery"), and the final
-# margin covers that.
+# ends of the first finished layout of this configuration, and the margin
+# covers that (record "Power and area recovery", section Hold margin).
 set block(eco_hold_margin) 3.9
 
 # The plan leaves 6 ps of hold at sign-off for a top that times the block
@@ -41,9 +41,8 @@ set block(port_hold_allowance) 6
 
 # power
 # The ECO stage hands the setup slack above this margin to power. Sign-off
-# read 7.2 to 10.4 ps more setup slack than the flow on two finished layouts
-# of this configuration, so the margin is spent on nothing but the wires that
-# the ECO routes again.
+# read 7.2 to 10.4 ps more setup slack than the flow on two trial layouts of
+# this configuration.
 set block(eco_power_setup_margin) 20
 
 # thresholds
