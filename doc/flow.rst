@@ -99,6 +99,62 @@ Grade setting                    Value       Reason
 ``route_setup_margin``           32 ps       20% above the largest loss of 26.1 ps in run g1200-5
 ===============================  ==========  ==========================================================
 
+``GRADE=lp`` builds the low-power configuration (plan, "Low-power
+configuration"). It synthesizes ``build/lp/src``, release 1.1's patched copy
+with ``eco/lp_rtl.patch`` applied on top (``make lp-sources``), with the
+block's own ``constraints/e5acq_func.sdc``, since no
+``constraints/e5acq_lp_func.sdc`` exists. Its settings folder is
+``flow/e5acq_lp``, and its build folders end in ``_lp``. ``lp.mk`` adds the
+targets of the configuration alone.
+
+======================================  ===============================================
+File in ``flow/e5acq_lp``               Difference from the block
+======================================  ===============================================
+``setup.tcl``                           the settings below
+``margins.tcl``                         the configuration's stage margins
+``floorplan.tcl``, ``pins.tcl``         the 1.2 GHz grade's scripts: the 1.0 core and
+                                        the pins of the 1.0 abstract
+``clock.tcl``                           the block's tree, then each register file's
+                                        clock moved up the tree to arrive early, and
+                                        the scan chains stitched again leaf by leaf
+``asap7_rc.tcl``                        layer RC table fitted to the configuration's
+                                        own routed layout by ``make GRADE=lp rc-table``
+``eco.tcl``                             rounds of the block's ECO, each on a new
+                                        extraction, with power recovery, RVT scan flops
+                                        and the port paths' hold allowance in the first
+======================================  ===============================================
+
+Three settings switch on behaviour that the block does not use.
+``block(hold_stages)`` names the stages that repair hold, and the clock tree
+and routing stages skip their hold repair when it leaves them out.
+``block(cts_cluster_diameter)`` is the tree's largest leaf cluster span, which
+the block leaves to the tree builder. ``tech(vt_used)`` adds RVT to the
+thresholds that every stage reads, and the cells of ``block(eco_cells)`` join
+the don't-use list until the ECO stage takes them off it.
+
+===============================  ==========  ==========================================================
+Setting                          Value       Reason
+===============================  ==========  ==========================================================
+``core_width``, ``core_height``  1.0 core    174.474 x 123.39 um, so that the abstract equals 1.0's
+``pin_abstract``                 1.0 LEF     the pins of the slot at the top
+``cts_cluster_diameter``         40 um       gated groups spread over a lane were cut into leaves of
+                                             9 to 12 sinks by their span
+``macro_clock_early``            40 ps       register files clocked early at FF against the register
+                                             mean, so that their 50 ps input hold needs no buffers
+``hold_stages``                  ``eco``     the placement estimate read FF hold 29 ps below to 46 ps
+                                             above extraction
+``eco_hold_margin``              3.9 ps      the flow read up to 3.85 ps more hold than sign-off on
+                                             the 1,000 worst ends
+``port_hold_allowance``          6 ps        the plan's allowance for a top that times the block flat,
+                                             on the port paths
+``eco_power_setup_margin``       20 ps       setup kept at SS when the ECO stage recovers power
+``flop_twin_slack``              60 ps       setup at SS that a scan flop needs to take its RVT twin
+``eco_rounds``                   3           ECO rounds at most, each on a new extraction
+``place_setup_margin``           95 ps       above the largest losses of 85.3 and 62.1 ps on two layouts
+``cts_setup_margin``             60 ps       above the largest losses of 34.0 and 53.8 ps
+``route_setup_margin``           20 ps       above the largest losses of 11.8 and 16.7 ps
+===============================  ==========  ==========================================================
+
 Stages
 ------
 

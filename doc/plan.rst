@@ -767,3 +767,85 @@ against the top's by the same amount, which comes out of the 400 ps and 550 ps
 external budgets. The integration notes give the grade's insertion at SS and FF
 beside 1.0's, and a top that takes the grade must balance its clock to the
 grade's timing views, not to 1.0's.
+
+Low-power configuration
+-----------------------
+
+The low-power configuration ``e5acq_lp`` is release 1.1's function at 1.0 GHz,
+implemented afresh from synthesis inside the outline, pins, grid and M7 bands
+of release 1.0, with 1.0's ``func`` and ``shift`` constraints unchanged. Its
+abstract equals 1.0's byte for byte, so a top takes it in 1.0's slot. It is
+judged by ``signoff/e5acq_lp.limits.toml``, which adds two goals to 1.0's
+limits: at most 6,000 um2 of standard cells and at most 90.0 mW on the
+workload. Release 1.1 has 6,313.9 um2 and 91.76 mW (``signoff-15``), and the
+breakdown of both figures by class is the record "Power and area of release
+1.1". Each change below answers a line of that breakdown.
+
+Current bank clock gate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register files' clock pins take 1.345 pJ a transition in their only view.
+The previous and differential banks are clocked through gates, but the two
+current banks of each lane are clocked every cycle, and their 16 clock pins
+take 43.04 mW of release 1.1's 91.76 mW. In the workload a current bank reads
+in 78% of the cycles and writes in 82%. The configuration's RTL is release
+1.1's with one patch (``eco/lp_rtl.patch``), which puts the current banks of
+each lane behind a gate of their own, ``u_cur_gate``. Its enable is the read
+enable ``cur_read``, the write enable ``valid[4]`` and the reset, as for the
+other banks. A bank clocked without a read or a write does nothing, so the
+function is that of release 1.1, and the locked testbench passes on the
+patched RTL and both netlists.
+
+Register file clock
+~~~~~~~~~~~~~~~~~~~
+
+A register file input holds 50 ps after the clock at every corner, because the
+view is typical only, and the registers that launch into it sit on the same
+tree leaves. In release 1.1 the 1,164 hold buffers on macro pins are that
+requirement. The configuration clocks the register files early instead. After
+the tree is built, each macro's gate (or, for a pin on the root tree, its
+buffer) is moved up to the tree net near it that puts the macro's clock pins
+closest to 40 ps before the register mean at FF (``flow/e5acq_lp/clock.tcl``).
+A write path then has over 480 ps of setup slack at SS, and the read data
+leaves the macro 196 ps after its clock at the earliest, so neither binds.
+``make check-clock`` holds the registers to the 30 ps skew limit and the
+macros to at most 100 ps before the register mean and no later than the latest
+register.
+
+Hold target
+~~~~~~~~~~~
+
+Hold is repaired once, in the ECO stage on extracted wires. On the first
+trial layout the placement estimate read FF hold from 29 ps below to 46 ps
+above extraction around a median of +0.5 ps, so a repair on it buffers ends
+that the routed wires do not need and leaves others to the ECO stage. The
+margin covers the largest amount by which the flow reads more hold than
+sign-off on the 1,000 worst hold ends of the finished layout (record "Power
+and area recovery"). The plan's 6 ps for a top that times the block flat (Speed
+grade at 1.2 GHz, "Hold target") comes from the loads at the boundary, so the
+port paths are repaired to it on top of the margin, and the paths between
+registers are not.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+The chains are stitched by place after the first global placement, before
+the tree exists, so about half of release 1.1's links join flops on two
+leaves, and those take most of its 4,115 scan hold buffers. Once the tree is
+built, the configuration stitches each chain again from the same flops, with
+its first and last flop kept, leaf by leaf and each leaf's flops nearest
+first. A link then joins two flops of one leaf, except where the chain moves
+on to the next leaf. The 16 chains keep their flops, their clocks and their
+ports.
+
+Thresholds
+~~~~~~~~~~
+
+Synthesis and the stages up to routing use LVT and SLVT as in 1.0. The ECO
+stage may also use RVT, on extracted wires: its power recovery hands the setup
+slack above 20 ps at SS to smaller or slower cells, and every scan flop whose
+worst setup slack at SS is 60 ps or more takes its RVT twin. An RVT scan flop
+is 7 ps slower from clock to QN at FF, so most chain links and short paths
+between registers hold without a buffer. The cells of one footprint in the
+three thresholds have the same pins, so a swap needs no new routing. SLVT stays
+under 35% (``make check-vt``).
