@@ -65,13 +65,16 @@ ci-lp-front: lp-sources
 ci-lp-flow: lp-sources
 	$(LP_MAKE) ci-flow ci-early
 
-# a macro clocked after the latest register at FF must fail the clock check
+# a macro clocked after the latest register at FF, and one clocked at 10 ps,
+# more than the bound before the register mean, must each fail the clock check
 test-check-clock-macros: $(CLOCK_REPORT)
 	@mkdir -p build/tests
-	sed -f tests/cases/late_macro_clock.sed $(CLOCK_REPORT) > build/tests/late_macro_clock.txt
-	! cmp -s $(CLOCK_REPORT) build/tests/late_macro_clock.txt
-	! CLOCK_REPORT=build/tests/late_macro_clock.txt $(check_clock) > build/tests/late_macro_clock.log 2>&1
-	grep -E '^FAIL  macro_early +clk FF' build/tests/late_macro_clock.log
+	for case in late_macro_clock early_macro_clock; do \
+	    sed -f tests/cases/$$case.sed $(CLOCK_REPORT) > build/tests/$$case.txt || exit 1; \
+	    ! cmp -s $(CLOCK_REPORT) build/tests/$$case.txt || exit 1; \
+	    ! CLOCK_REPORT=build/tests/$$case.txt $(check_clock) > build/tests/$$case.log 2>&1 || exit 1; \
+	    grep -E '^FAIL  macro_early +clk FF' build/tests/$$case.log || exit 1; \
+	done
 
 # Hold at FF of the finished layout as the flow reads it, against the sign-off
 # run's, on the 1,000 worst hold ends of sign-off. The ECO stage's final hold
@@ -97,7 +100,7 @@ test-hold-correlation: $(HOLD_CORRELATION_DIR)/flow.tsv
 	sed -f tests/cases/hold_correlation_cut.sed $< > $(HOLD_CORRELATION_DIR)/tests/cut.tsv
 	! $(call hold_correlation,$(HOLD_CORRELATION_DIR)/tests/cut.tsv,$(HOLD_CORRELATION_SIGNOFF)) > $(HOLD_CORRELATION_DIR)/tests/cut.log
 	grep -E '^ERROR: .*cut.tsv line 10: 1 fields, expected 2$$' $(HOLD_CORRELATION_DIR)/tests/cut.log
-	grep -v -P '^slack\tmin\thold' $(HOLD_CORRELATION_SIGNOFF) > $(HOLD_CORRELATION_DIR)/tests/no_hold.tsv
+	grep -v -P '^slack\tmin\t(output )?hold' $(HOLD_CORRELATION_SIGNOFF) > $(HOLD_CORRELATION_DIR)/tests/no_hold.tsv
 	! $(call hold_correlation,$<,$(HOLD_CORRELATION_DIR)/tests/no_hold.tsv) > $(HOLD_CORRELATION_DIR)/tests/no_hold.log
 	grep -E '^ERROR: .*no_hold.tsv holds no hold ends$$' $(HOLD_CORRELATION_DIR)/tests/no_hold.log
 	@echo "hold correlation: 2 bad inputs stopped with their own lines"

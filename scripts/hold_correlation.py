@@ -1,5 +1,5 @@
 """Hold slack of the flow's finished layout against sign-off's, at the hold
-corner, on the worst endpoints of sign-off's own timing."""
+corner, on the worst endpoints of sign-off's own timing, output ports included."""
 
 import argparse
 import sys
@@ -31,7 +31,8 @@ def read_signoff(path):
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields[0] != "slack" or fields[1:3] != ["min", "hold"]:
+            # register and macro ends, and output ports
+            if fields[0] != "slack" or fields[1:3] not in (["min", "hold"], ["min", "output hold"]):
                 continue
             if len(fields) != 7:
                 fail(f"{path} line {number}: {len(fields)} fields, expected 7")
@@ -58,8 +59,8 @@ def main():
     flow = read_flow(arguments.flow)
     paths = read_signoff(arguments.signoff)
     signoff = {end: slack for end, (slack, _) in paths.items()}
-    # a startpoint without a pin is a port
-    from_port = {end for end, (_, start) in paths.items() if "/" not in start}
+    # a start or end without a pin is a port
+    from_port = {end for end, (_, start) in paths.items() if "/" not in start or "/" not in end}
     worst = sorted(signoff, key=lambda end: signoff[end])[: arguments.ends]
     missing = [end for end in worst if end not in flow]
     if missing:

@@ -13,9 +13,9 @@ estimate_parasitics -placement
 # clock pin is therefore moved to the tree net near it, behind the same clock
 # gate, that clocks it closest to block(macro_clock_early) ps before the
 # register mean at FF. The tree gives each macro pin a buffer of its own,
-# whose input moves; a pin that shares its net gets a new buffer. The macro
-# paths have over 500 ps of setup slack at SS, and the read data leaves 196 ps
-# after the clock at the earliest, so nothing else binds.
+# whose input moves; a pin that shares its net gets a new buffer. The write
+# paths keep 545 ps of setup slack at SS and the read paths 131 ps of hold at
+# FF (signoff-18), so nothing else binds.
 set db_block [ord::get_db_block]
 set hold_corner $tech(corner,hold)
 set target [expr {[mean_clock_arrival clk $hold_corner] - $block(macro_clock_early)}]
@@ -29,7 +29,7 @@ proc net_driver {net} {
     return ""
 }
 
-# the clock gate above a tree net, or the root
+# the clock gate above a tree net, or the root of its clock
 proc clock_domain {net} {
     while {[set driver [net_driver $net]] ne ""} {
         set inst [$driver getInst]
@@ -42,7 +42,9 @@ proc clock_domain {net} {
         }
         set net [$input getNet]
     }
-    return root
+    # the root of each clock is a domain of its own
+    set ports [$net getBTerms]
+    return [expr {[llength $ports] > 0 ? "root [[lindex $ports 0] getName]" : "root"}]
 }
 
 proc pin_arrival {iterm} {

@@ -1,9 +1,8 @@
 # One round repairs the ends that fail on extracted wires and routes the
-# changed nets again. The first round also hands the setup slack above
-# block(eco_power_setup_margin) to power, by smaller cells off the critical
-# paths. Hold is repaired only here, and the new buffers' own wires can leave
-# a few ends short of the margin, so a round is repeated on a new extraction,
-# block(eco_rounds) times at most.
+# changed nets again. Hold is repaired only here, and the new buffers' own
+# wires can leave a few ends short of the margin, so a round is repeated on a
+# new extraction, with the port budgets read again on it, block(eco_rounds)
+# times at most. The ends are judged with scan_en released, as repaired.
 # worst hold of the paths that start or end at a port
 proc port_hold_slack {} {
     set worst 1e9
@@ -24,7 +23,9 @@ proc eco_round {round} {
     global block tech
     # ends that still fail on extracted wires
     set setup_slack [worst_slack -max]
+    release_scan_enable
     set hold_slack [worst_slack -min]
+    hold_scan_enable
     set slew_violations [sta::max_slew_violation_count]
     set capacitance_violations [sta::max_capacitance_violation_count]
     puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
@@ -58,10 +59,12 @@ proc eco_round {round} {
     }
     puts "eco: [expr {[llength $markers] / 7}] route markers, [dict size $marked] cells beside them"
 
+    release_scan_enable
     set port_hold [port_hold_slack]
+    hold_scan_enable
     puts [format "eco: hold %.1f ps on the port paths" $port_hold]
     if {$round > 1 && $setup_slack >= $block(eco_setup_margin) && $hold_slack >= $block(eco_hold_margin)
-            && $port_hold >= $block(eco_hold_margin) + $block(port_hold_allowance)
+            && $port_hold >= $block(port_hold_margin)
             && $slew_violations == 0 && $capacitance_violations == 0 && [dict size $marked] == 0} {
         puts "eco: nothing to fix"
         return 0
@@ -75,44 +78,15 @@ proc eco_round {round} {
 
     global_route -start_incremental
     release_scan_enable
-    if {$round == 1} {
-        unset_dont_use [get_lib_cells $block(eco_cells)]
-        set barred {}
-        foreach cell $block(dont_use) {
-            if {[get_lib_cells -quiet */$cell] ne ""} {
-                lappend barred $cell
-            }
-        }
-        set_dont_use $barred
-        repair_timing -recover_power 100 -setup_margin $block(eco_power_setup_margin)
-
-        # Scan flops with room at SS take their RVT twin, whose clock to QN
-        # is 7 ps slower at FF, so that most chain links and short register
-        # paths hold without a buffer.
-        set twins {}
-        foreach cell [get_cells -hierarchical -filter "ref_name =~ $block(flop_pattern)"] {
-            set name [get_full_name $cell]
-            set slack [expr {min([get_property [get_pins $name/QN] slack_max], [get_property [get_pins $name/D] slack_max])}]
-            if {$slack >= $block(flop_twin_slack)} {
-                lappend twins $cell [regsub $block(flop_twin_from) [get_property $cell ref_name] $block(flop_twin_to)]
-            }
-        }
-        foreach {cell master} $twins {
-            replace_cell $cell [get_lib_cells */$master]
-        }
-        puts "eco: [expr {[llength $twins] / 2}] scan flops to their twin"
-        repair_timing -setup -setup_margin $block(eco_power_setup_margin)
-    }
     repair_design
     repair_timing -setup -setup_margin $block(eco_setup_margin)
     repair_timing -hold -hold_margin $block(eco_hold_margin)
 
-    # The port paths keep the plan's allowance for a top that times the block
-    # flat on top of the margin. Paths between registers are cut for hold
-    # while they are repaired.
+    # The port paths keep their own margin. Paths between registers are cut
+    # for hold while they are repaired.
     set internal [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]
     set_false_path -hold {*}$internal
-    repair_timing -hold -hold_margin [expr {$block(eco_hold_margin) + $block(port_hold_allowance)}]
+    repair_timing -hold -hold_margin $block(port_hold_margin)
     unset_path_exceptions -hold {*}$internal
     hold_scan_enable
 
@@ -203,4 +177,6 @@ for {set round 1} {$round <= $block(eco_rounds)} {incr round} {
     }
     incr eco_edits $edits
     read_extracted $::env(PNR_DIR)/eco_round_$round.spef
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
 }

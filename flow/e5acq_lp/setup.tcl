@@ -12,6 +12,11 @@ set block(pin_abstract) views/e5acq.lef
 # sinks and the slew limit.
 set block(cts_cluster_diameter) 40
 
+# The tree of 24-sink leaves ended at 16 to 29 ps of skew against the 30 ps
+# limit with 582 to 737 buffers; 30 sinks a leaf built 493 buffers with the
+# largest clock pin slew at 33.2 ps against the 50 ps limit (run lp-26).
+set block(cts_cluster) 30
+
 # The register files are clocked early, against the registers that launch
 # into them (clock.tcl). The target is at FF, and the stage stops if a macro
 # pin lies further than 100 ps from the register mean at either corner.
@@ -36,33 +41,11 @@ set block(eco_hold_margin) 3.9
 
 # The plan leaves 6 ps of hold at sign-off for a top that times the block
 # flat, where the loads at the boundary differ from the views (plan, "Hold
-# target"). The port paths are repaired to it on top of the margin.
-set block(port_hold_allowance) 6
+# target"). The port paths are repaired to that and to the 6.18 ps by which
+# the flow read them above sign-off on signoff-16, on top of each other.
+set block(port_hold_margin) 12.2
 
-# power
-# The ECO stage hands the setup slack above this margin to power. Sign-off
-# read 7.2 to 10.4 ps more setup slack than the flow on two trial layouts of
-# this configuration.
-set block(eco_power_setup_margin) 20
-
-# thresholds
-# RVT is read by every stage but offered only to the ECO stage, on extracted
-# wires. Offered to placement, the repair turned 28,649 cells to RVT and bought
-# the setup back with 644 buffers and 3,813 SLVT cells.
-set tech(vt_used) {LVT SLVT RVT}
-set block(eco_cells) {*_ASAP7_75t_R}
-if {[info exists tech(dont_use)]} {
-    set block(dont_use) $tech(dont_use)
-    lappend tech(dont_use) {*}$block(eco_cells)
-}
-lappend block(fillers) FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# A cell that the repair moves to another threshold keeps its pins and place.
 set block(threshold_suffix) {_ASAP7_75t_(L|R|SL)$}
-
-# Scan flops whose worst setup slack at SS is at least this take their RVT
-# twin in the ECO stage, 7 ps slower from clock to QN at FF.
-set block(flop_pattern) SDFH*_ASAP7_75t_L
-set block(flop_twin_from) {_L$}
-set block(flop_twin_to) _R
-set block(flop_twin_slack) 60
 
 source $::env(FLOW_DIR)/e5acq_lp/margins.tcl
