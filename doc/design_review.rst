@@ -810,3 +810,148 @@ trace of its passes.
      - Every planted and rule-keeping patch is a prerequisite of the copies,
        and the runs take the planted faults' error limit and time-out.
      - ``make grade-trace-ports`` on ``reset_sweep`` at 1.07 ns, phase 0.905
+
+Release 1.3: power and area recovery
+------------------------------------
+
+The low-power configuration ``e5acq_lp`` was read, apart from its writing, in
+its flow folder, the constraints, the configuration's make targets and checks,
+the RTL patch, the plan and flow manual sections and the records, with the
+layout and sign-off run ``signoff-16`` (trial lp-15) as evidence. The reading
+hunted for margins given away, hold left unfixed in a mode or corner, and
+claims that no run supports. The fixes went into the final layout lp-27, which
+``signoff-18`` signed off, and the release run covers them again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Item
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - P1
+     - The abstract of lp-15 did not equal 1.0's: its RVT cells added
+       obstructions on ``RVTN`` and ``RVTP`` over the whole block, while the
+       plan and a commit said the abstract was equal.
+     - high, fixed
+     - The configuration places no RVT cell. The RVT scan flops and the RVT
+       hold cells are gone, and the plan says why.
+     - ``make lp-checks`` (``lp-compare-abstract``: equal to the 1.0
+       abstract) on lp-27, and the release run
+   * - P2
+     - Paths between registers are repaired to 3.9 ps, the flow-to-sign-off
+       correlation alone, without the plan's 6 ps for a top that times the
+       block flat, which 1.0 and the grade gave every path. On trial lp-6 an
+       internal path read 4.6 ps at sign-off.
+     - high, open
+     - The job sets the final margin from the measured correlation, and the
+       plan now keeps the 6 ps on the port paths only, where the loads at the
+       boundary differ from the views. No flat timing of a top was run, so
+       the loss inside the block at a top is not measured. The integration
+       notes ask the top to time this configuration's hold flat.
+     - none; ``signoff-18`` reads the internal paths' worst hold at FF
+   * - P3
+     - The port paths were repaired to 9.9 ps, but the flow read port paths up
+       to 6.18 ps above sign-off on lp-15, so a port path could reach
+       sign-off at 3.7 ps, below the 6 ps kept for the top.
+     - medium, fixed
+     - The port paths have a margin of their own, 12.2 ps: the 6 ps and the
+       6.18 ps on top of each other.
+     - ``make GRADE=lp hold-correlation`` on ``signoff-18`` (port paths'
+       worst hold at sign-off)
+   * - P4
+     - ``signoff-16`` signed off a layout that later commits changed (the RC
+       table, the chain order, the stage margins), and lp-15 failed
+       ``make check-rc``, which was not run before the records named it.
+     - medium, fixed
+     - The records name ``signoff-18`` on lp-27, with ``make lp-checks`` on the
+       same layout.
+     - ``signoff-18`` and ``make lp-checks``
+   * - P5
+     - The ECO stage's power recovery resized no cell and inserted 14 buffers,
+       while the records said it handed the slack to smaller and RVT cells.
+     - medium, fixed
+     - The step and the claim are gone.
+     - lp-22 onward
+   * - P6
+     - The ECO rounds judged hold with ``scan_en`` held at 0, so an SE path
+       left short after the last round would not start another round.
+     - medium, fixed
+     - The rounds judge hold with ``scan_en`` released, as they repair it.
+     - ``make hold-report CONFIG=e5acq_lp`` (mode ``func_scan_en``)
+   * - P7
+     - The plan and ``clock.tcl`` gave the register files' write paths over
+       480 and 500 ps of setup slack at SS, where ``signoff-16`` read 416.9 ps.
+     - low, fixed
+     - The figures cite the run.
+     - ``signoff-18`` (``func`` at SS)
+   * - P8
+     - The tree of lp-15 ended at 29.3 ps of register skew at SS against the
+       30 ps limit, and 147.2 ps of insertion at FF against 150 ps.
+     - low, fixed
+     - Leaves of 30 sinks, and no RVT.
+     - ``make check-clock`` on lp-27
+   * - P9
+     - The clock check's bound on how early a macro may be clocked had no bad
+       input of its own.
+     - low, fixed
+     - ``make test-check-clock-macros`` also feeds a macro clocked 125 ps
+       before the register mean.
+     - ``make GRADE=lp test-check-clock-macros``
+   * - P10
+     - ``clock.tcl`` gave the roots of ``clk`` and ``pclk`` one domain, so only
+       the empty ``clk`` arrival kept a ``pclk`` net out of the candidates for
+       a register file's clock.
+     - low, fixed
+     - Each clock's root is a domain of its own.
+     - the macro clock line of the tree stage's log
+   * - P11
+     - The testbench cannot tell a current bank gate that never gates: mutant
+       28 (``cur_read`` stuck at 1) survives, and an enable without
+       ``cur_read`` failed 2 of 12 runs.
+     - low, open
+     - The testbench is locked. The gate's effect is shown by the power run
+       (the current banks' clocks run in 82.6% of the cycles).
+     - ``signoff-18`` (power, by bank, ``make power-breakdown``)
+   * - P12
+     - A commit message paired the area of lp-15 with the power of lp-14.
+     - low, noted
+     - The records give each run's own figures.
+     - record "Power and area recovery", Trials
+   * - P13
+     - The record said the chain order was left as it is and used another
+       title than the plan cited.
+     - low, fixed
+     - Record and plan agree.
+     - this document
+   * - P14
+     - The hold correlation read only register ends in ``func`` at FF.
+     - low, fixed in part
+     - Output ports are read too. ``shift`` has the same hold ends and
+       slacks as ``func`` at FF in the sign-off runs of release 1.1
+       (record "Shift clocking at sign-off"), and TT and SS were not read.
+     - ``make GRADE=lp hold-correlation``
+   * - P15
+     - The stage margins of 95 and 60 ps lay 11% and 12% above the largest
+       losses, where the plan sets them at least 20% above.
+     - low, fixed
+     - 103, 65 and 21 ps.
+     - ``make GRADE=lp check-margins`` on lp-27
+   * - P16
+     - Hold buffers stand before the ECO stage although it alone repairs hold.
+     - low, noted
+     - They are the setup repair's delay cells; the records say so.
+     - ``make hold-report CONFIG=e5acq_lp`` (stage table)
+   * - P17
+     - The flow manual said the register files' input hold needs no buffers,
+       and lp-15 held 55 on macro pins.
+     - low, fixed
+     - The manual says few.
+     - ``make hold-report CONFIG=e5acq_lp``
+   * - P18
+     - Later ECO rounds kept the port budgets of the first extraction.
+     - low, fixed
+     - The constraints are read again after each extraction.
+     - ``eco.tcl``, lp-22 onward

@@ -120,17 +120,15 @@ File in ``flow/e5acq_lp``               Difference from the block
 ``asap7_rc.tcl``                        layer RC table fitted to the configuration's
                                         own routed layout by ``make GRADE=lp rc-table``
 ``eco.tcl``                             rounds of the block's ECO, each on a new
-                                        extraction, with power recovery, RVT scan flops
-                                        and the port paths' hold allowance in the first
+                                        extraction, with a hold margin of their own for
+                                        the port paths
 ======================================  ===============================================
 
-Three settings switch on behaviour that the block does not use.
+Two settings switch on behaviour that the block does not use.
 ``block(hold_stages)`` names the stages that repair hold, and the clock tree
 and routing stages skip their hold repair when it leaves them out.
 ``block(cts_cluster_diameter)`` is the tree's largest leaf cluster span, which
-the block leaves to the tree builder. ``tech(vt_used)`` adds RVT to the
-thresholds that every stage reads, and the cells of ``block(eco_cells)`` join
-the don't-use list until the ECO stage takes them off it.
+the block leaves to the tree builder.
 
 ===============================  ==========  ==========================================================
 Setting                          Value       Reason
@@ -139,20 +137,20 @@ Setting                          Value       Reason
 ``pin_abstract``                 1.0 LEF     the pins of the slot at the top
 ``cts_cluster_diameter``         40 um       gated groups spread over a lane were cut into leaves of
                                              9 to 12 sinks by their span
+``cts_cluster``                  30          sinks a leaf: 493 tree buffers against 582 to 737 at 24,
+                                             with the largest clock pin slew at 33.2 ps
 ``macro_clock_early``            40 ps       register files clocked early at FF against the register
-                                             mean, so that their 50 ps input hold needs no buffers
+                                             mean, so that their 50 ps input hold needs few buffers
 ``hold_stages``                  ``eco``     the placement estimate read FF hold 29 ps below to 46 ps
                                              above extraction
 ``eco_hold_margin``              3.9 ps      the flow read up to 3.85 ps more hold than sign-off on
                                              the 1,000 worst ends
-``port_hold_allowance``          6 ps        the plan's allowance for a top that times the block flat,
-                                             on the port paths
-``eco_power_setup_margin``       20 ps       setup kept at SS when the ECO stage recovers power
-``flop_twin_slack``              60 ps       setup at SS that a scan flop needs to take its RVT twin
+``port_hold_margin``             12.2 ps     the plan's 6 ps for a top that times the block flat, and
+                                             the flow read port paths up to 6.18 ps above sign-off
 ``eco_rounds``                   3           ECO rounds at most, each on a new extraction
-``place_setup_margin``           95 ps       above the largest losses of 85.3 and 62.1 ps on two layouts
-``cts_setup_margin``             60 ps       above the largest losses of 34.0 and 53.8 ps
-``route_setup_margin``           20 ps       above the largest losses of 11.8 and 16.7 ps
+``place_setup_margin``           103 ps      20% above the largest losses of 85.3 and 62.1 ps
+``cts_setup_margin``             65 ps       20% above the largest losses of 34.0 and 53.8 ps
+``route_setup_margin``           21 ps       20% above the largest losses of 11.8 and 16.7 ps
 ===============================  ==========  ==========================================================
 
 Stages

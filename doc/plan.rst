@@ -806,8 +806,8 @@ requirement. The configuration clocks the register files early instead. After
 the tree is built, each macro's gate (or, for a pin on the root tree, its
 buffer) is moved up to the tree net near it that puts the macro's clock pins
 closest to 40 ps before the register mean at FF (``flow/e5acq_lp/clock.tcl``).
-A write path then has over 480 ps of setup slack at SS, and the read data
-leaves the macro 196 ps after its clock at the earliest, so neither binds.
+On the final layout the write paths keep 545 ps of setup slack at SS and the
+read paths 131 ps of hold at FF (``signoff-18``), so neither binds.
 ``make check-clock`` holds the registers to the 30 ps skew limit and the
 macros to at most 100 ps before the register mean and no later than the latest
 register.
@@ -819,12 +819,13 @@ Hold is repaired once, in the ECO stage on extracted wires. On the first
 trial layout the placement estimate read FF hold from 29 ps below to 46 ps
 above extraction around a median of +0.5 ps, so a repair on it buffers ends
 that the routed wires do not need and leaves others to the ECO stage. The
-margin covers the largest amount by which the flow reads more hold than
-sign-off on the 1,000 worst hold ends of the finished layout (record "Power
-and area recovery"). The plan's 6 ps for a top that times the block flat (Speed
-grade at 1.2 GHz, "Hold target") comes from the loads at the boundary, so the
-port paths are repaired to it on top of the margin, and the paths between
-registers are not.
+margin of the paths between registers covers the largest amount by which the
+flow reads more hold than sign-off on the 1,000 worst hold ends of a finished
+layout (record "Power and area recovery"). The port paths are repaired to the
+plan's 6 ps for a top that times the block flat (Speed grade at 1.2 GHz, "Hold
+target") on top of the largest amount by which the flow read port paths above
+sign-off. The paths between registers are not given the 6 ps, which the
+design review lists as open.
 
 Scan chain order
 ~~~~~~~~~~~~~~~~
@@ -841,11 +842,9 @@ ports.
 Thresholds
 ~~~~~~~~~~
 
-Synthesis and the stages up to routing use LVT and SLVT as in 1.0. The ECO
-stage may also use RVT, on extracted wires: its power recovery hands the setup
-slack above 20 ps at SS to smaller or slower cells, and every scan flop whose
-worst setup slack at SS is 60 ps or more takes its RVT twin. An RVT scan flop
-is 7 ps slower from clock to QN at FF, so most chain links and short paths
-between registers hold without a buffer. The cells of one footprint in the
-three thresholds have the same pins, so a swap needs no new routing. SLVT stays
-under 35% (``make check-vt``).
+The configuration uses LVT and SLVT as 1.0 does, and SLVT stays under 35%
+(``make check-vt``). RVT scan flops, 7 ps slower from clock to QN at FF, held
+most chain links without a buffer in trials, but every RVT cell brings its
+implant layers into the written abstract as obstructions over the whole
+block, and the abstract must equal 1.0's. The configuration therefore places
+no RVT cell (design review, "Release 1.3").

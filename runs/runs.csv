@@ -82,3 +82,26 @@ signoff-12,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,release.rst
 signoff-13,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,release.rst
 signoff-14,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,signoff.rst
 signoff-15,4,sign-off,46754,1761,,42.6,0.0,8.2,0,0,12090,release.rst
+lp-0,4,finish,45639,1761,,88.0,0.0,11.6,,0,11879,power_recovery.rst
+lp-1,4,finish,44007,1761,,90.9,0.0,7.1,,0,11789,power_recovery.rst
+lp-2,4,finish,42232,1761,,89.0,0.0,0.2,,0,11668,power_recovery.rst
+lp-3,4,finish,41843,1761,,77.3,0.0,2.6,,0,11680,power_recovery.rst
+lp-4,4,finish,41711,1761,,85.9,0.0,1.7,,0,11629,power_recovery.rst
+lp-5,4,finish,41977,1761,,78.7,0.0,-4.5,,0,11655,power_recovery.rst
+lp-6,4,finish,42551,1761,,20.8,0.0,3.0,,0,11695,power_recovery.rst
+lp-7,4,finish,42014,1761,,23.0,0.0,3.4,,0,11652,power_recovery.rst
+lp-9,4,finish,43406,1761,,22.9,0.0,5.7,,0,11736,power_recovery.rst
+lp-10,4,finish,42010,1761,,21.5,0.0,6.0,,0,11681,power_recovery.rst
+lp-11,4,finish,42128,1761,,22.1,0.0,5.0,,0,11694,power_recovery.rst
+lp-12,4,finish,41593,1761,,22.7,0.0,9.2,,0,11641,power_recovery.rst
+lp-13,4,finish,41498,1761,,22.2,0.0,4.3,,0,11640,power_recovery.rst
+lp-14,4,finish,41593,1761,,22.7,0.0,9.2,,0,11641,power_recovery.rst
+lp-15,4,finish,41732,1761,,22.7,0.0,9.9,,0,11649,power_recovery.rst
+lp-16,4,finish,42016,1761,,34.3,0.0,10.7,,0,11680,power_recovery.rst
+lp-17,4,finish,42418,1761,,37.9,0.0,10.5,,0,11710,power_recovery.rst
+lp-18,4,finish,41543,1761,,20.0,0.0,9.8,,0,11642,power_recovery.rst
+lp-19,4,finish,41291,1761,,34.9,0.0,12.0,,0,11634,power_recovery.rst
+lp-20,4,finish,40718,1761,,21.8,0.0,11.8,,0,11585,power_recovery.rst
+lp-21,4,finish,40725,1761,,18.7,0.0,9.7,,0,11577,power_recovery.rst
+signoff-16,4,sign-off,41732,1761,,29.9,0.0,8.9,0,0,11649,power_recovery.rst
+signoff-17,4,sign-off,40725,1761,,24.9,0.0,9.5,0,0,11577,power_recovery.rst

@@ -42,16 +42,16 @@ e5acq_eco1,synth_cells,34488
 e5acq_eco1,timed_endpoints,38154
 e5acq_eco1,wire_length_um,332422
 e5acq_lp,bench_beats_per_cycle,1
-e5acq_lp,cell_area_um2,5979.27
+e5acq_lp,cell_area_um2,5959.37
 e5acq_lp,core_area_um2,21528.3
 e5acq_lp,die_area_um2,22833.8
 e5acq_lp,excepted_endpoints,3456
 e5acq_lp,exceptions,14
-e5acq_lp,hold_slack_ns,0.008884
+e5acq_lp,hold_slack_ns,0.008234
 e5acq_lp,max_delays_ns,1
 e5acq_lp,period_ns,1
-e5acq_lp,power_mw,83.2416
-e5acq_lp,setup_slack_ns,0.029894
+e5acq_lp,power_mw,83.3981
+e5acq_lp,setup_slack_ns,0.110269
 e5acq_lp,synth_cells,34577
 e5acq_lp,timed_endpoints,38162
-e5acq_lp,wire_length_um,313080
+e5acq_lp,wire_length_um,317711
