@@ -99,6 +99,49 @@ it 0.54%, and the top's own drop grows with the block's higher current, so the
 chip grid must be checked again against these figures. Both rest on the
 register file's typical view and are estimates.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is the low-power configuration ``e5acq_lp``: release 1.1's
+function at 1.0 GHz, laid out afresh with a clock gate for the current banks
+(plan, "Low-power configuration"). Its abstract equals the 1.0 abstract byte
+for byte, and it takes 1.0's ``func`` and ``shift`` constraints unchanged, so
+the top's floorplan, pins, blockages, M7 bands, supply pins and port budgets do
+not change. Its views are committed under ``views/e5acq_lp``. Nothing changes
+for software.
+
+Every Liberty arc differs from release 1.1's, so the top must time again with
+the new views and balance its clock to the new insertion:
+
+=========  ======  ===================  ===================
+Clock      Corner  Release 1.1          Release 1.3
+=========  ======  ===================  ===================
+``clk``    SS      219.6 ps             208.1 ps
+``clk``    FF      131.5 ps             124.2 ps
+``pclk``   SS      52.2 ps              53.7 ps
+``pclk``   FF      31.6 ps              32.5 ps
+=========  ======  ===================  ===================
+
+The figures are the sign-off runs' mean clock arrivals at the registers
+(``signoff-15`` for release 1.1, ``signoff-18`` for 1.3). The clock pin
+capacitance of ``clk`` rises from 9.9 to 12.2 fF. ``make lp-lib-compare``
+compares the views arc by arc and sums the differences up by port and arc
+(``build/lp/lib_compare/CORNER.summary.txt``). At SS the largest differences
+are on the outputs' clock-to-output arcs, which fall by 67 to 278 ps at the
+largest slew and load of their tables, and on the setup and hold arcs of
+``cor_data``, which move by -138 to +115 ps at the corners of their tables.
+The register files inside the block are clocked up to 75 ps before the
+register mean, which the top does not see.
+
+The paths between registers are repaired to the flow-to-sign-off correlation
+alone, without the 6 ps that 1.0 and the grade keep for a top that times the
+block flat (design review, P2), and the worst of them reads +8.2 ps at FF in
+``signoff-18``. A top that times this configuration flat must therefore check
+the block's internal hold in that timing. The port paths keep the 6 ps and
+read at least +14.5 ps at sign-off. The block draws 83.40 mW at the workload
+at TT, against 91.76 mW for release 1.1, and its own static drop is 1.27%,
+against 1.46%, both estimates on the register file's typical view.
+
 Placement at the top
 --------------------
 

@@ -676,6 +676,17 @@ else running, ``.ci/run`` passed its 13 steps in 889 s: 348 s for the two front
 steps together, 313 s for the grade's crossing runs beside its flow, and
 228 s for the rest (``runs/release.rst``, "Release 1.2.2").
 
+Release 1.3 adds the low-power configuration's two steps, side by side:
+``lp-lock-design-bench`` (``make ci-lp-front``, the same five checks on its
+patched RTL at seven jobs, into ``build/signoff_lp_front``) and
+``lp-flow-early`` (``make ci-lp-flow``, its flow through global placement with
+the floorplan check and the early constraint check). In the release run of
+release 1.3, on a new clone of ``71b72a3`` with nothing else running,
+``.ci/run`` passed its 15 steps in 1,297 s: 379 s for the two front steps
+together, 324 s for the grade's crossing runs beside its flow, 395 s for the
+low-power configuration's two steps and 199 s for the rest
+(``runs/release.rst``, "Release 1.3").
+
 ``ci-flow`` synthesizes, builds the floorplan and stops after global placement
 and the scan stitch. The stage stops on a constraint that matches nothing and
 on an unconstrained endpoint (``reports/check_setup.txt``), and the floorplan

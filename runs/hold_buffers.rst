@@ -151,6 +151,45 @@ No hold buffer of either layout serves a clock gate's enable or an output port.
 The register paths between units are mostly the wipe stage into the coherent
 sums of the same lane (173 of 198 in release 1.1, 252 of 280 in the grade).
 
+Low-power configuration
+-----------------------
+
+Run ``hold-lp-1``: ``make hold-report CONFIG=e5acq_lp`` on
+``build/pnr_lp/e5acq_final.def`` of lp-27 with ``build/handoff_lp``, hold
+margin 3.9 ps, the layout that ``signoff-18`` signed off (record "Power and
+area recovery"). It repairs hold in the ECO stage alone, clocks the register
+files early, stitches the chains again leaf by leaf after the tree and repairs
+the port paths to 12.2 ps. Release 1.1's figures stand beside it.
+
+===============================  ===========  =======  ===========  =======  =========  ========
+Class                            1.1 buffers  1.1 um2  1.3 buffers  1.3 um2  1.3 with   1.3 skew
+                                                                             ps         mean ps
+===============================  ===========  =======  ===========  =======  =========  ========
+scan shift                       4,115        245.45   367          22.32    11.4       0.5
+scan enable                      2            0.12     2            0.12     35.7       (port)
+register to register, one unit   574          33.48    359          20.94    15.6       0.4
+register to register, two units  198          11.55    133          7.76     15.3       0.6
+macro pins                       1,164        87.06    568          34.82    15.7       -12.0
+input port to register           308          22.57    510          36.86    16.5       (port)
+all                              6,361        400.22   1,939        122.81
+===============================  ===========  =======  ===========  =======  =========  ========
+
+Of the 1,939 buffers, 1,881 come from the ECO stage's repair, 52 from the
+routing stage's setup repair (47 on macro pins, 5 on chain links) and 6 from
+placement's (input ports). The register files' clock pins now sit 12.0 ps
+before the launch leaf on average, where release 1.1's sat 0.1 ps after it.
+The report's own FF figures of the layout::
+
+    hold margin 3.9 ps, 1939 hold buffers (1939 named by the repair, 0 by the ECO)
+    mode func: SS 19077 ends, worst 24.9, TT 19077 ends, worst 14.7, FF 19077 ends, worst 8.6
+    mode func_scan_en: SS 27727 ends, worst 24.9, TT 27727 ends, worst 14.7, FF 27727 ends, worst 8.6
+    mode shift: SS 854 ends, worst 26.5, TT 854 ends, worst 16.0, FF 854 ends, worst 10.4
+
+The ``func_scan_en`` mode, with ``scan_en`` released as the ECO rounds judge
+it, reads the same worst hold as ``func`` (design review, P6). The figures
+without buffers, which rest on the placement estimate, are in
+``build/hold/e5acq_lp/hold_report.txt``.
+
 Findings
 --------
 

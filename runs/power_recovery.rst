@@ -263,40 +263,43 @@ final layout.
 Result
 ------
 
-Run ``signoff-16`` on commit ``602420c`` (the layout of lp-15) ended
-``SIGNOFF PASS`` on ``e5acq_lp`` with 5,979.3 um2 of standard cells and
-83.24 mW, against the goals of 6,000 um2 and 90.0 mW. ``make power-breakdown
-CONFIG=e5acq_lp`` splits it into the same lines, power in mW and area in um2.
+Run ``signoff-18`` signed off the final layout lp-27 (the flow of commit
+``8d2b46c``) with ``SIGNOFF PASS``, 5,959.4 um2 of standard cells and
+83.40 mW, against the goals of 6,000 um2 and 90.0 mW, and ``make lp-checks``
+passed on it. ``make power-breakdown CONFIG=e5acq_lp`` splits it into the same
+lines, power in mW and area in um2.
 
 =====  ====================================  ===============  ===============  ======  ======
 Line   Class                                 1.1, mW          1.3, mW          1.1     1.3
                                                                                um2     um2
 =====  ====================================  ===============  ===============  ======  ======
-CT     clock tree buffers and inverters      3.440            2.991            176.26  154.10
-CG     clock gates                           0.294            0.341            64.09   66.89
-FC     flops, clock pin internal power       3.069            2.970
-FD     flops, data, outputs and leakage      2.377            2.264            3,154   3,149
-HS     hold buffers, scan shift              0.174            0.056            245.45  67.17
-HR1    hold buffers, one unit                0.030            0.003            33.48   7.38
-HR2    hold buffers, two units               0.030            0.003            11.55   1.28
-HM     hold buffers, macro pins              0.629            0.042            87.06   3.21
-HI     hold buffers, input ports             0.046            0.048            22.57   19.13
-D      datapath, all units                   2.308            2.640            2,331   2,323
-PB     port buffers                          0.145            0.218            23.94   29.60
-DR     design-repair buffers                 0.842            0.906            95.29   91.26
-SR     setup-repair buffers                  0.120            0.006            12.42   10.09
+CT     clock tree buffers and inverters      3.440            2.680            176.26  127.04
+CG     clock gates                           0.294            0.415            64.09   57.66
+FC     flops, clock pin internal power       3.069            3.056
+FD     flops, data, outputs and leakage      2.377            2.388            3,154   3,150
+HS     hold buffers, scan shift              0.174            0.013            245.45  22.32
+HR1    hold buffers, one unit                0.030            0.013            33.48   20.94
+HR2    hold buffers, two units               0.030            0.020            11.55   7.76
+HM     hold buffers, macro pins              0.629            0.303            87.06   34.82
+HI     hold buffers, input ports             0.046            0.081            22.57   36.86
+D      datapath, all units                   2.308            2.454            2,331   2,320
+PB     port buffers                          0.145            0.237            23.94   28.55
+DR     design-repair buffers                 0.842            0.981            95.29   92.19
+SR     setup-repair buffers                  0.120            0.002            12.42   4.39
 TIE    tie cells                             0                0                56.86   56.86
-RF     register files                        78.255           70.753
-all                                          91.758           83.242           6,314   5,979
+RF     register files                        78.255           70.755
+all                                          91.758           83.398           6,314   5,959
 =====  ====================================  ===============  ===============  ======  ======
 
 The current banks' Liberty power falls from 43.04 to 35.55 mW: their clocks
 now run in 82.6% of the cycles of the workload. The standard cells fall from
-13.50 to 12.49 mW. The datapath's switching rises by 0.30 mW at the lane
-level, because the nets into the macro pins are now driven by the lane's own
-cells and not by the 1,164 hold buffers that stood in front of them; HM and the
-lane level together fall from 1.23 to 0.95 mW. The hold buffers fall from
-6,361 (400.2 um2) to 1,650 (98.4 um2).
+13.50 to 12.64 mW, most of it in the clock tree (0.76 mW) and the hold buffers
+on macro pins (0.33 mW), which is switching on the nets into the macros. The
+hold buffers fall from 6,361 (400.2 um2) to 1,939 (122.8 um2), and the tree
+from 732 to 493 cells. The input ports take more hold buffers than in 1.1
+(510 against 308), because they are repaired to 12.2 ps. The register files
+are clocked up to 75 ps before the register mean at SS, but some lie at the
+mean, and those keep their pins' buffers (568 against 1,164).
 
 Hold margin
 -----------
@@ -304,18 +307,32 @@ Hold margin
 ``make GRADE=lp hold-correlation`` times the finished layout as the finish
 stage does, both corners loaded, and compares every end's FF hold with the
 sign-off run's ``func`` timing at FF, on the 1,000 worst ends of sign-off. On
-``signoff-16``::
+``signoff-16`` (lp-15)::
 
     ends 1000, sign-off worst 8.9 ps, flow worst 9.9 ps
     flow less sign-off: min -1.03 ps, median +0.46 ps, max +5.15 ps
     register paths: 978 ends, sign-off worst 8.9 ps, flow less sign-off median +0.47 ps, max +3.11 ps
     port paths: 22 ends, sign-off worst 10.5 ps, flow less sign-off median +0.05 ps, max +5.15 ps
 
+On lp-15 the port paths were repaired to 9.9 ps (the margin and the plan's
+6 ps), and over all 335 of their ends the flow read at most 6.18 ps more than
+sign-off, so a port path could have reached sign-off at 3.7 ps (design review,
+P3). The final configuration repairs them to 12.2 ps, the 6 ps and the
+6.18 ps together. On ``signoff-18`` (lp-27), output ports included::
+
+    ends 1000, sign-off worst 8.2 ps, flow worst 8.6 ps
+    flow less sign-off: min -1.40 ps, median +0.39 ps, max +3.58 ps
+    largest optimism at g_lane[2].u_lane.u_diff_path.diff[13]$_DFF_P_/SI: flow 17.11 ps, sign-off 13.53 ps
+    register paths: 999 ends, sign-off worst 8.2 ps, flow less sign-off median +0.39 ps, max +3.58 ps
+    port paths: 1 ends, sign-off worst 14.5 ps, flow less sign-off median +0.98 ps, max +0.98 ps
+    margin needed 3.58 ps
+
 The paths between registers are repaired to 3.9 ps, which covers the 3.85 ps
-of lp-6 and the 3.11 ps measured here. The port paths are repaired to 9.9 ps,
-the plan's 6 ps on top, and read at least 10.5 ps at sign-off, so the 6 ps is
-left at sign-off with the 5.15 ps by which the flow reads them high. Over all
-335 port ends the flow reads at most 6.18 ps more than sign-off.
+of lp-6, the 3.11 ps of lp-15 and the 3.58 ps here. Over all 448 port ends of
+lp-27 the flow reads at most 5.56 ps above sign-off, within the 6.18 ps that
+the port margin allows, and the worst port path reads 14.55 ps at sign-off.
+The paths between registers keep no margin for a top that times the block
+flat (design review, P2), and their worst reads 8.23 ps at sign-off.
 ``make GRADE=lp test-hold-correlation`` feeds the script a flow file cut short
 and a sign-off report without hold lines, and each stops with its own line.
 

@@ -426,3 +426,36 @@ release 1.0. Two earlier clones of this release, of ``f438a37`` and
 ``1cc40b3``, each failed one CI step and were stopped before the sign-off
 command ran (``runs/release.rst``, "Release 1.2.2"); they are not numbered. The lines stand in
 ``runs/signoff_15_excerpt.txt``.
+
+signoff-16
+----------
+
+The first run of the low-power configuration ``e5acq_lp``, on 2026-12-21, on
+trial lp-15 in the working folder (commit ``602420c``), with ``--record``. It
+ended ``SIGNOFF PASS`` with 29 checks passed, 5,979.3 um2 of cells and
+83.24 mW, and wrote the configuration's figures to ``runs/signoff.csv``. Its
+layout then failed ``make check-rc`` and its review (design review, "Release
+1.3"), so it was replaced.
+
+signoff-17
+----------
+
+The second run of ``e5acq_lp``, on trial lp-21 in the working folder (the flow
+of commit ``003cd9c``), with ``--record``: ``SIGNOFF PASS`` with 29 checks,
+5,907.8 um2 and 83.12 mW. Its layout placed RVT cells, whose implant layers
+kept the abstract from equalling 1.0's, so it was replaced too. A run between
+signoff-16 and signoff-17, on trial lp-19, was stopped when that layout failed
+``make check-margins``, and is not numbered.
+
+signoff-18
+----------
+
+The third run of ``e5acq_lp``, on 2026-12-21, on the final layout lp-27 in the
+working folder (the flow of commit ``8d2b46c``), with ``--record``. It ended
+``SIGNOFF PASS`` with 29 checks passed and ``frozen``, ``antenna``,
+``levels``, ``faults`` and ``record`` not applicable, and wrote the figures that
+the release run compares: 5,959.4 um2 of cells, 83.40 mW, setup +110.3 ps at
+SS, hold +8.2 ps at FF, 34,577 synthesized cells. ``make lp-checks`` passed on
+the same layout, the abstract equal to 1.0's among its checks. The mutants
+caught 29 of 30 and 15 of 20 control mutants, with the survivors of release
+1.1.
