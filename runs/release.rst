@@ -367,3 +367,69 @@ each of its three bad inputs with its own line.
 
 The open testbench findings are R3, R9, R11 and R12 (design review, "Release
 1.2.2"). The lines stand in ``runs/signoff_15_excerpt.txt``.
+
+Release 1.3
+===========
+
+Release 1.3 of ``e5acq`` is commit ``71b72a3``. It adds the low-power
+configuration ``e5acq_lp`` beside the released ones: release 1.1's function at
+1.0 GHz with a clock gate for the current register-file banks, laid out afresh
+in 1.0's outline, pins, grid and M7 bands with 1.0's constraints (plan,
+"Low-power configuration"; record "Power and area recovery"). Releases 1.0,
+1.1 and the grade keep their sources, flows and views.
+
+The release run
+---------------
+
+A new clone of ``71b72a3`` in the folder beside the specification's lock, with
+an empty build folder and an empty ``HOME``, ran the README's commands in
+order (run ``signoff-19``, 2026-12-21). ``bash .ci/run`` passed its 15 steps
+in 1,297 s with nothing else on the machine:
+
+=====================================================  =======
+Step                                                   Seconds
+=====================================================  =======
+lock-design-bench beside eco1-lock-design-bench        379
+test-codes to grade-constraints                        186
+grade-bench-crossing beside grade-flow-early           324
+lp-lock-design-bench beside lp-flow-early              395
+documents                                              13
+=====================================================  =======
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` then rebuilt the four
+configurations and ran the sign-off command and the own checks on each, in
+85 minutes, and ended with status 0. The command ended::
+
+    SIGNOFF PASS e5acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS e5acq_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS e5acq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS e5acq_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing was open in any configuration. The ``record`` checks of 1.0, 1.1 and
+the grade found their 16 figures of ``signoff-7``, ``signoff-9`` and
+``signoff-12`` unchanged, and ``rebuilt`` found their views equal to the
+committed ones; the shift constraints were not changed, so nothing was
+recorded again. ``e5acq_lp`` found the 16 figures of ``signoff-18`` to the
+last digit printed: 5,959.4 um2 of standard cells and 83.398 mW, against the
+goals of 6,000 um2 and 90.0 mW, setup +110.3 ps at SS, hold +8.2 ps at FF in
+both modes, and a static drop of 1.266%. Its abstract equalled 1.0's and its
+views the committed ones. The mutants caught 29 of 30 and 15 of 20 control
+mutants in every configuration, with the six survivors of release 1.1.
+
+Every own check passed on the four databases: the floorplan and scan, the
+scan shift, Vt, clock and reset checks, the abstract, the views against flat
+timing, layer RC and path-delay correlation, the stage margins, the grade's
+and the low-power configuration's abstracts against 1.0's (equal byte for
+byte), ECO 1's checks, and the four-state runs of 1.0, 1.1, the grade and the
+low-power configuration's patched RTL, each with ``BENCH PASS`` as its last
+line. On ``e5acq_lp`` the clock check read 23.0 ps of register skew at SS and
+17.2 ps at FF, with the register files 0 to 74.3 ps before the register mean at
+SS, the stage margins lost 77.7 of 103, 24.8 of 65 and 18.0 of 21 ps, 22 of 22
+layer RC values lay within 10% of extraction, and SLVT was 5.8% of the cells.
+
+The testbench findings R3, R9, R11 and R12 stay open, and so do the review
+findings P2 (no margin for a flat top on the paths between registers) and P11
+(the testbench cannot see a current bank gate that never gates), as the design
+review gives them.
+
+The lines stand in ``runs/signoff_19_excerpt.txt``.

@@ -103,5 +103,13 @@ lp-18,4,finish,41543,1761,,20.0,0.0,9.8,,0,11642,power_recovery.rst
 lp-19,4,finish,41291,1761,,34.9,0.0,12.0,,0,11634,power_recovery.rst
 lp-20,4,finish,40718,1761,,21.8,0.0,11.8,,0,11585,power_recovery.rst
 lp-21,4,finish,40725,1761,,18.7,0.0,9.7,,0,11577,power_recovery.rst
+lp-22,4,finish,42045,1761,,92.9,0.0,7.5,,0,11687,power_recovery.rst
+lp-23,4,finish,41883,1761,,92.9,0.0,7.5,,0,11679,power_recovery.rst
+lp-24,4,finish,42655,1761,,98.8,0.0,5.2,,0,11733,power_recovery.rst
+lp-25,4,finish,41883,1761,,92.9,0.0,7.5,,0,11679,power_recovery.rst
+lp-26,4,finish,41548,1761,,103.1,0.0,8.6,,0,11621,power_recovery.rst
+lp-27,4,finish,41683,1761,,103.1,0.0,8.6,,0,11629,power_recovery.rst
 signoff-16,4,sign-off,41732,1761,,29.9,0.0,8.9,0,0,11649,power_recovery.rst
 signoff-17,4,sign-off,40725,1761,,24.9,0.0,9.5,0,0,11577,power_recovery.rst
+signoff-18,4,sign-off,41683,1761,,110.3,0.0,8.2,0,0,11629,power_recovery.rst
+signoff-19,4,sign-off,41683,1761,,110.3,0.0,8.2,0,0,11629,release.rst

@@ -459,3 +459,27 @@ SS, hold +8.2 ps at FF, 34,577 synthesized cells. ``make lp-checks`` passed on
 the same layout, the abstract equal to 1.0's among its checks. The mutants
 caught 29 of 30 and 15 of 20 control mutants, with the survivors of release
 1.1.
+
+signoff-19
+----------
+
+The release run of release 1.3, on 2026-12-21. A new clone of commit
+``71b72a3`` in the folder beside the specification's lock, with an empty build
+folder and an empty ``HOME``, ran ``bash .ci/run`` (15 steps passed in
+1,297 s, unloaded) and then ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+(85 minutes). It rebuilt the four configurations and ran the sign-off command
+and the own checks on each.
+
+* ``e5acq``: ``SIGNOFF PASS`` with 30 checks passed and nothing open;
+  ``record`` found the 16 figures of ``signoff-7``.
+* ``e5acq_eco1``: ``SIGNOFF PASS`` with 31 checks passed and nothing open;
+  ``record`` found the 16 figures of ``signoff-9``.
+* ``e5acq_1200``: ``SIGNOFF PASS`` with 30 checks passed and nothing open;
+  ``record`` found the 16 figures of ``signoff-12``.
+* ``e5acq_lp``: ``SIGNOFF PASS`` with 30 checks passed and nothing open;
+  ``record`` found the 16 figures of ``signoff-18``, the goals of 6,000 um2
+  and 90.0 mW among its checks with 5,959.4 um2 and 83.398 mW.
+
+Every own check passed on all four databases, and ``make signoff`` ended with
+status 0 (``runs/release.rst``, "Release 1.3"). The lines stand in
+``runs/signoff_19_excerpt.txt``.
