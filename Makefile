@@ -382,3 +382,4 @@ include hold.mk
 include shift.mk
 include power.mk
 include lp.mk
+include register_hold.mk

@@ -33,9 +33,12 @@ $(LP_RTL): $(LP_SRC)/applied ;
 
 lp-sources: $(LP_SRC)/applied
 
-# the testbench and the four-state run on the patched copy
+# the testbench and the four-state run on the patched copy, with the check of
+# the current bank gate, which only this RTL has
+LP_CHECKS := $(SIM_CHECKS) tb/cur_gate_check.sv
+LP_BENCH_FILES := $(patsubst $(ECO_SRC)/%,$(LP_SRC)/%,$(ECO_BENCH_FILES))
 LP_SIM = BENCH_DIR=$(LP_DIR)/bench XCHECK_DIR=$(LP_DIR)/xcheck SIM_RTL="$(LP_RTL)" \
-    SIM_BENCH="$(patsubst $(ECO_SRC)/%,$(LP_SRC)/%,$(ECO_BENCH_FILES))" SIM_CHECKS="$(patsubst tb/%,$(LP_SRC)/tb/%,$(SIM_CHECKS))"
+    SIM_BENCH="$(LP_BENCH_FILES)" SIM_CHECKS="$(patsubst tb/%,$(LP_SRC)/tb/%,$(LP_CHECKS))"
 
 lp-bench: $(LP_SRC)/applied
 	$(MAKE) --no-print-directory bench $(LP_SIM)
@@ -43,14 +46,48 @@ lp-bench: $(LP_SRC)/applied
 lp-xcheck: $(LP_SRC)/applied
 	$(MAKE) --no-print-directory xcheck $(LP_SIM)
 
+# The gate check must fail on the patched copy with lane 2's read enable held
+# high, which the testbench cannot see, and with every lane's gate enable
+# missing the read enable. Each line of tests/cases/CASE.expect names a run and
+# a line that the run must print.
+CUR_GATE_CASES := cur_read_stuck cur_gate_no_read
+CUR_GATE_SRC ?= $(LP_SRC)
+CUR_GATE_DIR ?= build/tests/cur_gate
+
+.PHONY: test-cur-gate-check
+
+test-cur-gate-check: $(CUR_GATE_CASES:%=$(CUR_GATE_DIR)/%/result.txt)
+
+$(CUR_GATE_CASES:%=$(CUR_GATE_DIR)/%/result.txt): $(CUR_GATE_DIR)/%/result.txt: $(CUR_GATE_SRC)/applied tests/cases/%.patch tests/cases/%.expect FORCE
+	rm -rf $(CUR_GATE_DIR)/$* && mkdir -p $(CUR_GATE_DIR)/$*
+	cp -r $(CUR_GATE_SRC) $(CUR_GATE_DIR)/$*/src
+	patch -s -d $(CUR_GATE_DIR)/$*/src -p1 --fuzz=0 < tests/cases/$*.patch
+	$(MAKE) --no-print-directory BENCH_DIR=$(CUR_GATE_DIR)/$*/bench \
+	    SIM_RTL="$(addprefix $(CUR_GATE_DIR)/$*/src/,$(RTL_FILES))" \
+	    SIM_BENCH="$(patsubst $(LP_SRC)/%,$(CUR_GATE_DIR)/$*/src/%,$(LP_BENCH_FILES))" \
+	    SIM_CHECKS="$(patsubst tb/%,$(CUR_GATE_DIR)/$*/src/tb/%,$(LP_CHECKS))" $(CUR_GATE_DIR)/$*/bench/obj_dir/$(SIM_TOP)
+	@failed=0; while IFS= read -r entry; do \
+	    args=$${entry%% :: *}; pattern=$${entry#* :: }; \
+	    log=$(CUR_GATE_DIR)/$*/$$(echo "$$args" | sed 's/^+//; s/ +/,/g').log; \
+	    test -s $$log || $(CUR_GATE_DIR)/$*/bench/obj_dir/$(SIM_TOP) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	        echo "$*: $$args passed"; failed=1; \
+	    elif ! grep -qE -- "$$pattern" $$log; then \
+	        echo "$*: $$args failed without the line $$pattern"; failed=1; \
+	    else \
+	        echo "$*: $$args caught"; grep -m 1 -E -- "$$pattern" $$log | sed 's/^/    /'; \
+	    fi; \
+	done < tests/cases/$*.expect > $@; cat $@; test $$failed -eq 0
+
 lp-handoff: lp-sources
 	$(LP_MAKE) handoff layout-picture
 
-# the block's own checks on this database, the four-state run of its RTL, and
-# the abstract against the committed 1.0 abstract
+# the block's own checks on this database, the sign-off run's hold between
+# registers against the 6 ps kept for a flat top, the four-state run of its
+# RTL, and the abstract against the committed 1.0 abstract
 lp-checks:
 	status=0; \
-	$(LP_MAKE) check-floorplan own-checks check-abstract compare-views check-rc check-margins lp-compare-abstract || status=1; \
+	$(LP_MAKE) check-floorplan own-checks check-abstract compare-views check-rc check-margins check-register-hold lp-compare-abstract || status=1; \
 	$(MAKE) --no-print-directory lp-xcheck || status=1; \
 	exit $$status
 

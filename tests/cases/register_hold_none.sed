@@ -1,0 +1,1 @@
+/^slack\tmin\thold\t/d
