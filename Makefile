@@ -28,7 +28,8 @@ endif
 # of the RTL (made by eco.mk), its own functional constraints and its own
 # settings folder, which falls back to the block's files. GRADE=lp is the
 # low-power configuration at 1.0 GHz, with a patch of its own on that copy
-# (lp.mk).
+# (lp.mk). GRADE=l3 is the three-lane derivative, which patches the
+# low-power copy once more (l3.mk).
 FLOW_SETTINGS := $(BLOCK)
 ifdef GRADE
 VARIANT := _$(GRADE)
@@ -37,7 +38,7 @@ SDC := $(firstword $(wildcard constraints/$(BLOCK)_$(GRADE)_func.sdc) constraint
 FLOW_SETTINGS := $(BLOCK)_$(GRADE)
 SYN_DIR := build/syn$(VARIANT)
 PNR_DIR := build/pnr$(VARIANT)
-GRADE_SRC := $(if $(filter lp,$(GRADE)),build/lp/src,build/eco1/src)
+GRADE_SRC := $(if $(filter lp l3,$(GRADE)),build/$(GRADE)/src,build/eco1/src)
 SYN_RTL := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 FLOORPLAN_INPUTS := views/$(BLOCK).lef
 endif
@@ -349,8 +350,8 @@ layout-picture: $(LAYOUT_PICTURE)
 
 # sign-off: the flow to GDS and the views, the sign-off command, then the
 # project's own checks, which run even when the command fails; then the same
-# for the ECO on the 1.0 database, the 1.2 GHz grade and the low-power
-# configuration
+# for the ECO on the 1.0 database, the 1.2 GHz grade, the low-power
+# configuration and the three-lane derivative
 sign_off_checks := check-floorplan own-checks check-abstract compare-views check-rc check-margins xcheck
 
 # the ECO's and the grade's runs take the same arguments unless told
@@ -359,8 +360,9 @@ sign_off_checks := check-floorplan own-checks check-abstract compare-views check
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+L3_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff: handoff $(LAYOUT_PICTURE) eco-handoff grade-handoff lp-handoff
+signoff: handoff $(LAYOUT_PICTURE) eco-handoff grade-handoff lp-handoff l3-handoff
 	status=0; \
 	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(sign_off_checks) || status=1; \
@@ -370,6 +372,8 @@ signoff: handoff $(LAYOUT_PICTURE) eco-handoff grade-handoff lp-handoff
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(SIGNOFF) run signoff/$(BLOCK)_$(LP_NAME).toml -j $(THREADS) $(LP_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
+	$(SIGNOFF) run signoff/$(BLOCK)_$(L3_NAME).toml -j $(THREADS) $(L3_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory l3-checks || status=1; \
 	exit $$status
 
 clean:
@@ -382,4 +386,5 @@ include hold.mk
 include shift.mk
 include power.mk
 include lp.mk
+include l3.mk
 include register_hold.mk

@@ -24,6 +24,12 @@ HOLD_SPEF_DIR ?= build/handoff_lp
 HOLD_SETTINGS := $(BLOCK)_lp
 HOLD_FUNC_SDC := constraints/$(BLOCK)_func.sdc
 HOLD_STAGES := $(foreach stage,2_place 3_cts 4_route 5_eco,$(word 2,$(subst _, ,$(stage)))=build/pnr_lp/$(stage).def)
+else ifeq ($(CONFIG),$(BLOCK)_l3)
+HOLD_DEF ?= build/pnr_l3/$(BLOCK)_final.def
+HOLD_SPEF_DIR ?= build/handoff_l3
+HOLD_SETTINGS := $(BLOCK)_l3
+HOLD_FUNC_SDC := constraints/$(BLOCK)_func.sdc
+HOLD_STAGES := $(foreach stage,2_place 3_cts 4_route 5_eco,$(word 2,$(subst _, ,$(stage)))=build/pnr_l3/$(stage).def)
 else
 HOLD_DEF = $(error CONFIG is $(BLOCK)_$(ECO) or $(BLOCK)_$(GRADE_NAME), not $(CONFIG))
 HOLD_SETTINGS := $(BLOCK)

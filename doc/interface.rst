@@ -259,3 +259,29 @@ abort that executes at the edge at which the report's last beat is accepted     
 core that enters reset at the edge at which the report's last beat is accepted    the beat is taken, ``done`` rises at that edge, falls at the next and reads 0 after the reset
 read of ``STATUS`` taken at the edge at which the report's last beat is accepted  returns 0x5 (``busy`` and ``reporting``), and a read taken at the next edge returns 0x8 (``done``)
 ================================================================================  ==================================================================================================
+
+Three-lane derivative
+---------------------
+
+The three-lane derivative ``e5acq_l3`` has the same ports, registers, report
+format, resets and handshakes as release 1.3. Only the window is smaller, and
+the table lists what that changes.
+
+======================  =====================================  =====================================
+Item                    Four lanes                             Three lanes
+======================  =====================================  =====================================
+Window                  512 bins                               384 bins
+Bins taken per cycle    4                                      3
+Bin of slot ``s``,      ``4 * j + s``                          ``3 * j + s``
+beat ``j``
+Slots read              0 to 3                                 0 to 2, ``cor_data[255:192]`` is
+                                                               ignored
+``bin`` field of        0 to 511                               0 to 383
+``pk_data``
+Register files          20                                     15
+======================  =====================================  =====================================
+
+The correlator keeps its 256-bit beat and may drive slot 3 with any value. The
+pass length, the beat order, ``cor_ready``, the report latency of 16 cycles and
+every register are unchanged, so software that programs a four-lane engine
+programs this one alike, and only reads bin indices of at most 383.

@@ -848,3 +848,97 @@ most chain links without a buffer in trials, but every RVT cell brings its
 implant layers into the written abstract as obstructions over the whole
 block, and the abstract must equal 1.0's. The configuration therefore places
 no RVT cell (design review, "Release 1.3").
+
+Three-lane derivative
+---------------------
+
+The three-lane derivative ``e5acq_l3`` is the low-power configuration's RTL
+with ``LANES`` = 3, set by a patch of its own to ``acq_pkg``
+(``eco/l3_rtl.patch``), for a receiver that needs a smaller engine. It has 15
+register files, a 384-bin window and three bins per cycle. Slot 3 of each beat
+is ignored, and the ports, registers, report format and report latency stay as
+they are (Interface, "Three-lane derivative"). It is laid out from synthesis
+in an outline of its own with 1.0's ``func`` and ``shift`` constraints, and is
+judged by ``signoff/e5acq_l3.limits.toml``, which holds it to every limit of
+1.0 with a cell ceiling of 75,000 and an outline goal of at most 18,000 um2.
+``make GRADE=l3`` builds it from ``flow/e5acq_l3``, which takes the clock and
+ECO scripts of the low-power configuration.
+
+Outline
+~~~~~~~
+
+The floorplan rule of 1.0 sizes the outline from the synthesized netlist. The
+netlist has 4,320.4 um2 of cells once its 6,807 flops are swapped for scan
+flops, the 1,880 tap cells take 54.8 um2 and the 15 macros 4,213.4 um2, so the
+core needs (4,320.4 + 54.8 + 4,213.4) / 0.52 = 16,516 um2. Rounded to whole
+rows and sites, with the core margin of 2.16 um, the core is 152.93 x 108.00 um
+at 52.00% and the die 157.248 x 112.32 um (17,662 um2, 1.400 to 1), within
+the goal. A third of the M7 tracks is reserved in 26 bands, 832 of 2,457
+tracks (33.9%).
+
+Floorplan
+~~~~~~~~~
+
+The die is cut into three lane slices of about 51 um, lane 0 at the west, and
+each slice keeps 1.0's arrangement of its five macros: the current banks in
+the north row facing each other across their 8 um pin channel, the previous
+and differential banks in the south row, and the coherent adders, multipliers
+and lane lists in the middle band between them. The south row's three groups
+stand at 2.16, 58.05 and 113.99 um, flush with both core edges as in 1.0.
+
+With three lanes the die's centre falls in the middle of lane 1's slice, where
+1.0 has the gap in the north row between lanes 1 and 2. The derivative's
+floorplan script (``flow/e5acq_l3/floorplan.tcl``) therefore centres the
+24 um APB gap on the boundary of lanes 1 and 2, at 104.1 um, and the APB pins
+stand over it (94.2 to 114.1 um). Lanes 0 and 1 have their current banks west
+of the gap, at 2.16 and 67.39 um, and lane 2 east of it, flush with the east
+edge at 130.36 um. Each lane's current banks then lie over the same slice as
+its south banks, with centres at most 8.2 um apart. The boundary of lanes 0
+and 1 would serve as well for the banks, but there the placer left the APB
+interface alone under the pins and put the register file and the sign
+sequencer 48 um east of it (record "Three-lane derivative"). At the boundary
+of lanes 1 and 2 the APB interface, the register file, the sign sequencer and
+the merge stand in one column under the pins.
+
+==========================  ===============================  ===============================
+Item                        1.0 and the low-power            Three-lane derivative
+                            configuration
+==========================  ===============================  ===============================
+Core                        174.474 x 123.39 um              152.93 x 108.00 um
+Lane slices                 four, about 44 um                three, about 51 um
+APB gap and APB pins        die centre, between lanes 1      104.1 um, between lanes 1 and
+                            and 2                            2, two thirds of the width
+North row                   lanes 0 and 1 west of the gap,   lanes 0 and 1 west of the gap,
+                            lanes 2 and 3 east               lane 2 east
+Correlator pins             west edge, 258 pins              west edge, 258 pins, slot 3
+                                                             unread
+Merge and report            east edge, mid-height            merge under the APB gap at
+                                                             mid-height, report pins on the
+                                                             east edge
+``clk``, ``rst_n``, scan    south edge, centre               south edge, centre
+==========================  ===============================  ===============================
+
+The correlator still drives 256 bits, and the 64 pins of slot 3 keep their
+places on the west edge with nothing behind them, so a correlator's wiring
+serves either engine.
+
+Flow
+~~~~
+
+The derivative takes the five levers of the low-power configuration, and each
+was tried off on this layout (record "Three-lane derivative"): the current bank
+gate, hold repaired once on extracted wires, the scan chains stitched again
+leaf by leaf after the tree, the register files clocked about 40 ps early, and
+leaves of up to 30 sinks within 40 um. Its RC table
+(``flow/e5acq_l3/asap7_rc.tcl``) was fitted to the extraction of its own
+first routed layout (``make GRADE=l3 rc-table``). Its setup margins are 136,
+65 and 21 ps for placement, the tree and routing, at least 20% above the
+largest losses measured on four of its layouts.
+
+Hold is repaired in the ECO stage to 9.9 ps between registers and 12.2 ps at
+the ports. Every path thus keeps the plan's 6 ps for a top that times the
+block flat (Speed grade at 1.2 GHz, "Hold target"), on top of the largest
+amount by which the flow read hold above sign-off. On the 1,000 worst hold
+ends that amount was 2.95 and 3.50 ps on two of the derivative's layouts and
+3.85 ps on the low-power configuration's, and 3.9 ps covers all three. ``make check-register-hold`` fails
+when sign-off reads less than 6 ps between registers at FF in either mode.

@@ -521,7 +521,7 @@ table(["vt", "", "cells", "leakage", "area"],
       [[group, "", vt[group]["cells"], f"{vt[group]['leakage']:.4f}", f"{vt[group]['area']:.2f}"]
        for group in ("LVT (_L)", "RVT (_R)", "SLVT (_SL)", "macros") if group in vt])
 say()
-say("register files by bank, summed over the four lanes")
+say("register files by bank, summed over the lanes")
 banks = collections.OrderedDict()
 for name, item in instances.items():
     if item["cell"] not in macro_mw:

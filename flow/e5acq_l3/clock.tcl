@@ -1,0 +1,1 @@
+source $::env(FLOW_DIR)/e5acq_lp/clock.tcl

@@ -1,0 +1,220 @@
+Three-lane derivative
+=====================
+
+The three-lane derivative ``e5acq_l3`` is the low-power configuration's RTL
+with ``LANES`` = 3 (plan, "Three-lane derivative"). This record gives its cell
+counts against the estimate, the runs that set its floorplan, margins and hold
+target, the trials that tried each lever of release 1.3 off on its layout, and
+the result. All layouts ran at 8 threads unless a trial says otherwise. The flow gave
+the same layout at 4 and 8 threads where both were run (l3-12 and l3-13).
+The final layout is l3-14, signed off in run ``signoff-22``.
+
+Cell counts
+-----------
+
+The limits put the derivative at about 37,500 placed cells, three quarters of
+the requirements' 50,000, with a ceiling of 75,000.
+
+=====================================  ============  ============  ===================
+Figure                                 Estimate      Release 1.3   Derivative (l3-14)
+=====================================  ============  ============  ===================
+Synthesized cells (``synth_cells``)    (none)        34,577        26,785
+Placed cells (``placed_cells``)        37,500        39,922        31,168
+Registers                              (none)        8,633         6,811
+Register files                         15            20            15
+=====================================  ============  ============  ===================
+
+The derivative has 78% of release 1.3's placed cells, and 17% fewer than the
+estimate. The lane logic scales with the lanes, while the register file,
+sign sequencer, APB interface and merge do not. The figures of release 1.3
+are those of ``signoff-19``, and the derivative's those of ``signoff-22``.
+
+Testbench at three lanes
+------------------------
+
+The locked testbench and model read ``LANES`` from the package. At three lanes
+10 of its 12 runs pass on the RTL, and both netlists give the same results
+(``signoff-22``, bench and gatesim). The throughput figure is 1.0 beats per
+cycle. The two failing runs fail through the testbench's own faults:
+
+* ``refused`` places the signals of its weak passes after an abort at bins
+  ``LANES * (70 + 5 * index + variant % 3) + (index + variant) % LANES``. At
+  three lanes one of them is bin 243, which is also one of the run's strong
+  bins, and the run fails any report that holds a strong bin::
+
+      [abort_last] pass after an abort at beat 100 of the last block reports rank 4 bin 243 hyp 0 key 50 last 0 tag 74ca1af0, its tag is 74ca1af0
+
+  The report is the weak pass's own, with its own tag. In a scratch copy of
+  the testbench with the weak bins moved two beats on (70 to 72), ``refused``
+  passed on the same RTL, as did every other run but ``tail``. The copy was
+  not kept.
+* ``tail`` places signals at bins 500 and 511 and expects them in the report,
+  but a three-lane window ends at bin 383::
+
+      [tail] bins 500 and 511 missing from the report
+
+Coverage and mutants need every run to pass, so sign-off runs neither. The six
+rows of ``tb/pending`` list these items, and the derivative stays open on them.
+
+The current bank gate check (``tb/cur_gate_check.sv``) runs under
+``make l3-bench`` beside the testbench. ``make test-l3-cur-gate-check`` applies
+mutant 28 (lane 2's ``cur_read`` stuck at 1) and an enable without the read
+term to the three-lane copy, and the check fails on both::
+
+    cur_read_stuck: +test=gaps +seed=2 caught
+        BENCH FAIL cur_gate lane 2 at 47.500 ns: enable 1, expected 0 (read 0, write 0, reset 0)
+    cur_gate_no_read: +test=gaps +seed=2 caught
+
+Floorplan
+---------
+
+The outline comes from the block's rule at 52%, as the plan derives it. The
+first layout, l3-1, took the low-power configuration's RC table and placed
+the APB gap on the boundary of lanes 0 and 1, where the lanes' current banks
+stand over their own slices. The placer then put the register file (831 cells)
+and the sign sequencer (156 cells) into the 40 um gap between the current banks
+of lanes 1 and 2 (median x 105 and 99 um), and left the APB interface's 80
+cells alone under the pins (57.5 um), 48 um away. With the gap on the boundary
+of lanes 1 and 2 (l3-12), the four control units share one column under the
+pins:
+
+================  ============================  ============================
+Unit              Gap at lanes 0 and 1 (l3-6)   Gap at lanes 1 and 2 (l3-12)
+================  ============================  ============================
+``u_apb_if``      57.5 um                       108.2 um
+``u_regs``        105.2 um                      109.4 um
+``u_sign_seq``    99.3 um                       109.0 um
+``u_merge``       106.7 um                      109.5 um
+Cell area         4,695.2 um2                   4,705.1 um2
+Hold buffers      1,825                         1,763
+================  ============================  ============================
+
+The x figures are the medians of each unit's cells in the final DEF. The
+derivative keeps the gap at lanes 1 and 2. The merge sits at 2/3 of the width
+rather than at the east edge, between the three lanes' lists, and drives the
+report pins over about 47 um. Its output paths are inside their 550 ps budget
+with the rest (setup +154.0 ps at SS, ``signoff-22``).
+
+RC table and stage margins
+--------------------------
+
+``make GRADE=l3 rc-table`` fitted ``flow/e5acq_l3/asap7_rc.tcl`` to the
+extraction of l3-1 (3,244 nets). With it the tree of l3-6 came out at 454
+buffers against 576 with the low-power configuration's table, and
+``make GRADE=l3 check-rc`` holds it on the final layout.
+
+The setup margins of the low-power configuration (103, 65 and 21 ps) were
+first kept. ``make GRADE=l3 check-margins`` measured these largest losses:
+
+======  ======================  ========  ========  ========  ========
+Stage   Views                   l3-1      l3-6      l3-13     l3-14
+======  ======================  ========  ========  ========  ========
+place   place/tree              66.7      86.7      112.7     65.0
+cts     cts/global_start        28.5      20.9      20.3      21.8
+route   global/extracted        15.9      3.5       4.6       13.4
+======  ======================  ========  ========  ========  ========
+
+On l3-13 the placement loss of 112.7 ps (at
+``g_lane[0].u_lane.u_diff_path.current_round[42]``) broke the 103 ps margin,
+and the check failed. The placement margin is 136 ps, 20% above that loss,
+and l3-14 lost 65.0 ps there. The tree and routing margins stay at 65 and
+21 ps, more than 20% above every loss measured. A trial with 104, 35 and 20 ps
+on the earlier floorplan (l3-11) moved the placement, and the tree grew from
+454 to 555 buffers (4,744.5 um2 against 4,695.2), so the smaller tree and
+routing margins were not taken.
+
+Hold target
+-----------
+
+Hold is repaired once, in the ECO stage, to 9.9 ps between registers and
+12.2 ps at the ports. ``make GRADE=l3 hold-correlation`` compares the flow's
+FF hold on the finished layout with sign-off's on its 1,000 worst hold ends:
+
+===========  ================  ===============  ======================
+Layout       Sign-off worst    Flow less         Largest at
+                               sign-off, max
+===========  ================  ===============  ======================
+l3-6         +10.6 ps          +2.95 ps         ``u_cur1`` ``wdata_in[57]`` (lane 0)
+l3-14        +10.4 ps          +3.50 ps         ``u_cur0`` ``wdata_in[14]`` (lane 0)
+===========  ================  ===============  ======================
+
+The register margin of 9.9 ps is the plan's 6 ps on top of 3.9 ps, which
+covers both and the low-power configuration's 3.85 ps. No port path is among
+the 1,000 worst, and sign-off reads the port paths at +19.0 ps and more.
+``make GRADE=l3 check-register-hold`` reads +10.4 ps between registers in
+``func`` and in ``shift`` on ``signoff-22``, against the 6 ps that it requires.
+
+Levers
+------
+
+Each layout lever of release 1.3 was turned off alone in a copy of the flow
+folder, on the final configuration (l3-15 to l3-18) and on the earlier one
+with the gap at lanes 0 and 1 (l3-7 to l3-10, and l3-2 to l3-5 with the low-power
+configuration's RC table). Every lever pays in every set.
+
+============  =======================================  ===========  ==========  ==========  =========  ======
+Run           Lever off                                Cell area    Hold        Tree        Setup      Hold
+                                                       (um2)        buffers     buffers     (ps)       (ps)
+============  =======================================  ===========  ==========  ==========  =========  ======
+l3-14         none (final)                             4,676.9      1,706       460         +148.0     +10.9
+l3-15         hold repaired at the tree, routing and   4,751.6      3,010       460         +148.2     +11.7
+              ECO stages (10, 5 and 9.9 ps)
+l3-16         register files clocked by the tree       4,774.8      3,206       460         +149.0     +11.7
+              alone
+l3-17         chains left in their placement order     4,769.9      3,099       460         +137.8     +9.9
+l3-18         24 sinks a leaf                          4,724.0      1,721       604         +144.2     +10.8
+l3-6          none (gap at lanes 0 and 1)              4,695.2      1,825       454         +126.0     +12.0
+l3-7          hold at every stage                      4,756.4      2,746       454         +121.6     +13.2
+l3-8          register files clocked by the tree       4,728.6      2,257       454         +107.8     +12.0
+l3-9          chains in placement order                4,781.5      3,146       454         +128.6     +10.0
+l3-10         24 sinks a leaf                          4,729.7      2,257       504         +124.8     +11.4
+l3-1          none (low-power RC table)                4,736.1      1,914       576         +127.8     +10.9
+l3-2          hold at every stage                      4,806.0      3,014       576         +123.0     +11.5
+l3-3          register files clocked by the tree       4,768.8      2,257       576         +120.5     +11.1
+l3-4          chains in placement order                4,825.6      3,160       576         +133.0     +10.0
+l3-5          24 sinks a leaf                          4,727.0      2,001       559         +120.6     +11.6
+============  =======================================  ===========  ==========  ==========  =========  ======
+
+Setup and hold are the flow's own figures at the end of the finish stage. The
+trials ran at 3 or 4 threads. Only l3-5 went against a lever: with the
+low-power table, 24 sinks a leaf built 559 tree buffers against 576 and
+cost 9.1 um2 less. With the derivative's own table, 30 sinks built the
+smaller tree in both later sets, so the derivative keeps 30. In l3-14 the
+register files are clocked early by 9 tree cells moved up, with the target at
+81.1 ps at FF, and the chains are stitched again with 5,934 links moved.
+
+The current bank gate is an RTL lever and was not taken out of a layout. The
+power breakdown of ``signoff-22`` shows what it saves. The six current banks
+take 26.66 mW of internal power, where six banks clocked every cycle would
+take 12 clock pins at 1.345 pJ a transition, two transitions a cycle, that is
+32.28 mW. The gate thus saves about 5.6 mW of the derivative's 62.83 mW.
+
+Result
+------
+
+``signoff-22`` (SIGNOFF OPEN on the four testbench items above, every other
+check passed) on l3-14:
+
+==========================  ========================  ===================
+Figure                      Bound                     l3-14
+==========================  ========================  ===================
+Die                         at most 18,000 um2        17,662 um2
+Placed cells                at most 75,000            31,168
+Standard cell area          (none)                    4,676.9 um2
+Power, TT workload          (none)                    62.83 mW
+Setup, SS, ``func``         met                       +154.0 ps
+Hold, FF, both modes        met, and 6 ps kept        +10.4 ps
+                            between registers
+Static IR drop              2% per rail               1.38% (estimate)
+Throughput                  at least 1.0 beat a       1.0
+                            cycle (goal)
+==========================  ========================  ===================
+
+What was not done
+-----------------
+
+The coverage and mutant runs of the derivative did not run, because two
+testbench runs fail. The current bank gate was not measured by a layout
+without it. The power of the lever trials was not measured, only their area and
+buffers. The flow's thread count was compared only on l3-12 and l3-13 (4 and 8
+threads, the same layout) and on l3-1 (8 threads, repeated exactly).
