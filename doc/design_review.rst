@@ -845,13 +845,21 @@ claims that no run supports. The fixes went into the final layout lp-27, which
        correlation alone, without the plan's 6 ps for a top that times the
        block flat, which 1.0 and the grade gave every path. On trial lp-6 an
        internal path read 4.6 ps at sign-off.
-     - high, open
+     - high, checked, layout unchanged
      - The job sets the final margin from the measured correlation, and the
        plan now keeps the 6 ps on the port paths only, where the loads at the
        boundary differ from the views. No flat timing of a top was run, so
        the loss inside the block at a top is not measured. The integration
-       notes ask the top to time this configuration's hold flat.
-     - none; ``signoff-18`` reads the internal paths' worst hold at FF
+       notes ask the top to time this configuration's hold flat. For release
+       1.4, ``make check-register-hold`` (in ``make lp-checks``) fails when
+       sign-off's worst hold between registers at FF, in ``func`` or
+       ``shift``, is below 6 ps. It reads +8.2 ps in both modes on
+       ``signoff-19``, so the 6 ps is met on the released layout but not
+       targeted by its flow. The released layout is unchanged. The check fails
+       on an end planted at 4 ps and stops on a mode without hold lines and on
+       a cut line (``make test-check-register-hold``).
+     - ``make GRADE=lp check-register-hold`` on ``signoff-19``, and the
+       release run
    * - P3
      - The port paths were repaired to 9.9 ps, but the flow read port paths up
        to 6.18 ps above sign-off on lp-15, so a port path could reach
@@ -911,10 +919,18 @@ claims that no run supports. The fixes went into the final layout lp-27, which
      - The testbench cannot tell a current bank gate that never gates: mutant
        28 (``cur_read`` stuck at 1) survives, and an enable without
        ``cur_read`` failed 2 of 12 runs.
-     - low, open
-     - The testbench is locked. The gate's effect is shown by the power run
-       (the current banks' clocks run in 82.6% of the cycles).
-     - ``signoff-18`` (power, by bank, ``make power-breakdown``)
+     - low, fixed for release 1.4
+     - The testbench stays locked. A check of its own,
+       ``tb/cur_gate_check.sv``, rebuilds each lane's read, write and reset
+       terms from the lane's tag and compares the gate's enable with them at
+       every ``clk`` edge. It runs under ``make lp-bench`` (12 of 12 runs
+       pass) and ``make l3-bench``. ``make test-cur-gate-check`` applies
+       mutant 28 and an enable without the read term to copies of the
+       low-power RTL, and the ``gaps`` run fails on both with the check's own
+       lines, where the testbench alone passes mutant 28. The sign-off
+       command's mutant run does not run this check, so mutant 28 still
+       survives there.
+     - ``make test-cur-gate-check``, ``make test-l3-cur-gate-check``
    * - P12
      - A commit message paired the area of lp-15 with the power of lp-14.
      - low, noted

@@ -153,6 +153,45 @@ Setting                          Value       Reason
 ``route_setup_margin``           21 ps       20% above the largest losses of 11.8 and 16.7 ps
 ===============================  ==========  ==========================================================
 
+``GRADE=l3`` builds the three-lane derivative (plan, "Three-lane derivative")
+from ``build/l3/src``, the low-power copy with ``eco/l3_rtl.patch`` applied
+on top (``make l3-sources``), with the block's own constraints. Its settings
+folder is ``flow/e5acq_l3``, its build folders end in ``_l3``, and ``l3.mk``
+adds its targets. The router takes its hooks from ``tools/hooks/l3``, whose
+view stage hook times the inputs of a gate that carry one signal one at a
+time.
+
+======================================  ===============================================
+File in ``flow/e5acq_l3``               Difference from the block
+======================================  ===============================================
+``setup.tcl``                           the low-power configuration's tree, macro clock
+                                        and hold settings, and the settings below
+``margins.tcl``                         the derivative's stage margins
+``floorplan.tcl``                       the block's script with the APB gap centred on
+                                        the boundary of ``block(apb_gap_lanes)`` lanes
+                                        and the rest
+``pins.tcl``                            the block's script with the APB pins over that
+                                        gap
+``clock.tcl``, ``eco.tcl``              the low-power configuration's scripts, sourced
+``asap7_rc.tcl``                        layer RC table fitted to the derivative's first
+                                        routed layout by ``make GRADE=l3 rc-table``
+======================================  ===============================================
+
+===============================  ==========  ==========================================================
+Setting                          Value       Reason
+===============================  ==========  ==========================================================
+``apb_gap_lanes``                2           the gap between lanes 1 and 2, where the placer puts the
+                                             register file and the sign sequencer beside the APB
+                                             interface
+``eco_hold_margin``              9.9 ps      the plan's 6 ps for a flat top on every path, and the
+                                             flow read up to 3.50 ps (and 3.85 ps on the low-power
+                                             configuration) more hold than sign-off
+``port_hold_margin``             12.2 ps     as the low-power configuration
+``place_setup_margin``           136 ps      20% above the largest loss of 112.7 ps (run l3-13)
+``cts_setup_margin``             65 ps       above the largest loss of 28.5 ps
+``route_setup_margin``           21 ps       above the largest loss of 15.9 ps
+===============================  ==========  ==========================================================
+
 Stages
 ------
 

@@ -142,6 +142,67 @@ read at least +14.5 ps at sign-off. The block draws 83.40 mW at the workload
 at TT, against 91.76 mW for release 1.1, and its own static drop is 1.27%,
 against 1.46%, both estimates on the register file's typical view.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 adds the three-lane derivative ``e5acq_l3``, a smaller engine
+with a 384-bin window for a receiver that needs no more (plan, "Three-lane
+derivative"). It keeps release 1.3's ports, registers, report format, clocks
+and ``func`` and ``shift`` constraints, and reports bin indices up to 383
+(Interface, "Three-lane derivative"). Its views are committed under
+``views/e5acq_l3``, and its Liberty views are written with the inputs of a gate
+that carry one signal timed one at a time, the fix that the record of the
+1.2 GHz grade found for ``pk_ready``. The views of releases 1.0 to 1.3 stay
+as committed, and that fix stays open for them.
+
+The abstract is a new outline of 157.248 x 112.32 um (17,662 um2), 1.4 wide
+to 1 high, against 178.794 x 127.71 um. The pins keep their edges and layers:
+
+================  =====================================  =====================================
+Pins              Release 1.3                            Three-lane derivative
+================  =====================================  =====================================
+``cor_*``         west edge, spread over the height      west edge, 4.19 to 108.11 um, slot 3
+                                                         (``cor_data[255:192]``) unread
+``pk_*``          east edge, 40 um span at mid-height    east edge, 58.13 to 76.14 um
+``pclk``,         north edge, 20 um span at the centre   north edge, 94.19 to 114.06 um, over
+``presetn``,                                             the boundary of lanes 1 and 2
+``apb_*``
+``clk``,          south edge, 40 um span at the centre   south edge, 58.76 to 98.60 um
+``rst_n``, scan
+``VDD``, ``VSS``  M9                                     M9
+================  =====================================  =====================================
+
+The M7 reservation keeps a third of the derivative's own tracks, 832 of 2,457,
+in 26 bands with the period of 6.144 um (96 tracks) and the first track at
+x = 0.016 um. The first band is 0.000 to 2.032 um, and band ``n`` (1 to 25)
+is 6.144 ``n`` - 0.016 to 6.144 ``n`` + 2.032 um, so the last ends at
+155.632 um, 1.616 um inside the east edge. The abstract obstructs M7 between
+the bands and every other used metal over the whole block, as for 1.0
+(``make GRADE=l3 check-abstract``).
+
+The top balances its clock to the derivative's insertion, the sign-off run's
+mean clock arrival at the registers:
+
+=========  ======  ===================  ===================
+Clock      Corner  Release 1.3          Three-lane
+                   (``signoff-19``)     (``signoff-22``)
+=========  ======  ===================  ===================
+``clk``    SS      208.1 ps             212.5 ps
+``clk``    FF      124.2 ps             126.6 ps
+``pclk``   SS      53.7 ps              55.9 ps
+``pclk``   FF      32.5 ps              34.2 ps
+=========  ======  ===================  ===================
+
+Every path, between registers too, keeps the 6 ps of hold at FF for a top that
+times the block flat. Sign-off reads +10.4 ps between registers and +19.0 ps
+on the port paths in both modes (``signoff-22``, ``make GRADE=l3
+check-register-hold``). The block draws 62.83 mW at the workload at TT, and
+its own static drop is 1.38%, so the top keeps its drop to the block's pins
+within 0.62%. Both figures rest on the register file's typical view and are
+estimates. The engine's testbench passes 10 of its 12 runs at three lanes,
+because two runs assume four lanes (record "Three-lane derivative"), so the
+derivative is not signed off and stands as open.
+
 Placement at the top
 --------------------
 

@@ -687,6 +687,35 @@ together, 324 s for the grade's crossing runs beside its flow, 395 s for the
 low-power configuration's two steps and 199 s for the rest
 (``runs/release.rst``, "Release 1.3").
 
+Release 1.4 adds the three-lane derivative's two steps:
+``l3-lock-design-bench`` (``make ci-l3-front``, the same five checks on its
+copy at four jobs, into ``build/signoff_l3_front``) and ``l3-flow-early``
+(``make ci-l3-flow``, its flow through global placement with the floorplan
+check, which holds it to the same rules as 1.0, and the early constraint
+check). Alone on the machine they took 163 s and 53 s. The first goes beside
+the low-power configuration's two steps, and the second beside the grade's,
+so that ``.ci/run`` runs its steps in groups of up to three. The derivative's
+front step ends ``SIGNOFF PARTIAL`` with bench, coverage and mutants open on
+the rows of ``tb/pending``, which passes.
+
+The current bank gate of the low-power configuration and the derivative has a
+check of its own beside the testbench, ``tb/cur_gate_check.sv``. For every
+lane it keeps a copy of the lane's tag pipeline, stage by stage from the tag
+that enters the lane, cleared by the reset and the flush. At every ``clk``
+edge after the first reset the gate's enable must equal the read term (a
+beat at stage 1 outside the first block of an interval), or the write term
+(a beat at stage 4), or the reset. A wrong edge prints a ``BENCH FAIL``
+line, so the run fails. ``make lp-bench`` and ``make l3-bench`` build it
+with the testbench, and ``make test-cur-gate-check`` shows it failing on
+mutant 28 and on an enable without the read term. The sign-off command's
+bench, gatesim and mutant checks do not build it.
+
+``make check-register-hold`` reads the sign-off run's FF timing of both modes
+and fails when the worst hold between registers, an end whose startpoint is a
+register or macro pin, is below 6 ps. Port paths are printed and not judged.
+``make test-check-register-hold`` plants an end at 4 ps, removes a mode's hold
+lines and cuts a line, and each must fail with its own line.
+
 ``ci-flow`` synthesizes, builds the floorplan and stops after global placement
 and the scan stitch. The stage stops on a constraint that matches nothing and
 on an unconstrained endpoint (``reports/check_setup.txt``), and the floorplan

@@ -113,3 +113,24 @@ signoff-16,4,sign-off,41732,1761,,29.9,0.0,8.9,0,0,11649,power_recovery.rst
 signoff-17,4,sign-off,40725,1761,,24.9,0.0,9.5,0,0,11577,power_recovery.rst
 signoff-18,4,sign-off,41683,1761,,110.3,0.0,8.2,0,0,11629,power_recovery.rst
 signoff-19,4,sign-off,41683,1761,,110.3,0.0,8.2,0,0,11629,release.rst
+l3-1,3,finish,33355,1880,,127.8,0.0,10.9,,0,9004,three_lanes.rst
+l3-2,3,finish,34455,1880,,123.0,0.0,11.5,,0,9074,three_lanes.rst
+l3-3,3,finish,33743,1880,,120.5,0.0,11.1,,0,9037,three_lanes.rst
+l3-4,3,finish,34616,1880,,133.0,0.0,10.0,,0,9094,three_lanes.rst
+l3-5,3,finish,33464,1880,,120.6,0.0,11.6,,0,8995,three_lanes.rst
+signoff-20,3,sign-off,33355,1880,,134.4,0.0,10.6,0,0,9004,three_lanes.rst
+l3-6,3,finish,33260,1880,,126.0,0.0,12.0,,0,8963,three_lanes.rst
+l3-7,3,finish,34185,1880,,121.6,0.0,13.2,,0,9025,three_lanes.rst
+l3-8,3,finish,33661,1880,,107.8,0.0,12.0,,0,8997,three_lanes.rst
+l3-9,3,finish,34570,1880,,128.6,0.0,10.0,,0,9050,three_lanes.rst
+l3-10,3,finish,33727,1880,,124.8,0.0,11.4,,0,8998,three_lanes.rst
+signoff-21,3,sign-off,33260,1880,,127.2,0.0,10.6,0,0,8963,three_lanes.rst
+l3-11,3,finish,33455,1880,,96.0,0.0,11.1,,0,9013,three_lanes.rst
+l3-12,3,finish,33154,1880,,123.3,0.0,10.7,,0,8973,three_lanes.rst
+l3-13,3,finish,33154,1880,,123.3,0.0,10.7,,0,8973,three_lanes.rst
+l3-14,3,finish,33048,1880,,148.0,0.0,10.9,,0,8945,three_lanes.rst
+l3-15,3,finish,34352,1880,,148.2,0.0,11.7,,0,9020,three_lanes.rst
+l3-16,3,finish,34554,1880,,149.0,0.0,11.7,,0,9043,three_lanes.rst
+l3-17,3,finish,34448,1880,,137.8,0.0,9.9,,0,9038,three_lanes.rst
+l3-18,3,finish,33218,1880,,144.2,0.0,10.8,,0,8992,three_lanes.rst
+signoff-22,3,sign-off,33048,1880,,154.0,0.0,10.4,0,0,8945,three_lanes.rst

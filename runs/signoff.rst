@@ -483,3 +483,39 @@ and the own checks on each.
 Every own check passed on all four databases, and ``make signoff`` ended with
 status 0 (``runs/release.rst``, "Release 1.3"). The lines stand in
 ``runs/signoff_19_excerpt.txt``.
+
+signoff-20
+----------
+
+The first run of the three-lane derivative ``e5acq_l3``, on 2026-12-21, on its
+first layout l3-1 in the working folder. It ended ``SIGNOFF FAIL``. Every
+layout, timing and power check passed (setup +134.4 ps at SS, hold +10.6 ps at
+FF, 4,736.1 um2, 63.17 mW, die 17,662 um2). ``structure`` failed on the 64
+unread inputs of slot 3 (``cor_data[255:192]``), which the configuration now
+lists under ``[[allow]]`` with its reason. ``bench`` and ``gatesim`` failed on
+the runs ``refused`` and ``tail``, and ``coverage`` and ``mutants`` could not
+run without them (record "Three-lane derivative", Testbench at three lanes),
+and ``record`` had no row yet.
+
+signoff-21
+----------
+
+The second run of ``e5acq_l3``, on layout l3-6 (its own RC table, the APB gap
+between lanes 0 and 1), after the testbench items had gone into
+``tb/pending``. It ended ``SIGNOFF FAIL`` on ``record`` alone, with the four
+testbench checks open and 25 passed: setup +127.2 ps, hold +10.6 ps,
+4,695.2 um2, 62.90 mW. The layout was then replaced for its floorplan and
+margins.
+
+signoff-22
+----------
+
+The third run of ``e5acq_l3``, on the final layout l3-14 (the APB gap between
+lanes 1 and 2, placement margin 136 ps), with ``--record``. It ended
+``SIGNOFF OPEN`` with 25 checks passed, ``bench``, ``gatesim``, ``coverage``
+and ``mutants`` open on the rows of ``tb/pending``, and ``frozen``,
+``antenna``, ``levels``, ``faults`` and ``record`` not applicable. It wrote
+the figures that the release run compares: 4,676.9 um2 of cells, 62.83 mW,
+setup +154.0 ps at SS, hold +10.4 ps at FF, die 17,662 um2 and 26,785
+synthesized cells, the outline goal and the throughput goal among its checks.
+``make l3-checks`` passed on the same layout.

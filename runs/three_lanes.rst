@@ -144,6 +144,34 @@ the 1,000 worst, and sign-off reads the port paths at +19.0 ps and more.
 ``make GRADE=l3 check-register-hold`` reads +10.4 ps between registers in
 ``func`` and in ``shift`` on ``signoff-22``, against the 6 ps that it requires.
 
+Hold buffers and power
+----------------------
+
+Run ``hold-l3-1``: ``make hold-report CONFIG=e5acq_l3`` on l3-14 with its
+hand-off parasitics. Of the 1,706 hold buffers, 1,525 come from the ECO
+stage's repair, and 165, 12 and 4 from the setup repairs of the routing, tree
+and placement stages, whose logs show the router's setup repair inserting
+them (RSZ-0032), as in the low-power configuration. The column "with" is the worst end's slack with the buffers at any
+mode and corner, in ps.
+
+================================  =======  =====  ======  ======
+Class                             Buffers  Ends   Area    With
+================================  =======  =====  ======  ======
+scan shift                        402      373    25.28   13.5
+scan enable                       4        2      0.26    29.0
+register to register, one unit    518      514    30.28   15.8
+register to register, two units   108      85     6.31    16.0
+macro pins                        284      282    17.42   19.5
+input port to register            390      238    24.70   19.2
+all                               1,706    1,494  104.26
+================================  =======  =====  ======  ======
+
+``make power-breakdown CONFIG=e5acq_l3`` splits the 62.83 mW of ``signoff-22``
+by class and adds up to the run. The register files take 53.08 mW, of which
+22.50 mW are the limits' 1.5 mW a macro and 26.66 mW the current banks'
+internal power. The clock tree takes 2.45 mW, the flops' clock pins 2.36 mW,
+the flops' data 1.79 mW, and the 1,706 hold buffers 0.28 mW.
+
 Levers
 ------
 
