@@ -31,7 +31,7 @@ HOLD_SETTINGS := $(BLOCK)_l3
 HOLD_FUNC_SDC := constraints/$(BLOCK)_func.sdc
 HOLD_STAGES := $(foreach stage,2_place 3_cts 4_route 5_eco,$(word 2,$(subst _, ,$(stage)))=build/pnr_l3/$(stage).def)
 else
-HOLD_DEF = $(error CONFIG is $(BLOCK)_$(ECO) or $(BLOCK)_$(GRADE_NAME), not $(CONFIG))
+HOLD_DEF = $(error CONFIG is $(BLOCK)_$(ECO), $(BLOCK)_$(GRADE_NAME), $(BLOCK)_lp or $(BLOCK)_l3, not $(CONFIG))
 HOLD_SETTINGS := $(BLOCK)
 HOLD_FUNC_SDC := constraints/$(BLOCK)_func.sdc
 endif

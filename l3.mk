@@ -1,6 +1,9 @@
 # Release 1.4: the three-lane derivative at 1.0 GHz, in an outline of its own.
 # Its RTL is the low-power configuration's with LANES set to 3, and it is laid
 # out by the block's own targets with GRADE=l3.
+ifndef LP_NAME
+$(error l3.mk builds on lp.mk, which the Makefile must include first)
+endif
 L3_NAME := l3
 L3_DIR := build/$(L3_NAME)
 L3_SRC := $(L3_DIR)/src
@@ -17,7 +20,7 @@ pnr_run = FLOW_HOOKS=tools/hooks/l3 $(PNR_TOOL) -no_init -no_splash -exit -threa
 export CLOCK_MACRO_EARLY := 100
 endif
 
-.PHONY: test-l3-cur-gate-check l3-sources l3-bench l3-xcheck l3-handoff l3-checks ci-l3-front ci-l3-flow
+.PHONY: test-l3-refused-probe test-l3-cur-gate-check l3-sources l3-bench l3-xcheck l3-handoff l3-checks ci-l3-front ci-l3-flow
 
 build/stamps/$(L3_NAME)_src.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv) $(L3_PATCHES),)
@@ -46,6 +49,23 @@ l3-xcheck: $(L3_SRC)/applied
 # the current bank gate's check on the three-lane copy, with the same faults
 test-l3-cur-gate-check: l3-sources
 	$(MAKE) --no-print-directory test-cur-gate-check CUR_GATE_SRC=$(L3_SRC) CUR_GATE_DIR=build/tests/cur_gate_l3
+
+# The refused run fails at three lanes because its weak passes put a signal
+# on one of its own strong bins. With the weak bins two beats on, in a copy of
+# the testbench, the run must pass on the same RTL.
+L3_PROBE := build/tests/l3_weak_bins
+
+test-l3-refused-probe: l3-sources
+	rm -rf $(L3_PROBE) && mkdir -p $(L3_PROBE)
+	sed -f tests/cases/l3_weak_bins.sed $(L3_SRC)/tb/e5acq_tb.sv > $(L3_PROBE)/e5acq_tb.sv
+	! cmp -s $(L3_SRC)/tb/e5acq_tb.sv $(L3_PROBE)/e5acq_tb.sv
+	$(MAKE) --no-print-directory BENCH_DIR=$(L3_PROBE)/bench SIM_RTL="$(L3_RTL)" \
+	    SIM_BENCH="$(patsubst $(L3_SRC)/tb/e5acq_tb.sv,$(L3_PROBE)/e5acq_tb.sv,$(patsubst $(ECO_SRC)/%,$(L3_SRC)/%,$(ECO_BENCH_FILES)))" \
+	    SIM_CHECKS="$(patsubst tb/%,$(L3_SRC)/tb/%,$(LP_CHECKS))" $(L3_PROBE)/bench/obj_dir/$(SIM_TOP)
+	$(L3_PROBE)/bench/obj_dir/$(SIM_TOP) +test=refused +seed=5 +pclk_phase=1.29 +period_ns=$(SIM_PERIOD) > $(L3_PROBE)/refused.log 2>&1 < /dev/null || true
+	test "$$(grep -v '^- ' $(L3_PROBE)/refused.log | tail -n 1)" = "BENCH PASS"
+	! grep -qE 'BENCH FAIL|%Error' $(L3_PROBE)/refused.log
+	@echo "refused passes at three lanes with the weak bins off the strong ones"
 
 l3-handoff: l3-sources
 	$(L3_MAKE) handoff layout-picture

@@ -117,7 +117,8 @@ test-check-clock-macros: $(CLOCK_REPORT)
 # run's, on the 1,000 worst hold ends of sign-off. The ECO stage's final hold
 # margin must cover the largest amount by which the flow reads more.
 HOLD_CORRELATION_DIR := build/hold_correlation$(VARIANT)
-HOLD_CORRELATION_SIGNOFF ?= build/signoff/$(SIGNOFF_CONFIG)/timing/func/FF/sta.tsv
+HOLD_CORRELATION_RUN ?= build/signoff/$(SIGNOFF_CONFIG)
+HOLD_CORRELATION_SIGNOFF ?= $(HOLD_CORRELATION_RUN)/timing/func/FF/sta.tsv
 hold_correlation = $(PYTHON) scripts/hold_correlation.py --flow $(1) --signoff $(2) --ends 1000
 
 .PHONY: hold-correlation test-hold-correlation
@@ -128,7 +129,9 @@ $(HOLD_CORRELATION_DIR)/flow.tsv: $(PNR_DIR)/6_finish.odb scripts/hold_slacks.tc
 	    || { tail -20 $(HOLD_CORRELATION_DIR)/flow.log; exit 1; }
 	mv $@.new $@
 
+# the sign-off run must have timed the finished layout as it stands
 hold-correlation: $(HOLD_CORRELATION_DIR)/flow.tsv
+	$(PYTHON) scripts/register_hold.py --run $(HOLD_CORRELATION_RUN) --layout $(REGISTER_HOLD_LAYOUT) --layout-only
 	$(call hold_correlation,$<,$(HOLD_CORRELATION_SIGNOFF)) | tee $(HOLD_CORRELATION_DIR)/correlation.txt
 
 # a cut flow file and a sign-off report without hold lines must stop the script

@@ -1,4 +1,6 @@
 import argparse
+import hashlib
+import json
 import math
 import os
 import sys
@@ -48,15 +50,44 @@ def read_ends(path):
     return ends
 
 
+# the run must have timed this layout, not an earlier one
+def check_layout(run, layout):
+    report = os.path.join(run, "report.json")
+    if not os.path.isfile(report):
+        stop(f"no {report}")
+    if not os.path.isfile(layout):
+        stop(f"no layout at {layout}")
+    with open(report) as text:
+        inputs = json.load(text).get("inputs", {})
+    key = os.path.relpath(layout)
+    if key not in inputs:
+        stop(f"{report} names no input {key}")
+    with open(layout, "rb") as data:
+        digest = hashlib.sha256(data.read()).hexdigest()
+    if digest != inputs[key]:
+        print(f"FAIL layout {key} is not the one that {report} timed")
+        sys.exit(1)
+    print(f"layout {key} is the one that the run timed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True)
-    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", default=[])
     parser.add_argument("--corner", default="FF")
-    parser.add_argument("--min-ps", type=float, required=True)
+    parser.add_argument("--min-ps", type=float)
+    parser.add_argument("--layout")
+    parser.add_argument("--layout-only", action="store_true")
     arguments = parser.parse_args()
 
+    if arguments.layout:
+        check_layout(arguments.run, arguments.layout)
+    if arguments.layout_only:
+        return
+    if arguments.min_ps is None or not arguments.modes:
+        stop("--modes and --min-ps are needed unless --layout-only")
     worst = {}
+    port_worst = {}
     for mode in arguments.modes:
         ends = read_ends(os.path.join(arguments.run, "timing", mode, arguments.corner, "sta.tsv"))
         for group in ("register", "port"):
@@ -66,14 +97,20 @@ def main():
             slack, end, start = min(ends[group])
             print(f"{mode:6} {group:9} {slack:+7.1f} ps  to {end}  from {start}  {len(ends[group])} ends")
         worst[mode] = min(ends["register"])[0]
+        if ends["port"]:
+            port_worst[mode] = min(ends["port"])[0]
 
-    failed = [mode for mode in arguments.modes if worst[mode] < arguments.min_ps]
-    for mode in failed:
-        print(f"FAIL register hold {mode} {worst[mode]:+.1f} ps below {arguments.min_ps:.1f} ps")
+    failed = 0
+    for group, figures in (("register", worst), ("port", port_worst)):
+        low = [mode for mode in arguments.modes if mode in figures and figures[mode] < arguments.min_ps]
+        for mode in low:
+            print(f"FAIL {group} hold {mode} {figures[mode]:+.1f} ps below {arguments.min_ps:.1f} ps")
+        failed += len(low)
+        if figures and not low:
+            mode = min(figures, key=figures.get)
+            print(f"PASS {group} hold {mode} {figures[mode]:+.1f} ps, at least {arguments.min_ps:.1f} ps")
     if failed:
         sys.exit(1)
-    mode = min(worst, key=worst.get)
-    print(f"PASS register hold {mode} {worst[mode]:+.1f} ps, at least {arguments.min_ps:.1f} ps")
 
 
 if __name__ == "__main__":
