@@ -42,7 +42,7 @@ e5acq_eco1,synth_cells,34488
 e5acq_eco1,timed_endpoints,38154
 e5acq_eco1,wire_length_um,332422
 e5acq_l3,bench_beats_per_cycle,1
-e5acq_l3,cell_area_um2,4676.9
+e5acq_l3,cell_area_um2,4678.77
 e5acq_l3,core_area_um2,16516.2
 e5acq_l3,die_area_um2,17662.1
 e5acq_l3,excepted_endpoints,3456
@@ -50,11 +50,11 @@ e5acq_l3,exceptions,14
 e5acq_l3,hold_slack_ns,0.01041
 e5acq_l3,max_delays_ns,1
 e5acq_l3,period_ns,1
-e5acq_l3,power_mw,62.8332
-e5acq_l3,setup_slack_ns,0.154022
+e5acq_l3,power_mw,62.8377
+e5acq_l3,setup_slack_ns,0.154008
 e5acq_l3,synth_cells,26785
 e5acq_l3,timed_endpoints,30036
-e5acq_l3,wire_length_um,232872
+e5acq_l3,wire_length_um,232913
 e5acq_lp,bench_beats_per_cycle,1
 e5acq_lp,cell_area_um2,5959.37
 e5acq_lp,core_area_um2,21528.3

@@ -29,9 +29,12 @@ set block(hold_stages) {eco}
 set block(eco_rounds) 3
 
 # Every path keeps the plan's 6 ps for a top that times the block flat, on
-# top of the largest amount by which the flow read hold above sign-off.
+# top of the largest amount by which the flow read hold above sign-off: 3.9 ps
+# on the 1,000 worst ends of this configuration and of the low-power one, and
+# 7.53 ps on the port paths of this configuration (record "Three-lane
+# derivative").
 set block(eco_hold_margin) 9.9
-set block(port_hold_margin) 12.2
+set block(port_hold_margin) 13.6
 
 # A cell that the repair moves to another threshold keeps its pins and place.
 set block(threshold_suffix) {_ASAP7_75t_(L|R|SL)$}
