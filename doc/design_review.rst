@@ -971,3 +971,137 @@ claims that no run supports. The fixes went into the final layout lp-27, which
      - low, fixed
      - The constraints are read again after each extraction.
      - ``eco.tcl``, lp-22 onward
+
+Release 1.4: three-lane derivative
+----------------------------------
+
+The three-lane derivative ``e5acq_l3`` was read in its floorplan against its
+data flow, its flow folder and the scripts that it takes from the low-power
+configuration, its constraints, its make targets and its records, with the
+layout l3-14, its sign-off run ``signoff-22``, the hold and power reports and
+the lever trials as evidence. The reading hunted for margins given away, hold
+left unfixed in a mode or corner, and claims that no run supports. The fixes
+went into the final layout l3-19, which ``signoff-23`` signed off, and the
+release run covers them again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Item
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - L1
+     - The record gave a hold correlation of +2.95 ps on l3-6 that no kept
+       output shows, and ``make hold-correlation`` and
+       ``make check-register-hold`` would compare a layout with the sign-off
+       run of another: one such comparison, after the layout had been rebuilt
+       under the run, read +31.37 ps.
+     - medium, fixed
+     - Both targets now fail unless the sign-off run's ``report.json`` holds
+       the hash of the finished DEF as it stands. The record drops the l3-6
+       figure.
+     - ``make GRADE=l3 test-check-register-hold`` (a run of another layout
+       fails), ``make GRADE=l3 hold-correlation`` on l3-19
+   * - L2
+     - The 6 ps for a flat top was checked between registers only, not on the
+       port paths.
+     - medium, fixed
+     - ``make check-register-hold`` judges the port paths against 6 ps too.
+     - ``make GRADE=l3 test-check-register-hold`` (an output planted at 3 ps
+       fails), ``make l3-checks``
+   * - L3
+     - Sign-off holds ``scan_en`` by case analysis in both modes, so no
+       sign-off mode times hold at the scan enable pins, and the ``func`` and
+       ``shift`` hold ends at FF are the same.
+     - medium, open
+     - Every configuration shares this. The constraints stay 1.0's, as the
+       derivative requires. The project's hold report times a mode with
+       ``scan_en`` free on the hand-off parasitics, and reads its worst end at
+       +10.9 ps at FF on the derivative.
+     - ``make hold-report CONFIG=e5acq_l3`` (mode ``func_scan_en``)
+   * - L4
+     - The layout, margin and correlation runs used 8 threads, and the
+       Makefile defaults to 8.
+     - low, no change
+     - The flow pins 8 threads so that its layouts repeat exactly (README,
+       "Building"). l3-12 and l3-13 gave the same DEF at 4 and 8 threads.
+     - l3-12 and l3-13
+   * - L5
+     - The integration notes had nothing on the derivative's abstract.
+     - medium, fixed
+     - The notes give its outline, pins, M7 bands and clock insertion
+       against release 1.3.
+     - ``doc/integration.rst``, "Release 1.4"
+   * - L6
+     - The plan said the slot 3 pins keep their places. They keep their order,
+       at the pitch of the shorter edge (``cor_data[255]`` at 122.56 um in 1.0
+       and 107.26 um here).
+     - low, fixed
+     - The plan says so.
+     - ``views/e5acq_l3/e5acq.lef``
+   * - L7
+     - The plan put the lane lists in the middle band of each slice. The
+       placer draws lane 0's into the north row's gap and lane 2's to the
+       merge.
+     - low, fixed
+     - The plan and the record give the units' medians from the DEF.
+     - record "Three-lane derivative", Floorplan
+   * - L8
+     - The record said that every lever pays in every set, and that l3-5 went
+       against one.
+     - low, fixed
+     - The record says which set and which lever.
+     - record "Three-lane derivative", Levers
+   * - L9
+     - The pending row on ``refused`` rests on a scratch copy of the
+       testbench that was not kept, and its text changed after
+       ``signoff-22``.
+     - low, fixed
+     - ``make test-l3-refused-probe`` applies the change of the weak bins to
+       a copy and requires ``refused`` to pass on the same RTL.
+     - ``make test-l3-refused-probe``
+   * - L10
+     - The placement margin of 136 ps raised SLVT from 723 to 2,378 cells,
+       which the record did not say.
+     - low, fixed
+     - The record gives the SLVT count and its leakage beside the area.
+     - record "Three-lane derivative", RC table and stage margins
+   * - L11
+     - The port hold margin of 12.2 ps rested on the low-power
+       configuration's port correlation. None of the derivative's 1,000 worst
+       hold ends was a port path.
+     - low, fixed
+     - Over all its port ends the flow read up to 7.53 ps above sign-off, so
+       the port margin is 13.6 ps (layout l3-19).
+     - ``make GRADE=l3 hold-correlation`` over all ends, ``signoff-23``
+   * - L12
+     - Clock skew at SS is 25.4 ps against the 30 ps limit, where the tree is
+       built to 20 ps.
+     - low, noted
+     - The sign-off clock check passes, and ``make check-clock`` holds the
+       registers to 30 ps.
+     - ``signoff-23`` (clocks), ``make l3-checks``
+   * - L13
+     - The derivative sources the low-power configuration's clock and ECO
+       scripts, and ``l3.mk`` needs ``lp.mk`` first.
+     - low, fixed in part
+     - ``l3.mk`` hashes those scripts into its stages and stops when
+       ``lp.mk`` is not included first. A change to them lays the derivative
+       out again, which the released low-power sources do not allow anyway.
+     - ``l3.mk``
+   * - L14
+     - ``flow/e5acq_lp/clock.tcl`` quotes the low-power configuration's
+       figures, and ``hold.mk``'s message named two configurations.
+     - low, fixed in part
+     - The message names all four. The released script keeps its comment,
+       so that the low-power sources stay as released.
+     - ``hold.mk``
+   * - L15
+     - The plan's slice widths and the record's unit positions did not match
+       the layouts that they named.
+     - low, fixed
+     - 43.6 and 51.0 um, and the positions of the final DEF.
+     - plan, "Three-lane derivative"

@@ -186,7 +186,8 @@ Setting                          Value       Reason
 ``eco_hold_margin``              9.9 ps      the plan's 6 ps for a flat top on every path, and the
                                              flow read up to 3.50 ps (and 3.85 ps on the low-power
                                              configuration) more hold than sign-off
-``port_hold_margin``             12.2 ps     as the low-power configuration
+``port_hold_margin``             13.6 ps     the plan's 6 ps, and the flow read the port paths up to
+                                             7.53 ps above sign-off (run l3-14)
 ``place_setup_margin``           136 ps      20% above the largest loss of 112.7 ps (run l3-13)
 ``cts_setup_margin``             65 ps       above the largest loss of 28.5 ps
 ``route_setup_margin``           21 ps       above the largest loss of 15.9 ps

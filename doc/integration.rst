@@ -185,7 +185,7 @@ mean clock arrival at the registers:
 
 =========  ======  ===================  ===================
 Clock      Corner  Release 1.3          Three-lane
-                   (``signoff-19``)     (``signoff-22``)
+                   (``signoff-19``)     (``signoff-23``)
 =========  ======  ===================  ===================
 ``clk``    SS      208.1 ps             212.5 ps
 ``clk``    FF      124.2 ps             126.6 ps
@@ -195,8 +195,8 @@ Clock      Corner  Release 1.3          Three-lane
 
 Every path, between registers too, keeps the 6 ps of hold at FF for a top that
 times the block flat. Sign-off reads +10.4 ps between registers and +19.0 ps
-on the port paths in both modes (``signoff-22``, ``make GRADE=l3
-check-register-hold``). The block draws 62.83 mW at the workload at TT, and
+on the port paths in both modes (``signoff-23``, ``make GRADE=l3
+check-register-hold``). The block draws 62.84 mW at the workload at TT, and
 its own static drop is 1.38%, so the top keeps its drop to the block's pins
 within 0.62%. Both figures rest on the register file's typical view and are
 estimates. The engine's testbench passes 10 of its 12 runs at three lanes,

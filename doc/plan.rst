@@ -881,9 +881,8 @@ Floorplan
 
 The die is cut into three lane slices of about 51 um, lane 0 at the west, and
 each slice keeps 1.0's arrangement of its five macros: the current banks in
-the north row facing each other across their 8 um pin channel, the previous
-and differential banks in the south row, and the coherent adders, multipliers
-and lane lists in the middle band between them. The south row's three groups
+the north row facing each other across their 8 um pin channel, and the
+previous and differential banks in the south row. The south row's three groups
 stand at 2.16, 58.05 and 113.99 um, flush with both core edges as in 1.0.
 
 With three lanes the die's centre falls in the middle of lane 1's slice, where
@@ -905,7 +904,7 @@ Item                        1.0 and the low-power            Three-lane derivati
                             configuration
 ==========================  ===============================  ===============================
 Core                        174.474 x 123.39 um              152.93 x 108.00 um
-Lane slices                 four, about 44 um                three, about 51 um
+Lane slices                 four, 43.6 um                    three, 51.0 um
 APB gap and APB pins        die centre, between lanes 1      104.1 um, between lanes 1 and
                             and 2                            2, two thirds of the width
 North row                   lanes 0 and 1 west of the gap,   lanes 0 and 1 west of the gap,
@@ -918,9 +917,17 @@ Merge and report            east edge, mid-height            merge under the APB
 ``clk``, ``rst_n``, scan    south edge, centre               south edge, centre
 ==========================  ===============================  ===============================
 
-The correlator still drives 256 bits, and the 64 pins of slot 3 keep their
-places on the west edge with nothing behind them, so a correlator's wiring
-serves either engine.
+The 258 correlator pins keep their order and their alternation of M4 and M6,
+spread over the shorter west edge, so their positions differ from 1.0's and
+the top routes to the derivative's own. The 64 pins of slot 3 are placed but
+have nothing behind them.
+
+The placer keeps each lane's coherent adders and differential path over its
+own slice, but draws the lane lists towards the merge and the input stage
+towards the west edge (medians of the units' cells in x on the final layout,
+record "Three-lane derivative"). Lane 0's list sits in the north row's gap
+beside lane 1 and lane 2's beside the merge. The wipe stage of lane 1 sits in
+lane 0's slice, and lane 2's at the west end of its own.
 
 Flow
 ~~~~
@@ -935,10 +942,12 @@ first routed layout (``make GRADE=l3 rc-table``). Its setup margins are 136,
 65 and 21 ps for placement, the tree and routing, at least 20% above the
 largest losses measured on four of its layouts.
 
-Hold is repaired in the ECO stage to 9.9 ps between registers and 12.2 ps at
+Hold is repaired in the ECO stage to 9.9 ps between registers and 13.6 ps at
 the ports. Every path thus keeps the plan's 6 ps for a top that times the
 block flat (Speed grade at 1.2 GHz, "Hold target"), on top of the largest
 amount by which the flow read hold above sign-off. On the 1,000 worst hold
-ends that amount was 2.95 and 3.50 ps on two of the derivative's layouts and
-3.85 ps on the low-power configuration's, and 3.9 ps covers all three. ``make check-register-hold`` fails
+ends that amount was 3.50 ps on the derivative's layout l3-14 and 3.85 ps on
+the low-power configuration's, and 3.9 ps covers both. No port path is among
+those ends, and over all of l3-14's port paths the flow read up to 7.53 ps
+above sign-off, hence 13.6 ps. ``make check-register-hold`` fails
 when sign-off reads less than 6 ps between registers at FF in either mode.

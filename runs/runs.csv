@@ -134,3 +134,5 @@ l3-16,3,finish,34554,1880,,149.0,0.0,11.7,,0,9043,three_lanes.rst
 l3-17,3,finish,34448,1880,,137.8,0.0,9.9,,0,9038,three_lanes.rst
 l3-18,3,finish,33218,1880,,144.2,0.0,10.8,,0,8992,three_lanes.rst
 signoff-22,3,sign-off,33048,1880,,154.0,0.0,10.4,0,0,8945,three_lanes.rst
+l3-19,3,finish,33080,1880,,148.0,0.0,10.9,,0,8947,three_lanes.rst
+signoff-23,3,sign-off,33080,1880,,154.0,0.0,10.4,0,0,8947,three_lanes.rst

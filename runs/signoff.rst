@@ -518,4 +518,17 @@ and ``mutants`` open on the rows of ``tb/pending``, and ``frozen``,
 the figures that the release run compares: 4,676.9 um2 of cells, 62.83 mW,
 setup +154.0 ps at SS, hold +10.4 ps at FF, die 17,662 um2 and 26,785
 synthesized cells, the outline goal and the throughput goal among its checks.
-``make l3-checks`` passed on the same layout.
+``make l3-checks`` passed on the same layout. The review of the derivative then
+raised its port hold margin to 13.6 ps (design review, L11), which gave a new
+layout.
+
+signoff-23
+----------
+
+The fourth run of ``e5acq_l3``, on the final layout l3-19 (port paths repaired
+to 13.6 ps), with ``--record``. It ended ``SIGNOFF OPEN`` as ``signoff-22`` did,
+with 25 checks passed and the same four testbench checks open, and wrote the
+figures that the release run compares: 4,678.8 um2 of cells, 62.84 mW, setup
++154.0 ps at SS, hold +10.4 ps at FF. ``make l3-checks`` passed on the same
+layout, with +10.4 ps between registers and +19.0 ps on the port paths. The
+lines stand in ``runs/signoff_23_excerpt.txt``.
