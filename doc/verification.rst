@@ -694,7 +694,13 @@ copy at four jobs, into ``build/signoff_l3_front``) and ``l3-flow-early``
 check, which holds it to the same rules as 1.0, and the early constraint
 check). Alone on the machine they took 163 s and 53 s. The first goes beside
 the low-power configuration's two steps, and the second beside the grade's,
-so that ``.ci/run`` runs its steps in groups of up to three. The derivative's
+so that ``.ci/run`` runs its steps in groups of up to three. In the release
+run of release 1.4, on a new clone of ``94dc4ad`` with nothing else running,
+``.ci/run`` passed its 17 steps in 727 s: 223 s for the two front steps
+together, 109 s for the steps of 1.0 and the grade's checks, 163 s for the
+grade's crossing runs beside its flow and the derivative's flow, 226 s for the
+low-power configuration's two steps beside the derivative's front checks, and
+6 s for the documents (``runs/release.rst``, "Release 1.4"). The derivative's
 front step ends ``SIGNOFF PARTIAL`` with bench, coverage and mutants open on
 the rows of ``tb/pending``, which passes.
 

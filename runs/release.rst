@@ -433,3 +433,78 @@ findings P2 (no margin for a flat top on the paths between registers) and P11
 review gives them.
 
 The lines stand in ``runs/signoff_19_excerpt.txt``.
+
+Release 1.4
+===========
+
+Release 1.4 of ``e5acq`` is commit ``94dc4ad``. It adds the three-lane
+derivative ``e5acq_l3`` beside the released configurations: the low-power
+configuration's RTL with ``LANES`` = 3, in an outline of its own (plan,
+"Three-lane derivative"; record "Three-lane derivative"). It also adds
+``make check-register-hold`` and the current bank gate check for two findings
+of release 1.3's review. Releases 1.0 to 1.3 keep their sources, flows and
+views.
+
+The release run
+---------------
+
+A new clone of ``94dc4ad`` in the folder beside the specification's lock, with
+an empty build folder and an empty ``HOME``, ran the README's commands in
+order (run ``signoff-24``, 2026-12-22). ``bash .ci/run`` passed its 17 steps
+in 727 s with nothing else on the machine:
+
+==============================================================  =======
+Step                                                            Seconds
+==============================================================  =======
+lock-design-bench beside eco1-lock-design-bench                 223
+test-codes to grade-constraints                                 109
+grade-bench-crossing beside grade-flow-early and l3-flow-early  163
+lp-lock-design-bench beside lp-flow-early and                   226
+l3-lock-design-bench
+documents                                                       6
+==============================================================  =======
+
+The same steps of release 1.3 took 1,297 s in its release run, so the machine
+ran this one faster: the grade's crossing runs took 163 s against 324 s.
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` then rebuilt the five
+configurations and ran the sign-off command and the own checks on each, in
+80 minutes. The command ended::
+
+    SIGNOFF PASS e5acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS e5acq_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS e5acq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS e5acq_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL e5acq_l3 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+
+The four released configurations passed with nothing open. Their ``record``
+checks found the 16 figures of ``signoff-7``, ``signoff-9``, ``signoff-12`` and
+``signoff-18`` unchanged, and ``rebuilt`` found their views equal to the
+committed ones. The mutants caught 29 of 30 and 15 of 20 control mutants in
+each. ``e5acq_l3`` failed under the release bars, which allow nothing open, on
+the four testbench items of ``tb/pending`` alone: the runs ``refused`` and
+``tail`` fail on the RTL and both netlists through the testbench's own
+faults at three lanes, and coverage and mutants need every run to pass. Its
+other 26 checks passed, ``record`` found the 16 figures of ``signoff-23``
+(4,678.8 um2, 62.838 mW, setup +154.0 ps, hold +10.4 ps, die 17,662 um2), and
+its goals of at most 18,000 um2 and at least one beat a cycle were met.
+``make signoff`` therefore ended with status 2, on that run alone.
+
+Every own check passed on the five databases: the floorplan and scan, the
+scan shift, Vt, clock and reset checks, the abstract, the views against flat
+timing, layer RC and path-delay correlation, the stage margins, the grade's
+and the low-power configuration's abstracts against 1.0's (equal byte for
+byte), ECO 1's checks, the hold between registers and on the port paths of
+the low-power configuration (+8.2 and +14.5 ps) and of the derivative (+10.4
+and +19.0 ps), and the five four-state runs, each with ``BENCH PASS`` as its
+last line. On ``e5acq_l3`` the clock check read 25.4 ps of register skew at SS
+and 14.4 ps at FF, the stage margins lost 65.0 of 136, 21.8 of 65 and 13.4 of
+21 ps, 22 of 22 layer RC values lay within 10% of extraction, SLVT was 7.6% of
+the cells, and 832 of its 2,457 M7 tracks were reserved in 26 bands.
+
+The derivative is not signed off. It stays open on the locked testbench's two
+runs, as the README says. The testbench findings R3, R9, R11 and R12 and the
+review finding L3 (no sign-off mode times hold at the scan enable pins) stay
+open.
+
+The lines stand in ``runs/signoff_24_excerpt.txt``.

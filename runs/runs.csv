@@ -136,3 +136,4 @@ l3-18,3,finish,33218,1880,,144.2,0.0,10.8,,0,8992,three_lanes.rst
 signoff-22,3,sign-off,33048,1880,,154.0,0.0,10.4,0,0,8945,three_lanes.rst
 l3-19,3,finish,33080,1880,,148.0,0.0,10.9,,0,8947,three_lanes.rst
 signoff-23,3,sign-off,33080,1880,,154.0,0.0,10.4,0,0,8947,three_lanes.rst
+signoff-24,3,sign-off,33080,1880,,154.0,0.0,10.4,0,0,8947,release.rst

@@ -532,3 +532,25 @@ figures that the release run compares: 4,678.8 um2 of cells, 62.84 mW, setup
 +154.0 ps at SS, hold +10.4 ps at FF. ``make l3-checks`` passed on the same
 layout, with +10.4 ps between registers and +19.0 ps on the port paths. The
 lines stand in ``runs/signoff_23_excerpt.txt``.
+
+signoff-24
+----------
+
+The release run of release 1.4, on 2026-12-22. A new clone of commit
+``94dc4ad`` in the folder beside the specification's lock, with an empty build
+folder and an empty ``HOME``, ran ``bash .ci/run`` (17 steps passed in 727 s,
+unloaded) and then ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+(80 minutes). It rebuilt the five configurations and ran the sign-off command
+and the own checks on each.
+
+* ``e5acq``, ``e5acq_eco1``, ``e5acq_1200`` and ``e5acq_lp``: ``SIGNOFF PASS``
+  with 30, 31, 30 and 30 checks passed and nothing open; ``record`` found the
+  16 figures of ``signoff-7``, ``signoff-9``, ``signoff-12`` and ``signoff-18``.
+* ``e5acq_l3``: ``SIGNOFF FAIL`` with 26 checks passed and ``bench``,
+  ``gatesim``, ``coverage`` and ``mutants`` failed on the testbench items of
+  ``tb/pending``, which the release bars do not allow; ``record`` found the 16
+  figures of ``signoff-23``.
+
+Every own check passed on all five databases, and ``make signoff`` ended with
+status 2 on the derivative's sign-off run alone (``runs/release.rst``,
+"Release 1.4"). The lines stand in ``runs/signoff_24_excerpt.txt``.
