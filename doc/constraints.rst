@@ -90,8 +90,8 @@ Exception                                    Modes   Reason
 ===========================================  ======  ======================================================
 ``scan_en`` held at 0                        func    shift paths are timed in their own mode
 ``scan_en`` held at 1                        shift   every flop but the reset synchronizers is on a chain
-``rst_n`` and ``presetn`` held at 1          shift   keeps the reset synchronizers, which are outside the
-                                                     chains, and all they drive constant
+``rst_n`` and ``presetn`` held at 1          shift   keeps the two synchronizer flops of each domain
+                                                     released
 ``pclk`` to ``clk``, max 1000 ps, no hold    both    the held APB request is stable before the
                                                      synchronized request rises
 ``clk`` to ``pclk``, max 1000 ps, no hold    both    the held read data and error flag are stable before
@@ -126,13 +126,13 @@ Crossings
 
 The sign-off configuration lists each crossing with its scheme, and the
 crossings check traces them in the final netlist. These are the only signals
-that cross between ``clk`` and ``pclk``.
+that cross between ``clk`` and ``pclk``. ``shift`` has no entry for the resets,
+because it holds them at 1 by case analysis.
 
 =================================================  ============  ====================================  ======
 Source                                             Scheme        Qualified by                          Modes
 =================================================  ============  ====================================  ======
 ``rst_n``, ``presetn``                             reset         ``u_core_reset``, ``u_apb_reset``     func
-``rst_n``, ``presetn``                             other         held at 1 by case analysis            shift
 ``u_apb_if.request``                               synchroniser  ``u_regs.u_request_sync``             all
 ``u_regs.acknowledge``                             synchroniser  ``u_apb_if.u_acknowledge_sync``       all
 ``u_apb_if.address``, ``write``, ``write_data``    qualified     ``u_regs.u_request_sync.q``           all

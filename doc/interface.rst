@@ -4,8 +4,10 @@ Interface
 The engine has three interfaces: the correlator stream in, the peak report
 out, and an APB slave for configuration and control. The stream and the report
 are in the ``clk`` domain, and APB is in the ``pclk`` domain, asynchronous to
-``clk``. All handshakes complete at a rising edge of their clock at which both
-valid (or ``apb_penable``) and ready are high.
+``clk``. ``clk`` runs at 1.0 GHz (1.2 GHz in the speed grade ``e5acq_1200``)
+and ``pclk`` at 100 MHz. Other frequencies are not supported. All handshakes
+complete at a rising edge of their clock at which both valid (or
+``apb_penable``) and ready are high.
 
 Ports
 -----
@@ -13,7 +15,7 @@ Ports
 =====================  =====  =====  ============================================
 Port                   Dir    Width  Function
 =====================  =====  =====  ============================================
-``clk``                in     1      core clock, 1.0 GHz
+``clk``                in     1      core clock
 ``rst_n``              in     1      core reset, active low, asynchronous assert
 ``cor_valid``          in     1      correlator beat valid
 ``cor_ready``          out    1      engine accepts a beat
@@ -21,7 +23,7 @@ Port                   Dir    Width  Function
 ``pk_valid``           out    1      report beat valid
 ``pk_ready``           in     1      allocator accepts a report beat
 ``pk_data``            out    64     report beat
-``pclk``               in     1      APB clock, 100 MHz
+``pclk``               in     1      APB clock
 ``presetn``            in     1      APB reset, active low, asynchronous assert
 ``apb_psel``           in     1      APB select
 ``apb_penable``        in     1      APB enable (access phase)
@@ -50,8 +52,9 @@ Q, E5a pilot I, E5a pilot Q, E5b data I, E5b data Q, E5b pilot I, E5b pilot Q.
 The stream carries no framing. The engine counts beats from the first beat
 accepted after the start.
 
-``cor_ready`` is low while the engine is idle. It rises after ``CTRL.start`` is
-executed, no later than the end of the APB transfer that wrote it, and stays high
+``cor_ready`` is low while the engine is idle. It rises at the fourth ``clk``
+edge after the one at which ``CTRL.start`` executes. At the specified clock
+ratio, that is before the end of the APB transfer that wrote it. It stays high
 for the whole dwell, so the correlator may send a beat in every cycle and
 there is no stall at block or interval boundaries. ``cor_valid`` may be low in
 any cycle (an input gap). ``cor_ready`` falls in the cycle after the dwell's
@@ -100,7 +103,7 @@ and ``apb_penable`` low, then an access phase with both high that lasts until
 transfer. ``apb_prdata`` is zero except in the cycle in which ``apb_pready``
 completes a read, and ``apb_pslverr`` is zero except in a cycle in which
 ``apb_pready`` is high. At the specified clock ratio a transfer completes within
-ten ``pclk`` cycles of its setup phase. Address bits 1:0 are ignored. A
+ten ``pclk`` cycles of the edge that samples its setup phase. Address bits 1:0 are ignored. A
 transfer that ends with ``apb_pslverr`` high has no effect.
 
 Registers
@@ -143,7 +146,10 @@ means that it was aborted, that the core was reset, or that no pass has ended
 since the last core reset.
 
 The APB side issues a transfer's request at the ``pclk`` edge that samples its
-setup phase, or later while the core is still answering an earlier request.
+setup phase. At the specified clock ratio, a setup phase that is sampled at the
+first ``pclk`` edge after the previous transfer completed is issued one ``pclk``
+edge later, because the previous acknowledge is still returning. After an APB
+reset, the request is issued later, as "APB reset alone" describes.
 The core takes the request at the third ``clk`` edge after that ``pclk`` edge.
 When a ``clk`` edge falls within 50 ps of the ``pclk`` edge, it may or may not
 count as the first. A read
