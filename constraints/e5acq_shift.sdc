@@ -9,8 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # every flop but the reset synchronizers is on a chain, and scan_en selects the scan input
 set_case_analysis 1 [get_ports scan_en]
 
-# both resets are held released while shifting, which keeps the reset synchronizers, outside the
-# chains, and the ready, valid and gate enables that they drive constant
+# both resets are held released while shifting, which keeps the two synchronizer flops of each
+# domain released
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports presetn]
 

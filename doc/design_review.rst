@@ -70,9 +70,16 @@ checks passed in the sign-off run ``signoff-5`` (see the README).
      - The stock platform's don't-use list bars the scan flops and clock gates
        that the block needs.
      - high
-     - The technology setup starts from the kit's Liberty and LEF files and
-       keeps SDF and ICG cells, with the reason written.
-     - CI floorplan and scan check (``make check-floorplan``)
+     - The technology setup starts from the kit's Liberty and LEF files
+       instead, and keeps the SDF and ICG cells. It also lets back in 28
+       fractional-drive cells of each threshold that the kit bars to ease
+       congestion, among them the delay cells ``HB1xp67`` to ``HB4xp67``
+       (Flow manual, "Cell lists"), so it is looser than the kit's list
+       against the requirement that it only tightens. Open, with the reasons
+       and the trial of the kit's list in the record "The kit's don't-use
+       list".
+     - CI floorplan and scan check (``make check-floorplan``); trial
+       ``kitbar-1``
    * - DR8
      - A die sized from the first synthesis came out at 53.8% utilization once
        scan flops and taps were in.

@@ -481,9 +481,29 @@ text. On the installed kit it ends::
    * - ``make_tracks.tcl``, ``setRC.tcl``, ``rcx_patterns.rules``
      - routing tracks, the kit's RC values and the extraction rules (paths only)
 
-The stock platform's don't-use list is not read, because it bars the scan flops
-and clock gates that full scan and clock gating need (Design review, DR7). The
-script stops when a kit file is missing, when a cell that it names is not in
+The stock platform's don't-use list (``*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*``)
+is not read. The script builds its own list from the Liberty, and that list is
+looser than the kit's, against the requirement that the setup only tightens
+(Design review, DR7; open). In each threshold it lets back in:
+
+* the scan flops ``SDFHx1`` to ``SDFHx4`` and ``SDFLx1`` to ``SDFLx4`` and the
+  ten ``ICG`` clock gates, because full scan and clock gating need them. The
+  layout's repairs size both. No ``SDFL`` is used.
+* 28 fractional-drive cells, which the kit bars to ease congestion:
+  ``AOI211xp5``, ``AOI21xp5``, ``AOI221xp5``, ``AOI22xp5``, ``AOI31xp67``,
+  ``AOI322xp5``, ``HAxp5``, ``HB1xp67`` to ``HB4xp67``, ``INVxp67``,
+  ``MAJIxp5``, ``NAND2x1p5``, ``NAND2xp5``, ``NAND2xp67``, ``NAND4xp75``,
+  ``NOR2x1p5``, ``NOR2xp67``, ``NOR4xp75``, ``O2A1O1Ixp5``, ``OAI211xp5``,
+  ``OAI21xp5``, ``OAI221xp5``, ``OAI22xp5``, ``OAI31xp67``, ``XNOR2xp5`` and
+  ``XOR2xp5``. ``HB1xp67`` to ``HB4xp67`` are the kit's only delay cells,
+  which the hold repair uses. With the kit's list (trial ``kitbar-1``) the
+  hold repair used ``BUFx2`` and ``BUFx4``, release 1.0's routing ended with
+  745 markers along two register files' pin edges, and the low-power
+  configuration took 6,378.1 um2 of cells against its goal of 6,000. The
+  record "The kit's don't-use list" gives the count placed in each
+  configuration.
+
+The script stops when a kit file is missing, when a cell that it names is not in
 the Liberty, when M2, M7, M8 or M9 is missing or M7 is not vertical, and when a
 barred cell would be an ``SDFH`` scan flop or an ``ICGx1`` clock gate.
 
