@@ -71,13 +71,13 @@ checks passed in the sign-off run ``signoff-5`` (see the README).
        that the block needs.
      - high
      - The technology setup starts from the kit's Liberty and LEF files
-       instead, and keeps the SDF and ICG cells. It also lets back in 28
-       fractional-drive cells of each threshold that the kit bars to ease
+       instead, and keeps the SDF and ICG cells. Open: it also lets back in
+       28 fractional-drive cells of each threshold that the kit bars to ease
        congestion, among them the delay cells ``HB1xp67`` to ``HB4xp67``
-       (Flow manual, "Cell lists"), so it is looser than the kit's list
-       against the requirement that it only tightens. Open, with the reasons
-       and the trial of the kit's list in the record "The kit's don't-use
-       list".
+       (Flow manual, "Technology setup"), so it is looser than the kit's
+       list, against the requirement that it only tightens. The record "The
+       kit's don't-use list" gives the reasons and the trial of the kit's
+       list.
      - CI floorplan and scan check (``make check-floorplan``); trial
        ``kitbar-1``
    * - DR8
