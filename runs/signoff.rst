@@ -554,3 +554,28 @@ and the own checks on each.
 Every own check passed on all five databases, and ``make signoff`` ended with
 status 2 on the derivative's sign-off run alone (``runs/release.rst``,
 "Release 1.4"). The lines stand in ``runs/signoff_24_excerpt.txt``.
+
+signoff-25
+----------
+
+A run of commit ``6409c01`` on 2026-12-22, release 1.4 with documents, records
+and comments added (the Interface and Constraints documents, the technology
+setup's comment, the ``shift`` constraints' comment and the record "The kit's
+don't-use list"). A new clone in the folder beside the specification's lock,
+with an empty build folder and an empty ``HOME``, ran ``bash .ci/run`` and then
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` (87 minutes).
+
+* ``bash .ci/run`` failed one of its 17 steps, ``lp-flow-early``, in 776 s:
+  it and ``lp-lock-design-bench`` each rebuilt the low-power configuration's
+  patched RTL side by side, and its patch found the other's half-made copy.
+  Commit ``a8e678c`` makes that copy once before the two steps.
+* The sign-off command's outcome was that of ``signoff-24``: ``SIGNOFF PASS``
+  on ``e5acq``, ``e5acq_eco1``, ``e5acq_1200`` and ``e5acq_lp`` (30, 31, 30
+  and 30 checks passed, nothing open, ``record`` unchanged), and ``SIGNOFF
+  FAIL`` on ``e5acq_l3`` under the release bars on the four testbench items
+  of ``tb/pending`` alone (26 passed, ``record`` unchanged). Every own check
+  passed on the five databases, and ``make signoff`` ended with status 2.
+* The five final DEFs were equal byte for byte to those of ``e558fae``
+  rebuilt before the comments changed (record "The kit's don't-use list").
+
+The lines stand in ``runs/signoff_25_excerpt.txt``.
