@@ -568,7 +568,9 @@ with an empty build folder and an empty ``HOME``, ran ``bash .ci/run`` and then
 * ``bash .ci/run`` failed one of its 17 steps, ``lp-flow-early``, in 776 s:
   it and ``lp-lock-design-bench`` each rebuilt the low-power configuration's
   patched RTL side by side, and its patch found the other's half-made copy.
-  Commit ``a8e678c`` makes that copy once before the two steps.
+  Commit ``a8e678c`` makes that copy once before the two steps, and a new
+  clone of ``3802351`` with an empty build folder and an empty ``HOME`` then
+  passed all 17 steps of ``bash .ci/run``.
 * The sign-off command's outcome was that of ``signoff-24``: ``SIGNOFF PASS``
   on ``e5acq``, ``e5acq_eco1``, ``e5acq_1200`` and ``e5acq_lp`` (30, 31, 30
   and 30 checks passed, nothing open, ``record`` unchanged), and ``SIGNOFF
