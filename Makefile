@@ -351,7 +351,8 @@ layout-picture: $(LAYOUT_PICTURE)
 # sign-off: the flow to GDS and the views, the sign-off command, then the
 # project's own checks, which run even when the command fails; then the same
 # for the ECO on the 1.0 database, the 1.2 GHz grade, the low-power
-# configuration and the three-lane derivative
+# configuration and the three-lane derivative; last, the technology setup
+# against the kit's don't-use list, with the five layouts' counts
 sign_off_checks := check-floorplan own-checks check-abstract compare-views check-rc check-margins xcheck
 
 # the ECO's and the grade's runs take the same arguments unless told
@@ -374,6 +375,7 @@ signoff: handoff $(LAYOUT_PICTURE) eco-handoff grade-handoff lp-handoff l3-hando
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	$(SIGNOFF) run signoff/$(BLOCK)_$(L3_NAME).toml -j $(THREADS) $(L3_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory l3-checks || status=1; \
+	$(MAKE) --no-print-directory check-kit-bar || status=1; \
 	exit $$status
 
 clean:

@@ -254,3 +254,35 @@ path-classes-%:
 	CLASS_STAGE=$* CLASS_OUT=$(PNR_DIR)/reports/classes_$*.txt $(if $(filter 6_finish,$*),CLASS_SPEF=$(abspath $(FINAL_SPEF))) \
 	    $(corr_run) scripts/path_classes.tcl > $(PNR_DIR)/logs/classes_$*.log 2>&1 || { tail -5 $(PNR_DIR)/logs/classes_$*.log; exit 1; }
 	sed -n '1,/^$$/d; 1,/^$$/p' $(PNR_DIR)/reports/classes_$*.txt
+
+# The technology setup against the kit's don't-use list: it fails while the
+# setup leaves usable a cell that the kit's list bars, other than the scan
+# flops, the clock gates and the kit's own fill cells, and prints those cells
+# for each threshold and the cells of that class placed in each configuration.
+# It reads the five finished layouts and starts no stage of the flow, so make
+# signoff runs it after their sign-off runs.
+KIT_BAR_LAYOUTS := e5acq=build/pnr/$(BLOCK)_final.def e5acq_eco1=build/eco1/pnr/$(BLOCK)_final.def \
+    e5acq_1200=build/pnr_1200/$(BLOCK)_final.def e5acq_lp=build/pnr_lp/$(BLOCK)_final.def \
+    e5acq_l3=build/pnr_l3/$(BLOCK)_final.def
+check_kit_bar = python3 scripts/kit_bar_cells.py
+
+.PHONY: check-kit-bar test-check-kit-bar
+
+check-kit-bar: $(TECH)
+	$(check_kit_bar) --setup $(TECH) $(KIT_BAR_LAYOUTS)
+
+# the setup with the kit's bar must pass; the same less one delay cell must
+# fail and name that cell; and the setup with the kit's bar must fail on the
+# global placement, whose synthesized netlist holds cells that the kit bars
+test-check-kit-bar: $(TECH)
+	test -s $(PNR_DIR)/2_1_global.def
+	@mkdir -p build/tests
+	SETUP_IN=$(TECH) SETUP_OUT=build/tests/kit_bar_full.tcl tclsh tests/cases/kit_bar_setup.tcl
+	SETUP_IN=$(TECH) SETUP_OUT=build/tests/kit_bar_less_one.tcl DROP=HB1xp67_ASAP7_75t_SL tclsh tests/cases/kit_bar_setup.tcl
+	$(check_kit_bar) --setup build/tests/kit_bar_full.tcl > build/tests/kit_bar_full.log 2>&1 || { cat build/tests/kit_bar_full.log; false; }
+	grep -E '^PASS  kit_bar' build/tests/kit_bar_full.log
+	! $(check_kit_bar) --setup build/tests/kit_bar_less_one.tcl > build/tests/kit_bar_less_one.log 2>&1
+	grep -E '^SLVT  1 let back in: HB1xp67$$' build/tests/kit_bar_less_one.log
+	grep -E '^FAIL  kit_bar  cell types usable that the kit.s list bars: 1$$' build/tests/kit_bar_less_one.log
+	! $(check_kit_bar) --setup build/tests/kit_bar_full.tcl e5acq=$(PNR_DIR)/2_1_global.def > build/tests/kit_bar_placed.log 2>&1
+	grep -E '^FAIL  kit_bar  cell types usable that the kit.s list bars: 0; placed: e5acq [1-9][0-9]* ' build/tests/kit_bar_placed.log

@@ -23,7 +23,7 @@ The two clocks are asynchronous in both modes. They are never placed in clock
 groups, because that would remove the bound on the paths between them (see
 Exceptions).
 
-Setup is signed off at the kit's SS corner (0.63 V, 100 C) and hold at FF, with
+Setup is timed at sign-off at the kit's SS corner (0.63 V, 100 C) and hold at FF, with
 TT timed as well. Every cell and net is derated by 5% early and late. The
 register file ``fakeregfile_128x64`` has only a typical view, so its cell delays
 are derated by 10% instead, and every slack on a path through it is an estimate.

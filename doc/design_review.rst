@@ -72,14 +72,15 @@ checks passed in the sign-off run ``signoff-5`` (see the README).
      - high
      - The technology setup starts from the kit's Liberty and LEF files
        instead, and keeps the SDF and ICG cells. Open: it also lets back in
-       28 fractional-drive cells of each threshold that the kit bars to ease
-       congestion, among them the delay cells ``HB1xp67`` to ``HB4xp67``
-       (Flow manual, "Technology setup"), so it is looser than the kit's
-       list, against the requirement that it only tightens. The record "The
-       kit's don't-use list" gives the reasons and the trial of the kit's
-       list.
-     - CI floorplan and scan check (``make check-floorplan``); trial
-       ``kitbar-1``
+       the 28 fractional-drive cells of each threshold that the flow
+       manual's "Technology setup" names, so it is looser than the kit's
+       list, against the requirement that it only tightens.
+       ``make check-kit-bar`` fails on them, the pending list holds the miss
+       under ``kit_bar``, and the record "The kit's don't-use list" gives the
+       counts placed and the trial of the kit's list.
+     - CI floorplan and scan check (``make check-floorplan``);
+       ``make check-kit-bar`` (run ``kitbar-check-1``), which ``make signoff``
+       runs, and ``make test-check-kit-bar``; trial ``kitbar-1``
    * - DR8
      - A die sized from the first synthesis came out at 53.8% utilization once
        scan flops and taps were in.
@@ -826,8 +827,9 @@ its flow folder, the constraints, the configuration's make targets and checks,
 the RTL patch, the plan and flow manual sections and the records, with the
 layout and sign-off run ``signoff-16`` (trial lp-15) as evidence. The reading
 hunted for margins given away, hold left unfixed in a mode or corner, and
-claims that no run supports. The fixes went into the final layout lp-27, which
-``signoff-18`` signed off, and the release run covers them again.
+claims that no run supports. The fixes went into the final layout lp-27, on
+which ``signoff-18`` ended ``SIGNOFF PASS``, and the release run covers them
+again.
 
 .. list-table::
    :header-rows: 1
@@ -877,7 +879,7 @@ claims that no run supports. The fixes went into the final layout lp-27, which
      - ``make GRADE=lp hold-correlation`` on ``signoff-18`` (port paths'
        worst hold at sign-off)
    * - P4
-     - ``signoff-16`` signed off a layout that later commits changed (the RC
+     - ``signoff-16`` passed a layout that later commits changed (the RC
        table, the chain order, the stage margins), and lp-15 failed
        ``make check-rc``, which was not run before the records named it.
      - medium, fixed
@@ -988,7 +990,7 @@ configuration, its constraints, its make targets and its records, with the
 layout l3-14, its sign-off run ``signoff-22``, the hold and power reports and
 the lever trials as evidence. The reading hunted for margins given away, hold
 left unfixed in a mode or corner, and claims that no run supports. The fixes
-went into the final layout l3-19, which ``signoff-23`` signed off, and the
+went into the final layout l3-19, which ``signoff-23`` judged, and the
 release run covers them again.
 
 .. list-table::

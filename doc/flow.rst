@@ -496,12 +496,20 @@ looser than the kit's, against the requirement that the setup only tightens
   ``NOR2x1p5``, ``NOR2xp67``, ``NOR4xp75``, ``O2A1O1Ixp5``, ``OAI211xp5``,
   ``OAI21xp5``, ``OAI221xp5``, ``OAI22xp5``, ``OAI31xp67``, ``XNOR2xp5`` and
   ``XOR2xp5``. ``HB1xp67`` to ``HB4xp67`` are the kit's only delay cells,
-  which the hold repair uses. With the kit's list (trial ``kitbar-1``) the
-  hold repair used ``BUFx2`` and ``BUFx4``, release 1.0's routing ended with
-  745 markers along two register files' pin edges, and the low-power
-  configuration took 6,378.1 um2 of cells against its goal of 6,000. The
-  record "The kit's don't-use list" gives the count placed in each
-  configuration.
+  which the hold repair uses.
+
+``make check-kit-bar``, which ``make signoff`` runs after the five sign-off
+runs, holds the setup to the kit's list: it fails while the setup leaves
+usable a cell that the kit's list bars, other than the scan flops, the clock
+gates and ``FILLERxp5``, which the kit's own fill list names. It prints the
+cells let back in for each threshold and the cells of that class placed in
+each configuration, and it fails on the present setup. The pending list
+``signoff/pending`` holds the miss under the key ``kit_bar``, and the record
+"The kit's don't-use list" gives the counts placed and the trial of the kit's
+list. ``make test-check-kit-bar`` shows the check passing on a copy of the
+setup that bars the 28 cells too, failing on the same copy with
+``HB1xp67_ASAP7_75t_SL`` left usable, and failing on that copy against the
+global placement, which holds cells of the class.
 
 The script stops when a kit file is missing, when a cell that it names is not in
 the Liberty, when M2, M7, M8 or M9 is missing or M7 is not vertical, and when a
@@ -1323,7 +1331,8 @@ Make targets
      - hand-off and layout picture, the sign-off command, then
        ``check-floorplan``, ``own-checks``, ``check-abstract``,
        ``compare-views``, ``check-rc``, ``check-margins`` and ``xcheck``, which
-       run even when the command fails
+       run even when the command fails; the same for the ECO, the grade, the
+       low-power configuration and the derivative; then ``check-kit-bar``
    * - ``make check-abstract``
      - abstract LEF against the M7 bands and the block's M7 shapes
    * - ``make compare-views``
@@ -1337,6 +1346,9 @@ Make targets
      - floorplan and scan check on ``2_1_global`` and ``2_place``
    * - ``make own-checks``
      - ``check-scan``, ``check-vt``, ``check-clock`` and ``check-resets``
+   * - ``make check-kit-bar``
+     - technology setup against the kit's don't-use list, and the cells of
+       that class placed in the five finished layouts
    * - ``make rc-table``
      - new RC table from the finished layout
    * - ``make check-rc``

@@ -38,7 +38,7 @@ that, the SS view agrees with the block's flat timing within 0.1 ps at one input
 and one output of each interface (``make compare-views``).
 
 The views model the ``func`` mode only, with ``scan_en`` low. The block's shift
-mode is signed off with the block's own constraints, and the top must time its
+mode is timed at sign-off with the block's own constraints, and the top must time its
 scan ports against the shift budgets in "Port budgets" below.
 
 The top must still do what the views do not carry:

@@ -461,7 +461,7 @@ judged by ``signoff/e5acq_1200.limits.toml``.
 
 The budgets are derived from the finished database of release 1.0, rebuilt as
 recorded. Recorded figures come from the release run ``signoff-10``, which
-signed off release 1.0 again beside 1.1. Figures marked (read) were read from
+judged release 1.0 again beside 1.1. Figures marked (read) were read from
 the 1.0 final database and its extracted parasitics, timed as the finish stage
 times them, the slack of every class and port with
 ``scripts/path_classes.tcl``. The timing at 833 ps uses a copy of the

@@ -639,6 +639,9 @@ flow-to-global-placement   ``make ci-flow``          a constraint that matches n
 equivalence                ``make ci-equiv``         a netlist that differs from the RTL, or no answer
 early-constraints          ``make ci-early``         the sign-off command's early check of the SDC and the taps
 floorplan-and-scan         ``make check-floorplan``  a placed design off the floorplan and scan targets
+kit-bar-check              ``make                    the check of the technology setup against the kit's
+                           test-check-kit-bar``      don't-use list passing a setup or a placement that keeps a
+                                                     cell of the list, or failing a setup that bars them all
 reset-structure            ``make check-resets``     a net that can change between clock edges reaching any
                                                      load but a clear pin or the first retiming flop
 documents                  ``make check-docs``       a document that docutils reads with a warning
@@ -702,7 +705,7 @@ grade's crossing runs beside its flow and the derivative's flow, 226 s for the
 low-power configuration's two steps beside the derivative's front checks, and
 6 s for the documents (``runs/release.rst``, "Release 1.4"). The derivative's
 front step ends ``SIGNOFF PARTIAL`` with bench, coverage and mutants open on
-the rows of ``tb/pending``, which passes.
+the rows of the pending list, which passes.
 
 The current bank gate of the low-power configuration and the derivative has a
 check of its own beside the testbench, ``tb/cur_gate_check.sv``. For every

@@ -76,21 +76,11 @@ proc must_exist {names} {
 
 # The stock platform's don't-use list (*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*) is
 # not read. This list starts from the kit's Liberty and is looser than the
-# kit's list, against the requirement that the setup only tightens (design
-# review DR7, open). In each threshold it lets back in:
-# - the scan flops SDFHx1 to SDFHx4 and SDFLx1 to SDFLx4 and the ten ICG
-#   clock gates, because full scan and clock gating need them. The layout's
-#   repairs size both. No SDFL is used.
-# - 28 fractional-drive cells, which the kit bars to ease congestion:
-#   AOI211xp5, AOI21xp5, AOI221xp5, AOI22xp5, AOI31xp67, AOI322xp5, HAxp5,
-#   HB1xp67, HB2xp67, HB3xp67, HB4xp67, INVxp67, MAJIxp5, NAND2x1p5,
-#   NAND2xp5, NAND2xp67, NAND4xp75, NOR2x1p5, NOR2xp67, NOR4xp75,
-#   O2A1O1Ixp5, OAI211xp5, OAI21xp5, OAI221xp5, OAI22xp5, OAI31xp67,
-#   XNOR2xp5 and XOR2xp5. HB1xp67 to HB4xp67 are the kit's only delay
-#   cells, which the hold repair uses. With the kit's list (trial kitbar-1)
-#   the hold repair used BUFx2 and BUFx4, release 1.0's routing ended with
-#   745 markers along two register files' pin edges, and the low-power
-#   configuration took 6,378.1 um2 of cells against its goal of 6,000.
+# kit's list, against the requirement that the setup only tightens: besides
+# the scan flops and clock gates that full scan and clock gating need, it lets
+# back in 28 fractional-drive cells of each threshold, the delay cells among
+# them. The flow manual's "Technology setup" names them, make check-kit-bar
+# fails on them, and the pending list holds the miss under kit_bar.
 set bar {
     DFFHQx4_*   "no scan twin, so plain flops must map to DFFHQN, which SDFH replaces"
     DFFLQ*      "falling-edge flop with no use in a rising-edge design"

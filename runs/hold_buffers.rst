@@ -156,7 +156,7 @@ Low-power configuration
 
 Run ``hold-lp-1``: ``make hold-report CONFIG=e5acq_lp`` on
 ``build/pnr_lp/e5acq_final.def`` of lp-27 with ``build/handoff_lp``, hold
-margin 3.9 ps, the layout that ``signoff-18`` signed off (record "Power and
+margin 3.9 ps, the layout that ``signoff-18`` judged (record "Power and
 area recovery"). It repairs hold in the ECO stage alone, clocks the register
 files early, stitches the chains again leaf by leaf after the tree and repairs
 the port paths to 12.2 ps. Release 1.1's figures stand beside it.

@@ -7,26 +7,22 @@ kit's cell lists. The installed platform's don't-use list bars
 (``flow/tech.tcl``) does not read that list, and of the fractional-drive class
 it bars only ``*xp33_*``, ``*xp25_*`` and ``*xp2_*``. It therefore lets back
 in, in each threshold, the scan flops and clock gates that full scan and clock
-gating need, and 28 fractional-drive cells: ``AOI211xp5``, ``AOI21xp5``,
-``AOI221xp5``, ``AOI22xp5``, ``AOI31xp67``, ``AOI322xp5``, ``HAxp5``,
-``HB1xp67`` to ``HB4xp67``, ``INVxp67``, ``MAJIxp5``, ``NAND2x1p5``,
-``NAND2xp5``, ``NAND2xp67``, ``NAND4xp75``, ``NOR2x1p5``, ``NOR2xp67``,
-``NOR4xp75``, ``O2A1O1Ixp5``, ``OAI211xp5``, ``OAI21xp5``, ``OAI221xp5``,
-``OAI22xp5``, ``OAI31xp67``, ``XNOR2xp5`` and ``XOR2xp5``. This record counts
-the cells of that class in each configuration and gives the trial of the kit's
-list, ``kitbar-1``. The list stays as it is, and the item is open.
+gating need, and the 28 fractional-drive cells that the flow manual's
+"Technology setup" names. ``make check-kit-bar`` fails on them, and the
+pending list ``signoff/pending`` holds the miss under the key ``kit_bar``.
+This record gives the cells of that class placed in each configuration and
+the trial of the kit's list, ``kitbar-1``. The list stays as it is, and the
+design is not signed off while it does.
 
 Cells placed
 ------------
 
-The layouts of commit ``e558fae`` were rebuilt at 8 threads from an empty build
-folder on 2026-12-22. Each has the placed cells and cell area of its sign-off
-in ``signoff-24``. ``scripts/kit_bar_cells.py`` read their final DEFs against
-the kit's list and LEF sizes, without taps, fillers and register files::
-
-    python3 scripts/kit_bar_cells.py --except 'SDF*' 'ICG*' -- e5acq=build/pnr/e5acq_final.def \
-        e5acq_eco1=build/eco1/pnr/e5acq_final.def e5acq_1200=build/pnr_1200/e5acq_final.def \
-        e5acq_lp=build/pnr_lp/e5acq_final.def e5acq_l3=build/pnr_l3/e5acq_final.def
+Run ``kitbar-check-1`` rebuilt the five layouts at 8 threads from an empty
+build folder on 2026-12-22, with the flow of the commit that adds
+``make check-kit-bar``, and ran the check on them. It read the five final DEFs against the kit's
+list and LEF sizes, without taps, fillers and register files, and failed
+(excerpt ``runs/kitbar_check_1.txt``). Each layout has the placed cells and
+cell area of its sign-off in ``signoff-24``.
 
 ==============  ============  =================  ========================  ====================
 Configuration   Placed cells  Cell area, um2     Fractional-drive cells    Of them ``HB*xp67``
@@ -41,7 +37,7 @@ Configuration   Placed cells  Cell area, um2     Fractional-drive cells    Of th
 Every configuration places ``SDFHx1`` to ``SDFHx4`` and clock gates from
 ``ICGx1`` to ``ICGx8DC``, since the layout's repairs size both, and no
 ``SDFL``. The fillers include ``FILLERxp5``, which the kit's own fill list
-names as well.
+names as well; the check counts neither class.
 
 Trial ``kitbar-1``
 ------------------
@@ -80,5 +76,4 @@ The released layouts have 6,420.6, 5,959.4 and 4,678.8 um2 of cells.
 
 Restoring the kit's list would thus leave release 1.0's locked flow without
 a routed layout and the low-power configuration above its area goal. The
-present list is kept, and the README and design review DR7 list the setup as
-looser than the kit's list.
+present list is kept.

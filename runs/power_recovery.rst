@@ -1,8 +1,8 @@
 Power and area recovery
 =======================
 
-Release 1.1 (``e5acq_eco1``) signs off at 91.76 mW on the TT workload and
-6,313.9 um2 of standard cells. This record splits both figures into classes of
+Release 1.1 (``e5acq_eco1``) measures 91.76 mW on the TT workload and
+6,313.9 um2 of standard cells at sign-off. This record splits both figures into classes of
 cells, to show where a recovery of about 1.8 mW (to 90.0 mW) and 314 um2 (to
 6,000 um2) could come from, and then gives the levers of the low-power
 configuration and its result.
@@ -229,7 +229,7 @@ shared ties again, 1,120 of them, and the change was dropped; in pairs (lp-18)
 it split all 640 pairs again, and the layout differed from lp-16 only by the
 placement that the changed netlist took. The tree of lp-11 had 737 buffers
 and that of lp-12 711: on lp-11's placement, a 40 um leaf span alone took it
-to 706 (run c40). lp-14 repeated lp-12 exactly, and ``signoff-16`` signed off
+to 706 (run c40). lp-14 repeated lp-12 exactly, and ``signoff-16`` passed
 lp-15 (section Result gives the run that replaced it).
 
 lp-15 failed ``make check-rc``: 1.0's layer RC table read M6 10.8% above this
@@ -263,7 +263,7 @@ final layout.
 Result
 ------
 
-Run ``signoff-18`` signed off the final layout lp-27 (the flow of commit
+Run ``signoff-18`` judged the final layout lp-27 (the flow of commit
 ``8d2b46c``) with ``SIGNOFF PASS``, 5,959.4 um2 of standard cells and
 83.40 mW, against the goals of 6,000 um2 and 90.0 mW, and ``make lp-checks``
 passed on it. ``make power-breakdown CONFIG=e5acq_lp`` splits it into the same

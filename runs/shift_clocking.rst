@@ -1,7 +1,7 @@
 Shift clocking at sign-off
 ==========================
 
-The block is signed off in two modes. The ``shift`` constraints hold
+The block is timed at sign-off in two modes. The ``shift`` constraints hold
 ``scan_en`` at 1 and both resets released by case analysis, and the ``func``
 constraints hold ``scan_en`` at 0. The 99 clock gates are the kit's ICG cells,
 whose test enable SE is tied to ``scan_en``, so every gate has SE at 1 in

@@ -7,7 +7,7 @@ counts against the estimate, the runs that set its floorplan, margins and hold
 target, the trials that tried each lever of release 1.3 off on its layout, and
 the result. All layouts ran at 8 threads unless a trial says otherwise. The flow gave
 the same layout at 4 and 8 threads where both were run (l3-12 and l3-13).
-The final layout is l3-19, signed off in run ``signoff-23``.
+The final layout is l3-19, judged in run ``signoff-23``.
 
 Cell counts
 -----------

@@ -330,7 +330,7 @@ check m7 {
 
 check dont_use {
     set channel [open [file dirname $::env(TECH_SETUP)]/dont_use.txt]
-    set barred [lmap line [split [read $channel] \n] {lindex $line 0}]
+    set barred [lsearch -all -inline -not -exact [lmap line [split [read $channel] \n] {lindex $line 0}] {}]
     close $channel
     set wrong {}
     foreach cell [concat $barred $tech(dont_use)] {
@@ -338,8 +338,10 @@ check dont_use {
             lappend wrong $cell
         }
     }
+    set wrong [lsort -unique $wrong]
     result dont_use [expr {[llength $wrong] == 0 && [llength $barred] > 0}] \
-        "[llength $barred] cells barred [join [lrange [lsort -unique $wrong] 0 4] { }]"
+        "[join [concat [llength $barred] {cells barred,} [llength $wrong] {of them scan flops or clock gates} [lrange $wrong 0 4]] { }];\
+         the kit's list is judged by check-kit-bar"
 }
 
 proc driver {net} {
