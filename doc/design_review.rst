@@ -79,8 +79,9 @@ checks passed in the sign-off run ``signoff-5`` (see the README).
        under ``kit_bar``, and the record "The kit's don't-use list" gives the
        counts placed and the trial of the kit's list.
      - CI floorplan and scan check (``make check-floorplan``);
-       ``make check-kit-bar`` (run ``kitbar-check-1``), which ``make signoff``
-       runs, and ``make test-check-kit-bar``; trial ``kitbar-1``
+       ``make check-kit-bar`` in ``make signoff`` (runs ``kitbar-check-1``
+       and ``signoff-26``) and ``make test-check-kit-bar``; trial
+       ``kitbar-1``
    * - DR8
      - A die sized from the first synthesis came out at 53.8% utilization once
        scan flops and taps were in.

@@ -22,7 +22,10 @@ build folder on 2026-12-22, with the flow of the commit that adds
 ``make check-kit-bar``, and ran the check on them. It read the five final DEFs against the kit's
 list and LEF sizes, without taps, fillers and register files, and failed
 (excerpt ``runs/kitbar_check_1.txt``). Each layout has the placed cells and
-cell area of its sign-off in ``signoff-24``.
+cell area of its sign-off in ``signoff-24``. The release-style run
+``signoff-26`` of commit ``a172867`` rebuilt the same five layouts byte for
+byte, and its ``make signoff`` ended with the same failure and figures
+(``runs/signoff_26_excerpt.txt``).
 
 ==============  ============  =================  ========================  ====================
 Configuration   Placed cells  Cell area, um2     Fractional-drive cells    Of them ``HB*xp67``

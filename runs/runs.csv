@@ -143,3 +143,4 @@ kitbar-1-lp,4,finish,42227,1761,56,97.3,0.0,9.5,,0,12047,kit_bar.rst
 kitbar-1-l3,3,finish,34622,1915,55,128.5,0.0,11.3,,0,9406,kit_bar.rst
 signoff-25,3,sign-off,33080,1880,,154.0,0.0,10.4,0,0,8947,signoff.rst
 kitbar-check-1,4,check,44705,,,,,,,,,kit_bar.rst
+signoff-26,3,sign-off,33080,1880,,154.0,0.0,10.4,0,0,8947,signoff.rst

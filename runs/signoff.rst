@@ -581,3 +581,30 @@ with an empty build folder and an empty ``HOME``, ran ``bash .ci/run`` and then
   rebuilt before the comments changed (record "The kit's don't-use list").
 
 The lines stand in ``runs/signoff_25_excerpt.txt``.
+
+signoff-26
+----------
+
+A run of commit ``a172867`` on 2026-12-22, which adds ``make check-kit-bar``
+as the last step of ``make signoff`` and its test as a CI step, and moves the
+pending list to ``signoff/pending`` with the row ``kit_bar``. A new clone in
+the folder beside the specification's lock, with an empty build folder and an
+empty ``HOME``, ran ``bash .ci/run`` and then ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` (79 minutes).
+
+* ``bash .ci/run`` passed all 18 of its steps in 858 s, ``kit-bar-check``
+  among them.
+* The sign-off command's outcome was that of ``signoff-25``: ``SIGNOFF PASS``
+  on ``e5acq``, ``e5acq_eco1``, ``e5acq_1200`` and ``e5acq_lp`` (30, 31, 30
+  and 30 checks passed, nothing open, ``record`` unchanged), and ``SIGNOFF
+  FAIL`` on ``e5acq_l3`` under the release bars on the four testbench items
+  of the pending list alone (26 passed, ``record`` unchanged). The lock
+  passed on all five with the list moved.
+* Every own check passed on the five databases but ``make check-kit-bar``,
+  which failed as in run ``kitbar-check-1``: 84 cell types that the kit's
+  don't-use list bars are usable, and the layouts place 24,045, 24,087,
+  26,312, 19,467 and 15,208 of them. ``make signoff`` ended with status 2.
+* The five final DEFs were equal byte for byte to those of run
+  ``kitbar-check-1``.
+
+The lines stand in ``runs/signoff_26_excerpt.txt``.
