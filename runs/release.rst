@@ -1,6 +1,10 @@
 Release 1.0
 ===========
 
+The verdicts in this record are those of the release runs. No release is
+signed off while the technology setup stays looser than the kit's don't-use
+list (pending row ``kit_bar``; README, "Targets and results").
+
 Release 1.0 of ``e5acq`` is commit ``57a609c``. It holds the block at sign-off,
 the flow library that builds it (``doc/flow.rst``), the layer RC table and
 stage margins with their correlation records, and the abstract and Liberty
@@ -206,8 +210,8 @@ caveat of release 1.0 holds for the grade too. The lines stand in
 Release 1.2.1
 =============
 
-Release 1.2.1 of ``e5acq`` is commit ``5659f2c``. It signs off the 1.2 GHz
-grade of release 1.2 with a testbench that derives every crossing edge from the
+Release 1.2.1 of ``e5acq`` is commit ``5659f2c``. It takes the 1.2 GHz
+grade of release 1.2 to its release run with a testbench that derives every crossing edge from the
 run's own clock edges, so that it holds at any ``clk`` period and ``pclk``
 phase (record "Crossing edges at any clock ratio", ``runs/crossing_bench.rst``).
 The RTL, ``eco/rtl.patch``, the model, the constraints, the flow and the three
@@ -266,8 +270,8 @@ release 1.2.1 stays ``5659f2c`` with this own check listed as failed in
 Release 1.2.2
 =============
 
-Release 1.2.2 of ``e5acq`` is commit ``53796ab``. It signs off the 1.2 GHz
-grade with the testbench that closes the window findings X5, X6, X7 and X9 of
+Release 1.2.2 of ``e5acq`` is commit ``53796ab``. It takes the 1.2 GHz
+grade to its release run with the testbench that closes the window findings X5, X6, X7 and X9 of
 the design review and, of its two readings, R1, R2, R4 to R8, R10, R13 and R15
 (design review, "Release 1.2.2"). The RTL, ``eco/rtl.patch``, the model, the
 constraints, the flow and the three layouts are those of release 1.2. The
